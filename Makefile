@@ -1,0 +1,23 @@
+# Krazel-RBT build: RTL checks, benches, flow and sign-off.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+export BUILD
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help bench signoff-tile-bench signoff-top-bench
+
+help:
+	@echo "targets: bench model vectors model-test unit-tests formal-tile tile-place top-place signoff ci"
+
+# FUNCTION CHECKS
+bench: signoff-tile-bench signoff-top-bench
+
+signoff-tile-bench:
+	signoff run signoff/rbt_tile.toml --only lock,design,bench
+
+signoff-top-bench:
+	signoff run signoff/rbt_top.toml --only lock,design,bench

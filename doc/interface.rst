@@ -1,0 +1,561 @@
+Krazel-RBT interface
+====================
+
+The box-test array takes rays from the dispatch unit, walks each one through a
+four-wide BVH held as treelets, and returns leaf hits to the primitive tester.
+This note gives what is seen at the ports of ``rbt_top`` and ``rbt_tile``, the
+formats that cross them, and the outcome wherever two requests meet on one
+address or resource. It is the reference for the testbenches and the model.
+
+Every port is synchronous to ``clk`` and sampled on its rising edge. A transfer
+on a valid/ready interface takes place in a cycle in which both ``*_valid`` and
+``*_ready`` are high. Bit 0 is the least significant bit of every field.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - Scan chain outputs
+   * - ``ray_valid``, ``ray_data``
+     - in
+     - 1, 264
+     - north
+     - Ray and configuration packets from the dispatch unit
+   * - ``ray_ready``
+     - out
+     - 1
+     - north
+     - Ray packet accepted
+   * - ``leaf_valid``, ``leaf_data``
+     - out
+     - 1, 64
+     - north
+     - Leaf requests and done messages to the primitive tester
+   * - ``leaf_ready``
+     - in
+     - 1
+     - north
+     - Leaf message accepted
+   * - ``tmax_valid``, ``tmax_data``
+     - in
+     - 1, 40
+     - north
+     - Closest-hit updates and done acknowledges from the primitive tester
+   * - ``tmax_ready``
+     - out
+     - 1
+     - north
+     - Update accepted
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 1, 128
+     - south
+     - Treelet fill beats from the L1
+   * - ``fill_ready``
+     - out
+     - 1
+     - south
+     - Fill beat accepted
+   * - ``miss_valid``, ``miss_data``
+     - out
+     - 1, 32
+     - south
+     - Treelet requests to the L1
+   * - ``miss_ready``
+     - in
+     - 1
+     - south
+     - Treelet request accepted
+
+Ready outputs come from registers. Each input interface lands in registers
+behind its pins, with a two-entry skid buffer behind its registered ready, so a
+neighbour can keep sending for one cycle after ready falls. The two output
+interfaces (leaf and miss) are driven from registers that load when the
+neighbour's ready is high or the register is empty, so ``*_valid`` and
+``*_data`` change only after a transfer or while ``*_valid`` is low. Once
+``*_valid`` is high it stays high, with the same data, until the transfer.
+
+Number formats
+--------------
+
+FP32 and FP16 are the IEEE 754 binary32 and binary16 formats. The block
+handles them as follows.
+
+- Denormal inputs are read as zero of the same sign. A denormal result is
+  flushed to +0.
+- FP32 arithmetic rounds to nearest, ties to even. An overflow gives an
+  infinity of the result's sign.
+- Infinity and NaN are carried through the rebase and end in the align step,
+  which flags the axis as saturated (see the tile datapath below).
+
+Ray packet
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [31:0], [63:32], [95:64]
+     - origin x, y, z
+     - FP32
+   * - [127:96], [159:128], [191:160]
+     - direction x, y, z
+     - FP32
+   * - [223:192]
+     - tmin
+     - FP32
+   * - [255:224]
+     - tmax
+     - FP32
+   * - [262:256]
+     - ray slot (0 to 127)
+     -
+   * - [263]
+     - configuration flag, 0 for a ray
+     -
+
+A negative tmin or tmax is taken as +0, because the block keeps both without a
+sign. The slot is chosen by the dispatch unit. Slot s always runs on tile
+s[2:0], as the ray with index s[6:3] in that tile.
+
+A ray packet for a slot that is still in flight is held at the port
+(``ray_ready`` stays low) until the slot is freed. The dispatch stream is in
+order, so the packets behind it wait as well. A slot is in flight from the
+cycle its packet is accepted until the cycle its done acknowledge is accepted.
+
+Configuration packet
+--------------------
+
+A packet with bit 263 set is a configuration. It is applied to every ray
+packet accepted after it, and each ray keeps the configuration that it arrived
+with, so a configuration can be sent while rays are in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - root node address
+   * - [34:32]
+     - slab widening in ulps of the distance format (0 to 7)
+   * - [262:35]
+     - ignored
+
+After reset the root address is 0 and the widening is 0.
+
+Node address and treelets
+-------------------------
+
+A node address is 32 bits: a treelet number in [31:5] and a node index in
+[4:0]. A treelet is 32 nodes, sent as 64 fill beats. The node buffer holds 32
+treelets.
+
+Node
+----
+
+A node is 256 bits, sent as beat 0 (bits [127:0]) and beat 1 (bits [255:128]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [15:0], [31:16], [47:32]
+     - lower corner x, y, z, relative to the parent's lower corner
+     - FP16
+   * - [55:48], [63:56], [71:64]
+     - scale exponent x, y, z
+     - signed 8-bit
+   * - [79:72]
+     - child kinds, child c in [73+2c:72+2c]
+     - 0 empty, 1 internal, 2 leaf, 3 empty
+   * - [111:80]
+     - child base
+     - 32-bit
+   * - [255:112]
+     - child planes, child c in [147+36c:112+36c]
+     - six 6-bit unsigned fields
+
+Within a child's 36 bits, the planes are ordered low x, low y, low z, high x,
+high y, high z, from the least significant end. A plane value p on axis a lies
+at p * 2^scale[a] from the node's lower corner.
+
+The root node's corner is relative to the world origin. An internal child c
+has the node address base + r, where r is the number of internal children with
+an index below c. The addition is a 32-bit addition and can cross treelets.
+A leaf child's primitives are found by the primitive tester from the base and
+the leaf hit mask.
+
+Ray context
+-----------
+
+The tile holds, for each of its sixteen rays, the ray's reciprocals, tmin,
+tmax, widening and current offset. The offset is the ray origin relative to
+the lower corner of the node whose children are tested next, as three FP32
+values. At the root it is the ray origin.
+
+Reciprocal format
+~~~~~~~~~~~~~~~~~
+
+Each axis has a 21-bit reciprocal of the ray direction: sign in [20], exponent
+field e in [19:12], mantissa m in [11:0].
+
+- For 1 <= e <= 254 the value is (-1)^sign * (1 + m/4096) * 2^(e-128).
+- e = 0 is a zero reciprocal (the direction is infinite, NaN, or so large that
+  the reciprocal is below 2^-127).
+- e = 255 is an infinite reciprocal (the direction is zero or denormal). The
+  sign is the direction's sign.
+
+The reciprocal of a normal direction d is 1/d rounded to a 12-bit mantissa,
+to nearest with ties to even. When rounding carries into the exponent the
+mantissa becomes 0 and the exponent rises by one. The reciprocal of +-1.0 is
+exactly +-1.0 (e = 128, m = 0).
+
+Context word
+~~~~~~~~~~~~
+
+The context sent to the tile on a ray's first issue (``node_ctx``) is 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [20:0], [41:21], [62:42]
+     - reciprocal x, y, z
+   * - [93:63]
+     - tmin, FP32 without the sign bit
+   * - [124:94]
+     - tmax, FP32 without the sign bit
+   * - [127:125]
+     - widening in ulps
+
+Tile datapath
+-------------
+
+A node test computes, for each child, whether the ray's interval [tmin, tmax]
+overlaps the child's box, with every rounding directed so that the result is
+conservative. The results are bit-exact against the reference model, which
+follows the steps below.
+
+Rebase
+~~~~~~
+
+For each axis, the node's offset is the parent offset minus the node's corner:
+``offset - fp32(corner)``, where the FP16 corner is widened to FP32 exactly
+(an FP16 denormal reads as zero). The subtraction rounds to nearest even, and
+a denormal result is flushed to +0. The node's offset is returned with the
+result.
+
+Align
+~~~~~
+
+The offset is moved into the node's frame, in units of 2^scale, as a signed
+fixed-point value n with 8 fraction bits:
+``n = floor(offset * 2^(8 - scale))``, rounded toward minus infinity. The range
+is -2^20 <= n <= 2^20 - 1. A value outside it, or an infinite or NaN offset,
+saturates the axis. Saturation of any axis makes the node report every
+non-empty child as hit, in index order (mask of non-empty kinds, order 0, 1, 2,
+3), because clamped slabs move by different amounts and could otherwise miss a
+real hit.
+
+Plane distances
+~~~~~~~~~~~~~~~
+
+The rebase and the align step can each move the origin by a fraction of the
+fixed-point unit, so every plane distance is taken two units farther in the
+conservative direction before the multiply. With the plane value p on the
+axis, and s the reciprocal's sign (+1 or -1):
+
+- near plane: the low plane if the reciprocal is positive, else the high one,
+  with ``dn = 256 * p - n - 2 * s``;
+- far plane: the other one, with ``df = 256 * p - n + 2 * s``.
+
+Both are integers in units of 2^-8 of the node frame, and fit in 22 bits
+signed.
+
+Distance format
+~~~~~~~~~~~~~~~
+
+Distances along the ray are compared as 26-bit signed keys. The magnitude code
+is 25 bits, ``{E[9:0], F[14:0]}``, and means (1 + F/2^15) * 2^(E-512) for
+E >= 1. Code 0 is zero and code 2^25 - 1 is infinity. The key is the
+magnitude code for a positive value and its negative for a negative one. Keys
+order exactly as the values they stand for, and one ulp is a step of 1 in the
+key.
+
+Products
+~~~~~~~~
+
+For each child, axis and plane (twelve products per child pair), the distance
+is ``t = d * r * 2^scale / 256``, with d the plane distance and r the
+reciprocal. The magnitude ``|d| * (4096 + m)`` is exact, then normalized and
+rounded to the 15-bit fraction of the distance format: a near product toward
+minus infinity, a far product toward plus infinity. The sign is the sign of d
+times the sign of r. A zero d gives key 0.
+
+For a zero reciprocal every product is key 0. For an infinite reciprocal the
+product is infinity with the sign of d times the sign of r, and a zero d gives
+minus infinity as a near product and plus infinity as a far product.
+
+Widening and the slab test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With w the ray's widening, each near key is lowered by w and each far key is
+raised by w, saturating at plus and minus (2^25 - 1). tmin is converted to a
+key rounding toward minus infinity, and tmax toward plus infinity (a NaN or an
+infinity gives 2^25 - 1). Then:
+
+- entry = the largest of the three near keys and the tmin key;
+- exit = the smallest of the three far keys and the tmax key;
+- the child is hit when it is not empty and entry <= exit.
+
+Sort
+~~~~
+
+The result order lists the four child indices, the hit children first by
+increasing entry key, ties by lower index, then the other children in index
+order. The nearest child is in ``res_order[1:0]``.
+
+Traversal
+---------
+
+Each node result is handled as follows, in the top's traversal lane.
+
+1. If any leaf child is hit, a leaf request is queued with the ray slot, the
+   node's base, the leaf hit mask and the result order.
+2. If any internal child is hit, the nearest one is the ray's next node. The
+   other hit internal children, in entry order, are pushed as one stack entry
+   with the node's offset and child references. If the ray's stack already
+   holds eight entries and a push is needed, the ray ends with the overflow
+   status instead, and no further node is tested.
+3. If no internal child is hit, the ray pops: the next child of the top stack
+   entry becomes the next node, with that entry's offset, and the entry is
+   removed once its last child is taken. With an empty stack the ray ends with
+   the normal status.
+
+A ray's done message follows its last leaf request. Each ray's leaf requests
+leave in the order of its node results. Messages of different rays can be in
+any order.
+
+A ray waits on a treelet miss with its next node and offset kept in ray state,
+so a miss never touches the stack.
+
+Leaf port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Leaf request
+     - Done message
+   * - [6:0]
+     - ray slot
+     - ray slot
+   * - [7]
+     - 0
+     - 1
+   * - [39:8]
+     - node's child base
+     - [8] status: 0 normal, 1 stack overflow; [39:9] zero
+   * - [43:40]
+     - leaf hit mask
+     - zero
+   * - [51:44]
+     - result order
+     - zero
+   * - [63:52]
+     - zero
+     - zero
+
+The block keeps working with ``leaf_ready`` held low for any time. Rays whose
+messages cannot leave stop issuing nodes, and resume when the port drains.
+
+tmax port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - new tmax, FP32 (ignored in an acknowledge)
+   * - [38:32]
+     - ray slot
+   * - [39]
+     - 1 for a done acknowledge
+
+An update sets the ray's tmax to the smaller of the held value and the new one
+(a negative value is taken as +0). It is seen by every node test whose first
+beat reaches the tile after the update is written, and a node already in the
+tile may still use the older value. An update for a slot that is not in flight
+is dropped.
+
+The primitive tester sends one done acknowledge for each done message, after
+the ray's last update. The acknowledge frees the slot. An acknowledge for a
+slot that has not sent its done message is dropped. An update and a done
+message in the same cycle for one ray are both applied, because the ray is
+still in flight until its acknowledge.
+
+Miss and fill ports
+-------------------
+
+A miss request asks for one treelet: ``miss_data[26:0]`` is the treelet number
+and [31:27] are zero. At most four requests are outstanding. The L1 returns
+each treelet as 64 fill beats, in request order, with beat 2i + b holding beat
+b of node i. Beats carry no tag, so the order rule is binding.
+
+A treelet becomes visible to the rays when its last beat is written. A fill
+beat is written into its bank in a cycle in which no node read uses the bank.
+A beat that has waited four cycles takes the bank first, and the scheduler
+starts no read on that bank until the beat is written. A slot that is being
+filled has no readers, so a fill write and a read never meet on one slot.
+
+Reset
+-----
+
+``rst_n`` is registered twice inside the block, and the internal reset acts
+two cycles after the pin. Reset clears every ray slot, the configuration, the
+treelet tags, the stacks' depths, the leaf queues and the miss queue. While
+the internal reset is asserted every ready output and every valid output is
+low, so no port accepts a transfer while the logic behind it is in reset.
+Ready outputs rise in the third cycle after the internal reset ends, and a
+transfer offered in the first cycle that ready is high is accepted.
+
+The neighbours must follow two rules, because the block cannot tell a stale
+response.
+
+- When ``rst_n`` is asserted, the L1 cancels every treelet request still owed
+  and sends no beat for it afterwards, and the primitive tester discards every
+  leaf request and done message that it holds and sends no update or
+  acknowledge for them.
+- Both discard any request accepted from the block until the internal reset
+  has taken effect (two cycles after ``rst_n`` falls).
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock and the top's synchronized reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Two scan chains
+   * - ``node_valid``
+     - in
+     - 1
+     - A node beat is present
+   * - ``node_beat``
+     - in
+     - 1
+     - 0 for beat 0, 1 for beat 1, which always follows in the next cycle
+   * - ``node_slot``
+     - in
+     - 4
+     - The ray's index in the tile (slot bits [6:3])
+   * - ``node_data``
+     - in
+     - 128
+     - The beat
+   * - ``node_first``
+     - in
+     - 1
+     - With beat 0: the ray's first issue, write the context from ``node_ctx``
+   * - ``node_load_offset``
+     - in
+     - 1
+     - With beat 0: use ``node_offset`` as the parent offset
+   * - ``node_offset``
+     - in
+     - 96
+     - Parent offset, three FP32 values, x in [31:0]
+   * - ``node_ctx``
+     - in
+     - 128
+     - Context word
+   * - ``tmax_valid``, ``tmax_slot``, ``tmax_value``
+     - in
+     - 1, 4, 31
+     - tmax update for one of the tile's rays
+   * - ``res_valid``
+     - out
+     - 1
+     - A node result
+   * - ``res_slot``
+     - out
+     - 4
+     - The ray's index in the tile
+   * - ``res_hit``
+     - out
+     - 4
+     - Child hit mask
+   * - ``res_order``
+     - out
+     - 8
+     - Children by entry distance, nearest in [1:0]
+   * - ``res_refs``
+     - out
+     - 40
+     - The node's bits [111:72], passed through
+   * - ``res_offset``
+     - out
+     - 96
+     - The node's offset
+
+The tile is a fixed-latency pipeline with no stall. A result appears on
+``res_*`` exactly 16 cycles after its beat 0 was on ``node_*``. At
+``BOXES_PER_CYCLE`` = 2 a new node can start every second cycle, and at 1
+every fourth cycle.
+
+The offset used by a node test is ``node_offset`` when ``node_load_offset`` is
+set, and otherwise the context's current offset, which each result overwrites
+with the node's offset. A first issue writes the whole context from
+``node_ctx`` and ``node_offset``. A tmax update in the same cycle as a first
+issue for the same ray is applied on top of it, so the entry keeps the smaller
+tmax.
