@@ -1,0 +1,186 @@
+Krazel-RBT implementation plan
+==============================
+
+Krazel-RBT is the box-test array of one shader multiprocessor. Rays arrive from
+the dispatch unit, are walked through a four-wide BVH held as 32-node
+treelets, and their leaf hits go to the primitive tester. Eight identical
+tiles (``rbt_tile``) do the box tests, and the top (``rbt_top``) holds the
+feeder, the traversal lanes, the stacks, the node buffer and its crossbar. The
+block is closed at 1.0 GHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C),
+with TT and FF as the other corners. The ports, formats and the outcome of
+every collision are in the interface note (*Krazel-RBT interface*), which this
+plan does not repeat.
+
+Levels and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top level
+     - ``rbt_top``, sign-off configuration ``signoff/rbt_top.toml``
+   * - Hardened tile
+     - ``rbt_tile``, instances ``u_tile0`` to ``u_tile7``, ``signoff/rbt_tile.toml``
+   * - Clock
+     - ``clk``, 1.000 ns in ``func``, 10.000 ns in ``shift``
+   * - Modes
+     - ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1)
+   * - Reset
+     - ``rst_n``, active low, synchronous, registered twice at the top
+   * - Scan
+     - eight chains at the top, two in each tile
+   * - Sizing parameter
+     - ``BOXES_PER_CYCLE``, 2 planned, 1 allowed after trial synthesis
+
+There is one clock domain, so the design has no clock-domain crossing. The
+reset pin is timed as an ordinary input and goes through ``rbt_reset_sync``
+before it fans out. Top chain k runs through a share of the top's flops and
+then through both chains of tile k.
+
+Data flow
+---------
+
+A ray packet is taken by the feeder, which computes the three direction
+reciprocals in one pipelined unit (``rbt_recip``, one axis a cycle) and writes
+the ray record to ray state. The ray's root is then looked up in the treelet
+tag table. Once the treelet is resident the scheduler issues the ray's first
+node: the node buffer bank is read, the crossbar selects the word into the
+tile's launch register, and the tile receives the node in two beats together
+with the ray's record. Each later node of the ray comes from its traversal
+lane, from the nearest internal hit of the last result or from a pop of the
+ray's stack.
+
+The tile rebases the ray's offset to the node's corner, aligns it into the
+node's frame as fixed point, and runs the slab test on two children a cycle.
+Its result goes to traversal lane k (tiles 2k and 2k+1), which queues leaf
+requests, pushes or pops the ray's stack and resolves the next node's treelet.
+A ray whose next treelet is absent parks its next node in ray state while the
+treelet manager requests the treelet over the miss port, and it is woken when
+the last fill beat is written.
+
+Tile pipeline
+-------------
+
+The tile is a fixed pipeline of 16 cycles with no stall. Each node takes two
+cycles at the port, and the slab test handles two children a cycle, so a tile
+accepts a node every second cycle. The rebase is the deepest logic and gets
+several stages of its own, followed by the align step, the plane distances,
+the twelve split multipliers (leaf products and additions in separate stages,
+after "Recursive Multiplier in VHDL", sections "Faster Multiplication" and
+"Using Recursion"), normalization with directed rounding, widening, the
+entry and exit selection, and the sort.
+
+Budgets
+-------
+
+Rate
+~~~~
+
+At ``BOXES_PER_CYCLE`` = 2 each tile starts a node every second cycle, so the
+block peaks at four node tests a cycle. The node buffer gives eight words a
+cycle and the tiles take eight, so the peak is reached only without bank
+collisions and fill writes. The workload scene keeps each tile's rays in the
+tile's own bank with every treelet resident, and must measure at least 4000
+node tests per 1000 cycles over a window of at least 2,000 cycles after
+warm-up. A second scene with random rays records the realistic rate. The
+tile's own bench streams nodes back to back and must reach 500 per 1000
+cycles.
+
+Latency
+~~~~~~~
+
+A node visit takes 16 cycles in the tile and at most 6 cycles from the result
+at the tile port to the same ray's next first beat, on the descend path and on
+the pop path. That is 22 cycles a visit, and a tile needs 11 rays in flight to
+start a node every second cycle. It has 16, which leaves room for rays that
+wait on a miss or on the leaf port.
+
+Area
+~~~~
+
+The estimate was about 26,000 cells a tile and 18,000 at the top, 226,000 in
+all with the 18 SRAMs. The leaf queues (four lanes of 32 entries of about 50
+bits, about 6,400 flops) are expected to take the top past its estimate. The
+limits hold a level to twice its estimate when placed and to 1.5 times that in
+synthesis. The cell counts of the first synthesis are in the run records.
+
+Timing
+~~~~~~
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Derates
+are 5% early and late on cells and nets, and 10% on the SRAMs, which have
+typical views only. SLVT is at most 35% of the cells at each level. LVT is
+named first in synthesis, so flops and clock buffers are LVT.
+
+Port budgets count from the mean clock arrival at the port registers. The
+leaf and miss output stages load on the neighbour's ready taken straight from
+the pin, which leaves 1000 - 30 - 400 = 570 ps for ``leaf_ready`` and
+1000 - 30 - 450 = 520 ps for ``miss_ready``.
+
+Clocking
+--------
+
+The clock enters at mid-height on the west edge, runs through the channel
+between rows 1 and 2 to a root in the spine, and from there to the eight tile
+clock pins and the top's registers.
+
+- Insertion delay is at most 595 ps from ``clk`` to any flop, tile flops
+  included, and at most 350 ps inside a tile. The top's path to a tile clock
+  pin therefore has at most 245 ps.
+- Skew is at most 80 ps within a tile and 100 ps across the block.
+- The top's registers are balanced to the tile pin latency plus the tile's own
+  insertion, so that registers on both sides of a tile port see one clock.
+- SRAM clock pins are taken off the macro tree and hung on the register tree.
+  They may run early for the bank read.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is logic only, at 60% utilization, about 1.8:1, routed on M2 to M6.
+At about 0.15 um2 a cell, 26,000 cells are 3,900 um2, which needs 6,500 um2 of
+core, about 60 x 108 um. The long (east) edge faces the spine and carries
+every signal pin on M4 and M6, with the clock at mid-height. The tile's power
+straps end on M6.
+
+Top
+~~~
+
+The top has two columns of four tiles either side of a central spine. The
+west column holds tiles 0, 2, 4 and 6 from north to south, and the east column
+tiles 1, 3, 5 and 7, placed mirrored so that their pin edge faces the spine.
+Row k holds tiles 2k and 2k+1. Channels between tiles are at most 12 um, so a
+column is about 4 x 108 + 3 x 12 = 468 um tall.
+
+The spine is built in four row bands. Band k holds traversal lane k, stack
+bank k (one 256 x 128 and one 256 x 64 macro), node banks 2k and 2k+1, and the
+launch and result registers of tiles 2k and 2k+1. Macros are mirrored in pairs
+so that their pin edges (left edge, M4) face a logic channel, with room for
+about five buffers in front of each pin edge for hold repair. Bank outputs run
+north and south on M5 and M7 over the macros, which block M1 to M4 only. The
+feeder, ray state and the north port registers sit at the north end of the
+spine, and the fill, miss and tag logic at the south end.
+
+Top signals route up to M7, and M8 and M9 carry power only. The power grid is
+fed at points on the M9 straps at a 40 um bump pitch.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 2% per rail is shared between the levels because
+their drops add: 0.5% inside a tile and 1.5% at the top. Each SRAM is taken as
+4 mW at 1 GHz, an estimate from its abstract model, so power and IR figures
+that include the SRAMs are estimates.
+
+Test
+----
+
+The treelet protocol is model-checked in Murphi before its RTL (*Krazel-RBT
+treelet protocol*). The tile bench checks every result bit-exactly against the
+reference model over random and edge-case nodes. The top bench is written from
+the interface note and checks every port message against the model, in at
+most twelve runs (*Krazel-RBT verification plan*).
