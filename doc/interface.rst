@@ -466,8 +466,10 @@ response.
   and sends no beat for it afterwards, and the primitive tester discards every
   leaf request and done message that it holds and sends no update or
   acknowledge for them.
-- Both discard any request accepted from the block until the internal reset
-  has taken effect (two cycles after ``rst_n`` falls).
+- Every transfer on any port from the cycle ``rst_n`` falls until the
+  internal reset has taken effect (two cycles later) is void. The dispatch
+  unit sends such a ray again after reset, and the L1 and the primitive
+  tester discard such requests.
 
 Tile ports
 ----------
