@@ -456,8 +456,9 @@ two cycles after the pin. Reset clears every ray slot, the configuration, the
 treelet tags, the stacks' depths, the leaf queues and the miss queue. While
 the internal reset is asserted every ready output and every valid output is
 low, so no port accepts a transfer while the logic behind it is in reset.
-Ready outputs rise in the third cycle after the internal reset ends, and a
-transfer offered in the first cycle that ready is high is accepted.
+Ready outputs rise no later than the third cycle after ``rst_n`` is first
+sampled high, and a transfer offered in the first cycle that ready is high is
+accepted.
 
 The neighbours must follow two rules, because the block cannot tell a stale
 response.

@@ -4,8 +4,10 @@ module rbt_tile #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,   // used by the stitched chains only
   input  logic [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]   scan_out,
   input  logic         node_valid,
   input  logic         node_beat,
@@ -26,33 +28,496 @@ module rbt_tile #(
   output logic [95:0]  res_offset
 );
 
-  localparam int LATENCY = 16;
+  localparam int GROUPS       = 4 / BOXES_PER_CYCLE;
+  localparam int ORDER_CYCLE  = 11 + GROUPS;      // cycle of the order stage
+  localparam int ORDER_DELAY  = 15 - ORDER_CYCLE;  // registers between order and output
 
-  logic [LATENCY-1:0] valid_pipe;
-  logic [3:0]         slot_pipe [LATENCY];
-
+  // Scan chains are stitched by the flow
   assign scan_out = 2'b00;
+
+  // INPUT REGISTERS
+  logic         input_valid;
+  logic         input_beat;
+  logic [3:0]   input_slot;
+  logic [127:0] input_data;
+  logic         input_first;
+  logic         input_load_offset;
+  logic [95:0]  input_offset;
+  logic [127:0] input_context;
+  logic         update_valid;
+  logic [3:0]   update_slot;
+  logic [30:0]  update_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= '0;
+      input_valid  <= 1'b0;
+      update_valid <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], node_valid & ~node_beat};
+      input_valid  <= node_valid;
+      update_valid <= tmax_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_pipe[0] <= node_slot;
-    for (int i = 1; i < LATENCY; i++) begin
-      slot_pipe[i] <= slot_pipe[i-1];
+    input_beat        <= node_beat;
+    input_slot        <= node_slot;
+    input_data        <= node_data;
+    input_first       <= node_first;
+    input_load_offset <= node_load_offset;
+    input_offset      <= node_offset;
+    input_context     <= node_ctx;
+    update_slot       <= tmax_slot;
+    update_value      <= tmax_value;
+  end
+
+  // NODE PIPELINE
+  // active[c] is set in the cycle c after a node's beat 0 was on the pins
+  logic [15:1] active;
+
+  assign active[1] = input_valid && !input_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active[15:2] <= '0;
+    end else begin
+      active[15:2] <= active[14:1];
     end
   end
 
-  assign res_valid  = valid_pipe[LATENCY-1];
-  assign res_slot   = slot_pipe[LATENCY-1];
-  assign res_hit    = 4'b0000;
-  assign res_order  = 8'b11100100;
-  assign res_refs   = 40'd0;
-  assign res_offset = 96'd0;
+  logic [3:0]   slot_pipe   [14:1];
+  logic [39:0]  refs_pipe   [14:1];
+  logic [23:0]  scale_pipe  [7:1];
+  logic [143:0] planes_pipe [6:2];
+  logic [15:0]  planes_first;
+  logic [47:0]  corner_1;
+
+  always_ff @(posedge clk) begin
+    if (active[1]) begin
+      slot_pipe[1]  <= input_slot;
+      refs_pipe[1]  <= input_data[111:72];
+      scale_pipe[1] <= input_data[71:48];
+      planes_first  <= input_data[127:112];
+      corner_1      <= input_data[47:0];
+    end
+
+    for (int stage = 2; stage <= 14; stage++) begin
+      if (active[stage]) begin
+        slot_pipe[stage] <= slot_pipe[stage - 1];
+        refs_pipe[stage] <= refs_pipe[stage - 1];
+      end
+    end
+
+    for (int stage = 2; stage <= 7; stage++) begin
+      if (active[stage]) begin
+        scale_pipe[stage] <= scale_pipe[stage - 1];
+      end
+    end
+
+    // beat 1 is in the input registers in cycle 2
+    if (active[2]) begin
+      planes_pipe[2] <= {input_data, planes_first};
+    end
+
+    for (int stage = 3; stage <= 6; stage++) begin
+      if (active[stage]) begin
+        planes_pipe[stage] <= planes_pipe[stage - 1];
+      end
+    end
+  end
+
+  // CONTEXT
+  logic [95:0] context_offset;
+  logic [62:0] context_reciprocal;
+  logic [2:0]  context_widening;
+  logic [24:0] context_tmin;
+  logic [24:0] context_tmax;
+  logic [24:0] issue_tmin;
+  logic [24:0] issue_tmax;
+  logic        issue_write;
+
+  assign issue_write = active[1] && input_first;
+
+  rbt_tile_key #(.ROUND_UP(1'b0)) u_tmin_key (
+    .value (input_context[93:63]),
+    .key   (issue_tmin)
+  );
+
+  rbt_tile_key #(.ROUND_UP(1'b1)) u_tmax_key (
+    .value (input_context[124:94]),
+    .key   (issue_tmax)
+  );
+
+  rbt_tile_context u_context (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .issue_write      (issue_write),
+    .issue_slot       (input_slot),
+    .issue_reciprocal (input_context[62:0]),
+    .issue_tmin       (issue_tmin),
+    .issue_tmax       (issue_tmax),
+    .issue_widening   (input_context[127:125]),
+    .issue_offset     (input_offset),
+    .result_write     (res_valid),
+    .result_slot      (res_slot),
+    .result_offset    (res_offset),
+    .update_valid     (update_valid),
+    .update_slot      (update_slot),
+    .update_value     (update_value),
+    .offset_slot      (input_slot),
+    .offset           (context_offset),
+    .reciprocal_slot  (slot_pipe[3]),
+    .reciprocal       (context_reciprocal),
+    .widening_slot    (slot_pipe[8]),
+    .widening         (context_widening),
+    .limit_slot       (slot_pipe[9]),
+    .tmin             (context_tmin),
+    .tmax             (context_tmax)
+  );
+
+  // PARENT OFFSET
+  // A first issue reads the entry it writes, so it always takes node_offset
+  logic [95:0] parent_offset;
+
+  always_ff @(posedge clk) begin
+    if (active[1]) begin
+      parent_offset <= (input_load_offset || input_first) ? input_offset : context_offset;
+    end
+  end
+
+  // RECIPROCALS
+  logic [62:0] reciprocal_pipe [8:4];
+  logic [14:0] triple_5 [3];
+
+  always_ff @(posedge clk) begin
+    if (active[4]) begin
+      reciprocal_pipe[4] <= context_reciprocal;
+    end
+
+    for (int stage = 5; stage <= 8; stage++) begin
+      if (active[stage]) begin
+        reciprocal_pipe[stage] <= reciprocal_pipe[stage - 1];
+      end
+    end
+
+    if (active[5]) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        triple_5[axis] <= {2'b01, reciprocal_pipe[4][21 * axis +: 12]}
+                        + {1'b0, 1'b1, reciprocal_pipe[4][21 * axis +: 12], 1'b0};
+      end
+    end
+  end
+
+  // REBASE AND ALIGN
+  logic [95:0]       node_offset_4;
+  logic [24:0]       significand [3];
+  logic signed [9:0] align_shift [3];
+  logic [2:0]        offset_negative_4;
+  logic [2:0]        special_4;
+  logic [21:0]       quotient [3];
+  logic [2:0]        inexact;
+  logic [2:0]        offset_negative;
+  logic [2:0]        saturated;
+  logic [21:0]       near_base [3];
+  logic [21:0]       far_base [3];
+  logic [21:0]       near_base_negated [3];
+  logic [21:0]       far_base_negated [3];
+  logic [2:0]        reciprocal_negative_5;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    assign reciprocal_negative_5[axis] = reciprocal_pipe[5][21 * axis + 20];
+
+    rbt_tile_rebase u_rebase (
+      .clk         (clk),
+      .load        (active[4:2]),
+      .offset      (parent_offset[32 * axis +: 32]),
+      .corner      (corner_1[16 * axis +: 16]),
+      .scale       (scale_pipe[3][8 * axis +: 8]),
+      .result      (node_offset_4[32 * axis +: 32]),
+      .significand (significand[axis]),
+      .align_shift (align_shift[axis]),
+      .negative    (offset_negative_4[axis]),
+      .special     (special_4[axis])
+    );
+
+    rbt_tile_align u_align (
+      .clk                 (clk),
+      .load                (active[6:5]),
+      .significand         (significand[axis]),
+      .align_shift         (align_shift[axis]),
+      .negative            (offset_negative_4[axis]),
+      .special             (special_4[axis]),
+      .reciprocal_negative (reciprocal_negative_5[axis]),
+      .quotient            (quotient[axis]),
+      .inexact             (inexact[axis]),
+      .offset_negative     (offset_negative[axis]),
+      .saturated           (saturated[axis]),
+      .near_base           (near_base[axis]),
+      .far_base            (far_base[axis]),
+      .near_base_negated   (near_base_negated[axis]),
+      .far_base_negated    (far_base_negated[axis])
+    );
+  end
+
+  // ORIGIN PRODUCTS
+  // n (4096 + m) is formed once per axis and node, from the quotient, in cycles 6 and 7
+  logic [33:0] origin_product [3];
+  logic [33:0] origin_product_7 [3];
+  logic [2:0]  offset_negative_6;
+  logic [2:0]  offset_negative_7;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_product
+    rbt_tile_multiplier u_multiplier (
+      .clk          (clk),
+      .load         (active[6]),
+      .multiplicand (quotient[axis][20:0]),
+      .multiplier   ({1'b1, reciprocal_pipe[5][21 * axis +: 12]}),
+      .product      (origin_product[axis])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (active[6]) begin
+      offset_negative_6 <= offset_negative;
+    end
+    if (active[7]) begin
+      origin_product_7  <= origin_product;
+      offset_negative_7 <= offset_negative_6;
+    end
+  end
+
+  // EXTRA MULTIPLES
+  // The plane step and the rounding of a negative n add (inexact -+ 2s)(4096 + m)
+  logic [16:0] near_extra [3];
+  logic [16:0] far_extra [3];
+  logic [16:0] near_extra_negated [3];
+  logic [16:0] far_extra_negated [3];
+  logic [16:0] near_extra_7 [3];
+  logic [16:0] far_extra_7 [3];
+  logic [16:0] near_extra_negated_7 [3];
+  logic [16:0] far_extra_negated_7 [3];
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [16:0] single;
+      logic [16:0] double;
+      logic [16:0] triple;
+      logic        carry;
+      single = {4'd0, 1'b1, reciprocal_pipe[5][21 * axis +: 12]};
+      double = {single[15:0], 1'b0};
+      triple = {2'd0, triple_5[axis]};
+      carry  = offset_negative[axis] && inexact[axis];
+      if (reciprocal_negative_5[axis]) begin
+        near_extra[axis]         = carry ? triple : double;
+        far_extra[axis]          = carry ? -single : -double;
+        near_extra_negated[axis] = carry ? -triple : -double;
+        far_extra_negated[axis]  = carry ? single : double;
+      end else begin
+        near_extra[axis]         = carry ? -single : -double;
+        far_extra[axis]          = carry ? triple : double;
+        near_extra_negated[axis] = carry ? single : double;
+        far_extra_negated[axis]  = carry ? -triple : -double;
+      end
+    end
+  end
+
+  logic [16:0] near_extra_6 [3];
+  logic [16:0] far_extra_6 [3];
+  logic [16:0] near_extra_negated_6 [3];
+  logic [16:0] far_extra_negated_6 [3];
+
+  always_ff @(posedge clk) begin
+    if (active[6]) begin
+      near_extra_6         <= near_extra;
+      far_extra_6          <= far_extra;
+      near_extra_negated_6 <= near_extra_negated;
+      far_extra_negated_6  <= far_extra_negated;
+    end
+    if (active[7]) begin
+      near_extra_7         <= near_extra_6;
+      far_extra_7          <= far_extra_6;
+      near_extra_negated_7 <= near_extra_negated_6;
+      far_extra_negated_7  <= far_extra_negated_6;
+    end
+  end
+
+  // PER-NODE INPUTS OF THE SLAB STAGES
+  // Each is written one cycle before the first group uses it and holds for every group
+  logic [12:0] reciprocal_mantissa_6 [3];
+  logic [2:0]  reciprocal_negative_6;
+  logic [9:0]  exponent_base_8 [3];
+  logic [2:0]  reciprocal_zero_9;
+  logic [2:0]  reciprocal_infinite_9;
+  logic [2:0]  widening_9;
+  logic [24:0] tmin_10;
+  logic [24:0] tmax_10;
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      reciprocal_mantissa_6[axis] = {1'b1, reciprocal_pipe[6][21 * axis +: 12]};
+      reciprocal_negative_6[axis] = reciprocal_pipe[6][21 * axis + 20];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active[8]) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        exponent_base_8[axis] <= {2'b00, reciprocal_pipe[7][21 * axis + 12 +: 8]}
+                               + 10'(signed'(scale_pipe[7][8 * axis +: 8]))
+                               + 10'd396;
+      end
+    end
+    if (active[9]) begin
+      widening_9 <= context_widening;
+      for (int axis = 0; axis < 3; axis++) begin
+        reciprocal_zero_9[axis]     <= reciprocal_pipe[8][21 * axis + 12 +: 8] == 8'h00;
+        reciprocal_infinite_9[axis] <= reciprocal_pipe[8][21 * axis + 12 +: 8] == 8'hff;
+      end
+    end
+    if (active[10]) begin
+      tmin_10 <= context_tmin;
+      tmax_10 <= context_tmax;
+    end
+  end
+
+  // SLAB TEST
+  logic                  distance_active;
+  logic [1:0]            distance_group;
+  logic                  hit_active;
+  logic [1:0]            hit_group;
+  logic                  hit [BOXES_PER_CYCLE];
+  logic                  beyond_tmin [BOXES_PER_CYCLE];
+  logic [24:0]           entry_base [BOXES_PER_CYCLE];
+
+  always_comb begin
+    distance_group = 2'd0;
+    hit_group      = 2'd0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (active[7 + group]) begin
+        distance_group = 2'(group);
+      end
+      if (active[11 + group]) begin
+        hit_group = 2'(group);
+      end
+    end
+  end
+
+  assign distance_active = |active[7 +: GROUPS];
+  assign hit_active      = |active[11 +: GROUPS];
+
+  for (genvar box = 0; box < BOXES_PER_CYCLE; box++) begin : g_box
+    logic [1:0] child;
+
+    assign child = 2'(distance_group * BOXES_PER_CYCLE + box);
+
+    rbt_tile_slab u_slab (
+      .clk                 (clk),
+      .load                ({|active[10 +: GROUPS], |active[9 +: GROUPS],
+                             |active[8 +: GROUPS], distance_active}),
+      .planes              (planes_pipe[6][36 * child +: 36]),
+      .kind                (refs_pipe[6][2 * child +: 2]),
+      .near_base           (near_base),
+      .far_base            (far_base),
+      .near_base_negated   (near_base_negated),
+      .far_base_negated    (far_base_negated),
+      .reciprocal_mantissa (reciprocal_mantissa_6),
+      .reciprocal_negative (reciprocal_negative_6),
+      .origin_product      (origin_product_7),
+      .offset_negative     (offset_negative_7),
+      .near_extra          (near_extra_7),
+      .near_extra_negated  (near_extra_negated_7),
+      .far_extra           (far_extra_7),
+      .far_extra_negated   (far_extra_negated_7),
+      .exponent_base       (exponent_base_8),
+      .widening            (widening_9),
+      .reciprocal_zero     (reciprocal_zero_9),
+      .reciprocal_infinite (reciprocal_infinite_9),
+      .tmin                (tmin_10),
+      .tmax                (tmax_10),
+      .hit                 (hit[box]),
+      .beyond_tmin         (beyond_tmin[box]),
+      .entry_base          (entry_base[box])
+    );
+  end
+
+  // SORT
+  logic                  saturated_pipe [ORDER_CYCLE-1:7];
+  logic [3:0]            nonempty;
+  logic [3:0]            order_hit;
+  logic [7:0]            order;
+
+  always_ff @(posedge clk) begin
+    if (active[7]) begin
+      saturated_pipe[7] <= |saturated;
+    end
+    for (int stage = 8; stage < ORDER_CYCLE; stage++) begin
+      if (active[stage]) begin
+        saturated_pipe[stage] <= saturated_pipe[stage - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int child = 0; child < 4; child++) begin
+      nonempty[child] = refs_pipe[ORDER_CYCLE - 1][2 * child] ^ refs_pipe[ORDER_CYCLE - 1][2 * child + 1];
+    end
+  end
+
+  rbt_tile_sort #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE)) u_sort (
+    .clk         (clk),
+    .collect     (hit_active),
+    .first_child (2'(hit_group * BOXES_PER_CYCLE)),
+    .last        (active[10 + GROUPS]),
+    .hit         (hit),
+    .beyond_tmin (beyond_tmin),
+    .entry_base  (entry_base),
+    .saturated   (saturated_pipe[ORDER_CYCLE - 1]),
+    .nonempty    (nonempty),
+    .hit_mask    (order_hit),
+    .order       (order)
+  );
+
+  // NODE OFFSET
+  logic [95:0] offset_pipe [14:5];
+
+  always_ff @(posedge clk) begin
+    if (active[5]) begin
+      offset_pipe[5] <= node_offset_4;
+    end
+    for (int stage = 6; stage <= 14; stage++) begin
+      if (active[stage]) begin
+        offset_pipe[stage] <= offset_pipe[stage - 1];
+      end
+    end
+  end
+
+  // RESULT
+  logic [11:0] result_pipe [ORDER_DELAY + 1];
+
+  assign result_pipe[0] = {order_hit, order};
+
+  for (genvar stage = 1; stage <= ORDER_DELAY; stage++) begin : g_result_delay
+    always_ff @(posedge clk) begin
+      if (active[ORDER_CYCLE + stage - 1]) begin
+        result_pipe[stage] <= result_pipe[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= active[15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active[15]) begin
+      res_slot   <= slot_pipe[14];
+      res_refs   <= refs_pipe[14];
+      res_offset <= offset_pipe[14];
+      {res_hit, res_order} <= result_pipe[ORDER_DELAY];
+    end
+  end
 
 endmodule
