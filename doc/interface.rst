@@ -151,10 +151,11 @@ A negative tmin or tmax is taken as +0, because the block keeps both without a
 sign. The slot is chosen by the dispatch unit. Slot s always runs on tile
 s[2:0], as the ray with index s[6:3] in that tile.
 
-A ray packet for a slot that is still in flight is held at the port
-(``ray_ready`` stays low) until the slot is freed. The dispatch stream is in
-order, so the packets behind it wait as well. A slot is in flight from the
-cycle its packet is accepted until the cycle its done acknowledge is accepted.
+A ray packet for a slot that is still in flight waits in the block's input
+buffer until the slot is freed. The dispatch stream is in order, so the
+packets behind it wait as well, and ``ray_ready`` falls once the buffer is
+full. A slot is in flight from the cycle the block takes the packet from its
+input buffer until the cycle the ray's done acknowledge is accepted.
 
 Configuration packet
 --------------------
@@ -426,7 +427,10 @@ An update sets the ray's tmax to the smaller of the held value and the new one
 (a negative value is taken as +0). It is seen by every node test whose first
 beat reaches the tile after the update is written, and a node already in the
 tile may still use the older value. An update for a slot that is not in flight
-is dropped.
+is dropped. The primitive tester sends updates only for rays from which it
+has received a message. An update for a slot whose new ray has not yet sent
+any message may be dropped or applied to that ray, in either order with the
+packet, and the block gives no guarantee which.
 
 The primitive tester sends one done acknowledge for each done message, after
 the ray's last update. The acknowledge frees the slot. An acknowledge for a

@@ -1,9 +1,9 @@
 -- SIZES
 
 const
-  RAY_COUNT : 3;
-  SLOT_COUNT : 2;
-  TREELET_COUNT : 3;
+  RAY_COUNT : 4;
+  SLOT_COUNT : 3;
+  TREELET_COUNT : 4;
   MISS_DEPTH : 2;
   BEAT_COUNT : 2;
   LEAF_DEPTH : 2;
@@ -278,8 +278,9 @@ begin
   undefine tester[r].generation;
 end;
 
--- Rst_n is seen at once by both neighbours, and two cycles later by the
--- block logic.
+-- Both neighbours see rst_n at once, the block logic two cycles later. The
+-- tmax input is emptied here rather than at the internal reset, which makes
+-- no difference because the block clears it there anyway.
 procedure CancelOwed();
 begin
   undefine owed;
