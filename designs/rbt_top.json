@@ -15,6 +15,7 @@
     "rtl/rbt_recip.sv",
     "rtl/rbt_sram_256x128.sv",
     "rtl/rbt_sram_64x256.sv",
+    "rtl/rbt_round_robin.sv",
     "rtl/rbt_tile_align.sv",
     "rtl/rbt_tile_context.sv",
     "rtl/rbt_tile_key.sv",
@@ -60,7 +61,8 @@
       "+test=tmax",
       "+test=distant",
       "+test=reset",
-      "+test=fill_starve"
+      "+test=fill_starve",
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

@@ -427,10 +427,10 @@ An update sets the ray's tmax to the smaller of the held value and the new one
 (a negative value is taken as +0). It is seen by every node test whose first
 beat reaches the tile after the update is written, and a node already in the
 tile may still use the older value. An update for a slot that is not in flight
-is dropped. The primitive tester sends updates only for rays from which it
-has received a message. An update for a slot whose new ray has not yet sent
-any message may be dropped or applied to that ray, in either order with the
-packet, and the block gives no guarantee which.
+is dropped. An update that arrives before the block has taken its ray's
+packet from the input buffer is therefore dropped, and one that arrives after
+is applied. The primitive tester cannot see which, so it sends updates only
+for rays from which it has received a message.
 
 The primitive tester sends one done acknowledge for each done message, after
 the ray's last update. The acknowledge frees the slot. An acknowledge for a

@@ -41,3 +41,5 @@ reason = "the top's scan flops are swapped in and stitched after synthesis, ahea
 
 [power]
 workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

@@ -1,0 +1,268 @@
+Top-level verification
+======================
+
+The top-level testbench ``tb/rbt_top_tb.sv`` drives one ``rbt_top`` (instance
+``dut``, default parameters) from models of its three neighbours and checks
+every output in every cycle against the Krazel-RBT interface note and the
+Krazel-RBT treelet protocol note. Expected results come from the reference
+model. ``tests/gen_top_scenes.py`` builds each run's scene, sends every ray
+through the model and writes the results to ``tests/cases/top_RUN_*.hex``,
+which the bench reads with ``$readmemh``. The bench has no DPI, writes no
+file and reaches nothing inside the design.
+
+Bench structure
+---------------
+
+All bench activity happens at the falling clock edge. The outputs of the
+cycle are stable then, so the bench checks them, chooses its inputs for the
+coming rising edge and knows at once which transfers that edge makes. This
+also lets the primitive tester answer a done message in the cycle it is
+offered. Every input is held with the same data until its transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - Dispatch
+     - In an ordered run it sends the stream as listed, including packets for
+       slots that are still in flight, so holding them is left to the block.
+       An entry can wait for an idle gap, for a number of cycles after
+       another ray started, for a beat of the fill in progress, or until no
+       ray is in flight. In a pooled run it keeps a queue for each tile and
+       gives each ray a free slot of that tile, the least used one, so that
+       the slots stay busy. A configuration packet with random ignored bits
+       goes in front of any ray that needs another root or widening than the
+       last one sent, and the dispatch stays on one tile while it can, to
+       keep these rare.
+   * - Primitive tester
+     - Accepts leaf messages under the run's ``leaf_ready`` pattern, which
+       can change in phases and can be held low for a set time from a ray's
+       start. It sends each ray's scripted tmax updates and then one
+       acknowledge for each done message after the ray's last update, with
+       the script's delay and random ignored bits. Scripts can also send an
+       acknowledge before the done message and updates or acknowledges for
+       idle slots.
+   * - L1
+     - Accepts miss requests under the run's ``miss_ready`` pattern and
+       returns the 64 beats of each treelet in request order, after the
+       treelet's latency and under the run's ``fill_valid`` pattern.
+   * - Reset
+     - Drives ``rst_n`` low for eight cycles at the start, and for four to
+       twelve cycles at the run's reset triggers: a number of done messages,
+       a beat of a fill, a miss whose first beat is still owed, or a miss
+       request held by ``miss_ready``. At each assertion the tester and the
+       L1 drop every owed answer. Transfers in the cycle ``rst_n`` falls and
+       the two after it are void: the block's messages are ignored and the
+       bench's packets and updates are offered again. Each reset starts a new
+       epoch with its own rays and its own treelet contents.
+
+A packet for a slot in flight may be taken into the block's input registers
+and wait there. The bench therefore starts each ray, in stream order, at the
+earliest point the block could: at its transfer, or at the acknowledge that
+frees its slot. A message for a slot whose ray has not started is an error.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Output handshakes (interface note, Top-level ports)
+     - ``leaf_valid`` and ``miss_valid`` that were high without a transfer
+       stay high with the same data
+   * - Reset (interface note, Reset)
+     - transfers in the cycle ``rst_n`` falls and the two after it are void
+       and offered again; from then until the first cycle after ``rst_n`` is
+       sampled high every ready and valid output is low, while the bench
+       offers a ray packet and a tmax update; all three ready outputs are
+       high by the third cycle after ``rst_n`` is sampled high
+   * - Leaf requests and done messages (Traversal, Leaf port)
+     - every message bit-exact against the model in the ray's own order;
+       no message for a slot that is not in flight, or after the ray's done
+       message; the done message only after the last request
+   * - Ray packet held for a busy slot (Ray packet, tmax port)
+     - a ray's messages must follow its own model results, which fails if
+       it starts before the acknowledge or sees an update meant for the ray
+       before it
+   * - Treelet tags cleared by reset (Reset)
+     - every treelet that all of a ray's possible traversals read has been
+       filled since the last reset when its done message arrives
+   * - Miss requests (Miss and fill ports; protocol note, Normal operation)
+     - bits [31:27] zero, a treelet of the scene, at most four outstanding,
+       and no second request for a treelet whose fill is still owed
+   * - Fill progress (Miss and fill ports)
+     - in ``fill_starve``, no beat waits more than 40 cycles
+   * - Retry after a release (protocol note, D2)
+     - in ``races``, a ray on an absent treelet has its miss request sent
+       within 400 cycles while every other slot is held
+   * - End of run
+     - every ray finished and acknowledged, no valid output high; in
+       ``workload`` and ``random`` every slot used, in ``backpressure`` every
+       slot used twice
+
+A ray without tmax updates has one expected message sequence. An update
+takes effect at some node test after it is sent, and the bench cannot see
+which. A ray has one node in the tile at a time, so its node tests split
+into those before the update is written and those after. The generator runs
+the model once for each node at which an update can first take effect (for
+two updates, each pair of nodes) and keeps the distinct sequences, at most 64
+a ray. The bench keeps, for each slot, the sequences that still agree with
+the messages received, and fails when none is left or when the done message
+ends none of them. The tester sends an update only after the ray's ``n``-th
+message, so it can act only after the node that sent that message. An update
+for an idle slot may reach the slot's next ray, so the bench gives such
+updates a value that changes nothing.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=RUN``, and takes its clock period
+from ``+period_ns``. ``+verbose`` lists every ray start, done message, tmax
+word, miss request and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scene and stimulus
+     - Covers
+   * - ``workload``
+     - One short ray into each of 31 treelets loads the node buffer. Then
+       all 128 slots get one ray each, pooled by tile. Each ray goes twice
+       round a 120-node loop in its tile's own node bank, one hit internal
+       child a node and a leaf request every 16 nodes, with ``leaf_ready``
+       high. Prints ``node_tests_per_kcycle``.
+     - Budgets (rate); review case 8
+   * - ``random``
+     - Pooled dispatch of 384 random rays, some with a negative or nonzero
+       tmin and an infinite tmax, into a random BVH of 11 treelets, with a
+       40-cycle fill latency and ``fill_valid`` high three cycles in four.
+       Prints ``random_node_tests_per_kcycle``.
+     - Traversal, Miss and fill ports; review case 8
+   * - ``thrash``
+     - 49 treelets, more than the 32 slots, with random and then stretched
+       ``leaf_ready``. A forest of one-treelet trees replaces slots while
+       other rays wait. Two pushing rays descend through six and five other
+       treelets and then pop the far child of the root, one in the root's
+       treelet, which is replaced and requested again meanwhile, the other at
+       the next address across a treelet boundary.
+     - Node address and treelets; review cases 2, 6, 9
+   * - ``backpressure``
+     - Eight rays on one root wait for a 200-cycle fill, wake together,
+       return leaf hits in all four lanes in one cycle while ``leaf_ready``
+       is low, and look up one absent treelet in the same cycle. The 32 rays
+       of lane 0 each end with a leaf request and a done message while
+       ``leaf_ready`` is held low for 500 cycles. Then 256 random rays, two in
+       each slot, with ``leaf_ready``, ``miss_ready`` and ``fill_valid``
+       toggling every cycle, then long low stretches of ``leaf_ready``.
+     - Leaf port; review cases 1, 7; protocol P3, P4, P5
+   * - ``config``
+     - Two trees with configuration packets between groups of rays. A ray
+       whose root treelet arrives 250 cycles late keeps its root and widening
+       while two configurations pass behind it. Rays whose tmax lies three
+       ulps below a child's entry distance hit the child only at a widening of
+       three or more.
+     - Configuration packet, Widening and the slab test
+   * - ``overflow``
+     - Trees nine levels deep that push at every level. One kind overflows at
+       the ninth push, one overflows after a miss at full depth, and one
+       reaches full depth behind a miss with no push and ends normally after
+       eight pops.
+     - Traversal; review case 6
+   * - ``tmax``
+     - Ordered stream with updates after the first, second or third leaf
+       request, two updates in one ray, late updates and one in the cycle of
+       the done message, acknowledges delayed by up to 120 cycles with the
+       next packet for the slot offered at once, acknowledges before the done
+       message, a stray update and a stray acknowledge for idle slots, and
+       negative updates.
+     - tmax port, Ray packet; review case 4; protocol M4
+   * - ``distant``
+     - Origins from 3,000 to 10^38 away on each axis, infinite and NaN
+       origins, and zero, denormal, huge, infinite and NaN direction
+       components, so that nodes saturate and report every non-empty child.
+     - Align, Reciprocal format; review case 5
+   * - ``reset``
+     - Four resets: after 20 done messages with a nonzero root and widening
+       and tmax updates still owed, after a miss and before its first beat,
+       at beat 20 of a fill, and with a second miss request held back and
+       then taken in the reset window. Each epoch has different treelet
+       contents, and the first ray after the first reset reuses the slot of a
+       ray whose update was dropped. During each reset the bench offers a ray
+       packet and a stray tmax update, which are taken in the first cycle
+       that ready is high.
+     - Reset; review case 3; protocol M1, M2, M3
+   * - ``fill_starve``
+     - Chains at full rate in every bank, with four rays whose roots sit in
+       node 31 (bank 7) of absent treelets, read by even tiles while tile 7
+       reads bank 7, after 28 other treelets have filled the node buffer.
+     - Miss and fill ports; protocol P1, P7
+   * - ``races``
+     - All 32 slots held by rays whose leaf requests wait, and a 33rd
+       treelet that must be taken after the releases. A ray that keeps its
+       treelet while 40 others pass through. Second lookups on a treelet
+       from 8 cycles before to 3 cycles after its last beat. Then twelve
+       rounds with 31 slots held, a ray walking one treelet, and a ray on an
+       absent treelet started at offsets from 0 to 55 cycles after it.
+     - protocol M5, M6, P2, P3, P6, P8
+
+One run is left free for later cases.
+
+Throughput estimate
+-------------------
+
+The bench cannot count node tests inside the block, so it counts them from
+the leaf requests. For every expected message the model gives the number of
+node tests the ray has done when the message is sent, so each message
+advances a running count by the ray's tests since its previous message. At a
+window edge a ray's progress is interpolated between its messages before and
+after the edge. A ray with no message yet counts none in the workload,
+because a tile holds more rays than it issues and a waiting ray has not
+started, and is interpolated from its start in the random run.
+
+In the workload the window opens once all 128 measured rays are in flight
+and every tile has at least eleven of them issuing (shown by a first leaf
+request), which is what a 22-cycle node loop needs to fill a tile. It closes
+at the first done message of a measured ray, so every slot is in flight and
+every treelet resident throughout. The bench fails if the window is shorter
+than 2,000 cycles. The estimate was checked once against a count of beat-0
+cycles at the tile ports, in a copy of the bench that reads them: both gave
+17,148 node tests in 4,287 cycles. The random run measures between its 32nd
+and 320th done messages.
+
+Where the interface note leaves a bound open
+--------------------------------------------
+
+- A fill beat is taken to be accepted within 40 cycles in ``fill_starve``.
+- A ray on an absent treelet is taken to request it within 400 cycles once a
+  slot is free.
+
+Not checked
+-----------
+
+- An update that the block loses. Every set of sequences that an update can
+  leave includes the one with the update taking effect after the last node,
+  because the interface note gives no time by which an accepted update is
+  written.
+- ``leaf_data`` and ``miss_data`` while their valid is low, and
+  ``scan_out``. Scan shift is simulated by its own script.
+- Whether the sweeps in ``races`` hit the exact cycles of the protocol
+  cases. They cover a range of offsets, and the outcome is checked whatever
+  the timing.
+
+Building and running
+--------------------
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module rbt_top_tb rtl/*.sv tb/fakeram*.sv tb/rbt_top_tb.sv
+   obj_dir/Vrbt_top_tb +test=workload +period_ns=1
+
+A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
+FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
+``races``), or after 20 errors. All eleven runs take about 3 s together.
+``python3 tests/gen_top_scenes.py`` rewrites every scene, and
+``python3 tests/gen_top_scenes.py RUN`` one of them.
