@@ -1,0 +1,464 @@
+// Traversal lane: results of two tiles, stack bank, leaf queue and next-node look-up.
+module rbt_trav_lane #(
+  parameter logic [1:0] LANE = 2'd0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // results of tiles 2k and 2k+1
+  input  logic [1:0]       res_valid,
+  input  logic [1:0][3:0]  res_slot,
+  input  logic [1:0][3:0]  res_hit,
+  input  logic [1:0][7:0]  res_order,
+  input  logic [1:0][39:0] res_refs,
+  input  logic [1:0][95:0] res_offset,
+
+  // stack bank
+  output logic             stack_ce,
+  output logic             stack_we,
+  output logic [7:0]       stack_addr,
+  output logic [191:0]     stack_wdata,
+  input  logic [191:0]     stack_rdata,
+
+  // pops started by the scheduler
+  input  logic             repop_valid,
+  input  logic [4:0]       repop_ray,
+  input  logic             repop_hold,
+  output logic             repop_take,
+
+  // treelet look-up port
+  output logic             lookup_valid,
+  output logic [26:0]      lookup_treelet,
+  output logic             lookup_hold,
+  input  logic             lookup_ready,
+  input  logic             lookup_parked,
+  input  logic [4:0]       lookup_slot,
+  input  logic             lookup_retry,
+  output logic             drop_valid,
+  output logic [4:0]       drop_slot,
+
+  // treelet slot held by each ray of the lane
+  input  logic [31:0][4:0] ray_slot,
+
+  // ray updates
+  output logic             update_valid,
+  output logic [4:0]       update_ray,
+  output logic             update_ready,
+  output logic             update_parked,
+  output logic             update_popwait,
+  output logic             update_write,   // waits for its ray-state write
+  output logic             update_done,
+  output logic             update_pop,
+  output logic             update_retry,
+  output logic [4:0]       update_slot,
+  output logic [4:0]       update_index,
+
+  // candidate for the pick in the next cycle
+  output logic             fresh_valid,
+  output logic [4:0]       fresh_ray,
+  output logic [4:0]       fresh_slot,
+  output logic [4:0]       fresh_index,
+  output logic             fresh_pop,
+
+  // issue of one of the lane's rays, one cycle after its start
+  input  logic             grant_valid,
+  input  logic [4:0]       grant_ray,
+  input  logic             grant_fresh,
+  input  logic             grant_deep,
+  output logic [95:0]      pop_offset,     // offset of the last cycle's candidate
+
+  // stack depth limit
+  output logic [31:0]      deep,           // ray holds eight entries
+  output logic             deep_busy,      // a node of a deep ray is outstanding
+
+  // deep park to ray state
+  output logic             park_valid,
+  output logic [6:0]       park_slot,
+  output logic [31:0]      park_node,
+  input  logic             park_grant,
+
+  // leaf messages
+  output logic [31:0]      leaf_pending,
+  output logic             head_valid,
+  output logic [63:0]      head_data,
+  input  logic             head_take
+);
+
+  localparam logic [1:0] OP_DESCEND = 2'd0;
+  localparam logic [1:0] OP_POP     = 2'd1;
+  localparam logic [1:0] OP_DONE    = 2'd2;
+
+  logic [31:0][3:0] depth;
+  logic [31:0][1:0] consumed;
+
+  // Child taken as the k-th internal hit in entry order.
+  function automatic logic [1:0] child_at(input logic [7:0] order, input logic [3:0] hit,
+                                          input logic [1:0] k);
+    logic [1:0] ahead;
+    child_at = 2'd0;
+    ahead = 2'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (hit[order[2*j +: 2]]) begin
+        if (ahead == k)
+          child_at = order[2*j +: 2];
+        ahead = ahead + 2'd1;
+      end
+    end
+  endfunction
+
+  // RESULT REGISTER
+  logic        result_valid;
+  logic [4:0]  result_ray;
+  logic [3:0]  result_hit;
+  logic [7:0]  result_order;
+  logic [39:0] result_refs;
+  logic [95:0] result_offset;
+  logic        from_odd;
+
+  assign from_odd = res_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= |res_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    result_ray <= {res_slot[from_odd], from_odd};
+    result_hit <= res_hit[from_odd];
+    result_order <= res_order[from_odd];
+    result_refs <= res_refs[from_odd];
+    result_offset <= res_offset[from_odd];
+  end
+
+  // STAGE 1: DECODE AND STACK ACCESS
+  logic [3:0]  internal;
+  logic [3:0]  leaf;
+  logic [3:0]  internal_hit;
+  logic [3:0]  leaf_hit;
+  logic [3:0]  carry;
+  logic [19:0] child_index;
+  logic [1:0]  rank [4];
+  logic [2:0]  hit_count;
+  logic [26:0] treelet_low;
+  logic [26:0] treelet_high;
+  logic [3:0]  result_depth;
+  logic [1:0]  result_consumed;
+  logic        finish_normal;
+  logic        finish_overflow;
+  logic        descend;
+  logic        pop;
+  logic        push;
+  logic [191:0] entry;
+  logic [3:0]  repop_depth;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      internal[c] = result_refs[2*c +: 2] == 2'd1;
+      leaf[c] = result_refs[2*c +: 2] == 2'd2;
+    end
+    internal_hit = result_hit & internal;
+    leaf_hit = result_hit & leaf;
+    hit_count = 3'(internal_hit[0]) + 3'(internal_hit[1]) + 3'(internal_hit[2]) + 3'(internal_hit[3]);
+    rank[0] = 2'd0;
+    rank[1] = 2'(internal[0]);
+    rank[2] = 2'(internal[0]) + 2'(internal[1]);
+    rank[3] = 2'(internal[0]) + 2'(internal[1]) + 2'(internal[2]);
+    for (int c = 0; c < 4; c++)
+      {carry[c], child_index[5*c +: 5]} = 6'(result_refs[12:8]) + 6'(rank[c]);
+  end
+
+  assign treelet_low = result_refs[39:13];
+  assign treelet_high = result_refs[39:13] + 27'd1;
+  assign result_depth = depth[result_ray];
+  assign result_consumed = consumed[result_ray];
+  assign finish_normal = hit_count == 3'd0 && result_depth == 4'd0;
+  assign finish_overflow = hit_count > 3'd1 && result_depth == 4'd8;
+  assign pop = hit_count == 3'd0 && result_depth != 4'd0;
+  assign descend = hit_count != 3'd0 && !finish_overflow;
+  assign push = descend && result_depth != 4'd8;
+  assign repop_depth = depth[repop_ray];
+
+  // Every descend below depth eight writes its entry, with the nearest child
+  // not yet taken, so that a miss can wait on the stack at no extra access.
+  assign entry = {4'd0, result_consumed, result_order, internal_hit, carry, child_index,
+                  treelet_high, treelet_low, result_offset};
+
+  logic [1:0]  nearest;
+  logic [4:0]  descend_index;
+  logic [26:0] descend_treelet;
+
+  assign nearest = child_at(result_order, internal_hit, 2'd0);
+  assign descend_index = child_index[5*nearest +: 5];
+  assign descend_treelet = carry[nearest] ? treelet_high : treelet_low;
+
+  assign repop_take = repop_valid && !result_valid;
+
+  always_comb begin
+    stack_ce = 1'b0;
+    stack_we = 1'b0;
+    stack_addr = {repop_ray, 3'(repop_depth - 4'd1)};
+    if (result_valid) begin
+      stack_ce = push || pop;
+      stack_we = push;
+      stack_addr = {result_ray, push ? result_depth[2:0] : 3'(result_depth - 4'd1)};
+    end else if (repop_valid) begin
+      stack_ce = 1'b1;
+    end
+  end
+
+  assign stack_wdata = entry;
+
+  // STAGE 2 REGISTER
+  logic         op2_valid;
+  logic [1:0]   op2_kind;
+  logic [4:0]   op2_ray;
+  logic [4:0]   op2_index;
+  logic [26:0]  op2_treelet;
+  logic [3:0]   op2_depth;
+  logic         op2_multi;
+  logic         op2_hold;
+  logic         op2_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      op2_valid <= 1'b0;
+    else
+      op2_valid <= result_valid || repop_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      op2_ray <= result_ray;
+      op2_kind <= descend ? OP_DESCEND : pop ? OP_POP : OP_DONE;
+      op2_depth <= result_depth;
+      op2_multi <= hit_count > 3'd1;
+      op2_hold <= 1'b0;
+      op2_result <= 1'b1;
+    end else begin
+      op2_ray <= repop_ray;
+      op2_kind <= OP_POP;
+      op2_depth <= repop_depth;
+      op2_multi <= 1'b0;
+      op2_hold <= repop_hold;
+      op2_result <= 1'b0;
+    end
+    op2_index <= descend_index;
+    op2_treelet <= descend_treelet;
+  end
+
+  // STAGE 2: NEXT CHILD OF A POP
+  logic [1:0]   take;
+  logic [1:0]   child;
+  logic [3:0]   entry_hit;
+  logic [3:0]   entry_carry;
+  logic [4:0]   entry_index [4];
+  logic [2:0]   entry_count;
+  logic [4:0]   next_index;
+  logic [26:0]  next_treelet;
+  logic         exhaust;
+
+  assign take = consumed[op2_ray];
+  assign entry_hit = stack_rdata[177:174];
+  assign entry_carry = stack_rdata[173:170];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      entry_index[c] = stack_rdata[150 + 5*c +: 5];
+    entry_count = 3'(entry_hit[0]) + 3'(entry_hit[1]) + 3'(entry_hit[2]) + 3'(entry_hit[3]);
+  end
+
+  assign child = child_at(stack_rdata[185:178], entry_hit, take);
+  assign next_index = op2_kind == OP_POP ? entry_index[child] : op2_index;
+  assign next_treelet = op2_kind != OP_POP ? op2_treelet
+                        : entry_carry[child] ? stack_rdata[149:123] : stack_rdata[122:96];
+  assign exhaust = 3'(take) + 3'd1 == entry_count;
+
+  // STAGE 3 REGISTER
+  logic         op3_valid;
+  logic [1:0]   op3_kind;
+  logic [4:0]   op3_ray;
+  logic [4:0]   op3_index;
+  logic [26:0]  op3_treelet;
+  logic [95:0]  op3_offset;
+  logic         op3_exhaust;
+  logic [1:0]   op3_below;
+  logic [3:0]   op3_depth;
+  logic         op3_multi;
+  logic         op3_hold;
+  logic         op3_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      op3_valid <= 1'b0;
+    else
+      op3_valid <= op2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    op3_kind <= op2_kind;
+    op3_ray <= op2_ray;
+    op3_index <= next_index;
+    op3_treelet <= next_treelet;
+    op3_depth <= op2_depth;
+    op3_multi <= op2_multi;
+    op3_hold <= op2_hold;
+    op3_result <= op2_result;
+    op3_offset <= stack_rdata[95:0];
+    op3_exhaust <= exhaust;
+    op3_below <= stack_rdata[187:186];
+  end
+
+  // STAGE 3: LOOK-UP
+  logic op3_descend;
+  logic op3_pop;
+  logic deep_descend;
+  logic failed;
+  logic park_load;
+
+  assign lookup_valid = op3_valid && op3_kind != OP_DONE;
+  assign lookup_treelet = op3_treelet;
+  assign lookup_hold = op3_hold;
+  assign drop_valid = op3_valid && op3_result;
+  assign drop_slot = ray_slot[op3_ray];
+
+  assign op3_descend = op3_kind == OP_DESCEND;
+  assign op3_pop = op3_kind == OP_POP;
+  assign deep_descend = op3_descend && op3_depth == 4'd8;
+  assign failed = !lookup_ready && !lookup_parked;
+  assign park_load = op3_valid && deep_descend && failed;
+
+  // A descend that misses below depth eight waits as a pop of its own entry.
+  always_comb begin
+    update_valid = op3_valid;
+    update_ray = op3_ray;
+    update_ready = lookup_valid && lookup_ready;
+    update_parked = lookup_valid && lookup_parked;
+    update_popwait = lookup_valid && failed && !deep_descend;
+    update_write = park_load;
+    update_done = op3_valid && op3_kind == OP_DONE;
+    update_pop = op3_pop || (op3_descend && !lookup_ready && !deep_descend);
+    update_retry = lookup_retry;
+    update_slot = lookup_slot;
+    update_index = op3_index;
+  end
+
+  // FRESH CANDIDATE AND POP OFFSET
+  logic        fresh_exhaust;
+  logic [1:0]  fresh_below;
+  logic [95:0] fresh_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fresh_valid <= 1'b0;
+    else
+      fresh_valid <= lookup_valid && lookup_ready;
+  end
+
+  logic [4:0]  commit_ray;
+  logic        commit_pop;
+  logic        commit_exhaust;
+  logic [1:0]  commit_below;
+
+  always_ff @(posedge clk) begin
+    fresh_ray <= op3_ray;
+    fresh_slot <= lookup_slot;
+    fresh_index <= op3_index;
+    fresh_pop <= op3_pop;
+    fresh_exhaust <= op3_exhaust;
+    fresh_below <= op3_below;
+    fresh_offset <= op3_offset;
+    pop_offset <= fresh_offset;
+    commit_ray <= fresh_ray;
+    commit_pop <= fresh_pop;
+    commit_exhaust <= fresh_exhaust;
+    commit_below <= fresh_below;
+  end
+
+  // DEPTH AND CONSUMED COUNT
+  logic pop_commit;
+
+  assign pop_commit = grant_valid && grant_fresh && commit_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth <= '0;
+      consumed <= '0;
+    end else begin
+      if (op3_valid && op3_descend && op3_depth != 4'd8 && !(lookup_ready && !op3_multi)) begin
+        depth[op3_ray] <= op3_depth + 4'd1;
+        consumed[op3_ray] <= {1'b0, lookup_ready};
+      end
+      if (pop_commit) begin
+        if (commit_exhaust) begin
+          depth[commit_ray] <= depth[commit_ray] - 4'd1;
+          consumed[commit_ray] <= commit_below;
+        end else begin
+          consumed[commit_ray] <= consumed[commit_ray] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 32; q++)
+      deep[q] = depth[q] == 4'd8;
+  end
+
+  // DEEP NODE THROTTLE AND PARK
+  // One node of a ray at depth eight is outstanding at a time, so that its
+  // ray-state park never waits behind another one of this lane.
+  logic [4:0] deep_ray;
+  logic       deep_held;
+  logic       deep_start;
+
+  assign deep_start = grant_valid && grant_deep;
+  assign deep_busy = deep_held || deep_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deep_held <= 1'b0;
+      park_valid <= 1'b0;
+    end else begin
+      if (deep_start)
+        deep_held <= 1'b1;
+      else if (op3_valid && op3_result && op3_ray == deep_ray && !park_load)
+        deep_held <= 1'b0;
+      else if (park_grant)
+        deep_held <= 1'b0;
+      if (park_load)
+        park_valid <= 1'b1;
+      else if (park_grant)
+        park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deep_start)
+      deep_ray <= grant_ray;
+    if (park_load) begin
+      park_slot <= {op3_ray[4:1], LANE, op3_ray[0]};
+      park_node <= {op3_treelet, op3_index};
+    end
+  end
+
+  // LEAF QUEUE
+  rbt_leaf_queue #(.LANE(LANE)) u_leaf_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write_valid (result_valid && |leaf_hit),
+    .write_ray   (result_ray),
+    .write_base  (result_refs[39:8]),
+    .write_mask  (leaf_hit),
+    .write_order (result_order),
+    .done_valid  (result_valid && (finish_normal || finish_overflow)),
+    .done_ray    (result_ray),
+    .done_status (finish_overflow),
+    .pending     (leaf_pending),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_take   (head_take)
+  );
+
+endmodule

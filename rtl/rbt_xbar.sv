@@ -1,0 +1,92 @@
+// Node crossbar: bank select into each tile's launch register, with the ray's sideband.
+module rbt_xbar (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [7:0][127:0] bank_rdata,
+
+  // start control: the bank in the start cycle, the rest one cycle after
+  input  logic [7:0][7:0]   start_bank,      // one-hot in the start cycle, else zero
+  input  logic [7:0][3:0]   launch_slot,
+  input  logic [7:0]        launch_first,
+  input  logic [7:0]        launch_load,
+  input  logic [3:0]        offset_pop,
+  input  logic [3:0]        offset_first,
+  input  logic              first_macro,
+
+  // offset and context sources
+  input  logic [3:0][95:0]  pop_offset,
+  input  logic [1:0][255:0] raystate_rdata,
+
+  // tile node ports
+  output logic [7:0]        node_valid,
+  output logic [7:0]        node_beat,
+  output logic [7:0][3:0]   node_slot,
+  output logic [7:0][127:0] node_data,
+  output logic [7:0]        node_first,
+  output logic [7:0]        node_load_offset,
+  output logic [3:0][95:0]  node_offset,     // one register for the two tiles of a lane
+  output logic [127:0]      node_ctx         // one register for all tiles
+);
+
+  logic [7:0]      launch_valid;
+  logic [7:0][7:0] select;
+
+  // LAUNCH REGISTERS
+  // The select register holds the start bank for both beats, and drives the
+  // AND-OR below straight from its output.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid <= '0;
+      select <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        launch_valid[t] <= |start_bank[t];
+        if (|start_bank[t])
+          select[t] <= start_bank[t];
+        else if (!launch_valid[t])
+          select[t] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_valid <= '0;
+      node_beat <= '0;
+    end else begin
+      node_valid <= launch_valid | (node_valid & ~node_beat);
+      node_beat <= node_valid & ~node_beat;
+    end
+  end
+
+  // Written as a flat AND-OR of the eight banks, which maps to far fewer
+  // cells than an indexed select.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      for (int i = 0; i < 128; i++)
+        node_data[t][i] <= (select[t][0] & bank_rdata[0][i] | select[t][1] & bank_rdata[1][i]
+                            | select[t][2] & bank_rdata[2][i])
+                           | (select[t][3] & bank_rdata[3][i] | select[t][4] & bank_rdata[4][i]
+                              | select[t][5] & bank_rdata[5][i])
+                           | (select[t][6] & bank_rdata[6][i] | select[t][7] & bank_rdata[7][i]);
+      if (launch_valid[t])
+        node_slot[t] <= launch_slot[t];
+      node_first[t] <= launch_valid[t] && launch_first[t];
+      node_load_offset[t] <= launch_valid[t] && launch_load[t];
+    end
+  end
+
+  // OFFSET AND CONTEXT
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (offset_pop[k])
+        node_offset[k] <= pop_offset[k];
+      else if (offset_first[k])
+        node_offset[k] <= raystate_rdata[first_macro][95:0];
+    end
+    if (|offset_first)
+      node_ctx <= raystate_rdata[first_macro][223:96];
+  end
+
+endmodule
