@@ -103,8 +103,23 @@ Area
 The estimate was about 26,000 cells a tile and 18,000 at the top, 226,000 in
 all with the 18 SRAMs. The leaf queues (four lanes of 32 entries of about 50
 bits, about 6,400 flops) are expected to take the top past its estimate. The
-limits hold a level to twice its estimate when placed and to 1.5 times that in
-synthesis. The cell counts of the first synthesis are in the run records.
+limits hold a level to twice its estimate, and the synthesized netlist to 1.5
+times that.
+
+The first synthesis of the tile gave 65,405 cells (8,404 um2) at
+``BOXES_PER_CYCLE`` = 2 and 53,237 cells (6,976 um2) at 1. Registers are 36% of
+the area: the context table, the 16-stage pipeline of node data and sideband,
+and the product registers stay at one box a cycle, which therefore saves only
+19% of the cells while it halves the rate. The sizing rule of the first plan
+(the value nearest 26,000 cells) would give 1. We keep 2, the planned value:
+
+- both counts are more than twice the estimate, so neither meets the
+  estimate and the rule does not separate them on area;
+- at 2 the tile's 61,681 logic cells lie within the synthesis limit of 78,000;
+- the rate limits (4000 node tests per 1000 cycles at the top, 500 in the tile
+  bench) are written for 2.
+
+The top's count is recorded with its first synthesis in runs/.
 
 Timing
 ~~~~~~
@@ -142,10 +157,12 @@ Tile
 ~~~~
 
 The tile is logic only, at 60% utilization, about 1.8:1, routed on M2 to M6.
-At about 0.15 um2 a cell, 26,000 cells are 3,900 um2, which needs 6,500 um2 of
-core, about 60 x 108 um. The long (east) edge faces the spine and carries
-every signal pin on M4 and M6, with the clock at mid-height. The tile's power
-straps end on M6.
+The estimate (26,000 cells at about 0.15 um2, 3,900 um2, in 6,500 um2 of core)
+gave about 60 x 108 um. The first synthesis gave 8,404 um2 of cells, which at
+60% needs 14,006 um2 of core: 88.2 x 158.8 um at 1.8:1 (1,634 sites by 588
+rows), in a die of 89.3 x 160.9 um. The long (east) edge faces the spine and
+carries every signal pin on M4 and M6, with the clock at mid-height. The
+tile's power straps end on M6.
 
 Top
 ~~~
@@ -154,7 +171,8 @@ The top has two columns of four tiles either side of a central spine. The
 west column holds tiles 0, 2, 4 and 6 from north to south, and the east column
 tiles 1, 3, 5 and 7, placed mirrored so that their pin edge faces the spine.
 Row k holds tiles 2k and 2k+1. Channels between tiles are at most 12 um, so a
-column is about 4 x 108 + 3 x 12 = 468 um tall.
+column is about 4 x 160.9 + 3 x 12 = 680 um tall with the synthesized tile
+(468 um with the estimate).
 
 The spine is built in four row bands. Band k holds traversal lane k, stack
 bank k (one 256 x 128 and one 256 x 64 macro), node banks 2k and 2k+1, and the
