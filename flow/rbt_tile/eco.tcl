@@ -1,0 +1,22 @@
+# TIMING REPAIR ON THE TREE
+# Port budgets count from the built tree's mean arrival, so the SDC is read
+# again before setup and hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(RBT_SDC)
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+if { [catch { detailed_placement } message] } {
+  write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error $message
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,63 @@
+export RBT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RBT_LEVEL := $(RBT_ROOT)/flow/rbt_top
+include $(RBT_ROOT)/flow/common.mk
+
+# DESIGN
+export DESIGN_NAME = rbt_top
+export DESIGN_NICKNAME = rbt_top
+RBT_RTL ?= $(RBT_ROOT)/rtl
+export VERILOG_FILES = $(shell python3 $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_RTL))
+export SDC_FILE = $(RBT_ROOT)/constraints/rbt_top.sdc
+export RBT_SDC = $(SDC_FILE)
+ifneq ($(BOXES_PER_CYCLE),)
+export VERILOG_TOP_PARAMS = BOXES_PER_CYCLE $(BOXES_PER_CYCLE)
+endif
+
+# MACROS
+# The tile is a black box in synthesis. Placement and timing read its views
+# from the tile's own flow once they exist, and the placeholder built in the
+# top's folder until then. Its Liberty stays out of LIB_FILES, so that a new
+# tile view does not start the top's synthesis again.
+RBT_KIT_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+RBT_TILE_VIEWS ?= $(if $(wildcard $(RBT_ROOT)/build/rbt_tile/views/rbt_tile.lef),$(RBT_ROOT)/build/rbt_tile/views,$(RBT_ROOT)/build/rbt_top/tile_views)
+export RBT_TILE_VIEWS
+export SYNTH_BLACKBOXES = rbt_tile
+export SYNTH_CANONICALIZE_TCL = $(RBT_LEVEL)/canonicalize.tcl
+export ADDITIONAL_LEFS = $(foreach macro,$(RBT_KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(RBT_TILE_VIEWS)/rbt_tile.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(RBT_KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export RBT_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_slow.lib
+export RBT_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_fast.lib
+export RBT_TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# outline.tcl derives the die from the tile's outline, the channels between
+# tiles, the spine's logic channels (west, lane, east) and the end strips.
+export PRE_FLOORPLAN_TCL = $(RBT_LEVEL)/outline.tcl
+export RBT_TILE_CHANNEL = 5.4
+export RBT_SPINE_CHANNELS = 10.8 21.6 10.8
+export RBT_END_HEIGHT = 54.0
+export RBT_CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(RBT_LEVEL)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(RBT_LEVEL)/macros.tcl
+export RBT_SRAM_HOLD_ROOM = 3.24
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(RBT_LEVEL)/pdn.tcl
+
+# SCAN
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RBT_LEVEL)/scan_stitch.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
+export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

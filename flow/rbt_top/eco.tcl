@@ -1,0 +1,43 @@
+# SRAM CLOCKS
+# Each SRAM clock pin joins the clock net of the register nearest to it, so
+# that the bank is clocked from the register tree, slightly early for its read.
+set block [ord::get_db_block]
+set registers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    lappend registers [$inst findITerm CLK]
+  }
+}
+foreach name $::rbt_sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set best -1
+  foreach clock_pin $registers {
+    lassign [$clock_pin getAvgXY] found register_x register_y
+    set distance [expr { abs($register_x - $x) + abs($register_y - $y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest $clock_pin
+    }
+  }
+  $pin connect [$nearest getNet]
+  utl::info FLW 972 "cts: $name clocked from [[$nearest getNet] getName]"
+}
+
+# TIMING REPAIR ON THE TREE
+# Port budgets count from the built tree's mean arrival, so the SDC is read
+# again before setup and hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(RBT_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,102 @@
+# SCAN CHAINS
+# Top chain k runs from scan_in[k] through a share of the top's flops near
+# tile k and then into the tile's scan_in[0]. The RTL already joins the tile's
+# two chains and drives scan_out[k] from the second, so only the link from
+# the port to the tile moves here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rbt_tile" } {
+    if { ![regexp {u_tile(\d+)$} [$inst getName] -> index] } {
+      utl::error FLW 931 "scan: no tile number in [$inst getName]"
+    }
+    dict set tiles $index $inst
+  }
+}
+set chain_count [dict size $tiles]
+if { $chain_count != 8 } {
+  utl::error FLW 932 "scan: $chain_count tiles, 8 planned"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    if { ![$inst isPlaced] } {
+      utl::error FLW 933 "scan: [$inst getName] has no place yet"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y [$inst getName] $inst]
+  }
+}
+set total [llength $flops]
+if { $total < $chain_count } {
+  utl::error FLW 934 "scan: $total scan flops for $chain_count chains"
+}
+
+# SHARES
+# Four groups of equal size by height, north to south, one for each tile row,
+# and each group split into a west and an east half of equal size for tiles
+# 2k and 2k+1. Chains then differ by at most one flop.
+set by_height [lsort -integer -decreasing -index 1 [lsort -index 2 $flops]]
+set shares {}
+for { set row 0 } { $row < 4 } { incr row } {
+  set group [lrange $by_height [expr { $row * $total / 4 }] [expr { ($row + 1) * $total / 4 - 1 }]]
+  set group [lsort -integer -index 0 [lsort -index 2 $group]]
+  set half [expr { [llength $group] / 2 }]
+  dict set shares [expr { 2 * $row }] [lrange $group 0 [expr { $half - 1 }]]
+  dict set shares [expr { 2 * $row + 1 }] [lrange $group $half end]
+}
+
+proc driven_net { block iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "scan_[$inst getId]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# STITCH
+# Each share is taken in rows of RBT_SCAN_ROW_UM, serpentine, and in the
+# direction that ends at the row nearest the tile's scan input.
+set row_pitch [expr { round($::env(RBT_SCAN_ROW_UM) * $dbu) }]
+set lengths {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set tile [dict get $tiles $chain]
+  set tile_input [$tile findITerm "scan_in\[0\]"]
+  set pin_y [[$tile_input getBBox] yCenter]
+  set share [dict get $shares $chain]
+
+  set top_y [lindex [lsort -integer -decreasing -index 1 $share] 0 1]
+  set bottom_y [lindex [lsort -integer -index 1 $share] 0 1]
+  set southward [expr { abs($pin_y - $bottom_y) < abs($pin_y - $top_y) }]
+  set keyed {}
+  foreach entry $share {
+    lassign $entry x y name inst
+    set row [expr { $southward ? -($y / $row_pitch) : $y / $row_pitch }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along $name $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lindex $entry 3
+  }]
+
+  set net [$tile_input getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 935 "scan: [$tile getName]/scan_in\[0\] is not connected"
+  }
+  $tile_input disconnect
+  foreach flop $ordered {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [driven_net $block [$flop findITerm QN]]
+  }
+  $tile_input connect $net
+  lappend lengths [llength $ordered]
+}
+
+utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each ahead of its tile's chains"

@@ -1,0 +1,104 @@
+RBT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the SDFH swap.
+RBT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(RBT_DONT_USE)'
+
+# TILE
+TILE_WORK = $(RBT_ROOT)/build/rbt_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/$(FLOW_VARIANT)
+TILE_LOGS = $(TILE_WORK)/logs/asap7/rbt_tile/$(FLOW_VARIANT)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/rbt_tile/$(FLOW_VARIANT)
+TILE_FLOW = $(RBT_ROOT)/flow/rbt_tile
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
+TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_ROOT)/rtl 2>/dev/null)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-check tile-clean
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+
+# Each stage depends on its own scripts, so a change restarts the flow there.
+# Synthesis takes its clock period from ABC_CLOCK_PERIOD_IN_PS, so the SDC is
+# read again from the floorplan on, and a change to it restarts there.
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(RBT_ROOT)/scripts/rtl_files.py \
+		$(RBT_ROOT)/flow/synth.tcl $(RBT_ROOT)/flow/common.mk
+	@test -n "$(TILE_RTL)" || { echo "flow: no RTL hierarchy for rbt_tile under rtl/"; exit 1; }
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOW)/config.mk \
+		$(RBT_ROOT)/constraints/rbt_tile.sdc $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl \
+		$(RBT_ROOT)/flow/scan_swap.tcl
+	cp $(RBT_ROOT)/constraints/rbt_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/pins.tcl \
+		$(RBT_ROOT)/flow/scan_stitch.tcl
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/eco.tcl
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-route
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) gds
+
+# Views for the top: TILE_VIEW_STAGE=3_place lets the top start before the
+# tile is routed.
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEWS = $(TILE_WORK)/views
+tile-views: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+	for corner in slow fast typical; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			RBT_VIEW_ODB=$< RBT_VIEW_CORNER=$$corner RBT_VIEW_DIR=$(TILE_VIEWS) > /dev/null || exit 1; \
+	done
+	ls -l $(TILE_VIEWS)
+
+tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		RBT_CHECK_ODB=$(TILE_RESULTS)/2_floorplan.odb RBT_CHECK_STAGE=floorplan
+	$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=check_global \
+		RBT_CHECK_ODB=$< RBT_CHECK_STAGE=global
+	mkdir -p $(TILE_WORK)/ci
+	cp $< $(TILE_WORK)/ci/placed.odb
+
+tile-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.odb
+	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_tile \
+		--config $(TILE_FLOW)/config.mk --odb $< --synth $(TILE_RESULTS)/1_synth.odb
+
+tile-clean:
+	rm -rf $(TILE_WORK)/results/asap7/rbt_tile/$(FLOW_VARIANT) $(TILE_LOGS) $(TILE_REPORTS) \
+		$(TILE_WORK)/objects/asap7/rbt_tile/$(FLOW_VARIANT)
+
+# CI
+# The tile's flow through global placement, its constraint, macro and supply
+# checks, and the floorplan and scan targets.
+.PHONY: ci-flow check-floorplan tile-check-floorplan tile-timing
+ci-flow: tile-check
+check-floorplan: tile-check-floorplan
+
+# REPORTS
+TILE_STAGE ?= 3_place
+tile-timing: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
+		RBT_REPORT_ODB=$< > /dev/null
+	@grep -E "^(worst slack|tns|cells|Design area)" $(TILE_LOGS)/timing_$(TILE_STAGE).log
