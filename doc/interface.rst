@@ -374,8 +374,9 @@ A ray's done message follows its last leaf request. Each ray's leaf requests
 leave in the order of its node results. Messages of different rays can be in
 any order.
 
-A ray waits on a treelet miss with its next node and offset kept in ray state,
-so a miss never touches the stack.
+A ray that waits on a treelet miss keeps its next node without taking a stack
+entry of its own, so a miss never changes a ray's messages and never causes an
+overflow.
 
 Leaf port
 ---------
@@ -423,7 +424,9 @@ tmax port
    * - [39]
      - 1 for a done acknowledge
 
-An update sets the ray's tmax to the smaller of the held value and the new one
+``tmax_ready`` can fall while an update waits for its ray's first node test,
+because the tile holds no context for the ray before then. An update sets the
+ray's tmax to the smaller of the held value and the new one
 (a negative value is taken as +0). It is seen by every node test whose first
 beat reaches the tile after the update is written, and a node already in the
 tile may still use the older value. An update for a slot that is not in flight

@@ -56,9 +56,11 @@ The tile rebases the ray's offset to the node's corner, aligns it into the
 node's frame as fixed point, and runs the slab test on two children a cycle.
 Its result goes to traversal lane k (tiles 2k and 2k+1), which queues leaf
 requests, pushes or pops the ray's stack and resolves the next node's treelet.
-A ray whose next treelet is absent parks its next node in ray state while the
-treelet manager requests the treelet over the miss port, and it is woken when
-the last fill beat is written.
+A ray whose next treelet is absent parks while the treelet manager requests
+the treelet over the miss port, and it is woken when the last fill beat is
+written. The top's units, the node loop cycle by cycle, the ray phases and the
+arbitration rules are in the microarchitecture note (*Krazel-RBT top
+microarchitecture*).
 
 Tile pipeline
 -------------

@@ -25,8 +25,10 @@ internal hit) or from a pop. The manager resolves the node's treelet:
 The reference is held from resolution until that node's result returns from
 the tile, so a ray holds at most one reference, and a ray that is ready but
 not yet issued keeps its treelet. A slot is replaced only at a count of zero.
-A parked ray keeps its next node and offset in its ray-state word, so a miss
-never pushes onto the stack.
+A parked ray's next node never takes a stack entry of its own, so a miss
+cannot overflow the stack. Below depth 8 the node is recovered from the entry
+that its descend writes in any case, and at depth 8 it is kept in the ray's
+ray-state word (the microarchitecture note gives the details).
 
 Miss requests leave in queue order, and at most four misses are outstanding.
 A miss counts against the four from its allocation until the last beat of its

@@ -16,6 +16,7 @@ module rbt_leaf_queue #(
   input  logic        done_status,
 
   output logic [31:0] pending,        // ray has a leaf request queued
+  output logic [31:0] pending_next,   // the same after this cycle
 
   output logic        head_valid,
   output logic [63:0] head_data,
@@ -28,6 +29,9 @@ module rbt_leaf_queue #(
   logic [31:0]       done_status_bits;
 
   logic [31:0] waiting;
+  logic [43:0] pick_data;
+  logic        pick_leaf;
+  logic        pick_status;
   logic [4:0]  pointer;
   logic [4:0]  pick;
   logic [31:0] pick_hot;
@@ -42,6 +46,7 @@ module rbt_leaf_queue #(
   assign write_hot = write_valid ? 32'd1 << write_ray : 32'd0;
   assign done_hot = done_valid ? 32'd1 << done_ray : 32'd0;
   assign pending = entry_valid;
+  assign pending_next = (entry_valid & ~(load && pick_leaf ? pick_hot : 32'd0)) | write_hot;
   assign waiting = entry_valid | done_pending;
   assign load = pick_valid && (!head_valid || head_take);
 
@@ -56,9 +61,6 @@ module rbt_leaf_queue #(
   // A ray's done message leaves only after its leaf request.
   assign pick_slot = {pick[4:1], LANE, pick[0]};
 
-  logic [43:0] pick_data;
-  logic        pick_leaf;
-  logic        pick_status;
 
   always_comb begin
     pick_data = '0;
@@ -86,7 +88,7 @@ module rbt_leaf_queue #(
     end else begin
       if (load)
         pointer <= pick + 5'd1;
-      entry_valid <= (entry_valid & ~(load && pick_leaf ? pick_hot : 32'd0)) | write_hot;
+      entry_valid <= pending_next;
       done_pending <= (done_pending & ~(load && !pick_leaf ? pick_hot : 32'd0)) | done_hot;
       if (load)
         head_valid <= 1'b1;
@@ -105,5 +107,9 @@ module rbt_leaf_queue #(
     if (load)
       head_data <= message;
   end
+
+  // ASSERTIONS
+  // A ray with a queued request is not issued, so its entry is free at its next result.
+  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !entry_valid[write_ray]);
 
 endmodule

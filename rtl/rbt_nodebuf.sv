@@ -61,4 +61,9 @@ module rbt_nodebuf (
     );
   end
 
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !fill_valid || !read_valid[fill_bank] && !second_busy[fill_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) (read_valid & second_busy) == 8'd0);
+
 endmodule

@@ -39,6 +39,14 @@ module rbt_raystate (
   logic [1:0]        park_any;
   logic [1:0][1:0]   park_pick;
   logic [1:0]        park_rotate;
+  logic [1:0][5:0]   park_row;
+  logic [5:0]        park_rows [4];
+
+  for (genvar l = 0; l < 4; l++) begin : row
+    assign park_rows[l] = park_slot[l][5:0];
+  end
+
+  logic [1:0][31:0]  park_word;
 
   // ARBITRATION
   // Fixed order per macro: first issue, deep park, look-up read, record write.
@@ -60,6 +68,9 @@ module rbt_raystate (
             park_pick[m] = 2'(l);
     end
 
+    assign park_row[m] = park_rows[park_pick[m]];
+    assign park_word[m] = park_node[park_pick[m]];
+
     assign first_here[m] = first_valid && first_slot[6] == 1'(m);
     assign lookup_here[m] = !first_here[m] && !park_any[m] && lookup_valid[m];
     assign record_here[m] = !first_here[m] && !park_any[m] && !lookup_valid[m]
@@ -74,8 +85,8 @@ module rbt_raystate (
         addr[m] = first_slot[5:0];
       end else if (park_any[m]) begin
         we[m] = 1'b1;
-        addr[m] = park_slot[park_pick[m]][5:0];
-        wdata[m] = {park_node[park_pick[m]], 224'd0};
+        addr[m] = park_row[m];
+        wdata[m] = {park_word[m], 224'd0};
       end else if (!lookup_valid[m]) begin
         we[m] = record_here[m];
         addr[m] = record_slot[5:0];

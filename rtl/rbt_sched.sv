@@ -34,6 +34,8 @@ module rbt_sched #(
   input  logic [3:0][4:0]   fresh_slot,
   input  logic [3:0][4:0]   fresh_index,
   input  logic [3:0]        fresh_pop,
+  input  logic [3:0]        fresh_blocked,
+  input  logic [3:0]        fresh_deep,
   output logic [3:0]        grant_valid,
   output logic [3:0][4:0]   grant_ray,
   output logic [3:0]        grant_fresh,
@@ -110,12 +112,34 @@ module rbt_sched #(
   localparam logic [3:0] DONE    = 4'd7;   // done message queued
   localparam logic [3:0] SENT    = 4'd8;   // done message sent, waits for the acknowledge
 
+  // LANE INPUTS
+  // Copies as unpacked arrays, so that a field of one lane's entry can be
+  // selected with a loop index.
+  logic [4:0] lane_fresh_ray [4];
+  logic [4:0] lane_fresh_index [4];
+  logic [4:0] lane_update_ray [4];
+  logic [4:0] lane_repop_ray [4];
+  logic [127:0] deep_bits;
+  logic [127:0] leaf_bits;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_fresh_ray[k] = fresh_ray[k];
+      lane_fresh_index[k] = fresh_index[k];
+      lane_update_ray[k] = update_ray[k];
+      lane_repop_ray[k] = repop_ray[k];
+    end
+  end
+
+  assign deep_bits = deep;
+  assign leaf_bits = leaf_pending;
+
   // RAY TABLE
   logic [127:0][3:0] phase;
   logic [127:0]      first;
   logic [127:0]      pop;
   logic [127:0]      retry;
-  logic [127:0][4:0] index;
+  logic [4:0]        index [128];
 
   logic [127:0] deep_flat;
   logic [127:0] leaf_flat;
@@ -123,8 +147,8 @@ module rbt_sched #(
   always_comb begin
     for (int s = 0; s < 128; s++) begin
       slot_busy[s] = phase[s] != IDLE;
-      deep_flat[s] = deep[s[2:1]][{s[6:3], s[0]}];
-      leaf_flat[s] = leaf_pending[s[2:1]][{s[6:3], s[0]}];
+      deep_flat[s] = deep_bits[{s[2:1], s[6:3], s[0]}];
+      leaf_flat[s] = leaf_bits[{s[2:1], s[6:3], s[0]}];
     end
   end
 
@@ -160,12 +184,17 @@ module rbt_sched #(
   end
 
   // FILL SLOTS
+  // The block on new reads is registered from a wait of three, so it holds
+  // from the fourth waiting cycle on and reaches the start logic early.
   logic [2:0] fill_wait;
   logic [7:0] fill_block;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++)
-      fill_block[b] = fill_request && fill_wait == 3'd4 && fill_bank == 3'(b);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_block <= '0;
+    else
+      for (int b = 0; b < 8; b++)
+        fill_block[b] <= fill_request && !fill_write && fill_wait >= 3'd3 && fill_bank == 3'(b);
   end
 
   // START REQUESTS
@@ -173,10 +202,10 @@ module rbt_sched #(
   // candidate, which comes first.
   logic [7:0]      held_valid;
   logic [7:0][3:0] held_ray;
-  logic [7:0][4:0] held_slot;
-  logic [7:0][4:0] held_index;
+  logic [4:0]      held_slot [8];
+  logic [4:0]      held_index [8];
   logic [7:0]      held_first;
-  logic [7:0][15:0] held_hot;
+  logic [15:0]     held_hot [8];
   logic [7:0]      inhibit;
 
   logic [7:0]      request;
@@ -200,22 +229,17 @@ module rbt_sched #(
     for (int t = 0; t < 8; t++) begin
       if (starts(3'(t), cycle) && held_valid[t])
         wanted[held_index[t][2:0]] = 1'b1;
-      if (starts(3'(t), cycle) && fresh_valid[t >> 1] && fresh_ray[t >> 1][0] == 1'(t))
-        wanted[fresh_index[t >> 1][2:0]] = 1'b1;
+      if (starts(3'(t), cycle) && fresh_valid[t >> 1] && lane_fresh_ray[t >> 1][0] == 1'(t))
+        wanted[lane_fresh_index[t >> 1][2:0]] = 1'b1;
     end
   end
 
   assign fill_write = fill_request && !second_busy[fill_bank]
-                      && (fill_wait == 3'd4 || !wanted[fill_bank]);
+                      && (fill_block[fill_bank] || !wanted[fill_bank]);
 
-  logic [7:0] fill_taken;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++)
-      fill_taken[b] = fill_write && fill_bank == 3'(b);
-  end
-
-  assign bank_usable = ~second_busy & ~fill_block & ~fill_taken;
+  // A fill write outside its priority takes only a bank that no candidate
+  // wants, so it never meets a start.
+  assign bank_usable = ~second_busy & ~fill_block;
 
   always_comb begin
     requested = '0;
@@ -223,23 +247,21 @@ module rbt_sched #(
       logic [1:0] k;
       logic       fresh_here;
       logic       held_here;
-      logic [6:0] fresh_full;
       logic [6:0] held_full;
       k = 2'(t >> 1);
-      fresh_full = {fresh_ray[k][4:1], 2'(k), fresh_ray[k][0]};
       held_full = {held_ray[t], 3'(t)};
-      fresh_here = fresh_valid[k] && fresh_ray[k][0] == 1'(t) && bank_usable[fresh_index[k][2:0]]
-                   && !leaf_flat[fresh_full] && !(deep_flat[fresh_full] && deep_busy[k]);
+      fresh_here = fresh_valid[k] && lane_fresh_ray[k][0] == 1'(t) && bank_usable[lane_fresh_index[k][2:0]]
+                   && !fresh_blocked[k];
       held_here = held_valid[t] && bank_usable[held_index[t][2:0]]
                   && !(deep_flat[held_full] && deep_busy[k]);
       request[t] = starts(3'(t), cycle) && !inhibit[t] && (fresh_here || held_here);
       request_fresh[t] = fresh_here;
-      request_ray[t] = fresh_here ? fresh_ray[k][4:1] : held_ray[t];
-      request_bank[t] = fresh_here ? fresh_index[k][2:0] : held_index[t][2:0];
-      request_node[t] = fresh_here ? {fresh_slot[k], fresh_index[k][4:3]}
+      request_ray[t] = fresh_here ? lane_fresh_ray[k][4:1] : held_ray[t];
+      request_bank[t] = fresh_here ? lane_fresh_index[k][2:0] : held_index[t][2:0];
+      request_node[t] = fresh_here ? {fresh_slot[k], lane_fresh_index[k][4:3]}
                                    : {held_slot[t], held_index[t][4:3]};
       request_first[t] = !fresh_here && held_first[t];
-      request_deep[t] = fresh_here ? deep_flat[fresh_full] : deep_flat[held_full];
+      request_deep[t] = fresh_here ? fresh_deep[k] : deep_flat[held_full];
       request_pop[t] = fresh_here && fresh_pop[k];
       if (request[t])
         requested[request_bank[t]] = 1'b1;
@@ -305,14 +327,15 @@ module rbt_sched #(
   end
 
   // STAGE A
-  // Each tile starting in the next cycle picks a ready ray whose bank is not
-  // requested now, because that bank reads its second beat then.
+  // Each tile starting in the next cycle picks a ready ray whose bank no
+  // candidate of this cycle wants, because such a bank may read its second
+  // beat then, and which no fill beat holds.
   logic [7:0][3:0]  tile_ray_pointer;
-  logic [7:0][15:0] eligible;
+  logic [15:0]      eligible [8];
   logic [7:0]       eligible_any;
   logic [7:0]       pick_valid;
   logic [7:0][3:0]  pick_ray;
-  logic [7:0][15:0] pick_hot;
+  logic [15:0]      pick_hot [8];
 
   logic [7:0] predicted;
 
@@ -362,9 +385,11 @@ module rbt_sched #(
       index_read = '0;
       first_read = 1'b0;
       for (int i = 0; i < 16; i++) begin
-        slot_read = slot_read | ({5{pick_hot[t][i]}} & ray_slot[{4'(i), 3'(t)}]);
-        index_read = index_read | ({5{pick_hot[t][i]}} & index[{4'(i), 3'(t)}]);
-        first_read = first_read | (pick_hot[t][i] & first[{4'(i), 3'(t)}]);
+        logic pick_bit;
+        pick_bit = pick_hot[t][i];
+        slot_read = slot_read | ({5{pick_bit}} & ray_slot[{4'(i), 3'(t)}]);
+        index_read = index_read | ({5{pick_bit}} & index[{4'(i), 3'(t)}]);
+        first_read = first_read | (pick_bit & first[{4'(i), 3'(t)}]);
       end
       held_ray[t] <= pick_ray[t];
       held_hot[t] <= pick_hot[t];
@@ -397,39 +422,58 @@ module rbt_sched #(
   end
 
   // DEFERRED POPS
-  // The pop read leads the start by three cycles, so only rays of the tile
-  // that starts then are offered.
+  // A pop is offered to the lane one cycle after its pick, and its stack read
+  // leads the start by three cycles, so the pick takes rays of the tile that
+  // starts four cycles ahead. The ray on offer is left out of the pick.
   logic [3:0][4:0]  lane_pointer;
   logic [3:0][4:0]  starve;
   logic [2:0]       pop_start;
-  logic [3:0][31:0] pop_waiting;
-  logic [3:0][31:0] repop_hot;
+  logic [31:0]      pop_waiting [4];
+  logic [31:0]      pop_hot [4];
+  logic [31:0]      repop_hot [4];
+  logic [3:0]       pop_any;
+  logic [3:0][4:0]  pop_pick;
+  logic [3:0]       pop_hold;
 
-  assign pop_start = cycle + 3'd3;
+  assign pop_start = cycle + 3'd4;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int q = 0; q < 32; q++) begin
         logic [6:0] s;
         s = {4'(q >> 1), 2'(k), 1'(q)};
-        pop_waiting[k][q] = starts({2'(k), 1'(q)}, pop_start)
+        pop_waiting[k][q] = starts({2'(k), 1'(q)}, pop_start) && !(repop_valid[k] && repop_hot[k][q])
                             && ((phase[s] == READY && pop[s] && !leaf_flat[s])
                                 || (phase[s] == POPWAIT && retry[s]));
       end
-      repop_hold[k] = 1'b0;
+      pop_hold[k] = 1'b0;
       for (int q = 0; q < 32; q++)
-        repop_hold[k] = repop_hold[k] | (repop_hot[k][q] && phase[{4'(q >> 1), 2'(k), 1'(q)}] == READY);
+        pop_hold[k] = pop_hold[k] | (pop_hot[k][q] && phase[{4'(q >> 1), 2'(k), 1'(q)}] == READY);
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : deferred
     rbt_round_robin #(.WIDTH(32)) u_pick (
-      .request (pop_waiting[k]),
-      .pointer (lane_pointer[k]),
-      .valid    (repop_valid[k]),
-      .pick_hot (repop_hot[k]),
-      .pick     (repop_ray[k])
+      .request  (pop_waiting[k]),
+      .pointer  (lane_pointer[k]),
+      .valid    (pop_any[k]),
+      .pick_hot (pop_hot[k]),
+      .pick     (pop_pick[k])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      repop_valid <= '0;
+    else
+      repop_valid <= pop_any;
+  end
+
+  always_ff @(posedge clk) begin
+    repop_ray <= pop_pick;
+    repop_hold <= pop_hold;
+    for (int k = 0; k < 4; k++)
+      repop_hot[k] <= pop_hot[k];
   end
 
   // A pop that cannot get the lane's stack port stops both tiles of the lane
@@ -458,19 +502,31 @@ module rbt_sched #(
   end
 
   // RAY-STATE LOOK-UPS
-  // One address read a cycle, for a new ray's root or a deep park, and its
-  // look-up two cycles later on the treelet manager's own port.
-  logic [6:0]  engine_pointer;
-  logic [6:0]  engine_pick;
-  logic        engine_read;
-  logic [6:0]  engine_slot;
-  logic        engine_lookup;
-  logic [6:0]  engine_lookup_slot;
-  logic [31:0] engine_node;
-
+  // One address read a cycle, for a new ray's root or a deep park. The pick
+  // is registered and asks for the ray-state port in the next cycle. A ray
+  // that does not get the port goes back to waiting with its retry flag set.
+  // The look-up follows two cycles after the read on the treelet manager's
+  // own port, and its result reaches the table one cycle later.
+  logic [6:0]   engine_pointer;
+  logic [6:0]   engine_pick;
+  logic         engine_want;
+  logic [6:0]   engine_want_slot;
+  logic         engine_read;
+  logic [6:0]   engine_slot;
+  logic         engine_lookup;
+  logic [6:0]   engine_lookup_slot;
+  logic         engine_done;          // look-up result, applied a cycle later
+  logic [6:0]   engine_done_slot;
+  logic         engine_ready;
+  logic         engine_parked;
+  logic [4:0]   engine_tag_slot;
+  logic         engine_retry;
+  logic [4:0]   engine_index;
+  logic [31:0]  engine_node;
   logic [127:0] engine_waiting;
   logic [127:0] engine_hot;
   logic         engine_any;
+  logic         engine_lost;
 
   always_comb begin
     for (int s = 0; s < 128; s++)
@@ -478,17 +534,18 @@ module rbt_sched #(
   end
 
   rbt_round_robin #(.WIDTH(128)) u_engine_pick (
-    .request (engine_waiting),
-    .pointer (engine_pointer),
+    .request  (engine_waiting),
+    .pointer  (engine_pointer),
     .valid    (engine_any),
     .pick_hot (engine_hot),
     .pick     (engine_pick)
   );
 
-  assign lookup_valid[0] = engine_any && !engine_pick[6];
-  assign lookup_valid[1] = engine_any && engine_pick[6];
-  assign lookup_row[0] = engine_pick[5:0];
-  assign lookup_row[1] = engine_pick[5:0];
+  assign lookup_valid[0] = engine_want && !engine_want_slot[6];
+  assign lookup_valid[1] = engine_want && engine_want_slot[6];
+  assign lookup_row[0] = engine_want_slot[5:0];
+  assign lookup_row[1] = engine_want_slot[5:0];
+  assign engine_lost = engine_want && !(|lookup_grant);
 
   assign tag_valid = engine_lookup;
   assign tag_treelet = engine_node[31:5];
@@ -496,23 +553,32 @@ module rbt_sched #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_pointer <= 7'd0;
+      engine_want <= 1'b0;
       engine_read <= 1'b0;
       engine_lookup <= 1'b0;
     end else begin
-      if (|lookup_grant)
+      if (engine_any)
         engine_pointer <= engine_pick + 7'd1;
+      engine_want <= engine_any;
       engine_read <= |lookup_grant;
       engine_lookup <= engine_read && |read_lookup;
+      engine_done <= engine_lookup;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|lookup_grant)
-      engine_slot <= engine_pick;
+    engine_want_slot <= engine_pick;
+    engine_slot <= engine_want_slot;
     if (engine_read) begin
       engine_lookup_slot <= engine_slot;
       engine_node <= read_node[engine_slot[6]];
     end
+    engine_done_slot <= engine_lookup_slot;
+    engine_ready <= tag_ready;
+    engine_parked <= tag_parked;
+    engine_tag_slot <= tag_slot;
+    engine_retry <= tag_retry;
+    engine_index <= engine_node[4:0];
   end
 
   // TMAX WORDS
@@ -545,6 +611,9 @@ module rbt_sched #(
   end
 
   // TABLE UPDATE
+  // A lane's update reaches the table one cycle after the look-up, in the
+  // cycle in which the same ray may start as the fresh candidate, so a start
+  // takes precedence over it.
   function automatic logic [127:0] slot_hot(input logic valid, input logic [6:0] slot);
     logic [15:0] high;
     logic [7:0]  low;
@@ -561,32 +630,50 @@ module rbt_sched #(
   logic [127:0] started;
   logic [127:0] granted;
   logic [127:0] looked_up;
+  logic [127:0] returned;
   logic [127:0] sent;
-  logic [3:0][127:0] lane_updated;
+
 
   always_comb begin
     acknowledged = slot_hot(tmax_in_valid && tmax_acknowledge, tmax_target);
     accepted = slot_hot(accept_valid, accept_slot);
     written = slot_hot(record_done, record_slot);
     updated = '0;
-    started = |lookup_grant ? engine_hot : '0;
+    started = engine_any ? engine_hot : '0;
     granted = '0;
     for (int k = 0; k < 4; k++) begin
       written = written | slot_hot(park_done[k], park_slot[k]);
-      lane_updated[k] = slot_hot(update_valid[k], {update_ray[k][4:1], 2'(k), update_ray[k][0]});
-      updated = updated | lane_updated[k];
+      updated = updated | slot_hot(update_valid[k], {lane_update_ray[k][4:1], 2'(k), lane_update_ray[k][0]});
       for (int i = 0; i < 2; i++) begin
         logic [3:0]  ray;
         logic [15:0] hot;
-        ray = fresh_ray[k][4:1];
+        ray = lane_fresh_ray[k][4:1];
         hot = request_fresh[2*k+i] ? 16'd1 << ray : held_hot[2*k+i];
         for (int j = 0; j < 16; j++)
           granted[{4'(j), 2'(k), 1'(i)}] = granted[{4'(j), 2'(k), 1'(i)}] | (grant[2*k+i] & hot[j]);
       end
-      started = started | slot_hot(repop_take[k], {repop_ray[k][4:1], 2'(k), repop_ray[k][0]});
+      started = started | slot_hot(repop_take[k], {lane_repop_ray[k][4:1], 2'(k), lane_repop_ray[k][0]});
     end
-    looked_up = slot_hot(engine_lookup, engine_lookup_slot);
+    looked_up = slot_hot(engine_done, engine_done_slot);
+    returned = slot_hot(engine_lost, engine_want_slot);
     sent = slot_hot(done_sent, done_slot);
+  end
+
+  // WAKE-UP
+  // A look-up that meets the cycle of a fill's last write parks, and its
+  // update lands a cycle later still, so the wake-up waits that long too.
+  logic       wake;
+  logic [4:0] wake_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wake <= 1'b0;
+    else
+      wake <= fill_end;
+  end
+
+  always_ff @(posedge clk) begin
+    wake_slot <= fill_end_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -621,6 +708,9 @@ module rbt_sched #(
         end else if (written[s]) begin
           phase[s] <= LOOKUP;
           retry[s] <= 1'b1;
+        end else if (granted[s]) begin
+          phase[s] <= ISSUED;
+          first[s] <= 1'b0;
         end else if (updated[s]) begin
           if (update_ready[k])
             phase[s] <= READY;
@@ -634,21 +724,21 @@ module rbt_sched #(
             phase[s] <= DONE;
           if (!retry_event)
             retry[s] <= update_retry[k];
-        end else if (granted[s]) begin
-          phase[s] <= ISSUED;
-          first[s] <= 1'b0;
         end else if (started[s]) begin
           phase[s] <= ISSUED;
+        end else if (returned[s]) begin
+          phase[s] <= LOOKUP;
+          retry[s] <= 1'b1;
         end else if (looked_up[s]) begin
-          if (tag_ready)
+          if (engine_ready)
             phase[s] <= READY;
-          else if (tag_parked)
+          else if (engine_parked)
             phase[s] <= PARKED;
           else
             phase[s] <= LOOKUP;
           if (!retry_event)
-            retry[s] <= tag_retry;
-        end else if (fill_end && phase[s] == PARKED && ray_slot[s] == fill_end_slot) begin
+            retry[s] <= engine_retry;
+        end else if (wake && phase[s] == PARKED && ray_slot[s] == wake_slot) begin
           phase[s] <= READY;
         end else if (sent[s] && phase[s] == DONE) begin
           phase[s] <= SENT;
@@ -667,10 +757,22 @@ module rbt_sched #(
         index[s] <= update_index[k];
       end else if (looked_up[s]) begin
         pop[s] <= 1'b0;
-        ray_slot[s] <= tag_slot;
-        index[s] <= engine_node[4:0];
+        ray_slot[s] <= engine_tag_slot;
+        index[s] <= engine_index;
       end
     end
+  end
+
+  // ASSERTIONS
+  // A start goes to a ready ray, and only on its tile's start cycles. A fresh
+  // candidate is made ready by the lane's update in the same cycle.
+  for (genvar t = 0; t < 8; t++) begin : check
+    assert property (@(posedge clk) disable iff (!rst_n) !grant[t] || starts(3'(t), cycle));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !grant[t] || request_fresh[t] || phase[{request_ray[t], 3'(t)}] == READY);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !grant[t] || !request_fresh[t]
+                     || update_valid[t >> 1] && update_ready[t >> 1] && update_ray[t >> 1] == {request_ray[t], 1'(t)});
   end
 
 endmodule

@@ -71,7 +71,9 @@ module rbt_tile #(
   end
 
   // NODE PIPELINE
-  // active[c] is set in the cycle c after a node's beat 0 was on the pins
+  // active[c] is set in the cycle c after a node's beat 0 was on the pins. The
+  // pipeline registers run freely, and only the per-node registers that serve
+  // every child group load with active and hold.
   logic [15:1] active;
 
   assign active[1] = input_valid && !input_beat;
@@ -87,41 +89,30 @@ module rbt_tile #(
   logic [3:0]   slot_pipe   [14:1];
   logic [39:0]  refs_pipe   [14:1];
   logic [23:0]  scale_pipe  [7:1];
-  logic [143:0] planes_pipe [6:2];
   logic [15:0]  planes_first;
   logic [47:0]  corner_1;
+  logic [143:0] planes_pipe [5:2];
 
   always_ff @(posedge clk) begin
-    if (active[1]) begin
-      slot_pipe[1]  <= input_slot;
-      refs_pipe[1]  <= input_data[111:72];
-      scale_pipe[1] <= input_data[71:48];
-      planes_first  <= input_data[127:112];
-      corner_1      <= input_data[47:0];
-    end
+    slot_pipe[1]  <= input_slot;
+    refs_pipe[1]  <= input_data[111:72];
+    scale_pipe[1] <= input_data[71:48];
+    planes_first  <= input_data[127:112];
+    corner_1      <= input_data[47:0];
 
     for (int stage = 2; stage <= 14; stage++) begin
-      if (active[stage]) begin
-        slot_pipe[stage] <= slot_pipe[stage - 1];
-        refs_pipe[stage] <= refs_pipe[stage - 1];
-      end
+      slot_pipe[stage] <= slot_pipe[stage - 1];
+      refs_pipe[stage] <= refs_pipe[stage - 1];
     end
 
     for (int stage = 2; stage <= 7; stage++) begin
-      if (active[stage]) begin
-        scale_pipe[stage] <= scale_pipe[stage - 1];
-      end
+      scale_pipe[stage] <= scale_pipe[stage - 1];
     end
 
     // beat 1 is in the input registers in cycle 2
-    if (active[2]) begin
-      planes_pipe[2] <= {input_data, planes_first};
-    end
-
-    for (int stage = 3; stage <= 6; stage++) begin
-      if (active[stage]) begin
-        planes_pipe[stage] <= planes_pipe[stage - 1];
-      end
+    planes_pipe[2] <= {input_data, planes_first};
+    for (int stage = 3; stage <= 5; stage++) begin
+      planes_pipe[stage] <= planes_pipe[stage - 1];
     end
   end
 
@@ -179,9 +170,7 @@ module rbt_tile #(
   logic [95:0] parent_offset;
 
   always_ff @(posedge clk) begin
-    if (active[1]) begin
-      parent_offset <= (input_load_offset || input_first) ? input_offset : context_offset;
-    end
+    parent_offset <= (input_load_offset || input_first) ? input_offset : context_offset;
   end
 
   // RECIPROCALS
@@ -189,21 +178,14 @@ module rbt_tile #(
   logic [14:0] triple_5 [3];
 
   always_ff @(posedge clk) begin
-    if (active[4]) begin
-      reciprocal_pipe[4] <= context_reciprocal;
-    end
-
+    reciprocal_pipe[4] <= context_reciprocal;
     for (int stage = 5; stage <= 8; stage++) begin
-      if (active[stage]) begin
-        reciprocal_pipe[stage] <= reciprocal_pipe[stage - 1];
-      end
+      reciprocal_pipe[stage] <= reciprocal_pipe[stage - 1];
     end
 
-    if (active[5]) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        triple_5[axis] <= {2'b01, reciprocal_pipe[4][21 * axis +: 12]}
-                        + {1'b0, 1'b1, reciprocal_pipe[4][21 * axis +: 12], 1'b0};
-      end
+    for (int axis = 0; axis < 3; axis++) begin
+      triple_5[axis] <= {2'b01, reciprocal_pipe[4][21 * axis +: 12]}
+                      + {1'b0, 1'b1, reciprocal_pipe[4][21 * axis +: 12], 1'b0};
     end
   end
 
@@ -219,8 +201,6 @@ module rbt_tile #(
   logic [2:0]        saturated;
   logic [21:0]       near_base [3];
   logic [21:0]       far_base [3];
-  logic [21:0]       near_base_negated [3];
-  logic [21:0]       far_base_negated [3];
   logic [2:0]        reciprocal_negative_5;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
@@ -228,7 +208,6 @@ module rbt_tile #(
 
     rbt_tile_rebase u_rebase (
       .clk         (clk),
-      .load        (active[4:2]),
       .offset      (parent_offset[32 * axis +: 32]),
       .corner      (corner_1[16 * axis +: 16]),
       .scale       (scale_pipe[3][8 * axis +: 8]),
@@ -241,7 +220,7 @@ module rbt_tile #(
 
     rbt_tile_align u_align (
       .clk                 (clk),
-      .load                (active[6:5]),
+      .hold                (active[6]),
       .significand         (significand[axis]),
       .align_shift         (align_shift[axis]),
       .negative            (offset_negative_4[axis]),
@@ -252,113 +231,85 @@ module rbt_tile #(
       .offset_negative     (offset_negative[axis]),
       .saturated           (saturated[axis]),
       .near_base           (near_base[axis]),
-      .far_base            (far_base[axis]),
-      .near_base_negated   (near_base_negated[axis]),
-      .far_base_negated    (far_base_negated[axis])
+      .far_base            (far_base[axis])
     );
   end
 
   // ORIGIN PRODUCTS
-  // n (4096 + m) is formed once per axis and node, from the quotient, in cycles 6 and 7
+  // |n| (4096 + m) is formed once per axis and node, from the quotient, in cycles 6 and 7
   logic [33:0] origin_product [3];
-  logic [33:0] origin_product_7 [3];
-  logic [2:0]  offset_negative_6;
-  logic [2:0]  offset_negative_7;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_product
     rbt_tile_multiplier u_multiplier (
       .clk          (clk),
-      .load         (active[6]),
       .multiplicand (quotient[axis][20:0]),
       .multiplier   ({1'b1, reciprocal_pipe[5][21 * axis +: 12]}),
       .product      (origin_product[axis])
     );
   end
 
+  // PER-NODE INPUTS OF THE SLAB STAGES
+  // Each is written one cycle before the first child group uses it and holds for every group
+  logic [143:0] planes_6;
+  logic [12:0]  reciprocal_mantissa_6 [3];
+  logic [2:0]   reciprocal_negative_6;
+  logic [14:0]  triple_6 [3];
+  logic [2:0]   extra_carry_6;
+  logic [2:0]   offset_negative_6;
+  logic [33:0]  origin_product_7 [3];
+  logic [2:0]   offset_negative_7;
+  logic [16:0]  near_extra_7 [3];
+  logic [16:0]  far_extra_7 [3];
+  logic [16:0]  near_extra_negated_7 [3];
+  logic [16:0]  far_extra_negated_7 [3];
+  logic [9:0]   exponent_base_8 [3];
+  logic [2:0]   reciprocal_zero_9;
+  logic [2:0]   reciprocal_infinite_9;
+  logic [2:0]   widening_9;
+  logic [24:0]  tmin_10;
+  logic [24:0]  tmax_10;
+
   always_ff @(posedge clk) begin
     if (active[6]) begin
+      planes_6          <= planes_pipe[5];
       offset_negative_6 <= offset_negative;
-    end
-    if (active[7]) begin
-      origin_product_7  <= origin_product;
-      offset_negative_7 <= offset_negative_6;
-    end
-  end
-
-  // EXTRA MULTIPLES
-  // The plane step and the rounding of a negative n add (inexact -+ 2s)(4096 + m)
-  logic [16:0] near_extra [3];
-  logic [16:0] far_extra [3];
-  logic [16:0] near_extra_negated [3];
-  logic [16:0] far_extra_negated [3];
-  logic [16:0] near_extra_7 [3];
-  logic [16:0] far_extra_7 [3];
-  logic [16:0] near_extra_negated_7 [3];
-  logic [16:0] far_extra_negated_7 [3];
-
-  always_comb begin
-    for (int axis = 0; axis < 3; axis++) begin
-      logic [16:0] single;
-      logic [16:0] double;
-      logic [16:0] triple;
-      logic        carry;
-      single = {4'd0, 1'b1, reciprocal_pipe[5][21 * axis +: 12]};
-      double = {single[15:0], 1'b0};
-      triple = {2'd0, triple_5[axis]};
-      carry  = offset_negative[axis] && inexact[axis];
-      if (reciprocal_negative_5[axis]) begin
-        near_extra[axis]         = carry ? triple : double;
-        far_extra[axis]          = carry ? -single : -double;
-        near_extra_negated[axis] = carry ? -triple : -double;
-        far_extra_negated[axis]  = carry ? single : double;
-      end else begin
-        near_extra[axis]         = carry ? -single : -double;
-        far_extra[axis]          = carry ? triple : double;
-        near_extra_negated[axis] = carry ? single : double;
-        far_extra_negated[axis]  = carry ? -triple : -double;
+      for (int axis = 0; axis < 3; axis++) begin
+        reciprocal_mantissa_6[axis] <= {1'b1, reciprocal_pipe[5][21 * axis +: 12]};
+        reciprocal_negative_6[axis] <= reciprocal_pipe[5][21 * axis + 20];
+        triple_6[axis]              <= triple_5[axis];
+        extra_carry_6[axis]         <= offset_negative[axis] && inexact[axis];
       end
     end
   end
 
-  logic [16:0] near_extra_6 [3];
-  logic [16:0] far_extra_6 [3];
-  logic [16:0] near_extra_negated_6 [3];
-  logic [16:0] far_extra_negated_6 [3];
-
+  // The plane step and the rounding of a negative n add (inexact -+ 2s)(4096 + m)
   always_ff @(posedge clk) begin
-    if (active[6]) begin
-      near_extra_6         <= near_extra;
-      far_extra_6          <= far_extra;
-      near_extra_negated_6 <= near_extra_negated;
-      far_extra_negated_6  <= far_extra_negated;
-    end
     if (active[7]) begin
-      near_extra_7         <= near_extra_6;
-      far_extra_7          <= far_extra_6;
-      near_extra_negated_7 <= near_extra_negated_6;
-      far_extra_negated_7  <= far_extra_negated_6;
+      origin_product_7  <= origin_product;
+      offset_negative_7 <= offset_negative_6;
+      for (int axis = 0; axis < 3; axis++) begin
+        logic [16:0] single;
+        logic [16:0] double;
+        logic [16:0] triple;
+        logic        carry;
+        single = {4'd0, reciprocal_mantissa_6[axis]};
+        double = {single[15:0], 1'b0};
+        triple = {2'd0, triple_6[axis]};
+        carry  = extra_carry_6[axis];
+        if (reciprocal_negative_6[axis]) begin
+          near_extra_7[axis]         <= carry ? triple : double;
+          far_extra_7[axis]          <= carry ? -single : -double;
+          near_extra_negated_7[axis] <= carry ? -triple : -double;
+          far_extra_negated_7[axis]  <= carry ? single : double;
+        end else begin
+          near_extra_7[axis]         <= carry ? -single : -double;
+          far_extra_7[axis]          <= carry ? triple : double;
+          near_extra_negated_7[axis] <= carry ? single : double;
+          far_extra_negated_7[axis]  <= carry ? -triple : -double;
+        end
+      end
     end
-  end
 
-  // PER-NODE INPUTS OF THE SLAB STAGES
-  // Each is written one cycle before the first group uses it and holds for every group
-  logic [12:0] reciprocal_mantissa_6 [3];
-  logic [2:0]  reciprocal_negative_6;
-  logic [9:0]  exponent_base_8 [3];
-  logic [2:0]  reciprocal_zero_9;
-  logic [2:0]  reciprocal_infinite_9;
-  logic [2:0]  widening_9;
-  logic [24:0] tmin_10;
-  logic [24:0] tmax_10;
-
-  always_comb begin
-    for (int axis = 0; axis < 3; axis++) begin
-      reciprocal_mantissa_6[axis] = {1'b1, reciprocal_pipe[6][21 * axis +: 12]};
-      reciprocal_negative_6[axis] = reciprocal_pipe[6][21 * axis + 20];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (active[8]) begin
       for (int axis = 0; axis < 3; axis++) begin
         exponent_base_8[axis] <= {2'b00, reciprocal_pipe[7][21 * axis + 12 +: 8]}
@@ -366,6 +317,7 @@ module rbt_tile #(
                                + 10'd396;
       end
     end
+
     if (active[9]) begin
       widening_9 <= context_widening;
       for (int axis = 0; axis < 3; axis++) begin
@@ -373,6 +325,7 @@ module rbt_tile #(
         reciprocal_infinite_9[axis] <= reciprocal_pipe[8][21 * axis + 12 +: 8] == 8'hff;
       end
     end
+
     if (active[10]) begin
       tmin_10 <= context_tmin;
       tmax_10 <= context_tmax;
@@ -380,13 +333,12 @@ module rbt_tile #(
   end
 
   // SLAB TEST
-  logic                  distance_active;
-  logic [1:0]            distance_group;
-  logic                  hit_active;
-  logic [1:0]            hit_group;
-  logic                  hit [BOXES_PER_CYCLE];
-  logic                  beyond_tmin [BOXES_PER_CYCLE];
-  logic [24:0]           entry_base [BOXES_PER_CYCLE];
+  logic        hit_active;
+  logic [1:0]  distance_group;
+  logic [1:0]  hit_group;
+  logic        hit [BOXES_PER_CYCLE];
+  logic        beyond_tmin [BOXES_PER_CYCLE];
+  logic [24:0] entry_base [BOXES_PER_CYCLE];
 
   always_comb begin
     distance_group = 2'd0;
@@ -401,8 +353,7 @@ module rbt_tile #(
     end
   end
 
-  assign distance_active = |active[7 +: GROUPS];
-  assign hit_active      = |active[11 +: GROUPS];
+  assign hit_active = |active[11 +: GROUPS];
 
   for (genvar box = 0; box < BOXES_PER_CYCLE; box++) begin : g_box
     logic [1:0] child;
@@ -411,14 +362,9 @@ module rbt_tile #(
 
     rbt_tile_slab u_slab (
       .clk                 (clk),
-      .load                ({|active[10 +: GROUPS], |active[9 +: GROUPS],
-                             |active[8 +: GROUPS], distance_active}),
-      .planes              (planes_pipe[6][36 * child +: 36]),
-      .kind                (refs_pipe[6][2 * child +: 2]),
+      .planes              (planes_6[36 * child +: 36]),
       .near_base           (near_base),
       .far_base            (far_base),
-      .near_base_negated   (near_base_negated),
-      .far_base_negated    (far_base_negated),
       .reciprocal_mantissa (reciprocal_mantissa_6),
       .reciprocal_negative (reciprocal_negative_6),
       .origin_product      (origin_product_7),
@@ -440,19 +386,15 @@ module rbt_tile #(
   end
 
   // SORT
-  logic                  saturated_pipe [ORDER_CYCLE-1:7];
-  logic [3:0]            nonempty;
-  logic [3:0]            order_hit;
-  logic [7:0]            order;
+  logic       saturated_pipe [ORDER_CYCLE-1:7];
+  logic [3:0] nonempty;
+  logic [3:0] order_hit;
+  logic [7:0] order;
 
   always_ff @(posedge clk) begin
-    if (active[7]) begin
-      saturated_pipe[7] <= |saturated;
-    end
+    saturated_pipe[7] <= |saturated;
     for (int stage = 8; stage < ORDER_CYCLE; stage++) begin
-      if (active[stage]) begin
-        saturated_pipe[stage] <= saturated_pipe[stage - 1];
-      end
+      saturated_pipe[stage] <= saturated_pipe[stage - 1];
     end
   end
 
@@ -480,13 +422,9 @@ module rbt_tile #(
   logic [95:0] offset_pipe [14:5];
 
   always_ff @(posedge clk) begin
-    if (active[5]) begin
-      offset_pipe[5] <= node_offset_4;
-    end
+    offset_pipe[5] <= node_offset_4;
     for (int stage = 6; stage <= 14; stage++) begin
-      if (active[stage]) begin
-        offset_pipe[stage] <= offset_pipe[stage - 1];
-      end
+      offset_pipe[stage] <= offset_pipe[stage - 1];
     end
   end
 
@@ -497,9 +435,7 @@ module rbt_tile #(
 
   for (genvar stage = 1; stage <= ORDER_DELAY; stage++) begin : g_result_delay
     always_ff @(posedge clk) begin
-      if (active[ORDER_CYCLE + stage - 1]) begin
-        result_pipe[stage] <= result_pipe[stage - 1];
-      end
+      result_pipe[stage] <= result_pipe[stage - 1];
     end
   end
 
@@ -511,13 +447,14 @@ module rbt_tile #(
     end
   end
 
+  // The slot and offset hold until the next result, for a deferred context write
   always_ff @(posedge clk) begin
     if (active[15]) begin
       res_slot   <= slot_pipe[14];
-      res_refs   <= refs_pipe[14];
       res_offset <= offset_pipe[14];
-      {res_hit, res_order} <= result_pipe[ORDER_DELAY];
     end
+    res_refs             <= refs_pipe[14];
+    {res_hit, res_order} <= result_pipe[ORDER_DELAY];
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Node offset to fixed point in the node frame for one axis, in two stages.
 module rbt_tile_align (
   input  logic              clk,
-  input  logic [1:0]        load,
+  input  logic              hold,                 // the second stage loads only with a node
   input  logic [24:0]       significand,
   input  logic signed [9:0] align_shift,
   input  logic              negative,
@@ -12,43 +12,34 @@ module rbt_tile_align (
   output logic              offset_negative,      // stage 1
   output logic              saturated,            // stage 2
   output logic [21:0]       near_base,            // -n - 2s, stage 2
-  output logic [21:0]       far_base,             // -n + 2s
-  output logic [21:0]       near_base_negated,    // n + 2s
-  output logic [21:0]       far_base_negated      // n - 2s
+  output logic [21:0]       far_base              // -n + 2s, stage 2
 );
 
   // STAGE 1: SHIFT
   logic [4:0]  distance;
   logic [53:0] wide;
   logic        shift_low;
+  logic        early_saturated;
 
   assign shift_low = align_shift < 10'sd3;
   assign distance  = (align_shift > 10'sd31) ? 5'd31 : align_shift[4:0];
   assign wide      = 54'({significand, 32'd0} >> distance);
 
-  logic early_saturated;
-
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      quotient        <= wide[53:32];
-      inexact         <= |wide[31:0];
-      offset_negative <= negative;
-      early_saturated <= special || shift_low;
-    end
+    quotient        <= wide[53:32];
+    inexact         <= |wide[31:0];
+    offset_negative <= negative;
+    early_saturated <= special || shift_low;
   end
 
   // STAGE 2: RANGE AND PLANE BASES
   // n is the quotient for a positive offset and -(quotient + inexact) for a negative one
   logic              range_saturated;
   logic [21:0]       base;
-  logic [21:0]       inverse;
   logic signed [3:0] plane_step;
   logic signed [3:0] base_carry;
-  logic signed [3:0] inverse_carry;
   logic signed [3:0] near_add;
   logic signed [3:0] far_add;
-  logic signed [3:0] near_negated_add;
-  logic signed [3:0] far_negated_add;
 
   always_comb begin
     if (offset_negative) begin
@@ -58,24 +49,17 @@ module rbt_tile_align (
     end
   end
 
-  assign base          = offset_negative ? quotient : ~quotient;
-  assign inverse       = ~base;
-  assign plane_step    = reciprocal_negative ? 4'sd2 : -4'sd2;
-  assign base_carry    = offset_negative ? signed'({3'd0, inexact}) : 4'sd1;
-  assign inverse_carry = offset_negative ? signed'({3'd0, ~inexact}) : 4'sd0;
-
-  assign near_add         = base_carry + plane_step;
-  assign far_add          = base_carry - plane_step;
-  assign near_negated_add = inverse_carry - plane_step;
-  assign far_negated_add  = inverse_carry + plane_step;
+  assign base       = offset_negative ? quotient : ~quotient;
+  assign plane_step = reciprocal_negative ? 4'sd2 : -4'sd2;
+  assign base_carry = offset_negative ? signed'({3'd0, inexact}) : 4'sd1;
+  assign near_add   = base_carry + plane_step;
+  assign far_add    = base_carry - plane_step;
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
-      saturated         <= early_saturated || range_saturated;
-      near_base         <= base + 22'(near_add);
-      far_base          <= base + 22'(far_add);
-      near_base_negated <= inverse + 22'(near_negated_add);
-      far_base_negated  <= inverse + 22'(far_negated_add);
+    if (hold) begin
+      saturated <= early_saturated || range_saturated;
+      near_base <= base + 22'(near_add);
+      far_base  <= base + 22'(far_add);
     end
   end
 

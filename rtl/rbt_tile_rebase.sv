@@ -1,7 +1,6 @@
 // FP32 offset minus widened FP16 corner for one axis, in three stages.
 module rbt_tile_rebase (
   input  logic              clk,
-  input  logic [2:0]        load,         // stage enables, one per cycle
   input  logic [31:0]       offset,       // parent offset
   input  logic [15:0]       corner,
   input  logic [7:0]        scale,        // with the third stage
@@ -69,10 +68,10 @@ module rbt_tile_rebase (
   logic        exponent_equal;
   logic        a_above;
   logic        b_above;
-  logic [24:0] near_equal;
-  logic [24:0] near_equal_reverse;
-  logic [24:0] near_a_above;
-  logic [24:0] near_b_above;
+  logic [24:0] near_minuend;
+  logic [24:0] near_subtrahend;
+  logic [25:0] near_forward;
+  logic [24:0] near_reverse;
   case_t       stage1_case;
 
   assign sign_a     = offset[31];
@@ -103,10 +102,11 @@ module rbt_tile_rebase (
   assign exponent_equal     = difference_ab == 9'd0;
   assign a_above            = difference_ab == 9'd1;
   assign b_above            = difference_ba == 9'd1;
-  assign near_equal         = {1'b0, mantissa_a} - {1'b0, mantissa_b};
-  assign near_equal_reverse = {1'b0, mantissa_b} - {1'b0, mantissa_a};
-  assign near_a_above       = {mantissa_a, 1'b0} - {1'b0, mantissa_b};
-  assign near_b_above       = {mantissa_b, 1'b0} - {1'b0, mantissa_a};
+  // The reverse difference serves equal exponents with the corner larger
+  assign near_minuend    = a_above ? {mantissa_a, 1'b0} : b_above ? {mantissa_b, 1'b0} : {1'b0, mantissa_a};
+  assign near_subtrahend = b_above ? {1'b0, mantissa_a} : {1'b0, mantissa_b};
+  assign near_forward    = {1'b0, near_minuend} - {1'b0, near_subtrahend};
+  assign near_reverse    = {1'b0, mantissa_b} - {1'b0, mantissa_a};
 
   always_comb begin
     if (nan_a || nan_b || (infinity_a && infinity_b && subtract)) begin
@@ -138,39 +138,34 @@ module rbt_tile_rebase (
   logic [22:0] bypass_fraction_1;
 
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      case_1           <= stage1_case;
-      subtract_1       <= subtract;
-      far_large_1      <= a_larger_exponent ? mantissa_a : mantissa_b;
-      far_small_1      <= a_larger_exponent ? aligned_b : aligned_a;
-      far_exponent_1   <= a_larger_exponent ? exponent_a : exponent_b;
-      far_sign_1       <= a_larger_exponent ? sign_a : sign_b;
-      near_exponent_1  <= a_above ? exponent_b : exponent_a;
+    case_1          <= stage1_case;
+    subtract_1      <= subtract;
+    far_large_1     <= a_larger_exponent ? mantissa_a : mantissa_b;
+    far_small_1     <= a_larger_exponent ? aligned_b : aligned_a;
+    far_exponent_1  <= a_larger_exponent ? exponent_a : exponent_b;
+    far_sign_1      <= a_larger_exponent ? sign_a : sign_b;
+    near_exponent_1 <= a_above ? exponent_b : exponent_a;
 
-      if (exponent_equal) begin
-        near_magnitude_1 <= near_equal[24] ? near_equal_reverse : near_equal;
-        near_sign_1      <= near_equal[24] ? sign_b : sign_a;
-      end else if (a_above) begin
-        near_magnitude_1 <= near_a_above;
-        near_sign_1      <= sign_a;
-      end else begin
-        near_magnitude_1 <= near_b_above;
-        near_sign_1      <= sign_b;
-      end
-
-      if (zero_a && zero_b) begin
-        bypass_sign_1 <= sign_a & sign_b;
-      end else if (infinity_a) begin
-        bypass_sign_1 <= sign_a;
-      end else if (infinity_b || zero_a) begin
-        bypass_sign_1 <= sign_b;
-      end else begin
-        bypass_sign_1 <= sign_a;
-      end
-
-      bypass_exponent_1 <= zero_a ? exponent_b : exponent_a;
-      bypass_fraction_1 <= zero_a ? mantissa_b[22:0] : fraction_a;
+    if (near_forward[25]) begin
+      near_magnitude_1 <= near_reverse;
+      near_sign_1      <= sign_b;
+    end else begin
+      near_magnitude_1 <= near_forward[24:0];
+      near_sign_1      <= b_above ? sign_b : sign_a;
     end
+
+    if (zero_a && zero_b) begin
+      bypass_sign_1 <= sign_a & sign_b;
+    end else if (infinity_a) begin
+      bypass_sign_1 <= sign_a;
+    end else if (infinity_b || zero_a) begin
+      bypass_sign_1 <= sign_b;
+    end else begin
+      bypass_sign_1 <= sign_a;
+    end
+
+    bypass_exponent_1 <= zero_a ? exponent_b : exponent_a;
+    bypass_fraction_1 <= zero_a ? mantissa_b[22:0] : fraction_a;
   end
 
   // STAGE 2: FAR ADDITION, NEAR NORMALIZATION
@@ -194,19 +189,17 @@ module rbt_tile_rebase (
   logic [22:0] bypass_fraction_2;
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
-      case_2            <= case_1;
-      far_sum_2         <= far_sum;
-      far_exponent_2    <= far_exponent_1;
-      far_sign_2        <= far_sign_1;
-      near_normal_2     <= near_magnitude_1 << near_zeros;
-      near_exponent_2   <= near_exponent_1 + 8'd1 - {3'b000, near_zeros};
-      near_sign_2       <= near_sign_1;
-      near_zero_2       <= near_magnitude_1 == 25'd0;
-      bypass_sign_2     <= bypass_sign_1;
-      bypass_exponent_2 <= bypass_exponent_1;
-      bypass_fraction_2 <= bypass_fraction_1;
-    end
+    case_2            <= case_1;
+    far_sum_2         <= far_sum;
+    far_exponent_2    <= far_exponent_1;
+    far_sign_2        <= far_sign_1;
+    near_normal_2     <= near_magnitude_1 << near_zeros;
+    near_exponent_2   <= near_exponent_1 + 8'd1 - {3'b000, near_zeros};
+    near_sign_2       <= near_sign_1;
+    near_zero_2       <= near_magnitude_1 == 25'd0;
+    bypass_sign_2     <= bypass_sign_1;
+    bypass_exponent_2 <= bypass_exponent_1;
+    bypass_fraction_2 <= bypass_fraction_1;
   end
 
   // STAGE 3: ROUNDING AND PACKING
@@ -299,13 +292,11 @@ module rbt_tile_rebase (
   end
 
   always_ff @(posedge clk) begin
-    if (load[2]) begin
-      result      <= result_next;
-      significand <= significand_next;
-      align_shift <= 10'sd142 + 10'(signed'(scale)) - signed'({2'b00, exponent_next});
-      negative    <= result_next[31];
-      special     <= special_next;
-    end
+    result      <= result_next;
+    significand <= significand_next;
+    align_shift <= 10'sd142 + 10'(signed'(scale)) - signed'({2'b00, exponent_next});
+    negative    <= result_next[31];
+    special     <= special_next;
   end
 
 endmodule

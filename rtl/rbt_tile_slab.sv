@@ -1,15 +1,11 @@
 // Slab test of one child box, from plane distances to the hit decision.
 module rbt_tile_slab (
   input  logic        clk,
-  input  logic [3:0]  load,                     // distance, product, normalize, key
 
   // distance stage
   input  logic [35:0] planes,
-  input  logic [1:0]  kind,
   input  logic [21:0] near_base [3],
   input  logic [21:0] far_base [3],
-  input  logic [21:0] near_base_negated [3],
-  input  logic [21:0] far_base_negated [3],
   input  logic [12:0] reciprocal_mantissa [3],  // 4096 + m
   input  logic [2:0]  reciprocal_negative,
 
@@ -32,7 +28,7 @@ module rbt_tile_slab (
   // hit stage
   input  logic [24:0] tmin,
   input  logic [24:0] tmax,
-  output logic        hit,
+  output logic        hit,                      // before the empty-child mask
   output logic        beyond_tmin,              // entry above the tmin key
   output logic [24:0] entry_base                // largest near key less widening, at least 0
 );
@@ -51,12 +47,12 @@ module rbt_tile_slab (
   endfunction
 
   // DISTANCE STAGE
-  // Planes 0 to 2 are the near planes of x, y, z and 3 to 5 the far planes
+  // Planes 0 to 2 are the near planes of x, y, z and 3 to 5 the far planes. The
+  // shift comes from the ones' complement of a negative distance, so it can be
+  // one place short when |d| is a power of two.
   logic [5:0]  plane_value [6];
   logic [21:0] plane_base [6];
-  logic [21:0] plane_base_negated [6];
   logic [21:0] distance [6];
-  logic [21:0] distance_negated [6];
   logic [20:0] distance_magnitude [6];
 
   always_comb begin
@@ -68,19 +64,14 @@ module rbt_tile_slab (
         plane_value[axis]     = planes[6 * axis +: 6];
         plane_value[axis + 3] = planes[18 + 6 * axis +: 6];
       end
-      plane_base[axis]             = near_base[axis];
-      plane_base[axis + 3]         = far_base[axis];
-      plane_base_negated[axis]     = near_base_negated[axis];
-      plane_base_negated[axis + 3] = far_base_negated[axis];
+      plane_base[axis]     = near_base[axis];
+      plane_base[axis + 3] = far_base[axis];
     end
 
     for (int plane = 0; plane < 6; plane++) begin
       distance[plane]           = {plane_base[plane][21:8] + {8'd0, plane_value[plane]},
                                    plane_base[plane][7:0]};
-      distance_negated[plane]   = {plane_base_negated[plane][21:8] - {8'd0, plane_value[plane]},
-                                   plane_base_negated[plane][7:0]};
-      distance_magnitude[plane] = distance[plane][21] ? distance_negated[plane][20:0]
-                                                      : distance[plane][20:0];
+      distance_magnitude[plane] = distance[plane][20:0] ^ {21{distance[plane][21]}};
     end
   end
 
@@ -89,19 +80,15 @@ module rbt_tile_slab (
   logic [5:0]  positive_1;
   logic [4:0]  shift_1 [6];
   logic [18:0] plane_product_1 [6];
-  logic [1:0]  kind_1;
 
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      for (int plane = 0; plane < 6; plane++) begin
-        distance_negative_1[plane] <= distance[plane][21];
-        distance_zero_1[plane]     <= distance[plane] == 22'd0;
-        positive_1[plane]          <= distance[plane] != 22'd0
-                                      && distance[plane][21] == reciprocal_negative[plane % 3];
-        shift_1[plane]             <= leading_zeros_21(distance_magnitude[plane]);
-        plane_product_1[plane]     <= 19'(plane_value[plane]) * 19'(reciprocal_mantissa[plane % 3]);
-      end
-      kind_1 <= kind;
+    for (int plane = 0; plane < 6; plane++) begin
+      distance_negative_1[plane] <= distance[plane][21];
+      distance_zero_1[plane]     <= distance[plane] == 22'd0;
+      positive_1[plane]          <= distance[plane] != 22'd0
+                                    && distance[plane][21] == reciprocal_negative[plane % 3];
+      shift_1[plane]             <= leading_zeros_21(distance_magnitude[plane]);
+      plane_product_1[plane]     <= 19'(plane_value[plane]) * 19'(reciprocal_mantissa[plane % 3]);
     end
   end
 
@@ -137,41 +124,42 @@ module rbt_tile_slab (
   logic [5:0]  distance_zero_2;
   logic [5:0]  positive_2;
   logic [4:0]  shift_2 [6];
-  logic [1:0]  kind_2;
 
   always_ff @(posedge clk) begin
-    if (load[1]) begin
-      for (int plane = 0; plane < 6; plane++) begin
-        magnitude_2[plane] <= magnitude[plane][33:0];
-      end
-      distance_zero_2 <= distance_zero_1;
-      positive_2      <= positive_1;
-      shift_2         <= shift_1;
-      kind_2          <= kind_1;
+    for (int plane = 0; plane < 6; plane++) begin
+      magnitude_2[plane] <= magnitude[plane][33:0];
     end
+    distance_zero_2 <= distance_zero_1;
+    positive_2      <= positive_1;
+    shift_2         <= shift_1;
   end
 
   // NORMALIZE STAGE
-  // The leading one of |d| (4096 + m) is one or two places above that of |d| shifted by 12
-  logic [33:0] normal [6];
+  // The leading one lands on bit 32, 33 or 34 of the shifted product
+  logic [34:0] normal [6];
   logic [24:0] code [6];
   logic [5:0]  sticky;
 
   always_comb begin
     for (int plane = 0; plane < 6; plane++) begin
-      logic        carry;
+      logic [1:0]  position;
       logic [9:0]  exponent;
       logic [14:0] fraction;
-      normal[plane] = magnitude_2[plane] << shift_2[plane];
-      carry         = normal[plane][33];
-      exponent      = exponent_base[plane % 3] - {5'd0, shift_2[plane]} + {9'd0, carry};
-      if (carry) begin
+      normal[plane] = {1'b0, magnitude_2[plane]} << shift_2[plane];
+      if (normal[plane][34]) begin
+        position      = 2'd2;
+        fraction      = normal[plane][33:19];
+        sticky[plane] = normal[plane][18:0] != 19'd0;
+      end else if (normal[plane][33]) begin
+        position      = 2'd1;
         fraction      = normal[plane][32:18];
         sticky[plane] = normal[plane][17:0] != 18'd0;
       end else begin
+        position      = 2'd0;
         fraction      = normal[plane][31:17];
         sticky[plane] = normal[plane][16:0] != 17'd0;
       end
+      exponent    = exponent_base[plane % 3] - {5'd0, shift_2[plane]} + {8'd0, position};
       code[plane] = {exponent, fraction};
     end
   end
@@ -180,16 +168,12 @@ module rbt_tile_slab (
   logic [5:0]  sticky_3;
   logic [5:0]  distance_zero_3;
   logic [5:0]  positive_3;
-  logic [1:0]  kind_3;
 
   always_ff @(posedge clk) begin
-    if (load[2]) begin
-      code_3          <= code;
-      sticky_3        <= sticky;
-      distance_zero_3 <= distance_zero_2;
-      positive_3      <= positive_2;
-      kind_3          <= kind_2;
-    end
+    code_3          <= code;
+    sticky_3        <= sticky;
+    distance_zero_3 <= distance_zero_2;
+    positive_3      <= positive_2;
   end
 
   // KEY STAGE
@@ -240,15 +224,11 @@ module rbt_tile_slab (
 
   logic [24:0] far_key_4 [3];
   logic        far_negative_4;
-  logic        nonempty_4;
 
   always_ff @(posedge clk) begin
-    if (load[3]) begin
-      entry_base     <= entry_next;
-      far_key_4      <= far_key;
-      far_negative_4 <= |far_negative;
-      nonempty_4     <= kind_3[0] ^ kind_3[1];
-    end
+    entry_base     <= entry_next;
+    far_key_4      <= far_key;
+    far_negative_4 <= |far_negative;
   end
 
   // HIT STAGE
@@ -260,7 +240,7 @@ module rbt_tile_slab (
                      && entry_base <= far_key_4[2] && entry_base <= tmax;
   assign tmin_inside  = tmin <= far_key_4[0] && tmin <= far_key_4[1]
                      && tmin <= far_key_4[2] && tmin <= tmax;
-  assign hit          = nonempty_4 && !far_negative_4 && entry_inside && tmin_inside;
+  assign hit          = !far_negative_4 && entry_inside && tmin_inside;
   assign beyond_tmin  = entry_base > tmin;
 
 endmodule

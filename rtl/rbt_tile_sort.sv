@@ -10,7 +10,7 @@ module rbt_tile_sort #(
   input  logic        beyond_tmin [BOXES_PER_CYCLE],
   input  logic [24:0] entry_base [BOXES_PER_CYCLE],
   input  logic        saturated,                       // with the order stage
-  input  logic [3:0]  nonempty,
+  input  logic [3:0]  nonempty,                        // with the order stage
   output logic [3:0]  hit_mask,                        // order stage, unregistered
   output logic [7:0]  order
 );
@@ -61,6 +61,9 @@ module rbt_tile_sort #(
   // Entry keys are max(entry base, tmin), so a below b needs b above tmin
   logic [3:0] ahead [4];  // ahead[a][b]: a is listed before b
   logic [1:0] rank [4];
+  logic [3:0] child_hit;
+
+  assign child_hit = hit_collected & nonempty;
 
   always_comb begin
     for (int first = 0; first < 4; first++) begin
@@ -69,9 +72,9 @@ module rbt_tile_sort #(
         logic entry_not_above;
         entry_below     = beyond_collected[second] && less[first][second];
         entry_not_above = !(beyond_collected[first] && less[second][first]);
-        if (hit_collected[first] != hit_collected[second]) begin
-          ahead[first][second] = hit_collected[first];
-        end else if (!hit_collected[first]) begin
+        if (child_hit[first] != child_hit[second]) begin
+          ahead[first][second] = child_hit[first];
+        end else if (!child_hit[first]) begin
           ahead[first][second] = first < second;
         end else if (first < second) begin
           ahead[first][second] = entry_not_above;
@@ -103,7 +106,7 @@ module rbt_tile_sort #(
       hit_mask = nonempty;
       order    = 8'b11_10_01_00;
     end else begin
-      hit_mask = hit_collected;
+      hit_mask = child_hit;
     end
   end
 

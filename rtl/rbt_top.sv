@@ -255,6 +255,8 @@ module rbt_top #(
   logic [3:0][4:0]   fresh_slot;
   logic [3:0][4:0]   fresh_index;
   logic [3:0]        fresh_pop;
+  logic [3:0]        fresh_blocked;
+  logic [3:0]        fresh_deep;
   logic [3:0]        grant_valid;
   logic [3:0][4:0]   grant_ray;
   logic [3:0]        grant_fresh;
@@ -306,6 +308,8 @@ module rbt_top #(
     .fresh_slot      (fresh_slot),
     .fresh_index     (fresh_index),
     .fresh_pop       (fresh_pop),
+    .fresh_blocked   (fresh_blocked),
+    .fresh_deep      (fresh_deep),
     .grant_valid     (grant_valid),
     .grant_ray       (grant_ray),
     .grant_fresh     (grant_fresh),
@@ -408,6 +412,8 @@ module rbt_top #(
     .fresh_slot     (fresh_slot),
     .fresh_index    (fresh_index),
     .fresh_pop      (fresh_pop),
+    .fresh_blocked  (fresh_blocked),
+    .fresh_deep     (fresh_deep),
     .grant_valid    (grant_valid),
     .grant_ray      (grant_ray),
     .grant_fresh    (grant_fresh),

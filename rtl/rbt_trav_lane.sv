@@ -59,6 +59,8 @@ module rbt_trav_lane #(
   output logic [4:0]       fresh_slot,
   output logic [4:0]       fresh_index,
   output logic             fresh_pop,
+  output logic             fresh_blocked,  // leaf request queued, or a deep ray while one is out
+  output logic             fresh_deep,     // the candidate holds eight entries
 
   // issue of one of the lane's rays, one cycle after its start
   input  logic             grant_valid,
@@ -330,21 +332,45 @@ module rbt_trav_lane #(
   assign park_load = op3_valid && deep_descend && failed;
 
   // A descend that misses below depth eight waits as a pop of its own entry.
-  always_comb begin
-    update_valid = op3_valid;
-    update_ray = op3_ray;
-    update_ready = lookup_valid && lookup_ready;
-    update_parked = lookup_valid && lookup_parked;
-    update_popwait = lookup_valid && failed && !deep_descend;
-    update_write = park_load;
-    update_done = op3_valid && op3_kind == OP_DONE;
-    update_pop = op3_pop || (op3_descend && !lookup_ready && !deep_descend);
-    update_retry = lookup_retry;
-    update_slot = lookup_slot;
-    update_index = op3_index;
+  // The ray's new state and depth are registered here and applied in the
+  // next cycle, which keeps the look-up off the ray table.
+  logic       update_result;
+  logic       push_valid;
+  logic [4:0] push_ray;
+  logic [3:0] push_depth;
+  logic       push_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      push_valid <= 1'b0;
+    end else begin
+      update_valid <= op3_valid;
+      push_valid <= op3_valid && op3_descend && op3_depth != 4'd8 && !(lookup_ready && !op3_multi);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_ray <= op3_ray;
+    update_result <= op3_result;
+    update_ready <= lookup_valid && lookup_ready;
+    update_parked <= lookup_valid && lookup_parked;
+    update_popwait <= lookup_valid && failed && !deep_descend;
+    update_write <= park_load;
+    update_done <= op3_kind == OP_DONE;
+    update_pop <= op3_pop || (op3_descend && !lookup_ready && !deep_descend);
+    update_retry <= lookup_retry;
+    update_slot <= lookup_slot;
+    update_index <= op3_index;
+    push_ray <= op3_ray;
+    push_depth <= op3_depth + 4'd1;
+    push_taken <= lookup_ready;
   end
 
   // FRESH CANDIDATE AND POP OFFSET
+  logic [31:0] leaf_pending_next;
+  logic        fresh_deep_next;
+  logic        fresh_leaf;
   logic        fresh_exhaust;
   logic [1:0]  fresh_below;
   logic [95:0] fresh_offset;
@@ -361,8 +387,12 @@ module rbt_trav_lane #(
   logic        commit_exhaust;
   logic [1:0]  commit_below;
 
+  assign fresh_deep_next = op3_depth == 4'd8 || (op3_depth == 4'd7 && op3_descend && op3_multi && lookup_ready);
+
   always_ff @(posedge clk) begin
     fresh_ray <= op3_ray;
+    fresh_leaf <= leaf_pending_next[op3_ray];
+    fresh_deep <= fresh_deep_next;
     fresh_slot <= lookup_slot;
     fresh_index <= op3_index;
     fresh_pop <= op3_pop;
@@ -386,9 +416,9 @@ module rbt_trav_lane #(
       depth <= '0;
       consumed <= '0;
     end else begin
-      if (op3_valid && op3_descend && op3_depth != 4'd8 && !(lookup_ready && !op3_multi)) begin
-        depth[op3_ray] <= op3_depth + 4'd1;
-        consumed[op3_ray] <= {1'b0, lookup_ready};
+      if (push_valid) begin
+        depth[push_ray] <= push_depth;
+        consumed[push_ray] <= {1'b0, push_taken};
       end
       if (pop_commit) begin
         if (commit_exhaust) begin
@@ -408,13 +438,16 @@ module rbt_trav_lane #(
 
   // DEEP NODE THROTTLE AND PARK
   // One node of a ray at depth eight is outstanding at a time, so that its
-  // ray-state park never waits behind another one of this lane.
+  // ray-state park never waits behind another one of this lane. The park
+  // register takes its data in the look-up cycle and its valid bit a cycle
+  // later, with the ray's update.
   logic [4:0] deep_ray;
   logic       deep_held;
   logic       deep_start;
 
   assign deep_start = grant_valid && grant_deep;
   assign deep_busy = deep_held || deep_start;
+  assign fresh_blocked = fresh_leaf || (fresh_deep && deep_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,11 +456,11 @@ module rbt_trav_lane #(
     end else begin
       if (deep_start)
         deep_held <= 1'b1;
-      else if (op3_valid && op3_result && op3_ray == deep_ray && !park_load)
+      else if (update_valid && update_result && update_ray == deep_ray && !update_write)
         deep_held <= 1'b0;
       else if (park_grant)
         deep_held <= 1'b0;
-      if (park_load)
+      if (update_write)
         park_valid <= 1'b1;
       else if (park_grant)
         park_valid <= 1'b0;
@@ -437,7 +470,7 @@ module rbt_trav_lane #(
   always_ff @(posedge clk) begin
     if (deep_start)
       deep_ray <= grant_ray;
-    if (park_load) begin
+    if (!park_valid && !update_write) begin
       park_slot <= {op3_ray[4:1], LANE, op3_ray[0]};
       park_node <= {op3_treelet, op3_index};
     end
@@ -456,9 +489,16 @@ module rbt_trav_lane #(
     .done_ray    (result_ray),
     .done_status (finish_overflow),
     .pending     (leaf_pending),
+    .pending_next (leaf_pending_next),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_take   (head_take)
   );
+
+  // ASSERTIONS
+  // The two tiles of a lane start on different cycles, so their results never meet.
+  assert property (@(posedge clk) disable iff (!rst_n) !(res_valid[0] && res_valid[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) !repop_take || repop_depth != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !update_write || !park_valid);
 
 endmodule

@@ -44,7 +44,7 @@ module rbt_treelet (
   logic [31:0][7:0]  count;
 
   // TAG MATCH
-  logic [4:0][31:0] match;
+  logic [31:0]      match [5];
   logic [4:0]       hit;
   logic [4:0][4:0]  hit_slot;
   logic [31:0]      matched;
@@ -98,10 +98,20 @@ module rbt_treelet (
 
   assign allocated = |allocate;
 
+  logic [31:0] valid_slots;
+  logic [31:0] pending_slots;
+
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      valid_slots[s] = state[s] == VALID;
+      pending_slots[s] = state[s] == PENDING;
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 5; l++) begin
-      lookup_ready[l] = hit[l] && state[hit_slot[l]] == VALID;
-      lookup_parked[l] = (hit[l] && state[hit_slot[l]] == PENDING) || allocate[l];
+      lookup_ready[l] = |(match[l] & valid_slots);
+      lookup_parked[l] = |(match[l] & pending_slots) || allocate[l];
       lookup_retry[l] = miss[l] && !allocate[l]
                         && (allocated || (victim_valid && !victim_usable && miss_count != 3'd4));
       lookup_slot[l] = allocate[l] ? victim : hit_slot[l];
@@ -133,6 +143,7 @@ module rbt_treelet (
 
   // REFERENCE COUNTS
   logic [31:0][7:0] count_next;
+  logic [31:0]      unused;        // count was zero in the last cycle
   logic [31:0]      released;
 
   logic [4:0][31:0] taken;
@@ -140,7 +151,7 @@ module rbt_treelet (
 
   always_comb begin
     for (int l = 0; l < 5; l++)
-      taken[l] = (lookup_ready[l] || lookup_parked[l]) && !lookup_hold[l] ? 32'd1 << lookup_slot[l] : 32'd0;
+      taken[l] = lookup_hold[l] ? 32'd0 : match[l] | (allocate[l] ? victim_hot : 32'd0);
     for (int l = 0; l < 4; l++)
       dropped[l] = drop_valid[l] ? 32'd1 << drop_slot[l] : 32'd0;
     for (int s = 0; s < 32; s++) begin
@@ -149,7 +160,7 @@ module rbt_treelet (
       up = 3'(taken[0][s]) + 3'(taken[1][s]) + 3'(taken[2][s]) + 3'(taken[3][s]) + 3'(taken[4][s]);
       down = 3'(dropped[0][s]) + 3'(dropped[1][s]) + 3'(dropped[2][s]) + 3'(dropped[3][s]);
       count_next[s] = count[s] + 8'(up) - 8'(down);
-      released[s] = count[s] != 8'd0 && count_next[s] == 8'd0;
+      released[s] = !unused[s] && count[s] == 8'd0;
     end
   end
 
@@ -187,6 +198,7 @@ module rbt_treelet (
     if (!rst_n) begin
       state <= '0;
       count <= '0;
+      unused <= '1;
       victim_valid <= 1'b0;
       victim_pointer <= 5'd0;
       port_pointer <= 3'd0;
@@ -198,6 +210,8 @@ module rbt_treelet (
       retry_event <= 1'b0;
     end else begin
       count <= count_next;
+      for (int s = 0; s < 32; s++)
+        unused[s] <= count[s] == 8'd0;
       victim_valid <= victim_found;
       port_pointer <= port_pointer == 3'd4 ? 3'd0 : port_pointer + 3'd1;
       for (int s = 0; s < 32; s++)
@@ -231,5 +245,14 @@ module rbt_treelet (
       queue_treelet[2'(queue_head + miss_count[1:0])] <= new_treelet;
     end
   end
+
+  // ASSERTIONS
+  for (genvar l = 0; l < 5; l++) begin : check
+    assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid[l] || !lookup_hold[l] || lookup_ready[l]);
+  end
+  for (genvar s = 0; s < 32; s++) begin : count_check
+    assert property (@(posedge clk) disable iff (!rst_n) count_next[s] != 8'hff);
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) !fill_write || miss_count != 3'd0);
 
 endmodule

@@ -42,10 +42,7 @@ module rbt_xbar (
     end else begin
       for (int t = 0; t < 8; t++) begin
         launch_valid[t] <= |start_bank[t];
-        if (|start_bank[t])
-          select[t] <= start_bank[t];
-        else if (!launch_valid[t])
-          select[t] <= '0;
+        select[t] <= start_bank[t] | (launch_valid[t] ? select[t] : 8'd0);
       end
     end
   end
@@ -62,14 +59,17 @@ module rbt_xbar (
 
   // Written as a flat AND-OR of the eight banks, which maps to far fewer
   // cells than an indexed select.
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
-      for (int i = 0; i < 128; i++)
-        node_data[t][i] <= (select[t][0] & bank_rdata[0][i] | select[t][1] & bank_rdata[1][i]
-                            | select[t][2] & bank_rdata[2][i])
-                           | (select[t][3] & bank_rdata[3][i] | select[t][4] & bank_rdata[4][i]
-                              | select[t][5] & bank_rdata[5][i])
-                           | (select[t][6] & bank_rdata[6][i] | select[t][7] & bank_rdata[7][i]);
+  for (genvar t = 0; t < 8; t++) begin : tile
+    logic [7:0] hot;
+
+    assign hot = select[t];
+
+    always_ff @(posedge clk) begin
+      node_data[t] <= ({128{hot[0]}} & bank_rdata[0] | {128{hot[1]}} & bank_rdata[1]
+                       | {128{hot[2]}} & bank_rdata[2])
+                      | ({128{hot[3]}} & bank_rdata[3] | {128{hot[4]}} & bank_rdata[4]
+                         | {128{hot[5]}} & bank_rdata[5])
+                      | ({128{hot[6]}} & bank_rdata[6] | {128{hot[7]}} & bank_rdata[7]);
       if (launch_valid[t])
         node_slot[t] <= launch_slot[t];
       node_first[t] <= launch_valid[t] && launch_first[t];
@@ -78,15 +78,19 @@ module rbt_xbar (
   end
 
   // OFFSET AND CONTEXT
+  logic [223:0] first_word;
+
+  assign first_word = first_macro ? raystate_rdata[1][223:0] : raystate_rdata[0][223:0];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (offset_pop[k])
         node_offset[k] <= pop_offset[k];
       else if (offset_first[k])
-        node_offset[k] <= raystate_rdata[first_macro][95:0];
+        node_offset[k] <= first_word[95:0];
     end
     if (|offset_first)
-      node_ctx <= raystate_rdata[first_macro][223:96];
+      node_ctx <= first_word[223:96];
   end
 
 endmodule

@@ -70,14 +70,6 @@ module rbt_tile_tb;
   int    window_results;
   int    field_errors [string];
 
-  // the last result, which res_* keep until the next one
-  logic         holding;
-  logic [3:0]   held_slot;
-  logic [3:0]   held_hit;
-  logic [7:0]   held_order;
-  logic [39:0]  held_refs;
-  logic [95:0]  held_offset;
-
   function automatic string field_name(input string field);
     for (int index = 0; index < field.len(); index++) begin
       if (field[index] == " " || field[index] == "[") begin
@@ -116,11 +108,6 @@ module rbt_tile_tb;
       return;
     end
     if (!want_valid) begin
-      if (holding && {res_slot, res_hit, res_order, res_refs, res_offset}
-                     !== {held_slot, held_hit, held_order, held_refs, held_offset}) begin
-        mismatch(cycle, "res_* held", {held_hit, held_order, held_slot, held_refs, held_offset[39:0]},
-                 {res_hit, res_order, res_slot, res_refs, res_offset[39:0]});
-      end
       return;
     end
 
@@ -151,19 +138,9 @@ module rbt_tile_tb;
                  96'(res_offset[32*axis +: 32]));
       end
     end
-
-    holding     = 1'b1;
-    held_slot   = res_slot;
-    held_hit    = res_hit;
-    held_order  = res_order;
-    held_refs   = res_refs;
-    held_offset = res_offset;
   endtask
 
   task automatic drive(input logic [STIM_BITS-1:0] record);
-    if (!record[399]) begin
-      holding = 1'b0;
-    end
     rst_n            = record[399];
     node_valid       = record[398];
     node_beat        = record[397];
@@ -204,7 +181,6 @@ module rbt_tile_tb;
     results        = 0;
     window_cycles  = 0;
     window_results = 0;
-    holding        = 1'b0;
     scan_en        = 1'b0;
     scan_in        = 2'b00;
     drive('0);

@@ -3,10 +3,10 @@ module rbt_top_tb;
   timeprecision 1ps;
 
   // TABLE SIZES
-  localparam int MAX_ENTRIES = 2048;
-  localparam int MAX_CAND = 8192;
+  localparam int MAX_ENTRIES = 16384;
+  localparam int MAX_CAND = 16384;
   localparam int MAX_EXP = 65536;
-  localparam int MAX_TREE = 192;
+  localparam int MAX_TREE = 320;
   localparam int MAX_UPD = 2048;
   localparam int MAX_TL = 16384;
   localparam int MAX_PEND = 64;
@@ -44,6 +44,8 @@ module rbt_top_tb;
   localparam int H_MEASURED = 36;
   localparam int H_TILE_RAYS = 37;
   localparam int H_FROM_START = 38;
+  localparam int H_BOUND_MIN = 39;
+  localparam int H_BOUND_CYCLES = 40;
   localparam int H_LEAF_PHASES = 64;
   localparam int H_FILL_PHASES = 96;
   localparam logic [31:0] MAGIC = 32'h5242_5431;
@@ -103,7 +105,7 @@ module rbt_top_tb;
   logic [15:0] mark [0:MAX_EXP-1];      // node tests done when the message is sent
   logic [63:0] tree [0:MAX_TREE-1];
   logic [127:0] beat [0:MAX_TREE*64-1];
-  logic [95:0] upd [0:MAX_UPD-1];
+  logic [111:0] upd [0:MAX_UPD-1];
   logic [31:0] tl [0:MAX_TL-1];
   int entries;
   int trees;
@@ -277,6 +279,11 @@ module rbt_top_tb;
   int slot_uses [0:127];
   bit slot_late_sent [0:127];
   bit slot_lost [0:127];       // a wrong message was seen; the rest of the ray is not judged
+  bit bound_open [0:127];      // a bound update was accepted before its treelet was filled
+  int bound_tree [0:127];
+  longint bound_cycle [0:127];
+  int bounds_judged = 0;
+  int bounds_unjudged = 0;
   int slots_busy = 0;
 
   // DISPATCH
@@ -307,6 +314,7 @@ module rbt_top_tb;
   logic [39:0] pend_data [0:MAX_PEND-1];
   int pend_slot [0:MAX_PEND-1];
   int pend_kind [0:MAX_PEND-1];  // 0 update, 1 acknowledge, 2 early acknowledge, 3 stray word
+  int pend_bound [0:MAX_PEND-1]; // treelet whose first node must see the update, or -1
   int tmax_item = -1;
   int pushed = -1;
   bit tmax_offer = 1'b0;
@@ -456,6 +464,7 @@ module rbt_top_tb;
       if (slot_state[s] != 0) slots_busy--;
       slot_state[s] = 0;
       slot_pending[s] = 0;
+      bound_open[s] = 1'b0;
     end
     for (int i = 0; i < MAX_PEND; i++) pend_valid[i] = 1'b0;
     tmax_item = -1;
@@ -486,6 +495,7 @@ module rbt_top_tb;
         pend_data[i] = data;
         pend_slot[i] = slot;
         pend_kind[i] = kind;
+        pend_bound[i] = -1;
         if (kind == 0) slot_pending[slot]++;
         pushed = i;
         return;
@@ -502,7 +512,7 @@ module rbt_top_tb;
   // updates of kind k for the ray in slot s, optionally only those with the given argument
   task automatic schedule_updates(input int s, input int kind, input int argument, input bit match);
     int e;
-    logic [95:0] row;
+    logic [111:0] row;
     e = slot_entry[s];
     for (int u = e_upd_base(e); u < e_upd_base(e) + e_upd_count(e); u++) begin
       row = upd[u];
@@ -513,6 +523,12 @@ module rbt_top_tb;
         5: push_item(cycle + longint'(row[79:64]), {1'b1, 7'(s), junk()}, s, 2);
         6: push_item(cycle + longint'(row[79:64]), {1'b0, row[38:32], row[31:0]}, int'(row[38:32]), 3);
         7: push_item(cycle + longint'(row[79:64]), {1'b1, row[38:32], junk()}, int'(row[38:32]), 3);
+        8: begin
+          push_item(cycle + longint'(row[79:64]), {1'b0, 7'(s), row[31:0]}, s, 0);
+          pend_bound[pushed] = find_tree(row[106:80], epoch);
+          if (pend_bound[pushed] < 0) fail($sformatf("entry %0d bounds an update by treelet %0d, which the scene does not hold",
+                                                     e, row[106:80]));
+        end
         default: fail($sformatf("entry %0d has an update of unknown kind %0d", e, kind));
       endcase
     end
@@ -658,6 +674,7 @@ module rbt_top_tb;
       requests++;
       schedule_updates(s, 2, position + 1, 1'b1);
       schedule_updates(s, 5, position + 1, 1'b1);
+      schedule_updates(s, 8, position + 1, 1'b1);
       return;
     end
 
@@ -760,6 +777,7 @@ module rbt_top_tb;
     for (int c = 0; c < e_cand_count(e); c++) slot_alive[s][c] = 1'b1;
     slot_late_sent[s] = 1'b0;
     slot_lost[s] = 1'b0;
+    bound_open[s] = 1'b0;
     slot_uses[s]++;
     rays_accepted++;
     schedule_updates(s, 6, 0, 1'b0);
@@ -1166,6 +1184,15 @@ module rbt_top_tb;
       if (pend_kind[tmax_item] == 0) begin
         slot_pending[s]--;
         updates_sent++;
+        if (pend_bound[tmax_item] >= 0) begin
+          if (filled[pend_bound[tmax_item]]) begin
+            bounds_unjudged++;
+          end else begin
+            bound_open[s] = 1'b1;
+            bound_tree[s] = pend_bound[tmax_item];
+            bound_cycle[s] = cycle;
+          end
+        end
       end
       if (pend_kind[tmax_item] == 1) begin
         slot_state[s] = 0;
@@ -1235,12 +1262,38 @@ module rbt_top_tb;
       fill_offer = 1'b0;
       if (fill_beat == 64) begin
         filled[miss_tree[miss_head]] = 1'b1;
+        judge_bounds(miss_tree[miss_head]);
         if (verbose) $display("INFO cycle %0d: treelet %0d filled", cycle, tree[miss_tree[miss_head]][26:0]);
         treelets_filled++;
         fill_done_cycle = cycle;
         fill_beat = 0;
         miss_head = (miss_head + 1) % MAX_MISS;
         miss_count--;
+      end
+    end
+  endtask
+
+  // BOUND UPDATES
+  // A ray's first node in the treelet cannot be tested before the treelet's last beat is written.
+  // If that beat came long enough after the update was accepted, the node and every later one
+  // must see the update, so the sequences where it took effect later are dropped.
+  task automatic judge_bounds(input int index);
+    for (int s = 0; s < 128; s++) begin
+      int e;
+      if (!bound_open[s] || bound_tree[s] != index) continue;
+      bound_open[s] = 1'b0;
+      if (slot_state[s] != 1 || slot_lost[s] || cycle < bound_cycle[s] + longint'(head[H_BOUND_CYCLES])) begin
+        bounds_unjudged++;
+        continue;
+      end
+      bounds_judged++;
+      e = slot_entry[s];
+      for (int c = 0; c < e_cand_count(e); c++)
+        if (cand[e_cand_base(e) + c][48]) slot_alive[s][c] = 1'b0;
+      if (slot_alive[s] == '0) begin
+        fail($sformatf("slot %0d entry %0d: no sequence left that applies the update accepted in cycle %0d by the first node of treelet %0d, filled in cycle %0d",
+                       s, e, bound_cycle[s], tree[index][26:0], cycle));
+        slot_lost[s] = 1'b1;
       end
     end
   endtask
@@ -1306,6 +1359,10 @@ module rbt_top_tb;
     $display("INFO longest wait of a fill beat %0d cycles, %0d cycles with a leaf message held", fill_wait_max,
              leaf_stalls);
     $display("INFO at most %0d ray packets taken while waiting for their slots", start_most);
+    if (int'(head[H_BOUND_MIN]) != 0 || bounds_judged + bounds_unjudged != 0)
+      $display("INFO %0d bound updates judged, %0d not judged", bounds_judged, bounds_unjudged);
+    if (bounds_judged < int'(head[H_BOUND_MIN]))
+      fail($sformatf("only %0d of at least %0d bound updates could be judged", bounds_judged, head[H_BOUND_MIN]));
     if (leaf_valid) fail("leaf_valid high after every ray has finished");
     if (miss_valid) fail("miss_valid high after every ray has finished");
     if (int'(head[H_MIN_USES]) != 0)

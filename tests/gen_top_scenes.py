@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import math
 import random
 import sys
 from fractions import Fraction
@@ -10,8 +11,9 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from rbt import fp, packets, scene as scenes  # noqa: E402
+from rbt import tile as tile_model  # noqa: E402
 from rbt.packets import Done, LeafRequest  # noqa: E402
-from rbt.tile import KIND_EMPTY, KIND_INTERNAL, KIND_LEAF, KIND_UNUSED, Node, node_test  # noqa: E402
+from rbt.tile import KIND_EMPTY, KIND_INTERNAL, KIND_LEAF, KIND_UNUSED, Context, Node, node_test  # noqa: E402
 from rbt.traversal import Walker, traverse  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -48,6 +50,8 @@ H_STALL = 35
 H_MEASURED = 36
 H_TILE_RAYS = 37
 H_FROM_START = 38
+H_BOUND_MIN = 39
+H_BOUND_CYCLES = 40
 H_LEAF_PHASES = 64
 H_FILL_PHASES = 96
 MAGIC = 0x52425431
@@ -66,6 +70,7 @@ AFTER_DONE = 4
 EARLY_ACK = 5
 STRAY_UPDATE = 6
 STRAY_ACK = 7
+BOUND_UPDATE = 8
 
 # reset triggers
 AFTER_DONES = 1
@@ -172,22 +177,24 @@ def rank(kinds, child):
 # RAYS AND THEIR EXPECTED MESSAGES
 
 class Update:
-    def __init__(self, kind, value=0, argument=0, delay=0, slot=0):
+    def __init__(self, kind, value=0, argument=0, delay=0, slot=0, treelet=0):
         self.kind = kind
         self.value = value
         self.argument = argument
         self.delay = delay
         self.slot = slot
+        self.treelet = treelet     # a bound update must be seen by the ray's first node in this treelet
 
     def row(self):
         return ((self.value & 0xFFFFFFFF) | (self.slot & 0x7F) << 32 | (self.kind & 0xFF) << 40 | (self.argument & 0xFFFF) << 48
-                | (self.delay & 0xFFFF) << 64)
+                | (self.delay & 0xFFFF) << 64 | (self.treelet & 0x7FFFFFF) << 80)
 
 
 def walk(memory, ray, updates):
     """Every message sequence that the ray can give when each update takes effect at some node
-    after it is sent. Updates sent after the done message change nothing."""
-    active = [update for update in updates if update.kind == AFTER_MESSAGE]
+    after it is sent. Updates sent after the done message change nothing. Each trace is marked
+    late when a bound update takes effect after the first node in its treelet."""
+    active = [update for update in updates if update.kind in (AFTER_MESSAGE, BOUND_UPDATE)]
     results = []
 
     def run(walker, applied, node_index):
@@ -197,7 +204,7 @@ def walk(memory, ray, updates):
                     continue
                 branch = copy.deepcopy(walker)
                 branch.update_tmax(update.value)
-                run(branch, applied | {index}, node_index)
+                run(branch, {**applied, index: node_index}, node_index)
             address, offset, _ = walker.next_node()
             sent = walker.take_result(node_test(memory(address), offset, walker.context))
             node_index += 1
@@ -205,11 +212,20 @@ def walk(memory, ray, updates):
             if node_index > 4000:
                 raise RuntimeError("ray runs away")
         walker.trace.progress = walker.progress
+        walker.trace.late = False
+        for index, update in enumerate(active):
+            if update.kind != BOUND_UPDATE or len(walker.progress) < update.argument:
+                continue
+            after = walker.progress[update.argument - 1]
+            bound = [step for step in range(after, len(walker.trace.steps))
+                     if walker.trace.steps[step].address >> 5 == update.treelet]
+            if bound and applied.get(index, len(walker.trace.steps)) > bound[0]:
+                walker.trace.late = True
         results.append(walker.trace)
 
     start = Walker(copy.deepcopy(ray))
     start.progress = []
-    run(start, frozenset(), 0)
+    run(start, {}, 0)
     return results
 
 
@@ -270,11 +286,15 @@ class Case:
         traces = walk(memory, ray, list(updates))
         sequences = []
         progress = []
+        late = []
         for trace in traces:
             sequence = encode_messages(trace)
             if sequence not in sequences:
                 sequences.append(sequence)
                 progress.append(trace.progress)
+                late.append(trace.late)
+            else:
+                late[sequences.index(sequence)] &= trace.late
         if len(sequences) > MAX_CANDIDATES:
             raise ValueError("ray has %d possible message sequences" % len(sequences))
         plain = walk(memory, ray, [])[0]
@@ -282,8 +302,8 @@ class Case:
             shape(plain)
 
         cand_base = len(self.candidates)
-        for sequence, marks in zip(sequences, progress):
-            self.candidates.append((len(self.expected), len(sequence)))
+        for sequence, marks, behind in zip(sequences, progress, late):
+            self.candidates.append((len(self.expected), len(sequence), behind))
             self.expected.extend(sequence)
             self.progress.extend(marks)
         visited = None
@@ -327,7 +347,7 @@ class Case:
         word |= (entry["deadline"] & 0xFFFF) << 486
         return word
 
-    def write(self):
+    def write(self, folder):
         head = self.head
         head[H_ENTRIES] = len(self.entries)
         head[H_CAND] = len(self.candidates)
@@ -345,16 +365,16 @@ class Case:
 
         def dump(suffix, words, digits):
             lines = [GENERATED] + ["%0*x" % (digits, word) for word in words]
-            (CASES / ("top_%s_%s.hex" % (self.name, suffix))).write_text("\n".join(lines) + "\n")
+            (folder / ("top_%s_%s.hex" % (self.name, suffix))).write_text("\n".join(lines) + "\n")
 
         dump("head", head, 8)
         dump("rays", [self.entry_word(entry) for entry in self.entries], 128)
-        dump("cand", [start | length << 32 for start, length in self.candidates], 16)
+        dump("cand", [start | length << 32 | behind << 48 for start, length, behind in self.candidates], 16)
         dump("exp", list(self.expected), 16)
         dump("prog", list(self.progress), 4)
         dump("tree", [treelet | epoch << 32 | latency << 40 for treelet, epoch, latency, _ in self.trees], 16)
         dump("beats", [word for *_, beats in self.trees for word in beats], 32)
-        dump("upd", self.updates, 24)
+        dump("upd", self.updates, 28)
         dump("tl", self.treelet_lists, 8)
         print("top_%s: %d entries, %d rays, %d node tests, %d candidates, %d words, %d treelets"
               % (self.name, len(self.entries), self.rays, self.node_tests, len(self.candidates),
@@ -1043,6 +1063,1043 @@ def build_races():
     return case
 
 
+# EDGE RUN
+
+RECIP_INF = 255 << 12
+RECIP_NEGATIVE = 1 << 20
+FP32_NAN = 0x7FC00000
+FP32_SIGN = 0x80000000
+FP32_MAX = 0x7F7FFFFF
+SINK_BASE = (0x3F0 << 5) | 4
+BOUND_CYCLES = 64
+
+
+class Job:
+    """One ray on one tested node, with the ray given as reciprocals or as directions. The tested
+    node is the root, or sits below saturating parents, each reached through its child 0."""
+
+    def __init__(self, node, origin, recips=None, directions=None, tmin=0, tmax=FP32_INF, widening=0, parents=()):
+        self.node = node
+        self.origin = list(origin)
+        self.recips = recips
+        self.directions = directions
+        self.tmin = tmin
+        self.tmax = tmax
+        self.widening = widening
+        self.parents = list(parents)
+
+    def context(self):
+        recips = self.recips if self.recips is not None else [fp.reciprocal(value) for value in self.directions]
+        return Context(recip=list(recips), tmin=packets.clamp_time(self.tmin), tmax=packets.clamp_time(self.tmax),
+                       widening=self.widening)
+
+    def offset(self, origin=None):
+        # parent offset of the tested node
+        offset = list(origin or self.origin)
+        for parent in self.parents:
+            offset = [tile_model.rebase(offset[axis], parent.corner[axis]) for axis in range(3)]
+        return offset
+
+
+class Group:
+    """Rays that share a root and a widening, so that one configuration packet serves them all."""
+
+    def __init__(self, jobs):
+        self.jobs = list(jobs)
+
+
+def plain_node(children=None, scale=(0, 0, 0), corner=(0, 0, 0), kinds=(2, 2, 2, 2), base=0x89ABCDEF):
+    node = Node(corner=list(corner), scale=list(scale), kinds=list(kinds), base=base)
+    default = [(0, 0, 0, 63, 63, 63), (8, 8, 8, 40, 40, 40), (20, 0, 20, 30, 63, 30), (50, 50, 50, 63, 63, 63)]
+    for child, planes in enumerate(children or default):
+        node.planes[child] = list(planes)
+    return node
+
+
+def random_planes(rng, gap=0):
+    planes = []
+    for _ in range(3):
+        low = rng.randint(0, 63 - gap)
+        planes.append((low, rng.randint(low + gap, 63)))
+    return [planes[0][0], planes[1][0], planes[2][0], planes[0][1], planes[1][1], planes[2][1]]
+
+
+def random_node(rng, scale, kinds=None, corner=(0, 0, 0), gap=0):
+    node = Node(corner=list(corner), scale=list(scale), base=rng.getrandbits(32),
+                kinds=list(kinds) if kinds else [rng.choice((1, 2, 2, 0, 3)) for _ in range(4)])
+    for child in range(4):
+        node.planes[child] = random_planes(rng, gap)
+    return node
+
+
+def f32_any(value):
+    try:
+        return f32(value)
+    except OverflowError:
+        return FP32_INF | (FP32_SIGN if value < 0 else 0)
+
+
+def inside(rng, node, child, axis):
+    # a coordinate strictly inside the child's slab
+    low, high = node.planes[child][axis], node.planes[child][axis + 3]
+    corner = fp.f16_to_float(node.corner[axis])
+    return f32_any(corner + rng.uniform(low + 0.1, high - 0.1 if high > low else low + 0.2) * 2.0 ** node.scale[axis])
+
+
+def direction_for(recip, rng):
+    """An FP32 direction whose reciprocal is exactly `recip`."""
+    sign, exponent, mantissa = fp.recip_fields(recip)
+    if exponent == 0:
+        choices = [FP32_INF, FP32_MAX, FP32_NAN | rng.getrandbits(22), 0x7F000000 | rng.getrandbits(23)]
+    elif exponent == 255:
+        choices = [0, rng.randint(1, 0x7FFFFF)]
+    else:
+        value = Fraction(4096 + mantissa, 4096) * Fraction(2) ** (exponent - 128)
+        center = f32(float(1 / value))
+        choices = [center + rng.randint(-700, 700) for _ in range(12)]
+        choices += [center + step for distance in range(4096) for step in (distance, -distance)]
+    for bits in choices:
+        bits = (sign << 31) | (bits & 0x7FFFFFFF)
+        if fp.reciprocal(bits) == recip:
+            return bits
+    raise ValueError("no direction has the reciprocal %06x" % recip)
+
+
+def key_bits(key, low_bits=0):
+    # FP32 with exactly the value of a positive key inside the FP32 range
+    exponent = (key >> 15) - 385
+    if not 1 <= exponent <= 254:
+        raise ValueError("key %x is outside the FP32 range" % key)
+    return (exponent << 23) | ((key & 0x7FFF) << 8) | low_bits
+
+
+def key_matrix(job):
+    """Widened near and far keys of the tested node's children, [child][axis], or None when it saturates."""
+    node = job.node
+    context = job.context()
+    parent_offset = job.offset()
+    positions = []
+    for axis in range(3):
+        position, saturated = tile_model.align(tile_model.rebase(parent_offset[axis], node.corner[axis]),
+                                               node.scale[axis])
+        if saturated:
+            return None
+        positions.append(position)
+    near = [[0] * 3 for _ in range(4)]
+    far = [[0] * 3 for _ in range(4)]
+    for child in range(4):
+        planes = node.planes[child]
+        for axis in range(3):
+            recip = context.recip[axis]
+            near_distance, far_distance = tile_model.plane_distances(planes[axis], planes[axis + 3], positions[axis],
+                                                                     recip)
+            near[child][axis] = tile_model.widen(tile_model.product_key(near_distance, recip, node.scale[axis], False),
+                                                 context.widening, False)
+            far[child][axis] = tile_model.widen(tile_model.product_key(far_distance, recip, node.scale[axis], True),
+                                                context.widening, True)
+    return near, far
+
+
+def place_boundary(job, child, axis, is_far, beyond, rng):
+    """Put tmax on the near key, or tmin on the far key, of one product, or one ulp beyond it.
+    The product must decide the child's entry or exit. Returns False when it does not."""
+    matrix = key_matrix(job)
+    if matrix is None:
+        return False
+    near, far = matrix
+    others = [other for other in range(3) if other != axis]
+    try:
+        if is_far:
+            key = far[child][axis]
+            if not 0 <= key < fp.KEY_INF - 1 or any(far[child][other] <= key for other in others):
+                return False
+            if max(max(near[child]), 0) > key:
+                return False
+            if key == 0:
+                # a zero exit: tmin of zero, or of the smallest normal value
+                job.tmin = 0x00800000 if beyond else 0
+            else:
+                job.tmin = key_bits(key + beyond, rng.getrandbits(8) if rng.random() < 0.5 else 0)
+            job.tmax = FP32_INF
+            return True
+        key = near[child][axis]
+        if not 0 <= key < fp.KEY_INF or any(near[child][other] >= key for other in others):
+            return False
+        if min(far[child]) < key:
+            return False
+        job.tmin = 0
+        if key == 0:
+            # a zero entry: tmax of zero, which has nothing below it
+            job.tmax = 0
+            return not beyond
+        target = key - beyond
+        job.tmax = key_bits(target)
+        if target & 0x7FFF and rng.random() < 0.5:
+            # one key lower with low bits that round it up again
+            job.tmax = key_bits(target - 1, rng.choice((1 << rng.randrange(8), rng.randint(1, 255))))
+        job.tmin = 0
+        return True
+    except ValueError:
+        return False
+
+
+def boundary_pair(job, child, axis, is_far, rng):
+    # the same ray on the key and one ulp beyond it; only on it for a zero entry
+    pair = []
+    for beyond in (0, 1):
+        copy_job = copy.copy(job)
+        if place_boundary(copy_job, child, axis, is_far, beyond, rng):
+            pair.append(copy_job)
+        elif not pair or beyond == 0 or copy_job.tmax != 0:
+            return None
+    return pair
+
+
+def sharpen(job, axis, rng):
+    """The ray with a boundary on some product of the axis and one ulp beyond it, so that any change
+    of that product shows in the hit mask; the ray alone when no product of the axis decides."""
+    choices = [(child, is_far) for child in range(4) for is_far in (False, True)
+               if job.node.kinds[child] in (KIND_INTERNAL, KIND_LEAF)]
+    rng.shuffle(choices)
+    for child, is_far in choices:
+        pair = boundary_pair(job, child, axis, is_far, rng)
+        if pair:
+            return pair
+    return None
+
+
+def outcome(job, node=None, origin=None, recips=None):
+    context = job.context()
+    if recips is not None:
+        context.recip = list(recips)
+    result = node_test((node or job.node).encode(), job.offset(origin), context)
+    return result.hit, result.order
+
+
+def differs(job, node=None, origin=None, recips=None):
+    return outcome(job) != outcome(job, node, origin, recips)
+
+
+def aimed(rng, node, widening, tmax=None, axis=None, word=None):
+    """A ray from a point near the node towards a point of one child's box, finite on every axis.
+    A given origin word on one axis is aimed from plane 0 there."""
+    child = rng.randrange(4)
+    start = [rng.uniform(-20.0, 80.0) for _ in range(3)]
+    origin = []
+    for a in range(3):
+        corner = fp.f16_to_float(node.corner[a]) if (node.corner[a] >> 10) & 0x1F != 31 else 0.0
+        origin.append(f32_any(corner + start[a] * 2.0 ** node.scale[a]))
+    if axis is not None:
+        start[axis] = 0.0
+        origin[axis] = word
+    speed = 2.0 ** rng.uniform(-6, 6)
+    directions = []
+    for a in range(3):
+        target = rng.uniform(node.planes[child][a], node.planes[child][a + 3] + 0.01)
+        directions.append(f32_any((target - start[a]) * 2.0 ** min(node.scale[a], 100) * speed) or f32(1.0))
+    if tmax is None:
+        tmax = rng.choice((FP32_INF, f32(2.0 ** rng.uniform(-10, 40))))
+    return Job(node, origin, directions=directions, tmax=tmax, widening=widening)
+
+
+# PRODUCT BOUNDARIES
+
+def boundary_rays(rng, node, axis, negative, is_far, child, widening, magnitude=None, mantissa=None,
+                  single_bit=False, touch=False):
+    """A ray on one product of the node, infinite reciprocals on the other axes and the origin
+    inside the child's slabs there, on the product's key and one ulp beyond it. A touching ray has
+    an exact plane distance and one other axis on a plane, where the distance is zero."""
+    step = -1 if negative else 1
+    scale = node.scale[axis]
+    low, high = node.planes[child][axis], node.planes[child][axis + 3]
+    for _ in range(5000):
+        if magnitude is None or _ > 1000:
+            size = max(1, (1 << rng.randint(0, 19)) + rng.randint(-3, 3)) if rng.random() < 0.5 \
+                else rng.randint(1, 1 << 20)
+        else:
+            size = magnitude
+        distance = -size if negative else size
+        if is_far:
+            position = 256 * (low if negative else high) + 2 * step - distance
+        else:
+            position = 256 * (high if negative else low) - 2 * step - distance
+        if not -(1 << 20) <= position < 1 << 20:
+            continue
+        fraction = rng.getrandbits(12) if mantissa is None else mantissa
+        length = (size * (4096 + fraction)).bit_length()
+        exponent = rng.randint(400, 620) - length - scale - 363
+        if not 1 <= exponent <= 253:
+            continue
+        if single_bit:
+            room = 23 - abs(position).bit_length()
+            if position >= 0 or room < 1:
+                continue
+            position += 2.0 ** -rng.randint(1, room)
+        elif not touch:
+            position += rng.randrange(256) / 256.0
+        origin = [inside(rng, node, child, a) for a in range(3)]
+        origin[axis] = f32(position * 2.0 ** (scale - 8))
+        recips = [RECIP_INF | (rng.getrandbits(1) << 20) for _ in range(3)]
+        recips[axis] = (negative << 20) | (exponent << 12) | fraction
+        if touch:
+            other = rng.choice([a for a in range(3) if a != axis])
+            other_negative = recips[other] >> 20
+            planes = node.planes[child]
+            if rng.getrandbits(1):
+                place = 256 * (planes[other + 3] if other_negative else planes[other]) + (2 if other_negative else -2)
+            else:
+                place = 256 * (planes[other] if other_negative else planes[other + 3]) + (-2 if other_negative else 2)
+            origin[other] = f32(fp.f16_to_float(node.corner[other]) + place * 2.0 ** (node.scale[other] - 8))
+        pair = boundary_pair(Job(node, origin, recips=recips, widening=widening), child, axis, is_far, rng)
+        if pair:
+            return pair
+    raise RuntimeError("no boundary ray for axis %d child %d" % (axis, child))
+
+
+def product_groups(rng):
+    groups = []
+    widenings = iter((7, 0, 3))
+    for axis in range(3):
+        for scale in (rng.randint(-40, 40),):
+            node = random_node(rng, [scale] * 3, kinds=(2, 2, 2, 2), gap=2)
+            node.planes[3][axis] = 0
+            widening = next(widenings)
+            jobs = []
+            for negative in (0, 1):
+                for is_far in (False, True):
+                    for child in range(4):
+                        jobs += boundary_rays(rng, node, axis, negative, is_far, child, widening)
+
+                    # distances next to a power of two, exact products, and negative origins one bit
+                    # below the fixed-point unit
+                    fraction = 0 if rng.random() < 0.5 else rng.randrange(1 << rng.randint(1, 12))
+                    jobs += boundary_rays(rng, node, axis, negative, is_far, rng.randrange(4), widening,
+                                          (1 << rng.randint(2, 19)) + rng.randint(-2, 1), fraction)
+                    if not negative:
+                        jobs += boundary_rays(rng, node, axis, negative, is_far, rng.randrange(4), widening,
+                                              single_bit=True)
+
+            # a fraction below a zero low plane, which is the far plane of a negative direction
+            jobs += boundary_rays(rng, node, axis, 1, True, 3, widening, rng.randint(1, 3))
+
+            # plane distances of zero to two units, and a zero distance under an infinite reciprocal
+            for negative in (0, 1):
+                for is_far in (False, True):
+                    for size in (0, 1, 2):
+                        jobs += boundary_rays(rng, node, axis, negative, is_far, rng.randrange(4), widening, size,
+                                              touch=True)
+            groups.append(Group(jobs))
+    return groups
+
+
+def aimed_groups(rng):
+    # finite reciprocals on every axis, with the product of one axis deciding the entry or exit
+    groups = []
+    for axis in range(3):
+        node = random_node(rng, [rng.randint(-6, 6) for _ in range(3)], kinds=(2, 2, 2, 2),
+                           corner=[f16_exact(rng.randint(-64, 64) / 4) for _ in range(3)], gap=4)
+        widening = rng.randint(0, 7)
+        jobs = []
+        for is_far in (False, True, False, True):
+            for _ in range(20000):
+                child = rng.randrange(4)
+                target = [(node.planes[child][a] + node.planes[child][a + 3]) / 2.0 for a in range(3)]
+                start = [rng.uniform(-40, 100) for _ in range(3)]
+                origin = [f32(fp.f16_to_float(node.corner[a]) + start[a] * 2.0 ** node.scale[a]) for a in range(3)]
+                speed = 2.0 ** rng.uniform(-8, 8)
+                directions = [f32((target[a] - start[a]) * 2.0 ** node.scale[a] * speed * rng.uniform(0.8, 1.2))
+                              for a in range(3)]
+                pair = boundary_pair(Job(node, origin, directions=directions, widening=widening), child, axis,
+                                     is_far, rng)
+                if pair:
+                    jobs += pair
+                    break
+            else:
+                raise RuntimeError("no aimed boundary ray on axis %d" % axis)
+        groups.append(Group(jobs))
+    return groups
+
+
+def carry_group(rng):
+    # products whose rounding carries into the exponent
+    axis = rng.randrange(3)
+    plane = rng.randint(8, 63)
+    node = plain_node([(0, 0, 0, 63, 63, 63)] * 4, kinds=(2, 2, 2, 2), base=rng.getrandbits(32))
+    for child in range(4):
+        node.planes[child][axis + 3] = plane - child
+    jobs = []
+    while len(jobs) < 12:
+        child = rng.randrange(4)
+        position = rng.randint(-4000, 4000)
+        distance = 256 * (plane - child) - position + 2
+        mantissa = rng.getrandbits(12)
+        magnitude = abs(distance) * (4096 + mantissa)
+        length = magnitude.bit_length()
+        if length <= 16 or (magnitude >> (length - 16)) != 0xFFFF or magnitude & ((1 << (length - 16)) - 1) == 0:
+            continue
+        origin = [f32(rng.uniform(1.0, 62.0)) for _ in range(3)]
+        origin[axis] = f32(position / 256.0)
+        recips = [RECIP_INF | (rng.getrandbits(1) << 20) for _ in range(3)]
+        recips[axis] = (rng.randint(100, 150) << 12) | mantissa
+        pair = boundary_pair(Job(node, origin, recips=recips, widening=4), child, axis, True, rng)
+        if pair:
+            jobs += pair
+    return Group(jobs)
+
+
+# SPECIAL VALUES
+
+def offset_groups(rng):
+    # special origins on each axis, each giving another result than its nearest ordinary value
+    classes = ((((FP32_INF, FP32_MAX), (FP32_INF | FP32_SIGN, FP32_MAX | FP32_SIGN), (FP32_NAN, FP32_MAX),
+                 (0x7F800001, FP32_MAX), (0xFF812345, FP32_MAX | FP32_SIGN)), (120, 122, 124)),
+               (((0x00000001, 0x00800001), (0x807FFFFF, 0x80FFFFFF), (0x00400000, 0x00C00000),
+                 (FP32_SIGN, 0x80800000), (0, 0x00800000)), (-128,)))
+    groups = []
+    for axis in range(3):
+        for words, scales in classes:
+            missing = list(words)
+            for _ in range(40):
+                scale = [rng.choice((0, 2)) for _ in range(3)]
+                scale[axis] = rng.choice(scales)
+                node = random_node(rng, scale)
+                widening = rng.randint(0, 7)
+                jobs = []
+                for word, alternative in list(missing):
+                    for _ in range(100):
+                        job = aimed(rng, node, widening, axis=axis, word=word)
+                        origin = list(job.origin)
+                        origin[axis] = alternative
+                        if differs(job, origin=origin):
+                            jobs.append(job)
+                            missing.remove((word, alternative))
+                            break
+                if jobs:
+                    groups.append(Group(jobs))
+                if not missing:
+                    break
+            else:
+                raise RuntimeError("no sensitive ray for origin %08x on axis %d" % (missing[0][0], axis))
+    return groups
+
+
+def unflushed(half):
+    # the corner read with its denormal value, as an origin shift
+    return float(scenes.f16_value(half)) if (half >> 10) & 0x1F else float(fp.f16_to_float(half))
+
+
+def corner_groups(rng):
+    # special FP16 corners on each axis against the nearest ordinary corner; a denormal corner
+    # against its own value
+    halves = ((0x7C00, 0x7BFF), (0xFC00, 0xFBFF), (0x7E00, 0x7BFF), (0xFD55, 0xFBFF), (0x7BFF, 0x7C00),
+              (0x0001, None), (0x83FF, None), (0x0200, None), (0x8000, 0x8400))
+    groups = []
+    for axis in range(3):
+        for half, alternative in halves:
+            for _ in range(4000):
+                scale = [rng.choice((0, 1)) for _ in range(3)]
+                if alternative is None:
+                    scale[axis] = rng.randint(-30, -16)
+                else:
+                    scale[axis] = rng.choice((-20, 5, 8, 12, 20, 120))
+                corner = [f16_exact(rng.randint(-8, 8)) for _ in range(3)]
+                corner[axis] = half
+                node = random_node(rng, scale, corner=corner)
+                job = aimed(rng, node, rng.randint(0, 7))
+                if alternative is None:
+                    origin = list(job.origin)
+                    origin[axis] = f32(fp.f32_to_float(origin[axis]) - fp.f16_to_float(half))
+                    sensitive = differs(job, origin=origin)
+                else:
+                    changed = copy.deepcopy(node)
+                    changed.corner[axis] = alternative
+                    sensitive = differs(job, node=changed)
+                if sensitive:
+                    jobs = [job]
+                    if (half >> 10) & 0x1F != 31:
+                        jobs += sharpen(job, axis, rng) or []
+                    groups.append(Group(jobs))
+                    break
+            else:
+                raise RuntimeError("no sensitive ray for corner %04x on axis %d" % (half, axis))
+    return groups
+
+
+def saturation_groups(rng):
+    # the fixed-point range on each axis, one unit inside and one outside each end
+    groups = []
+    for axis in range(3):
+        for _ in range(200):
+            scale = [rng.choice((0, 3)) for _ in range(3)]
+            scale[axis] = rng.choice((-6, 0, 9, 40, -40))
+            node = random_node(rng, scale)
+            widening = rng.randint(0, 7)
+            jobs = []
+            for position, neighbour in (((1 << 20) - 1, 1 << 20), (1 << 20, (1 << 20) - 1),
+                                        (-(1 << 20), -(1 << 20) - 1), (-(1 << 20) - 1, -(1 << 20))):
+                for _ in range(300):
+                    fraction = rng.randrange(1, 256) / 256.0 if position < 0 and rng.random() < 0.5 else 0.0
+                    job = aimed(rng, node, widening)
+                    job.origin[axis] = f32((position + fraction) * 2.0 ** (scale[axis] - 8))
+                    job.directions[axis] = f32(-1.0 if position > 0 else 1.0)
+                    origin = list(job.origin)
+                    origin[axis] = f32(neighbour * 2.0 ** (scale[axis] - 8))
+                    if differs(job, origin=origin):
+                        jobs.append(job)
+                        break
+            if len(jobs) == 4:
+                groups.append(Group(jobs))
+                break
+        else:
+            raise RuntimeError("no node for saturation on axis %d" % axis)
+    return groups
+
+
+def shift_groups(rng):
+    # origins from far below the fixed-point unit to just inside the range, both signs, so that
+    # the alignment shifts by every amount; the boundary shows a value off by one
+    groups = []
+    for axis in range(3):
+        scale = rng.randint(-20, 20)
+        node = random_node(rng, [0 if a != axis else scale for a in range(3)], kinds=(2, 2, 2, 2), gap=2)
+        widening = rng.randint(0, 7)
+        jobs = []
+        for shift in range(-44, 13, 3):
+            for _ in range(3000):
+                negative = rng.getrandbits(1)
+                exponent = scale + shift + rng.randint(0, 1)
+                if not -126 <= exponent <= 127:
+                    break
+                child = rng.randrange(4)
+                origin = [inside(rng, node, child, a) for a in range(3)]
+                origin[axis] = (negative << 31) | ((exponent + 127) << 23) | rng.getrandbits(23)
+                recips = [RECIP_INF | (rng.getrandbits(1) << 20) for _ in range(3)]
+                recips[axis] = (rng.getrandbits(1) << 20) | (rng.randint(60, 200) << 12) | rng.getrandbits(12)
+                pair = boundary_pair(Job(node, origin, recips=recips, widening=widening), child, axis,
+                                     rng.random() < 0.5, rng)
+                if pair:
+                    jobs += pair
+                    break
+        groups.append(Group(jobs))
+    return groups
+
+
+def cancellation_groups(rng):
+    # offset minus corner with every count of leading zeros, so that the rebase normalizes by
+    # every shift; one corner serves a band of eight counts
+    groups = []
+    for axis in range(3):
+        for first in (0, 8, 16):
+            exponent = rng.randint(-6, 14)
+            corner_value = Fraction(1024 + rng.getrandbits(10), 1024) * Fraction(2) ** exponent
+            half = f16_exact(corner_value)
+            scale = [0, 0, 0]
+            scale[axis] = exponent - 11 - first
+            corner = [0, 0, 0]
+            corner[axis] = half
+            node = random_node(rng, scale, kinds=(2, 2, 2, 2), corner=corner, gap=2)
+            widening = rng.randint(0, 7)
+            jobs = []
+            for zeros in range(first, first + 8):
+                for _ in range(20000):
+                    bits = 24 - zeros
+                    delta = ((1 << (bits - 1)) | rng.getrandbits(bits - 1)) * Fraction(2) ** (exponent - 23)
+                    value = corner_value + rng.choice((-1, 1)) * delta
+                    if value <= 0 or fp.f32_to_float(f32(float(value))) != value:
+                        continue
+                    child = rng.randrange(4)
+                    origin = [inside(rng, node, child, a) for a in range(3)]
+                    origin[axis] = f32(float(value))
+                    recips = [RECIP_INF | (rng.getrandbits(1) << 20) for _ in range(3)]
+                    recips[axis] = (rng.getrandbits(1) << 20) | (rng.randint(100, 160) << 12) | rng.getrandbits(12)
+                    pair = boundary_pair(Job(node, origin, recips=recips, widening=widening), child, axis,
+                                         rng.random() < 0.5, rng)
+                    if pair:
+                        jobs += pair
+                        break
+                else:
+                    raise RuntimeError("no cancellation ray with %d leading zeros on axis %d" % (zeros, axis))
+            groups.append(Group(jobs))
+    return groups
+
+
+def rounding_groups(rng):
+    # Offset minus corner rounded at many exponent differences, ties included. The root saturates
+    # and passes its offset to its child, whose corner cancels all but the low bits, so a rebase
+    # off by one ulp moves the child's fixed-point origin by one unit.
+    groups = []
+    for axis in range(3):
+        for difference in sorted(rng.sample(range(27), 14)):
+            for _ in range(4000):
+                exponent = rng.randint(-2, 13)
+                corner_exponent = exponent - difference
+                if corner_exponent < -14:
+                    continue
+                mantissa = rng.getrandbits(10)
+                if 14 <= difference <= 24 and rng.random() < 0.6:
+                    # a tie: the corner's lowest bit is half an ulp of the origin
+                    zeros = difference - 14
+                    width = 11 - zeros
+                    significand = (1 << (width - 1)) | (rng.getrandbits(width - 1) if width > 1 else 0) | 1
+                    mantissa = (significand << zeros) - 1024
+                half = (rng.getrandbits(1) << 15) | ((corner_exponent + 15) << 10) | mantissa
+                top = (rng.getrandbits(1) << 31) | ((exponent + 127) << 23) | rng.getrandbits(23)
+                exact = fp.f32_exact(tile_model.rebase(top, half))
+                if exact is None or exact[0] == 0:
+                    continue
+                value = Fraction(exact[0]) * Fraction(2) ** exact[1]
+                if not Fraction(1, 1 << 14) <= abs(value) < 65504:
+                    continue
+                root_corner = [0, 0, 0]
+                root_corner[axis] = half
+                root_scale = [0, 0, 0]
+                root_scale[axis] = -128
+                root = Node(corner=root_corner, scale=root_scale, kinds=[KIND_INTERNAL, 0, 0, 0])
+                child_corner = [0, 0, 0]
+                child_corner[axis] = fp.f16_from_float(float(value))
+                child_scale = [0, 0, 0]
+                child_scale[axis] = exact[1] + 8
+                node = random_node(rng, child_scale, kinds=(2, 2, 2, 2), corner=child_corner, gap=2)
+                widening = rng.randint(0, 7)
+                jobs = []
+                for _ in range(60):
+                    # the same upper bits with other low bits
+                    origin_bits = top ^ rng.getrandbits(9) if jobs else top
+                    child = rng.randrange(4)
+                    origin = [inside(rng, node, child, a) for a in range(3)]
+                    origin[axis] = origin_bits
+                    recips = [RECIP_INF | (rng.getrandbits(1) << 20) for _ in range(3)]
+                    recips[axis] = (rng.getrandbits(1) << 20) | (rng.randint(100, 160) << 12) | rng.getrandbits(12)
+                    pair = boundary_pair(Job(node, origin, recips=recips, widening=widening, parents=[root]), child,
+                                         axis, rng.random() < 0.5, rng)
+                    if pair:
+                        jobs += pair
+                        if len(jobs) == 2:
+                            break
+                if jobs and jobs[0].origin[axis] == top:
+                    groups.append(Group(jobs))
+                    break
+            else:
+                raise RuntimeError("no rounding ray at exponent difference %d on axis %d" % (difference, axis))
+    return groups
+
+
+def recip_groups(rng):
+    # special and exact directions on each axis; a finite reciprocal gets a boundary, an infinite
+    # or zero one is held against the nearest finite reciprocal where the node allows it
+    groups = []
+    for axis in range(3):
+        specials = [0, FP32_SIGN, rng.randint(1, 0x7FFFFF), FP32_SIGN | rng.randint(1, 0x7FFFFF), FP32_INF,
+                    FP32_INF | FP32_SIGN, FP32_NAN, 0xFFC00001, FP32_MAX, FP32_MAX | FP32_SIGN]
+        ordinary = []
+        for _ in range(4):
+            # powers of two, and mantissas whose reciprocal rounds up to the next power of two
+            exponent = rng.randint(100, 154)
+            ordinary.append((rng.getrandbits(1) << 31) | (exponent << 23))
+            ordinary.append((rng.getrandbits(1) << 31) | (exponent << 23) | rng.randint(1, 0x3FF))
+        sets = [(specials, 0), (ordinary, 0), ([0x00800000, 0x80800000], -120),
+                ([0x7E800000 | rng.getrandbits(23), 0xFE800000 | rng.getrandbits(23)], 118)]
+        for words, balance in sets:
+            scale = [rng.randint(-3, 3) for _ in range(3)]
+            scale[axis] = balance + rng.randint(-3, 3)
+            node = random_node(rng, scale, gap=2)
+            widening = rng.randint(0, 7)
+            jobs = []
+            for word in words:
+                recip = fp.reciprocal(word)
+                _, exponent, _ = fp.recip_fields(recip)
+                for attempt in range(3000):
+                    job = aimed(rng, node, widening)
+                    job.directions[axis] = word
+                    if exponent in (0, 255):
+                        recips = [fp.reciprocal(value) for value in job.directions]
+                        recips[axis] = (recip & RECIP_NEGATIVE) | ((1 if exponent == 0 else 254) << 12)
+                        if differs(job, recips=recips) or attempt > 300:
+                            # an infinite reciprocal can rarely be told from a huge one
+                            jobs.append(job)
+                            break
+                    else:
+                        # zero directions on the other axes, with the origin inside the child's slabs there
+                        child = rng.randrange(4)
+                        job.origin = [inside(rng, node, child, a) for a in range(3)]
+                        job.origin[axis] = f32_any(rng.uniform(-20.0, 80.0) * 2.0 ** node.scale[axis])
+                        job.directions = [rng.choice((0, FP32_SIGN, 1)) for _ in range(3)]
+                        job.directions[axis] = word
+                        pair = boundary_pair(job, child, axis, rng.random() < 0.5, rng)
+                        if pair:
+                            jobs += pair
+                            break
+                else:
+                    raise RuntimeError("no sensitive ray for direction %08x on axis %d" % (word, axis))
+            groups.append(Group(jobs))
+    return groups
+
+
+def top_node(rng):
+    # child entries from 2^124 to 2^129 along x
+    node = plain_node([(1, 0, 0, 63, 63, 63), (3, 0, 0, 63, 63, 63), (10, 0, 0, 63, 63, 63), (40, 0, 0, 63, 63, 63)],
+                      scale=(124, 0, 0), kinds=(2, 2, 2, 2), base=rng.getrandbits(32))
+    order = list(range(4))
+    rng.shuffle(order)
+    node.planes = [node.planes[index] for index in order]
+    return node
+
+
+def time_groups(rng):
+    groups = []
+
+    # tmin and tmax at the top of the FP32 range
+    node = top_node(rng)
+    jobs = []
+    limits = [(0, value) for value in (FP32_INF, FP32_NAN, 0x7F800001, FP32_MAX, 0x7D800000, 0x7D800001, 0x7E000000,
+                                       0x7EFFFFFF, 0x7F000000, FP32_INF | FP32_SIGN, 0xFFC00000)]
+    limits += [(value, FP32_INF) for value in (0x7D800000, 0x7E7FFFFF, FP32_MAX, FP32_INF, FP32_NAN, 0x7F800001)]
+    for tmin, tmax in limits:
+        origin = [0, f32(rng.uniform(1.0, 62.0)), f32(rng.uniform(1.0, 62.0))]
+        directions = [f32(1.0), rng.choice((0, FP32_SIGN)), rng.choice((0, FP32_SIGN))]
+        jobs.append(Job(node, origin, directions=directions, tmin=tmin, tmax=tmax, widening=3))
+    groups.append(Group(jobs))
+
+    # zero, denormal, ordinary, infinite, NaN and negative values in both roles
+    times = [0, 1, 0x007FFFFF, f32(1.0), f32(2.0), 0x3FFFFFFF, FP32_INF, FP32_NAN, FP32_MAX, f32(5.0), FP32_SIGN,
+             f32(-1.0), 0xFFC00000, 0x80000001]
+    for widening in (5,):
+        node = random_node(rng, [0, 0, 0])
+        node.planes[0] = [0, 0, 0, 63, 63, 63]
+        jobs = []
+        for index, value in enumerate(times):
+            for as_tmax in (False, True):
+                origin = [f32(rng.uniform(-8.0, 8.0)) for _ in range(3)]
+                directions = [f32(rng.choice((0.5, 1.0, 2.0, 3.0))) for _ in range(3)]
+                other = times[(index * 5 + 3 + widening) % len(times)]
+                jobs.append(Job(node, origin, directions=directions, tmin=other if as_tmax else value,
+                                tmax=value if as_tmax else other, widening=widening))
+        groups.append(Group(jobs))
+
+    # tmax just below a key of zero fraction, so that its rounding carries into the exponent
+    node = random_node(rng, [rng.randint(-4, 4)] * 3, kinds=(2, 2, 2, 2), gap=2)
+    jobs = []
+    while len(jobs) < 8:
+        axis = rng.randrange(3)
+        child = rng.randrange(4)
+        job = boundary_rays(rng, node, axis, rng.getrandbits(1), False, child, 0, 1 << rng.randint(4, 19), 0)[0]
+        key = key_matrix(job)[0][child][axis]
+        if key & 0x7FFF == 0:
+            job.tmax = key_bits(key - 1, rng.randint(1, 255))
+            jobs.append(job)
+    groups.append(Group(jobs))
+    return groups
+
+
+def tie_groups(rng):
+    # equal entries among hit children, which keep index order
+    groups = []
+    kinds_choices = ((2, 2, 2, 2), (1, 2, 1, 2), (2, 0, 2, 2), (3, 2, 2, 1))
+    while len(groups) < 9:
+        style = len(groups) % 3
+        node = random_node(rng, [rng.randint(-2, 2)] * 3, kinds=rng.choice(kinds_choices), gap=2)
+        if style == 0:
+            for child in range(1, 4):
+                node.planes[child] = list(node.planes[0])
+        if style == 2:
+            axis = rng.randrange(3)
+            for child in range(4):
+                for other in range(3):
+                    if other != axis:
+                        node.planes[child][other], node.planes[child][other + 3] = 0, 63
+        widening = rng.randint(0, 7)
+        jobs = []
+        for _ in range(2000):
+            if style == 2:
+                # zero directions on two axes with the origin inside every slab there: the entries are -inf
+                job = aimed(rng, node, widening)
+                job.origin = [inside(rng, node, 0, a) for a in range(3)]
+                job.origin[axis] = f32(rng.uniform(-20, 80) * 2.0 ** node.scale[axis])
+                for other in range(3):
+                    if other != axis:
+                        job.directions[other] = rng.choice((0, FP32_SIGN, 1))
+            else:
+                child = rng.randrange(4)
+                target = [(node.planes[child][a] + node.planes[child][a + 3]) / 2.0 for a in range(3)]
+                start = [rng.uniform(-40, 100) for _ in range(3)]
+                unit = 2.0 ** node.scale[0]
+                origin = [f32(start[a] * unit) for a in range(3)]
+                directions = [f32((target[a] - start[a]) * unit * rng.uniform(0.9, 1.1)) for a in range(3)]
+                job = Job(node, origin, directions=directions, widening=widening)
+                if style == 1:
+                    # tmin past the entry of every open child
+                    matrix = key_matrix(job)
+                    if matrix is None:
+                        continue
+                    near, far = matrix
+                    open_children = [index for index in range(4) if max(near[index]) <= min(far[index])]
+                    if len(open_children) < 2:
+                        continue
+                    try:
+                        job.tmin = key_bits(max(max(max(near[index]) for index in open_children), 1 << 20))
+                    except ValueError:
+                        continue
+            result = node_test(job.node.encode(), job.offset(), job.context())
+            entries = [result.entries[child] for child in range(4) if result.hit >> child & 1] if result.entries else []
+            if len(entries) >= 2 and len(set(entries)) < len(entries):
+                jobs.append(job)
+                if len(jobs) == 3:
+                    break
+        if jobs:
+            groups.append(Group(jobs))
+    return groups
+
+
+def row_node(rng, kinds, base):
+    # four children one behind the other along x, in a random order
+    node = Node(scale=[0, 0, 0], kinds=list(kinds), base=base)
+    places = list(range(4))
+    rng.shuffle(places)
+    for child in range(4):
+        start = 4 + 14 * places[child]
+        node.planes[child] = [start, 0, 0, start + rng.randint(2, 10), 63, 63]
+    return node
+
+
+def row_job(rng, node, widening=0):
+    origin = [f32(rng.uniform(0.0, 2.0)), f32(rng.uniform(1.0, 62.0)), f32(rng.uniform(1.0, 62.0))]
+    directions = [f32(2.0 ** rng.uniform(-3, 3)), rng.choice((0, FP32_SIGN)), rng.choice((0, FP32_SIGN, 1))]
+    return Job(node, origin, directions=directions, widening=widening)
+
+
+def kinds_groups(rng):
+    # kinds bytes; leaf-only nodes carry base patterns, internal children lead to sinks, and one
+    # node's internal children wrap from the last treelet to the first
+    patterns = (0xFFFFFFFF, 0, 0xAAAAAAAA, 0x55555555)
+    kinds_bytes = [0x00, 0x55, 0xAA, 0xFF] + rng.sample(range(256), 20)
+    groups = []
+    for kinds_byte in kinds_bytes:
+        kinds = [(kinds_byte >> (2 * child)) & 3 for child in range(4)]
+        base = SINK_BASE if KIND_INTERNAL in kinds else patterns[kinds_byte & 3] ^ (kinds_byte << 24)
+        node = row_node(rng, kinds, base)
+        widening = rng.randint(0, 7)
+        groups.append(Group([row_job(rng, node, widening) for _ in range(2)]))
+    node = row_node(rng, (1, 1, 1, 1), 0xFFFFFFFE)
+    groups.append(Group([row_job(rng, node) for _ in range(2)]))
+    return groups
+
+
+def edge_groups(rng):
+    groups = []
+    for make in (product_groups, aimed_groups, offset_groups, corner_groups, saturation_groups, shift_groups,
+                 cancellation_groups, rounding_groups, recip_groups, time_groups, tie_groups, kinds_groups):
+        groups += make(rng)
+    groups += [carry_group(rng) for _ in range(3)]
+    rng.shuffle(groups)
+    return groups
+
+
+# EDGE SCENE
+
+class EdgeMemory(Memory):
+    """Nodes placed in stream order, each distinct node once."""
+
+    def __init__(self):
+        super().__init__()
+        self.next_address = 0
+        self.placed = {}
+
+    def place(self, node):
+        bits = node.encode()
+        if bits not in self.placed:
+            while self.next_address in self.nodes:
+                self.next_address += 1
+            self.put(self.next_address, bits)
+            self.placed[bits] = self.next_address
+            self.next_address += 1
+        return self.placed[bits]
+
+    def place_job(self, job):
+        # the tested node first, then each parent pointing at the node below it
+        node = job.node
+        if KIND_INTERNAL in node.kinds and node.base not in (SINK_BASE, 0xFFFFFFFE):
+            node = copy.deepcopy(node)
+            node.base = SINK_BASE
+        address = self.place(node)
+        for parent in reversed(job.parents):
+            linked = copy.deepcopy(parent)
+            linked.base = address
+            address = self.place(linked)
+        return address
+
+
+def add_sinks(memory, base, rng):
+    # A sink has an infinite corner, so it saturates and reports its one leaf child, whose base
+    # tells which internal child led there.
+    for rank in range(4):
+        address = (base + rank) & 0xFFFFFFFF
+        node = Node(corner=[0x7C00, 0, 0], kinds=[KIND_EMPTY] * 4, base=0x5E000000 | rng.getrandbits(24))
+        node.kinds[address & 3] = KIND_LEAF
+        memory.put(address, node)
+
+
+def data_nodes(rng):
+    # four leaf nodes whose requests set and clear every bit of a leaf queue entry
+    pattern = rng.getrandbits(32)
+    mask = rng.getrandbits(32)
+    nodes = []
+    for base, kinds, reverse in ((pattern, (2, 2, 2, 2), False), (~pattern, (2, 2, 2, 2), True),
+                                 (pattern ^ mask, (2, 0, 2, 0), False), (~(pattern ^ mask), (0, 2, 0, 2), False)):
+        node = Node(scale=[0, 0, 0], kinds=list(kinds), base=base & 0xFFFFFFFF)
+        for child in range(4):
+            place = 3 - child if reverse else child
+            node.planes[child] = [4 + 14 * place, 0, 0, 10 + 14 * place, 63, 63]
+        nodes.append(node)
+    return nodes
+
+
+def bound_root(memory, rng, treelet, resident):
+    """A root with a leaf and an internal child in a resident treelet, and the child's node in an
+    absent one. Returns the root's address and the child node."""
+    child = Node(scale=[0, 0, 0], kinds=[KIND_LEAF] * 4, base=rng.getrandbits(32))
+    for index, start in enumerate((12, 20, 30, 45)):
+        child.planes[index] = [start, 0, 0, start + 2, 63, 63]
+    child_address = treelet << 5 | rng.randrange(32)
+    memory.put(child_address, child)
+    root = Node(scale=[0, 0, 0], kinds=[KIND_LEAF, KIND_INTERNAL, KIND_EMPTY, KIND_EMPTY], base=child_address)
+    root.planes[0] = [2, 0, 0, 4, 63, 63]
+    root.planes[1] = [10, 0, 0, 60, 63, 63]
+    root_address = resident << 5 | rng.randrange(32)
+    memory.put(root_address, root)
+    return root_address, child
+
+
+def race_chain(memory, treelet):
+    """A root with a leaf and a chain of four nodes, each with leaves on both sides of t = 20 in
+    both child pairs and an internal child that leads on."""
+    root = treelet << 5
+    tube_node(memory, root, [0, 0, 0], [(KIND_LEAF, 3, 5), (KIND_INTERNAL, 1, 60)], root + 1)
+    for index in range(1, 5):
+        last = index == 4
+        children = [(KIND_LEAF, 3, 5), (KIND_LEAF, 30, 32), (KIND_LEAF, 34, 36),
+                    (KIND_EMPTY, None, None) if last else (KIND_INTERNAL, 1, 60)]
+        tube_node(memory, root + index, [0, 0, 0], children, 0xF00D0000 | treelet if last else root + index + 1)
+    return root
+
+
+def thrash_tree(memory, treelet):
+    # root: leaf, near internal, far internal; the near child sends a leaf and pops the far one,
+    # which descends to a last leaf node
+    root = treelet << 5
+    tube_node(memory, root, [0, 0, 0], [(KIND_LEAF, 5, 8), (KIND_INTERNAL, 10, 20), (KIND_INTERNAL, 25, 40)], root + 1)
+    tube_node(memory, root + 1, [0, 0, 0], [(KIND_EMPTY, None, None), (KIND_LEAF, 12, 14)], 0xF00A0000 | treelet)
+    tube_node(memory, root + 2, [0, 0, 0], [(KIND_LEAF, 27, 29), (KIND_INTERNAL, 30, 38)], root + 3)
+    tube_node(memory, root + 3, [0, 0, 0], [(KIND_LEAF, 31, 33), (KIND_EMPTY, None, None), (KIND_LEAF, 34, 35)],
+              0xF00B0000 | treelet)
+    return root
+
+
+def build_edge():
+    case = Case("edge", 1212)
+    rng = case.random
+    memory = EdgeMemory()
+    for base in (SINK_BASE, 0xFFFFFFFE):
+        add_sinks(memory, base, rng)
+    turn = [0] * 8
+
+    def next_slot(tile):
+        slot = tile + 8 * (turn[tile] % 16)
+        turn[tile] += 1
+        return slot
+
+    def ray(job, slot, **options):
+        directions = job.directions
+        if directions is None:
+            directions = [direction_for(recip, rng) for recip in job.recips]
+        root = memory.place_job(job)
+        return case.add_ray(memory, job.origin, directions, job.tmin, job.tmax, root, widening=job.widening,
+                            slot=slot, **options)
+
+    # leaf queue data: every slot sends requests that set and clear each bit of its entry, and
+    # neighbouring slots send other data
+    memory.next_address = 0x100 << 5
+    sets = [data_nodes(rng), data_nodes(rng)]
+    for variant in range(4):
+        for parity in (0, 1):
+            for slot in range(parity, 128, 2):
+                ray(row_job(rng, sets[parity][variant]), slot)
+
+    # arithmetic edge cases; each root serves every tile, with the rays of one tile back to back
+    memory.next_address = 0x200 << 5
+    for group in edge_groups(random.Random(rng.random())):
+        for tile in range(8):
+            for job in group.jobs:
+                ray(job, next_slot(tile))
+
+    # tmax updates that must be applied: the next node of each ray is in a treelet whose fill ends
+    # long after the update is accepted
+    bounded = []
+    for group in range(2):
+        treelet = 0x3C0 + group
+        root, child = bound_root(memory, rng, treelet, 0x3C8 + group)
+        bounded.append(treelet)
+        for tile in range(8):
+            origin = [f32(rng.uniform(0.0, 1.5)), f32(rng.uniform(1.0, 62.0)), f32(rng.uniform(1.0, 62.0))]
+            direction = [f32(2.0 ** rng.uniform(-2, 2)), rng.choice((0, FP32_SIGN)), rng.choice((0, FP32_SIGN))]
+            feeder = packets.Feeder()
+            feeder.accept(packets.config_packet(root, 0))
+            walker_ray = feeder.accept(packets.ray_packet(origin, direction, 0, f32(1000.0), 0))
+            parent_offset = node_test(memory(root), walker_ray.origin, walker_ray.context).offset
+            entries = node_test(child.encode(), parent_offset, walker_ray.context).entries
+            cut = entries[rng.choice((1, 2, 3))] - 1
+            value = key_bits(cut) if tile % 2 else key_bits(cut - 1, rng.randint(1, 255))
+            update = Update(BOUND_UPDATE, value, argument=1, treelet=treelet)
+            case.add_ray(memory, origin, direction, 0, f32(1000.0), root, slot=next_slot(tile), updates=[update],
+                         trigger=(IDLE, 0, 5) if tile == 0 else (0, 0, 0))
+
+    # updates at every delay after a leaf request, so that some reach the tile while the ray's
+    # next node is half way through the slab test; a node must use one tmax for all children
+    root = race_chain(memory, 0x3D0)
+    for delay in range(48):
+        for tile in range(8):
+            origin, direction = short_ray(rng)
+            update = Update(AFTER_MESSAGE, f32(20.0), argument=1, delay=delay)
+            case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=next_slot(tile), updates=[update],
+                         trigger=(IDLE, 0, 5) if delay == 0 and tile == 0 else (0, 0, 0))
+
+    # every node buffer slot used by rays of every lane that push, pop and wait on the leaf port,
+    # then replaced
+    for index in range(64):
+        treelet = 0x400 + index
+        root = thrash_tree(memory, treelet)
+        for tile in range(8):
+            origin, direction = short_ray(rng)
+            updates = []
+            if rng.random() < 0.25:
+                updates = [Update(AFTER_MESSAGE, f32(rng.choice((22.0, 30.0, 100.0))), argument=rng.randint(1, 2),
+                                  delay=rng.randint(0, 6))]
+            case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=next_slot(tile), updates=updates,
+                         leaf_hold=40 if tile == 0 and index % 8 == 3 else 0)
+
+    # a stack overflow in every slot, then a ray in the same slot that must start with an empty stack
+    deep_tree(memory, 0x3E0 << 5, [(0x3E0 << 5) + 2 * k for k in range(1, 9)], fresh=0x7777_0000)
+    for slot in range(128):
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, 0x3E0 << 5, slot=slot, shape=overflowed)
+    empty = 0x3E1 << 5
+    tube_node(memory, empty, [0, 0, 0], [(KIND_LEAF, 50, 60)], 0xF00C0000)
+    for slot in range(128):
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 20.0, empty, slot=slot)
+
+    case.add_memory(memory, latencies={treelet: 300 for treelet in bounded}, latency=6)
+    case.head[H_LIMIT] = 150000
+    case.head[H_MIN_USES] = 5
+    case.head[H_BOUND_MIN] = 16
+    case.head[H_BOUND_CYCLES] = BOUND_CYCLES
+    return case
+
+
+def overflowed(trace):
+    if trace.status != 1:
+        raise ValueError("deep ray ended with status %d" % trace.status)
+
+
 BUILDERS = {
     "workload": build_workload,
     "random": build_random,
@@ -1055,16 +2112,18 @@ BUILDERS = {
     "reset": build_reset,
     "fill_starve": build_fill_starve,
     "races": build_races,
+    "edge": build_edge,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the rbt_top testbench scenes into tests/cases.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the scene files")
     arguments = parser.parse_args()
-    CASES.mkdir(parents=True, exist_ok=True)
+    arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs or BUILDERS:
-        BUILDERS[name]().write()
+        BUILDERS[name]().write(arguments.out)
 
 
 if __name__ == "__main__":

@@ -23,11 +23,6 @@ def f32_is_nan(bits):
     return exponent == 255 and mantissa != 0
 
 
-def f32_is_inf(bits):
-    _, exponent, mantissa = f32_fields(bits)
-    return exponent == 255 and mantissa == 0
-
-
 def f32_flush_input(bits):
     sign, exponent, _ = f32_fields(bits)
     if exponent == 0:

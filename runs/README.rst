@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at SS with 5% derates
+and 30 ps of setup uncertainty, in the flow's own timing session (ideal clocks
+before the tree). Overflow and DRC count are from global and detailed routing
+once a run gets there. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - rbt_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 65,405
+     - 8,404
+     - rbt_tile_first_synthesis.rst
+   * - first placement
+     - rbt_tile
+     - detailed placement
+     - -62.3
+     - -2,322
+     - not run
+     - not run
+     - not run
+     - 65,448
+     - 8,404 in 14,006 of core
+     - rbt_tile_first_placement.rst
