@@ -22,3 +22,21 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL ties s
 
 [power]
 workload = "test=stream"
+
+# Tile port budgets: the top's launch and result registers sit in the spine,
+# so the top's side of each tile port path takes 600 ps of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
