@@ -117,7 +117,12 @@ handles them as follows.
 - FP32 arithmetic rounds to nearest, ties to even. An overflow gives an
   infinity of the result's sign.
 - Infinity and NaN are carried through the rebase and end in the align step,
-  which flags the axis as saturated (see the tile datapath below).
+  which flags the axis as saturated (see the tile datapath below). A NaN
+  result of the rebase is always 0x7FC00000.
+- Zero results follow the IEEE rules for rounding to nearest, so a difference
+  is +0 except for -0 minus +0, which is -0.
+- A negative value, where the block takes it as +0, is any value with the sign
+  bit set, NaN included.
 
 Ray packet
 ----------
@@ -340,7 +345,7 @@ Widening and the slab test
 With w the ray's widening, each near key is lowered by w and each far key is
 raised by w, saturating at plus and minus (2^25 - 1). tmin is converted to a
 key rounding toward minus infinity, and tmax toward plus infinity (a NaN or an
-infinity gives 2^25 - 1). Then:
+infinity gives 2^25 - 1, and a denormal gives 0). Then:
 
 - entry = the largest of the three near keys and the tmin key;
 - exit = the smallest of the three far keys and the tmax key;
@@ -563,9 +568,19 @@ The tile is a fixed-latency pipeline with no stall. A result appears on
 ``BOXES_PER_CYCLE`` = 2 a new node can start every second cycle, and at 1
 every fourth cycle.
 
-The offset used by a node test is ``node_offset`` when ``node_load_offset`` is
-set, and otherwise the context's current offset, which each result overwrites
-with the node's offset. A first issue writes the whole context from
-``node_ctx`` and ``node_offset``. A tmax update in the same cycle as a first
-issue for the same ray is applied on top of it, so the entry keeps the smaller
-tmax.
+The offset used by a node test is ``node_offset`` when ``node_load_offset`` or
+``node_first`` is set, and otherwise the context's current offset, which each
+result overwrites with the node's offset. The top starts a ray's next node at
+least 6 cycles after its result, and the tile sees the new offset from then
+on. A first issue writes the whole context from ``node_ctx`` and
+``node_offset``. A tmax update in the same cycle as a first issue for the same
+ray is applied on top of it, so the entry keeps the smaller tmax.
+
+A tmax update on the tile's pins in cycle t is seen by every node whose beat 0
+is on the pins in cycle t + 1 or later. A node whose beat 0 came in the seven
+cycles before may use either value.
+
+While the tile's ``rst_n`` is low, nodes in flight are dropped, inputs are
+ignored and ``res_valid`` is low from the cycle after reset is first sampled.
+A node can start in the first cycle after reset. The ``res_*`` fields other
+than ``res_valid`` carry no meaning while ``res_valid`` is low.

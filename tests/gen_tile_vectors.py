@@ -435,6 +435,13 @@ def edge_jobs(generator):
             corners[axis] = half
             case(plain_node(corner=corners, scale=(4, 4, 4), kinds=(2, 1, 1, 2)), unit)
 
+    # rebase across the whole exponent range, where the smaller operand can drop out entirely
+    for _ in range(90):
+        offset = [random_f32(generator, -126, 127) for _ in range(3)]
+        corners = [(generator.getrandbits(1) << 15) | (generator.randint(1, 30) << 10) | generator.getrandbits(10)
+                   for _ in range(3)]
+        case(plain_node(corner=corners, scale=(generator.randint(-128, 127),) * 3), offset)
+
     # rebase rounding: ties, sticky bits, cancellation
     for offset_value, corner_value in ((16777216.0, -1.0), (16777218.0, -1.0), (16777216.0, 1.0),
                                        (1.0, 2.0 ** -14), (1.0, -(2.0 ** -14)), (4096.5, 4096.0),
@@ -567,10 +574,9 @@ def normalization_jobs(generator):
     # negative origins with one bit below the fixed-point unit, which the floor must see; a
     # product ahead of such an origin needs a positive direction
     for axis in range(3):
-        for is_far in (True, False):
-            for beyond in (0, 1, 0, 1, 0, 1):
-                jobs.append(boundary_job(generator, axis, 0, is_far, generator.randrange(4), beyond,
-                                         single_bit=True))
+        for bit in range(1, 22):
+            jobs.append(boundary_job(generator, axis, 0, bool(bit & 1), generator.randrange(4), bit >> 1 & 1,
+                                     single_bit=bit))
 
     # origin a fraction below a zero low plane, which is the far plane of a negative direction
     for axis in range(3):
@@ -595,11 +601,24 @@ def update_jobs(generator):
             job.nodes.append((bits, True, offset))
             job.updates = {1: tmax}
             jobs.append(job)
+
+    # a zero or denormal tmax against an entry below the smallest normal FP32
+    for value in (0, 1, 0x00400000, 0x007FFFFF):
+        for by_update in (False, True):
+            job = boundary_job(generator, generator.randrange(3), generator.getrandbits(1), False,
+                               generator.randrange(4), 0, key_exponents=(260, 380))
+            job.context.tmax = value
+            if by_update:
+                bits, _, offset = job.nodes[0]
+                job.context.tmax = fp.F32_INF
+                job.nodes.append((bits, True, offset))
+                job.updates = {1: value}
+            jobs.append(job)
     return jobs
 
 
 def boundary_job(generator, axis, negative, is_far, child, beyond, magnitude=None, mantissa=None, low_plane=None,
-                 single_bit=False):
+                 single_bit=None, key_exponents=(400, 620)):
     step = -1 if negative else 1
     fixed = magnitude
     fixed_mantissa = mantissa
@@ -614,6 +633,12 @@ def boundary_job(generator, axis, negative, is_far, child, beyond, magnitude=Non
             magnitude = max(1, (1 << generator.randint(0, 19)) + generator.randint(-3, 3))
         else:
             magnitude = generator.randint(1, 1 << 20)
+        if single_bit:
+            # small enough that one bit 2^-single_bit below the unit fits the FP32 offset
+            wanted = -generator.randint(2, (1 << (23 - single_bit)) - 1)
+            magnitude = 256 * (high if is_far else low) + (2 if is_far else -2) - wanted
+            if negative or magnitude < 1:
+                continue
         distance = -magnitude if negative else magnitude
         if is_far:
             position = 256 * (low if negative else high) + 2 * step - distance
@@ -625,7 +650,7 @@ def boundary_job(generator, axis, negative, is_far, child, beyond, magnitude=Non
 
         # the reciprocal exponent that puts the key inside the FP32 range of tmin and tmax
         length = (magnitude * (4096 + mantissa)).bit_length()
-        exponent = generator.randint(400, 620) - length - scale - 363
+        exponent = generator.randint(*key_exponents) - length - scale - 363
         if not 1 <= exponent <= 254:
             continue
         recip = (negative << 20) | (exponent << 12) | mantissa
@@ -634,11 +659,8 @@ def boundary_job(generator, axis, negative, is_far, child, beyond, magnitude=Non
         if not inexact and fixed is None and generator.random() < 0.7:
             continue
         if single_bit:
-            # a negative origin whose only bit below the fixed-point unit is one of the last
-            room = 23 - abs(position).bit_length()
-            if position >= 0 or room < 1:
-                continue
-            position += 2.0 ** -generator.randint(1, room)
+            # the FP32 magnitude is |n| - 1 + 2^-single_bit, so its fraction has that bit alone
+            position += 1 - 2.0 ** -single_bit
         else:
             position += generator.randrange(256) / 256.0
         break
