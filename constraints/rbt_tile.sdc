@@ -42,11 +42,13 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # PORT BUDGETS
 # Every tile port lands in or leaves a register right behind the east edge,
 # while the top's side of each path crosses the spine between a tile and its
-# launch or result register. The top takes 600 ps of the cycle and the tile
-# 370 ps after 30 ps of uncertainty. Shift mode gives every port 3 ns.
+# launch or result register. The top takes 550 ps of the cycle and the tile
+# 420 ps after 30 ps of uncertainty, since the tile's port registers are on
+# the late end of its tree and its inputs carry hold buffers. Shift mode gives
+# every port 3 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {$mode eq "shift" ? 3000 : 600}]
+set budget [expr {$mode eq "shift" ? 3000 : 550}]
 
 # node beats and context
 set node_inputs [get_ports {node_valid node_beat node_slot* node_data* node_first node_load_offset node_offset* node_ctx*}]

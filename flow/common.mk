@@ -18,8 +18,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RBT_TYPICAL_MACRO_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export YOSYS_FLAGS = -v 3 -m slang
 
-# The stock adder map (FAx1, HAxp5) and the generic ABC pass make slow
-# datapaths here, so both are left out and ABC maps once, for delay.
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow
+# datapaths in ASAP7, so both are left out and ABC maps once, for delay.
 export SYNTH_SCRIPT = $(RBT_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ADDER_MAP_FILE =
@@ -43,7 +43,12 @@ export IO_PLACER_V = M5
 # Port budgets follow the built tree, so timing repair waits for the SDC to
 # be read again in the level's ECO script.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export RBT_GATE_BUFFER = BUFx2_ASAP7_75t_L
+export RBT_GATE_BUFFER_PS = 18
+export RBT_GATE_TOLERANCE_PS = 10
+
+# Hold inside a block reads a few ps worse in the top's flat timing.
+export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT = 100
 
 # REPORTS

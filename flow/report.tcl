@@ -3,9 +3,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RBT_REPORT_ODB)
+set ::clock_tree_built [expr { [string index [file tail $::env(RBT_REPORT_ODB)] 0] >= 4 }]
 read_sdc $::env(RBT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [info exists ::env(PRE_CTS_TCL)] } {
+if { $::clock_tree_built } {
   source $::env(PRE_CTS_TCL)
 }
 estimate_parasitics -placement

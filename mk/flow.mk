@@ -7,7 +7,10 @@ PYTHON ?= python3
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the SDFH swap.
-RBT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's *xp* also bars the HB delay cells, which hold repair needs
+# to fix the scan shift paths with fewer cells.
+RBT_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(RBT_DONT_USE)'
@@ -34,7 +37,7 @@ tile-final: $(TILE_RESULTS)/6_final.odb
 # Synthesis takes its clock period from ABC_CLOCK_PERIOD_IN_PS, so the SDC is
 # read again from the floorplan on, and a change to it restarts there.
 $(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(RBT_ROOT)/scripts/rtl_files.py \
-		$(RBT_ROOT)/flow/synth.tcl $(RBT_ROOT)/flow/common.mk
+		$(RBT_ROOT)/flow/synth.tcl $(RBT_ROOT)/flow/common.mk $(TILE_FLOW)/config.mk
 	@test -n "$(TILE_RTL)" || { echo "flow: no RTL hierarchy for rbt_tile under rtl/"; exit 1; }
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) synth

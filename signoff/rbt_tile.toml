@@ -24,12 +24,12 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL ties s
 workload = "test=stream"
 
 # Tile port budgets: the top's launch and result registers sit in the spine,
-# so the top's side of each tile port path takes 600 ps of the cycle.
+# so the top's side of each tile port path takes 550 ps of the cycle.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

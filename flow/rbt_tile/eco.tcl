@@ -4,7 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+
+source $::env(RBT_ROOT)/flow/clock_balance.tcl
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

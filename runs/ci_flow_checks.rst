@@ -1,0 +1,64 @@
+CI flow checks on the tile
+==========================
+
+``make ci-flow`` runs the tile from synthesis through global placement and
+then ``flow/check.tcl`` twice: on the floorplan, where the grid is traced
+before any cell moves, and on the global placement, where the committed SDC
+is read afresh. ``make check-floorplan`` then holds the placed tile and its
+flow settings to the floorplan and scan targets (``scripts/check_floorplan.py``).
+Both exit non-zero on any failure.
+
+Run time
+--------
+
+From a clean build folder on 8 threads: synthesis 2:49, floorplan 1:18,
+placement through global placement 4:10, the two checks 0:35 and the
+floorplan check 0:35, so about 10 minutes in all.
+
+On the tile as built, every item passes::
+
+    PASS constraints:matched: 0 names match nothing
+    PASS constraints:check_setup: 0 findings
+    PASS macros:legal: 0 macros, 0 illegal
+    PASS supplies:connected: 0 supply pins off their net
+    PASS supplies:grid_VDD: check_power_grid returned 1
+    PASS outline:utilization: synthesized 8401 um2 in 14008 um2 is 60.0%, target 60 +/- 2.5%
+    PASS pins:clock: clk at y 79.50 on east, mid-height 80.46 on east
+    PASS scan:chains: 2 chains of [5168, 5169] flops []
+
+The first run failed on its own floorplan check: the scan inputs are open
+until the chains are stitched after global placement, and ``check_setup``
+counted them (``There are 10337 unconstrained endpoints``). The constraint
+checks now run on the placed design only.
+
+Bad inputs
+----------
+
+Each check was run once on an input broken on purpose, outside the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - SDC naming a port ``node_bogus``
+     - ``FAIL constraints:matched: [WARNING STA-0366] port 'node_bogus' not found.``
+   * - SDC without the result output delays
+     - ``FAIL constraints:check_setup: There are 153 unconstrained endpoints.``
+   * - a fakeram_256x128 placed 5 um west of the core
+     - ``FAIL macros:legal: stray_macro outside the core``
+   * - the block's global connection rules removed
+     - ``FAIL supplies:connected: 7304 supply pins off their net``
+   * - DEF with node_valid moved to the west edge
+     - ``FAIL pins:edges: node_valid on west, planned east``
+   * - DEF with one SI pin cut from its chain
+     - ``FAIL scan:chains``, ``scan:complete`` (3540 flops on no chain)
+
+The DEFs were written from ``3_3_place_gp.odb`` with ``write_def``, edited by
+hand and read with ``--def`` and the kit's technology and cell LEFs. The
+SDCs and databases were copies in a scratch folder, run with ``RBT_SDC`` and
+``RBT_CHECK_ODB`` pointing at them.
+
+Not checked here: a macro at the top, which is judged by the same code once
+the top is placed, and channel widths and macro orientation, which the check
+holds only for ``--level rbt_top``.
