@@ -28,9 +28,13 @@ module rbt_tile #(
   output logic [95:0]  res_offset
 );
 
-  localparam int GROUPS       = 4 / BOXES_PER_CYCLE;
-  localparam int ORDER_CYCLE  = 11 + GROUPS;      // cycle of the order stage
-  localparam int ORDER_DELAY  = 15 - ORDER_CYCLE;  // registers between order and output
+  localparam int GROUPS      = 4 / BOXES_PER_CYCLE;  // also the least spacing of nodes
+  localparam int ORDER_CYCLE = 11 + GROUPS;          // cycle of the order stage
+
+  // Delay-line register that holds a node in the given cycle
+  function automatic int tap(input int first, input int cycle);
+    return (cycle - 1 - first) / GROUPS;
+  endfunction
 
   // Scan chains are stitched by the flow
   assign scan_out = 2'b00;
@@ -71,9 +75,8 @@ module rbt_tile #(
   end
 
   // NODE PIPELINE
-  // active[c] is set in the cycle c after a node's beat 0 was on the pins. The
-  // pipeline registers run freely, and only the per-node registers that serve
-  // every child group load with active and hold.
+  // active[c] is set in the cycle c after a node's beat 0 was on the pins, and
+  // the registers written at the end of cycle c load with it.
   logic [15:1] active;
 
   assign active[1] = input_valid && !input_beat;
@@ -86,33 +89,56 @@ module rbt_tile #(
     end
   end
 
-  logic [3:0]   slot_pipe   [14:1];
-  logic [39:0]  refs_pipe   [14:1];
-  logic [23:0]  scale_pipe  [7:1];
+  localparam int SLOT_COUNT       = tap(1, 15) + 1;
+  localparam int REFS_COUNT       = tap(1, 15) + 1;
+  localparam int SCALE_COUNT      = tap(1, 8) + 1;
+  localparam int PLANES_COUNT     = tap(2, 6) + 1;
+  localparam int RECIPROCAL_COUNT = tap(4, 9) + 1;
+  localparam int OFFSET_FIRST     = 4 + GROUPS;
+  localparam int OFFSET_COUNT     = tap(OFFSET_FIRST, 15) + 1;
+  localparam int SATURATED_FIRST  = 6 + GROUPS;
+  localparam int SATURATED_COUNT  = tap(SATURATED_FIRST, ORDER_CYCLE) + 1;
+
+  logic [3:0]   slot_pipe   [SLOT_COUNT];
+  logic [39:0]  refs_pipe   [REFS_COUNT];
+  logic [23:0]  scale_pipe  [SCALE_COUNT];
+  logic [143:0] planes_pipe [PLANES_COUNT];
   logic [15:0]  planes_first;
   logic [47:0]  corner_1;
-  logic [143:0] planes_pipe [5:2];
+
+  rbt_tile_delay #(.WIDTH(4), .FIRST(1), .COUNT(SLOT_COUNT), .STRIDE(GROUPS)) u_slot_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (input_slot),
+    .stage  (slot_pipe)
+  );
+
+  rbt_tile_delay #(.WIDTH(40), .FIRST(1), .COUNT(REFS_COUNT), .STRIDE(GROUPS)) u_refs_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (input_data[111:72]),
+    .stage  (refs_pipe)
+  );
+
+  rbt_tile_delay #(.WIDTH(24), .FIRST(1), .COUNT(SCALE_COUNT), .STRIDE(GROUPS)) u_scale_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (input_data[71:48]),
+    .stage  (scale_pipe)
+  );
+
+  // beat 1 is in the input registers in cycle 2
+  rbt_tile_delay #(.WIDTH(144), .FIRST(2), .COUNT(PLANES_COUNT), .STRIDE(GROUPS)) u_planes_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  ({input_data, planes_first}),
+    .stage  (planes_pipe)
+  );
 
   always_ff @(posedge clk) begin
-    slot_pipe[1]  <= input_slot;
-    refs_pipe[1]  <= input_data[111:72];
-    scale_pipe[1] <= input_data[71:48];
-    planes_first  <= input_data[127:112];
-    corner_1      <= input_data[47:0];
-
-    for (int stage = 2; stage <= 14; stage++) begin
-      slot_pipe[stage] <= slot_pipe[stage - 1];
-      refs_pipe[stage] <= refs_pipe[stage - 1];
-    end
-
-    for (int stage = 2; stage <= 7; stage++) begin
-      scale_pipe[stage] <= scale_pipe[stage - 1];
-    end
-
-    // beat 1 is in the input registers in cycle 2
-    planes_pipe[2] <= {input_data, planes_first};
-    for (int stage = 3; stage <= 5; stage++) begin
-      planes_pipe[stage] <= planes_pipe[stage - 1];
+    if (active[1]) begin
+      planes_first <= input_data[127:112];
+      corner_1     <= input_data[47:0];
     end
   end
 
@@ -156,11 +182,11 @@ module rbt_tile #(
     .update_value     (update_value),
     .offset_slot      (input_slot),
     .offset           (context_offset),
-    .reciprocal_slot  (slot_pipe[3]),
+    .reciprocal_slot  (slot_pipe[tap(1, 4)]),
     .reciprocal       (context_reciprocal),
-    .widening_slot    (slot_pipe[8]),
+    .widening_slot    (slot_pipe[tap(1, 9)]),
     .widening         (context_widening),
-    .limit_slot       (slot_pipe[9]),
+    .limit_slot       (slot_pipe[tap(1, 10)]),
     .tmin             (context_tmin),
     .tmax             (context_tmax)
   );
@@ -170,22 +196,38 @@ module rbt_tile #(
   logic [95:0] parent_offset;
 
   always_ff @(posedge clk) begin
-    parent_offset <= (input_load_offset || input_first) ? input_offset : context_offset;
+    if (active[1]) begin
+      parent_offset <= (input_load_offset || input_first) ? input_offset : context_offset;
+    end
   end
 
   // RECIPROCALS
-  logic [62:0] reciprocal_pipe [8:4];
+  logic [62:0] reciprocal_pipe [RECIPROCAL_COUNT];
+  logic [62:0] reciprocal_4;
+  logic [62:0] reciprocal_5;
+  logic [62:0] reciprocal_7;
+  logic [62:0] reciprocal_8;
   logic [14:0] triple_5 [3];
 
-  always_ff @(posedge clk) begin
-    reciprocal_pipe[4] <= context_reciprocal;
-    for (int stage = 5; stage <= 8; stage++) begin
-      reciprocal_pipe[stage] <= reciprocal_pipe[stage - 1];
-    end
+  rbt_tile_delay #(.WIDTH(63), .FIRST(4), .COUNT(RECIPROCAL_COUNT), .STRIDE(GROUPS)) u_reciprocal_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (context_reciprocal),
+    .stage  (reciprocal_pipe)
+  );
 
-    for (int axis = 0; axis < 3; axis++) begin
-      triple_5[axis] <= {2'b01, reciprocal_pipe[4][21 * axis +: 12]}
-                      + {1'b0, 1'b1, reciprocal_pipe[4][21 * axis +: 12], 1'b0};
+  // Same as registers written at the end of cycles 4, 5, 7 and 8
+  assign reciprocal_4 = reciprocal_pipe[tap(4, 5)];
+  assign reciprocal_5 = reciprocal_pipe[tap(4, 6)];
+  assign reciprocal_7 = reciprocal_pipe[tap(4, 8)];
+  assign reciprocal_8 = reciprocal_pipe[tap(4, 9)];
+
+  always_ff @(posedge clk) begin
+    if (active[5]) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        triple_5[axis] <= {2'b01, reciprocal_4[21 * axis +: 12]}
+                        + {1'b0, 1'b1, reciprocal_4[21 * axis +: 12], 1'b0};
+      end
     end
   end
 
@@ -204,13 +246,14 @@ module rbt_tile #(
   logic [2:0]        reciprocal_negative_5;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    assign reciprocal_negative_5[axis] = reciprocal_pipe[5][21 * axis + 20];
+    assign reciprocal_negative_5[axis] = reciprocal_5[21 * axis + 20];
 
     rbt_tile_rebase u_rebase (
       .clk         (clk),
+      .load        (active[4:2]),
       .offset      (parent_offset[32 * axis +: 32]),
       .corner      (corner_1[16 * axis +: 16]),
-      .scale       (scale_pipe[3][8 * axis +: 8]),
+      .scale       (scale_pipe[tap(1, 4)][8 * axis +: 8]),
       .result      (node_offset_4[32 * axis +: 32]),
       .significand (significand[axis]),
       .align_shift (align_shift[axis]),
@@ -220,7 +263,7 @@ module rbt_tile #(
 
     rbt_tile_align u_align (
       .clk                 (clk),
-      .hold                (active[6]),
+      .load                (active[6:5]),
       .significand         (significand[axis]),
       .align_shift         (align_shift[axis]),
       .negative            (offset_negative_4[axis]),
@@ -242,15 +285,17 @@ module rbt_tile #(
   for (genvar axis = 0; axis < 3; axis++) begin : g_product
     rbt_tile_multiplier u_multiplier (
       .clk          (clk),
+      .load         (active[6]),
       .multiplicand (quotient[axis][20:0]),
-      .multiplier   ({1'b1, reciprocal_pipe[5][21 * axis +: 12]}),
+      .multiplier   ({1'b1, reciprocal_5[21 * axis +: 12]}),
       .product      (origin_product[axis])
     );
   end
 
   // PER-NODE INPUTS OF THE SLAB STAGES
   // Each is written one cycle before the first child group uses it and holds for every group
-  logic [143:0] planes_6;
+  logic [143:0] planes_queue;
+  logic [36 * BOXES_PER_CYCLE - 1:0] group_planes;
   logic [12:0]  reciprocal_mantissa_6 [3];
   logic [2:0]   reciprocal_negative_6;
   logic [14:0]  triple_6 [3];
@@ -271,14 +316,24 @@ module rbt_tile #(
 
   always_ff @(posedge clk) begin
     if (active[6]) begin
-      planes_6          <= planes_pipe[5];
       offset_negative_6 <= offset_negative;
       for (int axis = 0; axis < 3; axis++) begin
-        reciprocal_mantissa_6[axis] <= {1'b1, reciprocal_pipe[5][21 * axis +: 12]};
-        reciprocal_negative_6[axis] <= reciprocal_pipe[5][21 * axis + 20];
+        reciprocal_mantissa_6[axis] <= {1'b1, reciprocal_5[21 * axis +: 12]};
+        reciprocal_negative_6[axis] <= reciprocal_5[21 * axis + 20];
         triple_6[axis]              <= triple_5[axis];
         extra_carry_6[axis]         <= offset_negative[axis] && inexact[axis];
       end
+    end
+  end
+
+  // The planes of each child group are lined up a cycle ahead of the distance stage
+  always_ff @(posedge clk) begin
+    if (active[6]) begin
+      group_planes <= planes_pipe[tap(2, 6)][0 +: 36 * BOXES_PER_CYCLE];
+      planes_queue <= planes_pipe[tap(2, 6)] >> (36 * BOXES_PER_CYCLE);
+    end else begin
+      group_planes <= planes_queue[0 +: 36 * BOXES_PER_CYCLE];
+      planes_queue <= planes_queue >> (36 * BOXES_PER_CYCLE);
     end
   end
 
@@ -312,8 +367,8 @@ module rbt_tile #(
 
     if (active[8]) begin
       for (int axis = 0; axis < 3; axis++) begin
-        exponent_base_8[axis] <= {2'b00, reciprocal_pipe[7][21 * axis + 12 +: 8]}
-                               + 10'(signed'(scale_pipe[7][8 * axis +: 8]))
+        exponent_base_8[axis] <= {2'b00, reciprocal_7[21 * axis + 12 +: 8]}
+                               + 10'(signed'(scale_pipe[tap(1, 8)][8 * axis +: 8]))
                                + 10'd396;
       end
     end
@@ -321,8 +376,8 @@ module rbt_tile #(
     if (active[9]) begin
       widening_9 <= context_widening;
       for (int axis = 0; axis < 3; axis++) begin
-        reciprocal_zero_9[axis]     <= reciprocal_pipe[8][21 * axis + 12 +: 8] == 8'h00;
-        reciprocal_infinite_9[axis] <= reciprocal_pipe[8][21 * axis + 12 +: 8] == 8'hff;
+        reciprocal_zero_9[axis]     <= reciprocal_8[21 * axis + 12 +: 8] == 8'h00;
+        reciprocal_infinite_9[axis] <= reciprocal_8[21 * axis + 12 +: 8] == 8'hff;
       end
     end
 
@@ -334,19 +389,14 @@ module rbt_tile #(
 
   // SLAB TEST
   logic        hit_active;
-  logic [1:0]  distance_group;
   logic [1:0]  hit_group;
   logic        hit [BOXES_PER_CYCLE];
   logic        beyond_tmin [BOXES_PER_CYCLE];
   logic [24:0] entry_base [BOXES_PER_CYCLE];
 
   always_comb begin
-    distance_group = 2'd0;
-    hit_group      = 2'd0;
+    hit_group = 2'd0;
     for (int group = 0; group < GROUPS; group++) begin
-      if (active[7 + group]) begin
-        distance_group = 2'(group);
-      end
       if (active[11 + group]) begin
         hit_group = 2'(group);
       end
@@ -356,13 +406,11 @@ module rbt_tile #(
   assign hit_active = |active[11 +: GROUPS];
 
   for (genvar box = 0; box < BOXES_PER_CYCLE; box++) begin : g_box
-    logic [1:0] child;
-
-    assign child = 2'(distance_group * BOXES_PER_CYCLE + box);
-
     rbt_tile_slab u_slab (
       .clk                 (clk),
-      .planes              (planes_6[36 * child +: 36]),
+      .load                ({|active[10 +: GROUPS], |active[9 +: GROUPS],
+                             |active[8 +: GROUPS], |active[7 +: GROUPS]}),
+      .planes              (group_planes[36 * box +: 36]),
       .near_base           (near_base),
       .far_base            (far_base),
       .reciprocal_mantissa (reciprocal_mantissa_6),
@@ -386,21 +434,21 @@ module rbt_tile #(
   end
 
   // SORT
-  logic       saturated_pipe [ORDER_CYCLE-1:7];
+  logic       saturated_pipe [SATURATED_COUNT];
   logic [3:0] nonempty;
   logic [3:0] order_hit;
   logic [7:0] order;
 
-  always_ff @(posedge clk) begin
-    saturated_pipe[7] <= |saturated;
-    for (int stage = 8; stage < ORDER_CYCLE; stage++) begin
-      saturated_pipe[stage] <= saturated_pipe[stage - 1];
-    end
-  end
+  rbt_tile_delay #(.WIDTH(1), .FIRST(SATURATED_FIRST), .COUNT(SATURATED_COUNT), .STRIDE(GROUPS)) u_saturated_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (|saturated),
+    .stage  (saturated_pipe)
+  );
 
   always_comb begin
     for (int child = 0; child < 4; child++) begin
-      nonempty[child] = refs_pipe[ORDER_CYCLE - 1][2 * child] ^ refs_pipe[ORDER_CYCLE - 1][2 * child + 1];
+      nonempty[child] = ^refs_pipe[tap(1, ORDER_CYCLE)][2 * child +: 2];
     end
   end
 
@@ -412,31 +460,34 @@ module rbt_tile #(
     .hit         (hit),
     .beyond_tmin (beyond_tmin),
     .entry_base  (entry_base),
-    .saturated   (saturated_pipe[ORDER_CYCLE - 1]),
+    .saturated   (saturated_pipe[SATURATED_COUNT - 1]),
     .nonempty    (nonempty),
     .hit_mask    (order_hit),
     .order       (order)
   );
 
   // NODE OFFSET
-  logic [95:0] offset_pipe [14:5];
+  logic [95:0] offset_pipe [OFFSET_COUNT];
 
-  always_ff @(posedge clk) begin
-    offset_pipe[5] <= node_offset_4;
-    for (int stage = 6; stage <= 14; stage++) begin
-      offset_pipe[stage] <= offset_pipe[stage - 1];
-    end
-  end
+  rbt_tile_delay #(.WIDTH(96), .FIRST(OFFSET_FIRST), .COUNT(OFFSET_COUNT), .STRIDE(GROUPS)) u_offset_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (node_offset_4),
+    .stage  (offset_pipe)
+  );
 
   // RESULT
-  logic [11:0] result_pipe [ORDER_DELAY + 1];
+  // The order stage ends at most GROUPS cycles before the output registers
+  logic [11:0] result_order;
 
-  assign result_pipe[0] = {order_hit, order};
-
-  for (genvar stage = 1; stage <= ORDER_DELAY; stage++) begin : g_result_delay
+  if (ORDER_CYCLE < 15) begin : g_order_register
     always_ff @(posedge clk) begin
-      result_pipe[stage] <= result_pipe[stage - 1];
+      if (active[ORDER_CYCLE]) begin
+        result_order <= {order_hit, order};
+      end
     end
+  end else begin : g_order_direct
+    assign result_order = {order_hit, order};
   end
 
   always_ff @(posedge clk) begin
@@ -447,14 +498,14 @@ module rbt_tile #(
     end
   end
 
-  // The slot and offset hold until the next result, for a deferred context write
+  // The result holds until the next one, which a deferred context write relies on
   always_ff @(posedge clk) begin
     if (active[15]) begin
-      res_slot   <= slot_pipe[14];
-      res_offset <= offset_pipe[14];
+      res_slot             <= slot_pipe[tap(1, 15)];
+      res_refs             <= refs_pipe[tap(1, 15)];
+      res_offset           <= offset_pipe[OFFSET_COUNT - 1];
+      {res_hit, res_order} <= result_order;
     end
-    res_refs             <= refs_pipe[14];
-    {res_hit, res_order} <= result_pipe[ORDER_DELAY];
   end
 
 endmodule

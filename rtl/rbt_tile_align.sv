@@ -1,7 +1,7 @@
 // Node offset to fixed point in the node frame for one axis, in two stages.
 module rbt_tile_align (
   input  logic              clk,
-  input  logic              hold,                 // the second stage loads only with a node
+  input  logic [1:0]        load,                 // stage enables, cycles 5 and 6
   input  logic [24:0]       significand,
   input  logic signed [9:0] align_shift,
   input  logic              negative,
@@ -26,10 +26,12 @@ module rbt_tile_align (
   assign wide      = 54'({significand, 32'd0} >> distance);
 
   always_ff @(posedge clk) begin
-    quotient        <= wide[53:32];
-    inexact         <= |wide[31:0];
-    offset_negative <= negative;
-    early_saturated <= special || shift_low;
+    if (load[0]) begin
+      quotient        <= wide[53:32];
+      inexact         <= |wide[31:0];
+      offset_negative <= negative;
+      early_saturated <= special || shift_low;
+    end
   end
 
   // STAGE 2: RANGE AND PLANE BASES
@@ -56,7 +58,7 @@ module rbt_tile_align (
   assign far_add    = base_carry - plane_step;
 
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (load[1]) begin
       saturated <= early_saturated || range_saturated;
       near_base <= base + 22'(near_add);
       far_base  <= base + 22'(far_add);

@@ -37,11 +37,21 @@ module rbt_tile_context (
   logic [2:0]  widening_entry   [16];
 
   // READ PORTS
-  assign offset     = offset_entry[offset_slot];
-  assign reciprocal = reciprocal_entry[reciprocal_slot];
-  assign widening   = widening_entry[widening_slot];
-  assign tmin       = tmin_entry[limit_slot];
-  assign tmax       = tmax_entry[limit_slot];
+  // Written as AND-OR over decoded slots, which maps to far fewer cells than an indexed read
+  always_comb begin
+    offset     = '0;
+    reciprocal = '0;
+    widening   = '0;
+    tmin       = '0;
+    tmax       = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      offset     = offset | (offset_entry[entry] & {96{offset_slot == 4'(entry)}});
+      reciprocal = reciprocal | (reciprocal_entry[entry] & {63{reciprocal_slot == 4'(entry)}});
+      widening   = widening | (widening_entry[entry] & {3{widening_slot == 4'(entry)}});
+      tmin       = tmin | (tmin_entry[entry] & {25{limit_slot == 4'(entry)}});
+      tmax       = tmax | (tmax_entry[entry] & {25{limit_slot == 4'(entry)}});
+    end
+  end
 
   // TMAX UPDATE
   logic [24:0] update_key;
@@ -71,8 +81,13 @@ module rbt_tile_context (
     end
   end
 
-  // A first issue written in the same cycle wins, because it came later on the pins
-  assign held_key      = tmax_entry[pending_slot];
+  always_comb begin
+    held_key = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      held_key = held_key | (tmax_entry[entry] & {25{pending_slot == 4'(entry)}});
+    end
+  end
+
   assign pending_write = pending_valid && (pending_key < held_key);
 
   // RESULT OFFSET WRITE
@@ -104,6 +119,7 @@ module rbt_tile_context (
         widening_entry[entry]   <= issue_widening;
       end
 
+      // A first issue beats an update written in the same cycle, because it came later on the pins
       if (issue_write && issue_slot == 4'(entry)) begin
         tmax_entry[entry] <= issue_tmax;
       end else if (pending_write && pending_slot == 4'(entry)) begin

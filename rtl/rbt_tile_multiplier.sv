@@ -1,9 +1,10 @@
 // 21 x 13 multiplier split into four quarter products, with a register between leaves and sum.
 module rbt_tile_multiplier (
   input  logic        clk,
+  input  logic        load,
   input  logic [20:0] multiplicand,
   input  logic [12:0] multiplier,
-  output logic [33:0] product        // one cycle after the operands
+  output logic [33:0] product        // the cycle after load
 );
 
   localparam int LOW_A = 11;
@@ -25,10 +26,12 @@ module rbt_tile_multiplier (
   assign b_high = multiplier[12:LOW_B];
 
   always_ff @(posedge clk) begin
-    low_low   <= 18'(a_low) * 18'(b_low);
-    low_high  <= 17'(a_low) * 17'(b_high);
-    high_low  <= 17'(a_high) * 17'(b_low);
-    high_high <= 16'(a_high) * 16'(b_high);
+    if (load) begin
+      low_low   <= 18'(a_low) * 18'(b_low);
+      low_high  <= 17'(a_low) * 17'(b_high);
+      high_low  <= 17'(a_high) * 17'(b_low);
+      high_high <= 16'(a_high) * 16'(b_high);
+    end
   end
 
   // SUM

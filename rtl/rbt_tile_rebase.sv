@@ -1,6 +1,7 @@
 // FP32 offset minus widened FP16 corner for one axis, in three stages.
 module rbt_tile_rebase (
   input  logic              clk,
+  input  logic [2:0]        load,         // stage enables, cycles 2 to 4
   input  logic [31:0]       offset,       // parent offset
   input  logic [15:0]       corner,
   input  logic [7:0]        scale,        // with the third stage
@@ -138,34 +139,36 @@ module rbt_tile_rebase (
   logic [22:0] bypass_fraction_1;
 
   always_ff @(posedge clk) begin
-    case_1          <= stage1_case;
-    subtract_1      <= subtract;
-    far_large_1     <= a_larger_exponent ? mantissa_a : mantissa_b;
-    far_small_1     <= a_larger_exponent ? aligned_b : aligned_a;
-    far_exponent_1  <= a_larger_exponent ? exponent_a : exponent_b;
-    far_sign_1      <= a_larger_exponent ? sign_a : sign_b;
-    near_exponent_1 <= a_above ? exponent_b : exponent_a;
+    if (load[0]) begin
+      case_1          <= stage1_case;
+      subtract_1      <= subtract;
+      far_large_1     <= a_larger_exponent ? mantissa_a : mantissa_b;
+      far_small_1     <= a_larger_exponent ? aligned_b : aligned_a;
+      far_exponent_1  <= a_larger_exponent ? exponent_a : exponent_b;
+      far_sign_1      <= a_larger_exponent ? sign_a : sign_b;
+      near_exponent_1 <= a_above ? exponent_b : exponent_a;
 
-    if (near_forward[25]) begin
-      near_magnitude_1 <= near_reverse;
-      near_sign_1      <= sign_b;
-    end else begin
-      near_magnitude_1 <= near_forward[24:0];
-      near_sign_1      <= b_above ? sign_b : sign_a;
+      if (near_forward[25]) begin
+        near_magnitude_1 <= near_reverse;
+        near_sign_1      <= sign_b;
+      end else begin
+        near_magnitude_1 <= near_forward[24:0];
+        near_sign_1      <= b_above ? sign_b : sign_a;
+      end
+
+      if (zero_a && zero_b) begin
+        bypass_sign_1 <= sign_a & sign_b;
+      end else if (infinity_a) begin
+        bypass_sign_1 <= sign_a;
+      end else if (infinity_b || zero_a) begin
+        bypass_sign_1 <= sign_b;
+      end else begin
+        bypass_sign_1 <= sign_a;
+      end
+
+      bypass_exponent_1 <= zero_a ? exponent_b : exponent_a;
+      bypass_fraction_1 <= zero_a ? mantissa_b[22:0] : fraction_a;
     end
-
-    if (zero_a && zero_b) begin
-      bypass_sign_1 <= sign_a & sign_b;
-    end else if (infinity_a) begin
-      bypass_sign_1 <= sign_a;
-    end else if (infinity_b || zero_a) begin
-      bypass_sign_1 <= sign_b;
-    end else begin
-      bypass_sign_1 <= sign_a;
-    end
-
-    bypass_exponent_1 <= zero_a ? exponent_b : exponent_a;
-    bypass_fraction_1 <= zero_a ? mantissa_b[22:0] : fraction_a;
   end
 
   // STAGE 2: FAR ADDITION, NEAR NORMALIZATION
@@ -189,17 +192,19 @@ module rbt_tile_rebase (
   logic [22:0] bypass_fraction_2;
 
   always_ff @(posedge clk) begin
-    case_2            <= case_1;
-    far_sum_2         <= far_sum;
-    far_exponent_2    <= far_exponent_1;
-    far_sign_2        <= far_sign_1;
-    near_normal_2     <= near_magnitude_1 << near_zeros;
-    near_exponent_2   <= near_exponent_1 + 8'd1 - {3'b000, near_zeros};
-    near_sign_2       <= near_sign_1;
-    near_zero_2       <= near_magnitude_1 == 25'd0;
-    bypass_sign_2     <= bypass_sign_1;
-    bypass_exponent_2 <= bypass_exponent_1;
-    bypass_fraction_2 <= bypass_fraction_1;
+    if (load[1]) begin
+      case_2            <= case_1;
+      far_sum_2         <= far_sum;
+      far_exponent_2    <= far_exponent_1;
+      far_sign_2        <= far_sign_1;
+      near_normal_2     <= near_magnitude_1 << near_zeros;
+      near_exponent_2   <= near_exponent_1 + 8'd1 - {3'b000, near_zeros};
+      near_sign_2       <= near_sign_1;
+      near_zero_2       <= near_magnitude_1 == 25'd0;
+      bypass_sign_2     <= bypass_sign_1;
+      bypass_exponent_2 <= bypass_exponent_1;
+      bypass_fraction_2 <= bypass_fraction_1;
+    end
   end
 
   // STAGE 3: ROUNDING AND PACKING
@@ -292,11 +297,13 @@ module rbt_tile_rebase (
   end
 
   always_ff @(posedge clk) begin
-    result      <= result_next;
-    significand <= significand_next;
-    align_shift <= 10'sd142 + 10'(signed'(scale)) - signed'({2'b00, exponent_next});
-    negative    <= result_next[31];
-    special     <= special_next;
+    if (load[2]) begin
+      result      <= result_next;
+      significand <= significand_next;
+      align_shift <= 10'sd142 + 10'(signed'(scale)) - signed'({2'b00, exponent_next});
+      negative    <= result_next[31];
+      special     <= special_next;
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Slab test of one child box, from plane distances to the hit decision.
 module rbt_tile_slab (
   input  logic        clk,
+  input  logic [3:0]  load,                     // distance, product, normalize and key stages
 
   // distance stage
   input  logic [35:0] planes,
@@ -82,13 +83,15 @@ module rbt_tile_slab (
   logic [18:0] plane_product_1 [6];
 
   always_ff @(posedge clk) begin
-    for (int plane = 0; plane < 6; plane++) begin
-      distance_negative_1[plane] <= distance[plane][21];
-      distance_zero_1[plane]     <= distance[plane] == 22'd0;
-      positive_1[plane]          <= distance[plane] != 22'd0
-                                    && distance[plane][21] == reciprocal_negative[plane % 3];
-      shift_1[plane]             <= leading_zeros_21(distance_magnitude[plane]);
-      plane_product_1[plane]     <= 19'(plane_value[plane]) * 19'(reciprocal_mantissa[plane % 3]);
+    if (load[0]) begin
+      for (int plane = 0; plane < 6; plane++) begin
+        distance_negative_1[plane] <= distance[plane][21];
+        distance_zero_1[plane]     <= distance[plane] == 22'd0;
+        positive_1[plane]          <= distance[plane] != 22'd0
+                                      && distance[plane][21] == reciprocal_negative[plane % 3];
+        shift_1[plane]             <= leading_zeros_21(distance_magnitude[plane]);
+        plane_product_1[plane]     <= 19'(plane_value[plane]) * 19'(reciprocal_mantissa[plane % 3]);
+      end
     end
   end
 
@@ -126,12 +129,14 @@ module rbt_tile_slab (
   logic [4:0]  shift_2 [6];
 
   always_ff @(posedge clk) begin
-    for (int plane = 0; plane < 6; plane++) begin
-      magnitude_2[plane] <= magnitude[plane][33:0];
+    if (load[1]) begin
+      for (int plane = 0; plane < 6; plane++) begin
+        magnitude_2[plane] <= magnitude[plane][33:0];
+      end
+      distance_zero_2 <= distance_zero_1;
+      positive_2      <= positive_1;
+      shift_2         <= shift_1;
     end
-    distance_zero_2 <= distance_zero_1;
-    positive_2      <= positive_1;
-    shift_2         <= shift_1;
   end
 
   // NORMALIZE STAGE
@@ -170,10 +175,12 @@ module rbt_tile_slab (
   logic [5:0]  positive_3;
 
   always_ff @(posedge clk) begin
-    code_3          <= code;
-    sticky_3        <= sticky;
-    distance_zero_3 <= distance_zero_2;
-    positive_3      <= positive_2;
+    if (load[2]) begin
+      code_3          <= code;
+      sticky_3        <= sticky;
+      distance_zero_3 <= distance_zero_2;
+      positive_3      <= positive_2;
+    end
   end
 
   // KEY STAGE
@@ -226,9 +233,11 @@ module rbt_tile_slab (
   logic        far_negative_4;
 
   always_ff @(posedge clk) begin
-    entry_base     <= entry_next;
-    far_key_4      <= far_key;
-    far_negative_4 <= |far_negative;
+    if (load[3]) begin
+      entry_base     <= entry_next;
+      far_key_4      <= far_key;
+      far_negative_4 <= |far_negative;
+    end
   end
 
   // HIT STAGE
