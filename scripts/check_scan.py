@@ -54,9 +54,11 @@ class Netlist:
             raise ScanError(f"{path} has no module {module}")
         body = match.group(1)
         self.ports = {}
+        self.declarations = []
         for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
             for name in names.split(","):
                 name = net_name(name)
+                self.declarations.append((direction, width, name))
                 if width:
                     high, low = map(int, width[1:-1].split(":"))
                     for bit in range(min(high, low), max(high, low) + 1):
@@ -70,7 +72,12 @@ class Netlist:
                 continue
             connections = {}
             for pin, net in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s)|[^()]*)\)", pins):
-                if net.strip():
+                net = net.strip()
+                if net.startswith("{"):
+                    bits = [net_name(item) for item in net.strip("{}").split(",")]
+                    for bit, item in enumerate(reversed(bits)):
+                        connections[f"{pin}[{bit}]"] = item
+                elif net:
                     connections[pin] = net_name(net)
             self.instances[net_name(name)] = (master, connections)
         self.aliases = {}
@@ -90,7 +97,7 @@ class Trace:
             if pins is None:
                 raise ScanError(f"no model for {master} ({name})")
             for pin, net in connections.items():
-                if pins.get(pin) == "output":
+                if pins.get(re.sub(r"\[\d+\]$", "", pin)) == "output":
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
@@ -159,11 +166,10 @@ class Trace:
         while True:
             reached = self.forward(net)
             if len(reached) != 1:
-                where = "the chain ends" if not reached else "it fans out to " + ", ".join(
-                    str(item[1]) for item in reached[:6])
                 last = order[-1] if order else start
-                raise ScanError(f"chain {index}: after {length} flops, the scan path from {last} (net {net}) "
-                                f"reaches {len(reached)} scan inputs, so {where}")
+                where = "reaches no scan input" if not reached else "fans out to " + ", ".join(
+                    str(item[1]) for item in reached[:6])
+                raise ScanError(f"chain {index}: broken after {length} flops, the path from {last} (net {net}) {where}")
             kind, target, passing = reached[0]
             inversion ^= passing
             if kind == "port":
@@ -188,7 +194,7 @@ class Trace:
                     raise ScanError(f"chain {index}: loops back to {name}/{pin}")
                 visited.add((name, inner))
                 inner_length, inner_inversion = block["chains"][inner]
-                order.append(f"{name}/{pin}")
+                order.append((name, inner))
                 length += inner_length
                 inversion ^= inner_inversion
                 net = self.netlist.instances[name][1].get(f"scan_out[{inner}]")
@@ -232,12 +238,11 @@ def analyse(netlist, directions, blocks, excluded, report):
     if missing:
         errors.append(f"{len(missing)} flops lie on no chain" + (" that was traced to its end" if None in chains else "")
                       + ": " + ", ".join(missing[:10]))
-    for block_name, (master, _) in netlist.instances.items():
+    for block_name, (master, _) in sorted(netlist.instances.items()):
         if master in blocks:
             for inner in range(len(blocks[master]["chains"])):
-                if (block_name, inner) not in {(item.split("/")[0], int(item[item.index("[") + 1:-1]))
-                                               for chain in chains if chain for item in chain[0] if "/" in item}:
-                    errors.append(f"{block_name} scan_in[{inner}] lies on no chain")
+                if (block_name, inner) not in on_chain:
+                    errors.append(f"{block_name} chain {inner} lies on no chain of the level")
 
     # SCAN ENABLE
     gates = 0
@@ -262,10 +267,15 @@ def analyse(netlist, directions, blocks, excluded, report):
     report.append(f"{flops} sequential cells, {len(kept)} kept off the chains, {gates} clock gates")
     for line in kept:
         report.append(f"  kept off: {line}")
+    def label(item):
+        return f"{item[0]} chain {item[1]}" if isinstance(item, tuple) else item
     for index, chain in enumerate(chains):
         if chain:
-            report.append(f"chain {index}: {chain[1]} flops, {'inverting' if chain[2] else 'not inverting'}, "
-                          f"first {chain[0][0] if chain[0] else '-'}, last {chain[0][-1] if chain[0] else '-'}")
+            flops = sum(1 for item in chain[0] if not isinstance(item, tuple))
+            inner = ", ".join(label(item) for item in chain[0] if isinstance(item, tuple))
+            report.append(f"chain {index}: {chain[1]} flops ({flops} here" + (f", then {inner}" if inner else "")
+                          + f"), {'inverting' if chain[2] else 'not inverting'}, "
+                          f"first {label(chain[0][0]) if chain[0] else '-'}, last {label(chain[0][-1]) if chain[0] else '-'}")
     return chains, errors
 
 
@@ -282,18 +292,20 @@ def kit_libraries():
 
 
 def build_models(work, masters, timeout):
-    """Cell models from the kit's Liberty, flops with a 1 ps clock-to-output."""
-    raw = work / "liberty_models.v"
+    """Cell models from the kit's Liberty, and the clock gates, which it leaves out."""
+    raw = work.parent / "liberty_models.v"
     if not raw.exists():
         script = "; ".join([f"read_liberty -ignore_miss_func {path}" for path in kit_libraries()]
-                           + [f"write_verilog -noattr {raw}"])
+                           + [f"write_verilog -noattr {raw}.part"])
         run(["yosys", "-q", "-p", script], work / "liberty_models.log", timeout)
+        Path(f"{raw}.part").rename(raw)
     modules = {}
     for match in re.finditer(r"^module\s+(\w+)\((.*?)^endmodule\n", raw.read_text(), re.S | re.M):
         modules[match.group(1)] = match.group(0)
 
-    # Zero-delay flops race behind clock gates and buffers, so every
-    # registered output is given 1 ps.
+    # The flops need no clock-to-output delay behind clock gates and buffers,
+    # because Verilator settles derived clocks before it triggers the flops.
+    # A race would show as a length mismatch, never as a pass.
     text = ["`timescale 1ps/1ps"]
     directions = {}
     for master in sorted(masters):
@@ -311,7 +323,7 @@ def build_models(work, masters, timeout):
             continue
         if master not in modules:
             continue
-        model = re.sub(r"(always @\((?:pos|neg)edge \w+\)\s*\n?\s*\S+\s*<=)\s*", r"\1 #1 ", modules[master])
+        model = modules[master]
         text.append(model)
         directions[master] = {name: kind for kind, name in
                               re.findall(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s*)?(\w+);", model, re.M)}
@@ -365,11 +377,20 @@ def simulate(level, netlist_path, models, extra_sources, chains, work, timeout, 
 
 
 def level_paths(level):
+    """The furthest stage that is not older than the stage before it, so that
+    a database left from an earlier run is not taken."""
     results = ROOT / f"build/{level}/results/asap7/{level}/base"
-    for stage in STAGES:
-        if (results / f"{stage}.odb").exists():
-            return results / f"{stage}.odb"
-    return None
+    chosen = None
+    for stage in reversed(STAGES):
+        path = results / f"{stage}.odb"
+        if not path.exists():
+            if chosen:
+                break
+            continue
+        if chosen and path.stat().st_mtime < chosen.stat().st_mtime:
+            break
+        chosen = path
+    return chosen
 
 
 def prepare(level, odb, netlist_path, work, timeout):
@@ -388,7 +409,7 @@ def prepare(level, odb, netlist_path, work, timeout):
     return netlist_path, str(odb.relative_to(ROOT) if odb.is_relative_to(ROOT) else odb)
 
 
-def check(args):
+def check(args, shift=True):
     report = []
     work = Path(args.build) / args.level
     if not work.is_absolute():
@@ -398,23 +419,26 @@ def check(args):
     netlist = Netlist(netlist_path, args.level)
     masters = {master for master, _ in netlist.instances.values()}
 
-    # Hardened blocks are traced and simulated through their own netlists.
+    # Hardened blocks are traced through their own netlists and shifted as
+    # models of their chains.
     blocks = {}
     extra = [ROOT / path for path in SRAM_MODELS] if args.level == "rbt_top" else []
     block_masters = {name for name in masters if name == "rbt_tile"}
+    block_ports = {}
     for name in block_masters:
         block_args = argparse.Namespace(**vars(args))
         block_args.level = name
         block_args.netlist = args.block_netlist
-        block_args.odb = None
-        block_report, block_chains, block_path = check_level(block_args)
+        block_args.odb = args.block_odb
+        block_args.build = work
+        block_report, block_chains, block_netlist = check(block_args, shift=False)
         report.extend(f"{name}: {line}" for line in block_report)
         blocks[name] = {"chains": [(chain[1], chain[2]) for chain in block_chains]}
-        extra.append(block_path)
+        block_ports[name] = block_directions(block_netlist)
+        extra.append(shift_model(name, block_netlist, blocks[name]["chains"], work))
 
-    models, directions = build_models(work.parent, masters, args.timeout)
-    for name in block_masters:
-        directions[name] = block_directions(Netlist(extra[-1], name))
+    models, directions = build_models(work, masters, args.timeout)
+    directions.update(block_ports)
     for name in ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"):
         if name in masters:
             directions[name] = {pin: "output" for pin in ("rd_out",)}
@@ -425,6 +449,8 @@ def check(args):
     chains, errors = analyse(netlist, directions, blocks, args.excluded, report)
     if errors:
         raise ScanError("\n".join(report + errors))
+    if not shift:
+        return report, chains, netlist
     results = simulate(args.level, netlist_path, models, extra, chains, work, args.timeout, args.jobs)
     for index, (chain, measured) in enumerate(zip(chains, results)):
         if measured is None:
@@ -438,12 +464,28 @@ def check(args):
                           f"{'inverted' if measured[1] else 'true'}, as traced")
     if errors:
         raise ScanError("\n".join(report + errors))
-    return report, chains, netlist_path
+    return report, chains, netlist
 
 
-def check_level(args):
-    # Blocks inside a level are checked on their own first.
-    return check(args)
+def shift_model(name, netlist, chains, work):
+    """Stand-in for a hardened block in the level's shift: each chain as a
+    shift register of the traced length and inversion. The block's own check
+    simulates its netlist."""
+    lines = [f"module {name} ("]
+    lines.append(",\n".join(f"  {direction} logic {width} {port}" for direction, width, port in netlist.declarations))
+    lines.append(");")
+    for direction, width, port in netlist.declarations:
+        if direction == "output" and port != "scan_out":
+            lines.append(f"  assign {port} = '0;")
+    for index, (length, inversion) in enumerate(chains):
+        lines.append(f"  logic [{length - 1}:0] chain_{index};")
+        lines.append(f"  always_ff @(posedge clk) if (scan_en) chain_{index} <= "
+                     + (f"{{chain_{index}[{length - 2}:0], scan_in[{index}]}};" if length > 1 else f"scan_in[{index}];"))
+        lines.append(f"  assign scan_out[{index}] = chain_{index}[{length - 1}] ^ 1'b{inversion};")
+    lines.append("endmodule\n")
+    path = work / f"{name}_shift_model.sv"
+    path.write_text("\n".join(lines))
+    return path
 
 
 def main():
@@ -452,8 +494,9 @@ def main():
     parser.add_argument("--odb", help="database (default: the latest stage under build/LEVEL)")
     parser.add_argument("--netlist", help="netlist to check in place of the database")
     parser.add_argument("--block-netlist", help="rbt_tile netlist for the top (default: from the tile's database)")
+    parser.add_argument("--block-odb", help="rbt_tile database for the top (default: the latest stage)")
     parser.add_argument("--exclude", action="append", default=[], metavar="PATTERN=REASON",
-                        help="flops left off the chains on purpose")
+                        help="flops left off the chains on purpose, in the level and its blocks")
     parser.add_argument("--build", default="build/checks/scan")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
     parser.add_argument("--jobs", type=int, default=8)
@@ -469,6 +512,10 @@ def main():
         report, _, _ = check(args)
     except ScanError as problem:
         print(problem)
+        print(f"check-scan {args.level}: FAIL")
+        return 1
+    except Exception as problem:
+        print(f"check-scan: crashed: {problem!r}")
         print(f"check-scan {args.level}: FAIL")
         return 1
     print("\n".join(report))

@@ -38,9 +38,8 @@ def rtl_files(top, rtl):
 
 
 def compile_errors(text):
-    lines = [line for line in text.splitlines()
-             if re.search(r": (error|internal error|sorry):", line) and "constant selects" not in line]
-    return lines
+    return [line for line in text.splitlines()
+            if re.search(r": (error|internal error|sorry):", line) and "constant selects" not in line]
 
 
 def check(top, rtl, build, plusargs, timeout):
@@ -54,6 +53,8 @@ def check(top, rtl, build, plusargs, timeout):
         return False
 
     # COMPILE
+    # Icarus 13 has no concurrent assertions. They are left out here, because
+    # this check looks at X and Z only.
     image = work / "bench.vvp"
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", str(image),
