@@ -78,14 +78,15 @@ module rbt_tile #(
   // active[c] is set in the cycle c after a node's beat 0 was on the pins, and
   // the registers written at the end of cycle c load with it.
   logic [15:1] active;
+  logic [15:2] active_late;
 
-  assign active[1] = input_valid && !input_beat;
+  assign active = {active_late, input_valid && !input_beat};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active[15:2] <= '0;
+      active_late <= '0;
     end else begin
-      active[15:2] <= active[14:1];
+      active_late <= active[14:1];
     end
   end
 
@@ -340,13 +341,13 @@ module rbt_tile #(
   // The plane step and the rounding of a negative n add (inexact -+ 2s)(4096 + m)
   always_ff @(posedge clk) begin
     if (active[7]) begin
-      origin_product_7  <= origin_product;
       offset_negative_7 <= offset_negative_6;
       for (int axis = 0; axis < 3; axis++) begin
         logic [16:0] single;
         logic [16:0] double;
         logic [16:0] triple;
         logic        carry;
+        origin_product_7[axis] <= origin_product[axis];
         single = {4'd0, reciprocal_mantissa_6[axis]};
         double = {single[15:0], 1'b0};
         triple = {2'd0, triple_6[axis]};

@@ -132,10 +132,10 @@ module rbt_tile_slab (
     if (load[1]) begin
       for (int plane = 0; plane < 6; plane++) begin
         magnitude_2[plane] <= magnitude[plane][33:0];
+        shift_2[plane]     <= shift_1[plane];
       end
       distance_zero_2 <= distance_zero_1;
       positive_2      <= positive_1;
-      shift_2         <= shift_1;
     end
   end
 
@@ -176,7 +176,9 @@ module rbt_tile_slab (
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
-      code_3          <= code;
+      for (int plane = 0; plane < 6; plane++) begin
+        code_3[plane] <= code[plane];
+      end
       sticky_3        <= sticky;
       distance_zero_3 <= distance_zero_2;
       positive_3      <= positive_2;
@@ -235,7 +237,9 @@ module rbt_tile_slab (
   always_ff @(posedge clk) begin
     if (load[3]) begin
       entry_base     <= entry_next;
-      far_key_4      <= far_key;
+      for (int axis = 0; axis < 3; axis++) begin
+        far_key_4[axis] <= far_key[axis];
+      end
       far_negative_4 <= |far_negative;
     end
   end
