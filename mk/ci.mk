@@ -9,6 +9,7 @@ ci:
 	@rm -f $(CI_LOG)/results
 	-@$(MAKE) --no-print-directory ci-step STEP=model-test
 	-@$(MAKE) --no-print-directory ci-step STEP=unit-tests
+	-@$(MAKE) --no-print-directory ci-step STEP=check-xprop
 	-@$(MAKE) --no-print-directory ci-step STEP=ci-signoff-tile
 	-@$(MAKE) --no-print-directory ci-step STEP=ci-signoff-top
 	-@$(MAKE) --no-print-directory ci-step STEP=ci-flow
