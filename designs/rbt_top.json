@@ -62,7 +62,8 @@
       "+test=distant",
       "+test=reset",
       "+test=fill_starve",
-      "+test=races"
+      "+test=races",
+      "+test=edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -375,7 +375,9 @@ Each node result is handled as follows, in the top's traversal lane.
    removed once its last child is taken. With an empty stack the ray ends with
    the normal status.
 
-A ray's done message follows its last leaf request. Each ray's leaf requests
+Every ray starts with an empty stack, whatever the slot's previous ray left
+there, including a ray that ended with the overflow status. A ray's done
+message follows its last leaf request. Each ray's leaf requests
 leave in the order of its node results. Messages of different rays can be in
 any order.
 
@@ -434,7 +436,8 @@ because the tile holds no context for the ray before then. An update sets the
 ray's tmax to the smaller of the held value and the new one
 (a negative value is taken as +0). It is seen by every node test whose first
 beat reaches the tile after the update is written, and a node already in the
-tile may still use the older value. An update for a slot that is not in flight
+tile may still use the older value. One node test uses one tmax value for all
+four children. An update for a slot that is not in flight
 is dropped. An update that arrives before the block has taken its ray's
 packet from the input buffer is therefore dropped, and one that arrives after
 is applied. The primitive tester cannot see which, so it sends updates only

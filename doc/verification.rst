@@ -98,10 +98,16 @@ Checks
    * - Retry after a release (protocol note, D2)
      - in ``races``, a ray on an absent treelet has its miss request sent
        within 400 cycles while every other slot is held
+   * - Bound tmax updates (tmax port)
+     - in ``edge``, an update accepted while the treelet of the ray's next
+       node is absent, and at least the assumed write time (see below)
+       before that treelet's last beat, is seen by that node and every later
+       one; the run fails when fewer bound updates than the scene sets could
+       be judged
    * - End of run
      - every ray finished and acknowledged, no valid output high; in
        ``workload`` and ``random`` every slot used, in ``backpressure`` every
-       slot used twice
+       slot used twice, in ``edge`` every slot used five times
 
 A ray without tmax updates has one expected message sequence. An update
 takes effect at some node test after it is sent, and the bench cannot see
@@ -115,6 +121,13 @@ ends none of them. The tester sends an update only after the ray's ``n``-th
 message, so it can act only after the node that sent that message. An update
 for an idle slot may reach the slot's next ray, so the bench gives such
 updates a value that changes nothing.
+
+A bound update names the treelet of the node that the ray tests next. The
+generator marks each sequence in which the update takes effect after the
+ray's first node in that treelet. That node cannot be tested before the
+treelet's last beat is written, so when the beat arrives at least the assumed
+write time after the update was accepted, and the treelet was absent then, the
+bench drops the marked sequences.
 
 Runs
 ----
@@ -208,8 +221,75 @@ word, miss request and fill.
        rounds with 31 slots held, a ray walking one treelet, and a ray on an
        absent treelet started at offsets from 0 to 55 cycles after it.
      - protocol M5, M6, P2, P3, P6, P8
+   * - ``edge``
+     - The tile's arithmetic edge cases on every tile, leaf queue data,
+       bound and racing tmax updates, treelet replacement under pops and a
+       held leaf port, and a new ray after a stack overflow in every slot
+       (see below).
+     - Tile datapath, Leaf port, tmax port, Traversal
 
-One run is left free for later cases.
+The edge run
+~~~~~~~~~~~~
+
+Each case of the tile datapath is a root node and a group of rays, and every
+ray of the group is sent once to each tile, so that all eight tiles see the
+same cases. A group shares one configuration packet, which keeps the packets
+few. Most rays have zero directions on two axes with the origin inside the
+child's slabs there, so the third axis decides, and tmin or tmax is set on a
+product key and, in a second ray, one ulp beyond it. A change of that key by
+one ulp then shows in the hit mask. Where a special value cannot be put on a
+key, the generator keeps a ray only when its result differs from that of the
+nearest ordinary value. The cases are:
+
+- every axis, reciprocal sign, near and far plane and child, with plane
+  distances up to 2^20, next to powers of two, of zero to two units, and a
+  negative origin one bit below the fixed-point unit; zero distances under an
+  infinite reciprocal;
+- infinite, NaN, denormal and signed zero origins, and FP16 corners that are
+  infinite, NaN, denormal, the largest normal value and -0;
+- both ends of the fixed-point range, and alignment shifts from far below the
+  unit to the top of the range;
+- offset minus corner with every count of leading zeros, and rounded at 14 of
+  the exponent differences from 0 to 26 with ties. The root saturates and its
+  child's corner cancels the upper bits of the root's offset, so a rebase that
+  is one ulp off moves the child's fixed-point origin by one unit;
+- zero, denormal, infinite, NaN, huge, power-of-two and extreme directions,
+  products whose rounding carries into the exponent, and tmax just below a key
+  of zero fraction;
+- tmin and tmax of zero, denormal, negative, infinite and NaN values, and
+  against entries from 2^124 to 2^129;
+- ties among entries, and 24 kinds bytes, with internal children that lead to
+  saturating sink nodes and, in one node, wrap from the last treelet to the
+  first.
+
+Before these, every slot sends four leaf requests whose base, mask and order
+set and clear each bit of its leaf queue entry, with other data in the
+neighbouring slots. After them come:
+
+- bound updates, two for each tile, whose ray waits for a treelet with a
+  300-cycle latency;
+- updates sent 0 to 47 cycles after a ray's first leaf request, while the ray
+  walks a chain of nodes without leaves at the tile's pace, so that some
+  updates reach the tile between the two child pairs of a node test. Each
+  chain node has children on both sides of the new tmax in both pairs, so a
+  test that mixes the two values gives a sequence that no candidate holds;
+- 64 treelets, each used by one ray on every tile that pushes, pops and sends
+  four leaf requests, with the leaf port held low now and then. All 32 slots
+  of the node buffer are replaced twice, so a treelet reference that is never
+  dropped stops the run;
+- 16 rays that reach a full stack without a message and then descend into an
+  absent treelet while four misses with a 600-cycle latency are outstanding,
+  so each must keep its next node's address until it can ask for the
+  treelet. Two rays in each lane and ray state macro (slot bit 6) use
+  treelet numbers that are complements of each other;
+- for every slot, an acknowledge sent while the ray's done message waits
+  behind a held leaf port, with the slot's next ray packet behind it in the
+  stream. The acknowledge must be dropped. The real acknowledges of a group of
+  16 slots come 96 cycles apart, longer than a ray takes to its first
+  message, so a next ray that the early acknowledge let in shows before its
+  slot's real acknowledge;
+- a stack overflow in every slot, and then a ray in each slot whose root has no
+  hit, which must end at once with an empty stack.
 
 Throughput estimate
 -------------------
@@ -239,14 +319,17 @@ Where the interface note leaves a bound open
 - A fill beat is taken to be accepted within 40 cycles in ``fill_starve``.
 - A ray on an absent treelet is taken to request it within 400 cycles once a
   slot is free.
+- An accepted tmax update is taken to be written within 64 cycles.
 
 Not checked
 -----------
 
-- An update that the block loses. Every set of sequences that an update can
-  leave includes the one with the update taking effect after the last node,
-  because the interface note gives no time by which an accepted update is
-  written.
+- An update that the block loses, outside the bound updates of ``edge``.
+  Every other set of sequences that an update can leave includes the one with
+  the update taking effect after the last node, because the interface note
+  gives no time by which an accepted update is written.
+- An infinite reciprocal against a huge finite one, where no node of the
+  scene tells them apart. The generator keeps such a ray after 300 tries.
 - ``leaf_data`` and ``miss_data`` while their valid is low, and
   ``scan_out``. Scan shift is simulated by its own script.
 - Whether the sweeps in ``races`` hit the exact cycles of the protocol
@@ -263,6 +346,10 @@ Building and running
 
 A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
-``races``), or after 20 errors. All eleven runs take about 3 s together.
+``races``), or after 20 errors. All twelve runs take about 7 s together, half
+of it in ``edge``.
 ``python3 tests/gen_top_scenes.py`` rewrites every scene, and
-``python3 tests/gen_top_scenes.py RUN`` one of them.
+``python3 tests/gen_top_scenes.py RUN`` one of them. ``make scenes-check``
+writes every scene into the build folder and fails when a committed
+``tests/cases/top_*`` file differs from it or is not written by the
+generator.

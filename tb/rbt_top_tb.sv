@@ -526,8 +526,8 @@ module rbt_top_tb;
         8: begin
           push_item(cycle + longint'(row[79:64]), {1'b0, 7'(s), row[31:0]}, s, 0);
           pend_bound[pushed] = find_tree(row[106:80], epoch);
-          if (pend_bound[pushed] < 0) fail($sformatf("entry %0d bounds an update by treelet %0d, which the scene does not hold",
-                                                     e, row[106:80]));
+          if (pend_bound[pushed] < 0)
+            fail($sformatf("entry %0d bounds an update by treelet %0d, which the scene does not hold", e, row[106:80]));
         end
         default: fail($sformatf("entry %0d has an update of unknown kind %0d", e, kind));
       endcase
@@ -1291,7 +1291,7 @@ module rbt_top_tb;
       for (int c = 0; c < e_cand_count(e); c++)
         if (cand[e_cand_base(e) + c][48]) slot_alive[s][c] = 1'b0;
       if (slot_alive[s] == '0) begin
-        fail($sformatf("slot %0d entry %0d: no sequence left that applies the update accepted in cycle %0d by the first node of treelet %0d, filled in cycle %0d",
+        fail($sformatf("slot %0d entry %0d: the update accepted in cycle %0d is not applied by treelet %0d, filled in cycle %0d",
                        s, e, bound_cycle[s], tree[index][26:0], cycle));
         slot_lost[s] = 1'b1;
       end

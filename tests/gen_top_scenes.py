@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import copy
-import math
 import random
 import sys
 from fractions import Fraction
@@ -1237,7 +1236,6 @@ def place_boundary(job, child, axis, is_far, beyond, rng):
         if target & 0x7FFF and rng.random() < 0.5:
             # one key lower with low bits that round it up again
             job.tmax = key_bits(target - 1, rng.choice((1 << rng.randrange(8), rng.randint(1, 255))))
-        job.tmin = 0
         return True
     except ValueError:
         return False
@@ -1296,7 +1294,8 @@ def aimed(rng, node, widening, tmax=None, axis=None, word=None):
     directions = []
     for a in range(3):
         target = rng.uniform(node.planes[child][a], node.planes[child][a + 3] + 0.01)
-        directions.append(f32_any((target - start[a]) * 2.0 ** min(node.scale[a], 100) * speed) or f32(1.0))
+        direction = f32_any((target - start[a]) * 2.0 ** min(node.scale[a], 100) * speed)
+        directions.append(direction if direction else f32(1.0))
     if tmax is None:
         tmax = rng.choice((FP32_INF, f32(2.0 ** rng.uniform(-10, 40))))
     return Job(node, origin, directions=directions, tmax=tmax, widening=widening)
@@ -1312,8 +1311,8 @@ def boundary_rays(rng, node, axis, negative, is_far, child, widening, magnitude=
     step = -1 if negative else 1
     scale = node.scale[axis]
     low, high = node.planes[child][axis], node.planes[child][axis + 3]
-    for _ in range(5000):
-        if magnitude is None or _ > 1000:
+    for attempt in range(5000):
+        if magnitude is None or attempt > 1000:
             size = max(1, (1 << rng.randint(0, 19)) + rng.randint(-3, 3)) if rng.random() < 0.5 \
                 else rng.randint(1, 1 << 20)
         else:
@@ -1481,11 +1480,6 @@ def offset_groups(rng):
             else:
                 raise RuntimeError("no sensitive ray for origin %08x on axis %d" % (missing[0][0], axis))
     return groups
-
-
-def unflushed(half):
-    # the corner read with its denormal value, as an origin shift
-    return float(scenes.f16_value(half)) if (half >> 10) & 0x1F else float(fp.f16_to_float(half))
 
 
 def corner_groups(rng):
@@ -1970,15 +1964,50 @@ def bound_root(memory, rng, treelet, resident):
 
 
 def race_chain(memory, treelet):
-    """A root with a leaf and a chain of four nodes, each with leaves on both sides of t = 20 in
-    both child pairs and an internal child that leads on."""
+    """A root with a leaf and a chain of four nodes without leaves, so that the chain runs at the
+    tile's pace. Each chain node has internal children on both sides of t = 20 in both child
+    pairs, which lead to saturating marker nodes with a leaf each."""
     root = treelet << 5
     tube_node(memory, root, [0, 0, 0], [(KIND_LEAF, 3, 5), (KIND_INTERNAL, 1, 60)], root + 1)
-    for index in range(1, 5):
-        last = index == 4
-        children = [(KIND_LEAF, 3, 5), (KIND_LEAF, 30, 32), (KIND_LEAF, 34, 36),
-                    (KIND_EMPTY, None, None) if last else (KIND_INTERNAL, 1, 60)]
-        tube_node(memory, root + index, [0, 0, 0], children, 0xF00D0000 | treelet if last else root + index + 1)
+    chain = [root + 1, root + 2, root + 5, root + 8]
+    for index, address in enumerate(chain):
+        last = index == 3
+        base = chain[index + 1] if not last else root + 11
+        children = [(KIND_EMPTY, None, None) if last else (KIND_INTERNAL, 1, 60), (KIND_INTERNAL, 30, 32),
+                    (KIND_INTERNAL, 34, 36)]
+        tube_node(memory, address, [0, 0, 0], children, base)
+        for rank in (1, 2):
+            marker = Node(corner=[0x7C00, 0, 0], kinds=[KIND_LEAF, 0, 0, 0], base=0xF00E0000 | index << 4 | rank)
+            memory.put(base + rank - (1 if last else 0), marker)
+    return root
+
+
+def silent_deep_tree(memory, treelet, target):
+    """Levels 0 to 7 push their far child without a leaf hit, so the ray reaches level 8 with a
+    full stack and no message. Level 8 has one internal hit, the node `target` in another
+    treelet, which has a leaf like every far child."""
+    root = treelet << 5
+    for level in range(8):
+        address = root + 2 * level
+        tube_node(memory, address, [0, 0, 0], [(KIND_INTERNAL, 5, 10), (KIND_INTERNAL, 20, 25)], address + 2)
+        tube_node(memory, address + 3, [0, 0, 0], [(KIND_LEAF, 12, 16)], 0xF00F0000 | treelet << 4 | level)
+    tube_node(memory, root + 16, [0, 0, 0], [(KIND_INTERNAL, 5, 10)], target)
+    tube_node(memory, target, [0, 0, 0], [(KIND_EMPTY, None, None), (KIND_LEAF, 12, 16)], 0xF00F0008 | treelet << 4)
+
+    # a second root in the treelet, for a ray that keeps the treelet while its request waits
+    keeper = root + 20
+    tube_node(memory, keeper, [0, 0, 0], [(KIND_LEAF, 10, 15), (KIND_INTERNAL, 20, 30)], keeper + 1)
+    tube_node(memory, keeper + 1, [0, 0, 0], [(KIND_LEAF, 40, 45)], 0xF00F0009 | treelet << 4)
+    return root, keeper
+
+
+def slow_chain(memory, treelet, length):
+    # a root with a leaf, then a chain of nodes without leaves, so the done message comes late
+    root = treelet << 5
+    tube_node(memory, root, [0, 0, 0], [(KIND_LEAF, 3, 5), (KIND_INTERNAL, 1, 60)], root + 1)
+    for index in range(1, length + 1):
+        children = [(KIND_INTERNAL, 1, 60)] if index < length else [(KIND_EMPTY, None, None)]
+        tube_node(memory, root + index, [0, 0, 0], children, root + index + 1)
     return root
 
 
@@ -1992,6 +2021,11 @@ def thrash_tree(memory, treelet):
     tube_node(memory, root + 3, [0, 0, 0], [(KIND_LEAF, 31, 33), (KIND_EMPTY, None, None), (KIND_LEAF, 34, 35)],
               0xF00B0000 | treelet)
     return root
+
+
+def overflowed(trace):
+    if trace.status != 1:
+        raise ValueError("deep ray ended with status %d" % trace.status)
 
 
 def build_edge():
@@ -2076,6 +2110,50 @@ def build_edge():
             case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=next_slot(tile), updates=updates,
                          leaf_hold=40 if tile == 0 and index % 8 == 3 else 0)
 
+    # A ray at full depth whose next node is absent while four misses are outstanding keeps that
+    # node's address until it can ask for the treelet. Each such ray has its own treelets, the
+    # numbers of two rays in the same lane and ray state macro are complements, and the rays cover
+    # both macros and every lane.
+    deep = []
+    for macro in (0, 1):
+        for lane in range(4):
+            number = rng.getrandbits(27)
+            for pattern, treelet in enumerate((number, number ^ 0x7FFFFFF)):
+                home = 0x540 + len(deep)
+                root, keeper = silent_deep_tree(memory, home, treelet << 5 | rng.randrange(32))
+                deep.append((root, 64 * macro + 16 * (pattern + 1) + 2 * lane))
+                origin, direction = short_ray(rng)
+                case.add_ray(memory, origin, direction, 0.0, 100.0, keeper, slot=2 * len(deep) - 1,
+                             trigger=(IDLE, 0, 5) if len(deep) == 1 else (0, 0, 0))
+    slow_fills = [0x528 + index for index in range(4)]
+    for index, treelet in enumerate(slow_fills):
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, single(memory, treelet), slot=8 + 32 * index,
+                     trigger=(IDLE, 0, 5) if index == 0 else (0, 0, 0))
+    for root, slot in deep:
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=slot)
+
+    # An acknowledge sent while the ray's done message waits behind a held leaf port is dropped,
+    # so the next ray for the slot, already taken into the input registers, must keep waiting.
+    # The real acknowledges come 96 cycles apart in stream order, longer than a next ray takes to
+    # its first message, so a next ray that starts early shows before its slot's real acknowledge.
+    slow = slow_chain(memory, 0x530, 8)
+    quick = single(memory, 0x531)
+    for group in range(8):
+        slots = list(range(16 * group, 16 * group + 16))
+        for index, slot in enumerate(slots):
+            origin, direction = short_ray(rng)
+            early = Update(EARLY_ACK, argument=1, delay=rng.randint(200, 320))
+            case.add_ray(memory, origin, direction, 0.0, 100.0, slow, slot=slot, updates=[early],
+                         ack_delay=100 + 96 * index, trigger=(IDLE, 0, 5) if index == 0 else (0, 0, 0))
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, quick, slot=(16 * group + 23) % 128, gap=60,
+                     leaf_hold=300)
+        for slot in slots:
+            origin, direction = short_ray(rng)
+            case.add_ray(memory, origin, direction, 0.0, 100.0, quick, slot=slot)
+
     # a stack overflow in every slot, then a ray in the same slot that must start with an empty stack
     deep_tree(memory, 0x3E0 << 5, [(0x3E0 << 5) + 2 * k for k in range(1, 9)], fresh=0x7777_0000)
     for slot in range(128):
@@ -2087,17 +2165,14 @@ def build_edge():
         origin, direction = short_ray(rng)
         case.add_ray(memory, origin, direction, 0.0, 20.0, empty, slot=slot)
 
-    case.add_memory(memory, latencies={treelet: 300 for treelet in bounded}, latency=6)
+    latencies = {treelet: 300 for treelet in bounded}
+    latencies.update({treelet: 600 for treelet in slow_fills})
+    case.add_memory(memory, latencies=latencies, latency=6)
     case.head[H_LIMIT] = 150000
     case.head[H_MIN_USES] = 5
     case.head[H_BOUND_MIN] = 16
     case.head[H_BOUND_CYCLES] = BOUND_CYCLES
     return case
-
-
-def overflowed(trace):
-    if trace.status != 1:
-        raise ValueError("deep ray ended with status %d" % trace.status)
 
 
 BUILDERS = {
