@@ -4,6 +4,7 @@
     "rtl/rbt_tile.sv",
     "rtl/rbt_tile_align.sv",
     "rtl/rbt_tile_context.sv",
+    "rtl/rbt_tile_delay.sv",
     "rtl/rbt_tile_key.sv",
     "rtl/rbt_tile_multiplier.sv",
     "rtl/rbt_tile_rebase.sv",
