@@ -416,6 +416,11 @@ module rbt_trav_lane #(
       depth <= '0;
       consumed <= '0;
     end else begin
+      // An overflow ends the ray with its entries still counted, and the
+      // slot's next ray must start with an empty stack.
+      if (result_valid && finish_overflow) begin
+        depth[result_ray] <= '0;
+      end
       if (push_valid) begin
         depth[push_ray] <= push_depth;
         consumed[push_ray] <= {1'b0, push_taken};
