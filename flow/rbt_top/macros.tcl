@@ -105,32 +105,14 @@ for { set band 0 } { $band < 4 } { incr band } {
 }
 
 # NORTH END
-# The two ray state macros face each other across the feeder's channel, in
-# the middle of the north strip.
+# The two ray state macros face each other across the feeder's channel, at
+# the foot of the north strip, which leaves its top to the port registers.
 set spine_middle [expr { ($spine_left + $spine_right) / 2 }]
 set west_state [dict get $ray_states 0]
 set state_width [um [[$west_state getMaster] getWidth]]
-set state_height [um [[$west_state getMaster] getHeight]]
-set state_bottom [expr { $core_top - ($end_height + $state_height) / 2 }]
+set state_bottom [expr { $core_top - $end_height + 2 * $::env(MACRO_ROWS_HALO_Y) }]
 place $west_state [expr { $spine_middle - $lane_channel / 2 - $state_width }] $state_bottom MY
 place [dict get $ray_states 1] [expr { $spine_middle + $lane_channel / 2 }] $state_bottom R0
-
-# HOLD ROOM
-# A strip in front of every SRAM pin edge is kept at half density in global
-# placement, so that hold buffers for its inputs find room next to the pins.
-set room $::env(RBT_SRAM_HOLD_ROOM)
-foreach inst [concat [dict values $node_banks] [dict values $wide_stacks] \
-  [dict values $narrow_stacks] [dict values $ray_states]] {
-  set box [$inst getBBox]
-  if { [$inst getOrient] in { R0 MX } } {
-    set left [expr { [um [$box xMin]] - $room }]
-    set right [um [$box xMin]]
-  } else {
-    set left [um [$box xMax]]
-    set right [expr { [um [$box xMax]] + $room }]
-  }
-  create_blockage -region [list $left [um [$box yMin]] $right [um [$box yMax]]] -max_density 50
-}
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {

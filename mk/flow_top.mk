@@ -1,0 +1,101 @@
+# TOP
+TOP_WORK = $(RBT_ROOT)/build/rbt_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/$(FLOW_VARIANT)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/rbt_top/$(FLOW_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/rbt_top/$(FLOW_VARIANT)
+TOP_FLOW = $(RBT_ROOT)/flow/rbt_top
+TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_ROOT)/rtl 2>/dev/null)
+
+# TILE VIEWS
+# The top reads the views that the tile's flow writes. Until they exist it
+# reads a placeholder built here from the tile's synthesized netlist and its
+# planned outline.
+PLACEHOLDER_VIEWS = $(TOP_WORK)/tile_views
+TOP_TILE_VIEWS = $(if $(wildcard $(TILE_VIEWS)/rbt_tile.lef),$(TILE_VIEWS),$(PLACEHOLDER_VIEWS))
+# ORFS runs the steps named on one command line in parallel under make -j,
+# so its sub-makes are held to one job.
+TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) RBT_TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+PLACEHOLDER_WORK = $(TOP_WORK)/tile_placeholder
+PLACEHOLDER_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(RBT_ROOT)/flow/rbt_tile/config.mk WORK_HOME=$(PLACEHOLDER_WORK)
+PLACEHOLDER_NETLIST = $(PLACEHOLDER_WORK)/results/asap7/rbt_tile/$(FLOW_VARIANT)/1_2_yosys.v
+TILE_CONFIG_VALUE = $(shell sed -n 's/^export $(1) = //p' $(RBT_ROOT)/flow/rbt_tile/config.mk)
+
+# The tile is assumed to spend 300 ps of its 350 ps insertion limit inside.
+$(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.mk \
+		$(RBT_ROOT)/flow/rbt_tile/pins.tcl $(RBT_ROOT)/flow/rbt_tile/pdn.tcl \
+		$(RBT_ROOT)/constraints/rbt_tile.sdc $(TOP_FLOW)/tile_placeholder.tcl
+	$(PLACEHOLDER_ORFS) clean_synth
+	$(PLACEHOLDER_ORFS) $(PLACEHOLDER_NETLIST)
+	for corner in fast slow; do \
+		$(PLACEHOLDER_ORFS) CORNERS=$$corner RBT_TILE_NETLIST=$(PLACEHOLDER_NETLIST) \
+			RBT_TILE_OUT=$(PLACEHOLDER_VIEWS) RBT_TILE_INSERTION_PS=300 \
+			RBT_TILE_DIE_AREA="$(call TILE_CONFIG_VALUE,DIE_AREA)" \
+			RBT_TILE_CORE_AREA="$(call TILE_CONFIG_VALUE,CORE_AREA)" \
+			RBT_TILE_FLOW=$(RBT_ROOT)/flow/rbt_tile RUN_SCRIPT=$(TOP_FLOW)/tile_placeholder.tcl \
+			RUN_LOG_NAME_STEM=placeholder_$$corner run || exit 1; \
+	done
+	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
+
+.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-route top-final \
+	top-check top-check-floorplan top-image top-clean
+
+top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
+top-early-netlist: $(TOP_RESULTS)/1_2_yosys.v
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+
+# The tile is a black box in synthesis, so the netlist needs no tile views,
+# and CI can hold it to the top's SDC on its own.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(RBT_ROOT)/scripts/rtl_files.py $(RBT_ROOT)/flow/synth.tcl \
+		$(RBT_ROOT)/flow/common.mk $(TOP_FLOW)/canonicalize.tcl
+	@test -n "$(TOP_RTL)" || { echo "flow: no RTL hierarchy for rbt_top under rtl/"; exit 1; }
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_TILE_VIEWS)/rbt_tile.lef
+	$(TOP_ORFS) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk \
+		$(RBT_ROOT)/constraints/rbt_top.sdc $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
+		$(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(RBT_ROOT)/flow/scan_swap.tcl
+	cp $(RBT_ROOT)/constraints/rbt_top.sdc $(TOP_RESULTS)/1_synth.sdc
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) gds
+
+# CHECKS
+top-check: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		RBT_CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb RBT_CHECK_STAGE=floorplan
+	$(TOP_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=check_global \
+		RBT_CHECK_ODB=$< RBT_CHECK_STAGE=global
+
+top-check-floorplan: $(TOP_RESULTS)/3_3_place_gp.odb
+	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_top \
+		--config $(TOP_FLOW)/config.mk --odb $<
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_place.png \
+		RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_WORK)/objects/asap7/rbt_top/$(FLOW_VARIANT)
