@@ -93,8 +93,9 @@ top-check-floorplan: $(TOP_RESULTS)/3_3_place_gp.odb
 	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_top \
 		--config $(TOP_FLOW)/config.mk --odb $<
 
+# The picture is drawn without a display.
 top-image: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_place.png \
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_place.png \
 		RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
 
 top-clean:

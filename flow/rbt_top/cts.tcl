@@ -6,15 +6,23 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCKS
 # The tree builder puts SRAMs on the tiles' macro tree, which clocks them well
 # ahead of the registers around them. Their clock pins leave the clock net
-# here and are hung on the register tree once it is built (eco.tcl).
+# here and are hung on the register tree once it is built (eco.tcl), on the
+# leaf of a register that no clock gate drives.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
 set ::rbt_sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match fakeram* [[$inst getMaster] getName]] } {
+set ::rbt_free_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match fakeram* $master] } {
     set pin [$inst findITerm clk]
-    if { [$pin getNet] ne "NULL" } {
+    if { [$pin getNet] eq $clock_net } {
       lappend ::rbt_sram_clocks [$inst getName]
       $pin disconnect
     }
+  } elseif { [regexp {^(SDF|DFF)} $master] && [[$inst findITerm CLK] getNet] eq $clock_net } {
+    lappend ::rbt_free_registers [$inst getName]
   }
 }
-utl::info FLW 971 "cts: [llength $::rbt_sram_clocks] SRAM clock pins taken off the tree"
+utl::info FLW 971 "cts: [llength $::rbt_sram_clocks] SRAM clock pins taken off the tree,\
+  [llength $::rbt_free_registers] ungated registers to hang them on"

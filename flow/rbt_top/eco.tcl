@@ -1,12 +1,10 @@
 # SRAM CLOCKS
-# Each SRAM clock pin joins the clock net of the register nearest to it, so
+# Each SRAM clock pin joins the clock net of the nearest ungated register, so
 # that the bank is clocked from the register tree, slightly early for its read.
 set block [ord::get_db_block]
 set registers {}
-foreach inst [$block getInsts] {
-  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-    lappend registers [$inst findITerm CLK]
-  }
+foreach name $::rbt_free_registers {
+  lappend registers [[$block findInst $name] findITerm CLK]
 }
 foreach name $::rbt_sram_clocks {
   set pin [[$block findInst $name] findITerm clk]

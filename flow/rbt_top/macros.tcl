@@ -64,7 +64,6 @@ set tile_height [um [$tile_master getHeight]]
 set channel $::env(RBT_TILE_CHANNEL)
 set end_height [expr { ([um [$core dy]] - 4 * $tile_height - 3 * $channel) / 2 }]
 lassign $::env(RBT_SPINE_CHANNELS) west_channel lane_channel east_channel
-set macro_width [um [[[dict get $node_banks 0] getMaster] getWidth]]
 set spine_left [expr { $core_left + $tile_width }]
 set spine_right [expr { $core_right - $tile_width }]
 

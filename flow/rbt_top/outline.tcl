@@ -6,12 +6,12 @@
 # south ends are strips of equal height across the core, so that the middle
 # channel between tile rows 1 and 2 lies at mid-height, where the clock enters.
 set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
 foreach name { rbt_tile fakeram_256x128 fakeram_256x64 } {
   set master [$db findMaster $name]
   if { $master eq "NULL" } {
     utl::error FLW 941 "outline: no LEF for $name"
   }
-  set dbu [[$db getTech] getDbUnitsPerMicron]
   dict set width $name [expr { [$master getWidth] / double($dbu) }]
   dict set height $name [expr { [$master getHeight] / double($dbu) }]
 }
@@ -24,9 +24,15 @@ set spine_width [expr { $west_channel + $lane_channel + $east_channel
 set core_width [expr { 2 * $tile_width + $spine_width }]
 set core_height [expr { 4 * $tile_height + 3 * $::env(RBT_TILE_CHANNEL) + 2 * $::env(RBT_END_HEIGHT) }]
 
-# Snap the core to whole sites and rows.
-set site_width 0.054
-set row_height 0.270
+# Whole sites and rows
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site ne "NULL" } {
+    break
+  }
+}
+set site_width [expr { [$site getWidth] / double($dbu) }]
+set row_height [expr { [$site getHeight] / double($dbu) }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 set core_height [expr { ceil($core_height / $row_height - 1e-6) * $row_height }]
 
