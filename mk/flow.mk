@@ -22,14 +22,16 @@ TILE_LOGS = $(TILE_WORK)/logs/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_FLOW = $(RBT_ROOT)/flow/rbt_tile
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
-TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_ROOT)/rtl 2>/dev/null)
+RBT_RTL ?= $(RBT_ROOT)/rtl
+TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_RTL) 2>/dev/null)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-check tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
 
@@ -58,8 +60,12 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/eco.tcl
 	$(TILE_ORFS) do-cts
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
-	$(TILE_ORFS) do-route
+# Timing is judged at global route, before the long detailed route starts.
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish

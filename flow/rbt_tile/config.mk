@@ -14,17 +14,21 @@ export VERILOG_TOP_PARAMS = BOXES_PER_CYCLE $(BOXES_PER_CYCLE)
 endif
 
 # FLOORPLAN
-# The first synthesis gave 8,404 um2 of cells. At 60% that needs 14,006 um2
-# of core, which at 1.8:1 is 88.2 x 158.8 um, here rounded to 1,634 sites and
-# 588 rows. The die adds 0.54 um at the sides and 1.08 um above and below.
-export DIE_AREA = 0 0 89.316 160.920
-export CORE_AREA = 0.540 1.080 88.776 159.840
+# Synthesis of the tile gave 7,607 um2 of cells. At 60% that needs 12,679 um2
+# of core, which at 1.8:1 is 83.9 x 151.1 um, here rounded to 1,554 sites and
+# 560 rows. The die adds 0.54 um at the sides and 1.08 um above and below.
+export DIE_AREA = 0 0 84.996 153.360
+export CORE_AREA = 0.540 1.080 84.456 152.280
 export POST_FLOORPLAN_TCL = $(RBT_LEVEL)/floorplan.tcl
 export PDN_TCL = $(RBT_LEVEL)/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The first routed run packed the east half to 95-100% once the tree and the
+# inputs' hold buffers were in, and global routing overflowed over the context
+# table. Cells are now spread evenly, with a site of room on either side.
+export PLACE_DENSITY_LB_ADDON = 0.02
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
