@@ -161,8 +161,9 @@ Tile
 The tile is logic only, at 60% utilization, about 1.8:1, routed on M2 to M6.
 The estimate (26,000 cells at about 0.15 um2, 3,900 um2, in 6,500 um2 of core)
 gave about 60 x 108 um. The first synthesis gave 8,404 um2 of cells, which at
-60% needs 14,006 um2 of core: 88.2 x 158.8 um at 1.8:1 (1,634 sites by 588
-rows), in a die of 89.3 x 160.9 um. The long (east) edge faces the spine and
+60% needs 14,006 um2 of core, 88.2 x 158.8 um at 1.8:1. The reworked RTL
+gives 7,607 um2, which needs 12,679 um2: 83.9 x 151.1 um of core (1,554 sites
+by 560 rows) in a die of 85.0 x 153.4 um. The long (east) edge faces the spine and
 carries every signal pin on M4 and M6, with the clock at mid-height. The
 tile's power straps end on M6.
 
@@ -172,9 +173,23 @@ Top
 The top has two columns of four tiles either side of a central spine. The
 west column holds tiles 0, 2, 4 and 6 from north to south, and the east column
 tiles 1, 3, 5 and 7, placed mirrored so that their pin edge faces the spine.
-Row k holds tiles 2k and 2k+1. Channels between tiles are at most 12 um, so a
-column is about 4 x 160.9 + 3 x 12 = 680 um tall with the synthesized tile
-(468 um with the estimate).
+Row k holds tiles 2k and 2k+1. Channels between tiles are at most 12 um, and
+5.4 um is used.
+
+The outline is derived from the tile's die and the spine's contents.
+
+- Width: two tile columns and a spine of 110.08 um. From west to east the
+  spine holds a 10.8 um logic channel, node bank 2k, the 256 x 128 stack
+  macro, a 21.6 um lane channel, the 256 x 64 stack macro, node bank 2k+1 and
+  another 10.8 um channel, with the macros 16.72 um wide.
+- Height: four tiles, three channels of 5.4 um, and equal strips of 57.24 um
+  at the north and south ends. The equal strips put the channel between rows
+  1 and 2 at mid-height, where the clock enters. The north strip holds the two
+  ray-state macros (46.8 um tall) and the north port registers.
+
+With the 89.3 x 160.9 um tile of the first synthesis the core is
+288.7 x 774.4 um and the die 290.9 x 776.5 um. The macros take 137,757 of
+the 223,587 um2 of core.
 
 The spine is built in four row bands. Band k holds traversal lane k, stack
 bank k (one 256 x 128 and one 256 x 64 macro), node banks 2k and 2k+1, and the
