@@ -42,3 +42,25 @@ once a run gets there. Each run has a record beside this file.
      - 65,448
      - 8,404 in 14,006 of core
      - rbt_tile_first_placement.rst
+   * - first placement
+     - rbt_top
+     - detailed placement
+     - -783.7
+     - -1,425,663
+     - not run
+     - not run
+     - not run
+     - 136,197
+     - 19,408 in 85,830 of free core
+     - rbt_top_place.rst
+   * - registered treelet look-up (not adopted)
+     - rbt_top
+     - global placement
+     - -695
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 110,925 in synthesis
+     - not recorded
+     - rbt_top_lookup_trial.rst

@@ -1,6 +1,6 @@
 # Krazel-RBT
 
-Krazel-RBT is the box-test array of a GPU ray-tracing core: one per shader
+Krazel-RBT is the box-test array of a GPU ray-tracing core, one per shader
 multiprocessor. It takes rays from the dispatch unit on a 264-bit valid/ready
 stream, walks each one through a four-wide BVH held as 32-node treelets, and
 sends leaf hits to the primitive tester. Eight hardened tiles (`rbt_tile`) run
@@ -9,26 +9,36 @@ feeder, four traversal lanes with their stacks, the treelet manager and the
 eight-bank node buffer with its crossbar, in 18 SRAMs. The target is 1.0 GHz
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![rbt_top placed](runs/rbt_top_place.png)
+![rbt_top after detailed placement, cell density over the spine](runs/rbt_top_place.png)
 
-**Status: not signed off.** The RTL, model, benches and constraints are in,
-and both levels are placed at full size. Clock trees, routing, GDS and a whole
-sign-off run are the next work. What is open stands in `signoff/pending`.
+**Status: not signed off.** The specification, the reference model, the full
+RTL, both benches and the constraints are in, the treelet protocol is
+model-checked, and both levels are placed at full size on their designed
+floorplans. The top misses timing by 784 ps after placement and is about
+twice its cell limit. No level has been through a whole sign-off run. Every
+open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, func | 1.000 ns | placed WNS see runs/ | runs/README.rst |
-| Node tests per 1000 cycles, workload | >= 4000 | 4000 | top bench `workload` |
-| Node tests per 1000 cycles, random scene | recorded | 2430 | top bench `random` |
+| Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` |
+| Node tests per 1000 cycles, random scene | recorded | 2390 | top bench `random` |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream` |
-| Result to next first beat | <= 6 cycles | 6 | top RTL smoke runs |
-| Tile latency | <= 16 cycles | 16 | tile bench |
-| Insertion delay, block / tile | 595 / 350 ps | not yet measured | |
-| Skew, block / tile | 100 / 80 ps | not yet measured | |
-| SLVT share, each level | <= 35% | not yet measured | |
-| Static IR drop, tile / top | 0.5% / 1.5% | not yet measured | |
+| Tile latency, first beat to result | <= 16 cycles | 16 | tile bench, every result |
+| Result to the ray's next first beat | <= 6 cycles | 6 | smoke runs of the top RTL (doc/microarchitecture.rst) |
+| Tile setup slack at SS, 1.0 GHz | >= 0 | -13.4 ps after the clock tree | runs/rbt_tile_clock_tree.rst |
+| Top setup slack at SS, 1.0 GHz | >= 0 | -783.7 ps after placement | runs/rbt_top_place.rst |
+| Tile insertion delay | <= 350 ps | 301 to 342 ps at SS | runs/rbt_tile_clock_tree.rst |
+| Insertion delay to any flop, block | <= 595 ps | not measured (no top tree) | |
+| Skew, tile / block | 80 / 100 ps | 41 ps in the tile / not measured | runs/rbt_tile_clock_tree.rst |
+| SLVT share, each level | <= 35% | 9.6% tile; top not measured | runs/rbt_tile_clock_tree.rst |
+| Synthesized cells, tile | <= 78,000 | 65,405 (first), about 57,000 now | runs/rbt_tile_first_synthesis.rst |
+| Synthesized cells, top | <= 54,000 | 112,244 | runs/rbt_top_place.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | not measured | |
+
+Mutants, coverage and the flow checks are run by CI; their latest results are
+in the run records.
 
 ## Using the repository
 
@@ -36,28 +46,38 @@ The test command, as CI runs it:
 
     make ci
 
+It runs the model's unit tests, the unit benches, the four-state reset check,
+`signoff run --only lock,design,bench,mutants` on both levels, the tile's flow
+through global placement with its checks, `signoff run --early` on the tile's
+placed database and the top's synthesized netlist, and the floorplan and scan
+target check. It ends with a line `N passed, N failed`.
+
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | both levels' benches through `signoff run --only lock,design,bench` |
-| `make model-test` | unit tests of the Python reference model |
-| `make vectors` | regenerates the tile vectors from the model |
+| `make model-test`, `make vectors` | the reference model's tests; the tile vectors from the model |
+| `make scenes-check` | the committed top scenes against a fresh generation |
 | `make unit-tests` | unit benches of the reciprocal, skid buffer and feeder |
 | `make model` | the Murphi model checks of the treelet protocol (outside CI) |
-| `make formal-tile` | equivalence of the split multipliers with the plain product |
-| `make tile-place`, `make top-place` | the flow through placement |
+| `make formal-tile` | the split multipliers against the plain product, for every operand pair |
+| `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
+| `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views` | the tile's flow |
+| `make top-place` | the top's flow through placement |
 
-Required tools: `signoff` (the project's sign-off command), Verilator, Yosys
-with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and the
-ASAP7 platform, Python 3.11 with pytest, and rumur for `make model`. `build/`
-holds every result and is made from committed files.
+Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
+Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
+`$FLOW_HOME` and its ASAP7 platform, Python 3.11 with pytest, and rumur for
+`make model`. `build/` holds every result and is made from committed files.
 
 ## Documents
 
-- `doc/plan.rst`: the implementation plan, with floorplan and clocking
+- `doc/plan.rst`: the implementation plan, with sizes, floorplan and clocking
 - `doc/interface.rst`: ports, formats and behaviour, the reference for the benches
+- `doc/microarchitecture.rst`: the top's units, node loop and arbitration
 - `doc/protocol.rst`: the treelet protocol and its model checks
+- `doc/model.rst`: the reference model's use
 - `doc/verification.rst`: the test plan
 - `doc/design_review.rst`: review findings and what covers each
-- `runs/`: run records
+- `runs/`: the table of runs and a record of each
