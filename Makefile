@@ -11,7 +11,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help bench signoff-tile-bench signoff-top-bench
 
 help:
-	@echo "targets: bench model vectors model-test unit-tests formal-tile tile-place top-place signoff ci"
+	@echo "targets: ci bench model vectors model-test scenes-check unit-tests formal-tile check-xprop check-scan-tile check-scan-top tile-place tile-route tile-final tile-views top-place"
 
 # FUNCTION CHECKS
 bench: signoff-tile-bench signoff-top-bench
