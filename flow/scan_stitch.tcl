@@ -32,16 +32,53 @@ if { [llength $flops] < $chain_count } {
 
 # Rows of RBT_SCAN_ROW_UM, serpentine
 set row_pitch [expr { round($::env(RBT_SCAN_ROW_UM) * $dbu) }]
-set keyed {}
+proc serpentine { items pitch } {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set row [expr { -($y / $pitch) }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] {*}$item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 4 $keyed]]] {
+    lindex $entry 5
+  }]
+}
+
+set located {}
 foreach flop $flops {
   lassign [$flop getLocation] x y
-  set row [expr { -($y / $row_pitch) }]
-  set along [expr { $row % 2 ? -$x : $x }]
-  lappend keyed [list $row $along [$flop getName] $flop]
+  lappend located [list $x $y [$flop getName] $flop]
 }
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-  lindex $entry 3
-}]
+
+# A link between registers behind different clock gates carries the derate
+# on both unshared branches, and nearly every such link took a hold buffer.
+# With RBT_SCAN_BY_GATE, the chain runs through all registers of one gate
+# before it moves on, and the gates are taken in rows by their centre.
+if { [info exists ::env(RBT_SCAN_BY_GATE)] && $::env(RBT_SCAN_BY_GATE) } {
+  set groups [dict create]
+  foreach item $located {
+    set flop [lindex $item 3]
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $item
+  }
+  set centres {}
+  dict for { name members } $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      set sum_x [expr { $sum_x + [lindex $item 0] }]
+      set sum_y [expr { $sum_y + [lindex $item 1] }]
+    }
+    set count [llength $members]
+    lappend centres [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $name $members]
+  }
+  set ordered {}
+  foreach members [serpentine $centres $row_pitch] {
+    lappend ordered {*}[serpentine $members $row_pitch]
+  }
+  utl::info FLW 916 "scan: [dict size $groups] clock branches, taken one at a time"
+} else {
+  set ordered [serpentine $located $row_pitch]
+}
 
 set macros {}
 if { [info exists ::env(RBT_SCAN_MACRO)] && $::env(RBT_SCAN_MACRO) ne "" } {

@@ -25,7 +25,7 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
 RBT_RTL ?= $(RBT_ROOT)/rtl
 TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_RTL) 2>/dev/null)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-image tile-check tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -81,6 +81,12 @@ tile-views: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 			RBT_VIEW_ODB=$< RBT_VIEW_CORNER=$$corner RBT_VIEW_DIR=$(TILE_VIEWS) > /dev/null || exit 1; \
 	done
 	ls -l $(TILE_VIEWS)
+
+# The picture is drawn without a display.
+TILE_IMAGE_STAGE ?= 5_route
+tile-image: $(TILE_RESULTS)/$(TILE_IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_tile_route.png \
+		RUN_SCRIPT=$(TILE_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
 
 tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=check_floorplan \

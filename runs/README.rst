@@ -64,3 +64,36 @@ once a run gets there. Each run has a record beside this file.
      - 110,925 in synthesis
      - not recorded
      - rbt_top_lookup_trial.rst
+   * - stock density, stitched by place
+     - rbt_tile
+     - global route, stopped
+     - -12.8 after the tree
+     - -14.1
+     - -1.7
+     - 77,352
+     - not run
+     - about 63,700
+     - about 8,770 in 12,688 of core
+     - rbt_tile_route.rst
+   * - spread, stitched by place
+     - rbt_tile
+     - global route, stopped
+     - -18.6 after the tree
+     - -62.0
+     - -4.4
+     - 8,388
+     - not run
+     - 63,729
+     - 9,358 in 12,688 of core
+     - rbt_tile_route.rst
+   * - spread, stitched by clock gate
+     - rbt_tile
+     - global route; detailed route not finished
+     - +0.8
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 59,129
+     - 8,872 in 12,688 of core
+     - rbt_tile_route.rst

@@ -22,10 +22,15 @@ export CORE_AREA = 0.540 1.080 84.456 152.280
 export POST_FLOORPLAN_TCL = $(RBT_LEVEL)/floorplan.tcl
 export PDN_TCL = $(RBT_LEVEL)/pdn.tcl
 
+# SCAN
+# Chains run through one clock gate's registers at a time. Stitched by place
+# alone, most links crossed between gated branches and took a hold buffer.
+export RBT_SCAN_BY_GATE = 1
+
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
-# The first routed run packed the east half to 95-100% once the tree and the
-# inputs' hold buffers were in, and global routing overflowed over the context
+# Packed at the stock density, the east half reached 95-100% once the tree
+# and its hold buffers were in, and global routing overflowed over the context
 # table. Cells are now spread evenly, with a site of room on either side.
 export PLACE_DENSITY_LB_ADDON = 0.02
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

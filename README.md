@@ -14,9 +14,10 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 **Status: not signed off.** The specification, the reference model, the full
 RTL, both benches and the constraints are in, the treelet protocol is
 model-checked, and both levels are placed at full size on their designed
-floorplans. The top misses timing by 784 ps after placement and is about
-twice its cell limit. No level has been through a whole sign-off run. Every
-open item stands in `signoff/pending`.
+floorplans. The tile meets timing at global route with no overflow, but its
+detailed routing has not finished. The top misses timing by 784 ps after
+placement and is about twice its cell limit. No level has been through a
+whole sign-off run. Every open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -27,18 +28,19 @@ open item stands in `signoff/pending`.
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream` |
 | Tile latency, first beat to result | <= 16 cycles | 16 | tile bench, every result |
 | Result to the ray's next first beat | <= 6 cycles | 6 | smoke runs of the top RTL (doc/microarchitecture.rst) |
-| Tile setup slack at SS, 1.0 GHz | >= 0 | -13.4 ps after the clock tree | runs/rbt_tile_clock_tree.rst |
+| Tile setup / hold slack, 1.0 GHz | >= 0 | +0.8 ps at SS / +5.1 ps at FF, at global route | runs/rbt_tile_route.rst |
 | Top setup slack at SS, 1.0 GHz | >= 0 | -783.7 ps after placement | runs/rbt_top_place.rst |
-| Tile insertion delay | <= 350 ps | 301 to 342 ps at SS | runs/rbt_tile_clock_tree.rst |
+| Tile insertion delay | <= 350 ps | 233 to 305 ps at SS, at global route | runs/rbt_tile_route.rst |
 | Insertion delay to any flop, block | <= 595 ps | not measured (no top tree) | |
-| Skew, tile / block | 80 / 100 ps | 41 ps in the tile / not measured | runs/rbt_tile_clock_tree.rst |
-| SLVT share, each level | <= 35% | 9.6% tile; top not measured | runs/rbt_tile_clock_tree.rst |
-| Synthesized cells, tile | <= 78,000 | 65,405 (first), about 57,000 now | runs/rbt_tile_first_synthesis.rst |
+| Skew, tile / block | 80 / 100 ps | 72 ps at SS in the tile / not measured | runs/rbt_tile_route.rst |
+| SLVT share, each level | <= 35% | 12.6% tile; top not measured | runs/rbt_tile_route.rst |
+| Synthesized cells, tile | <= 78,000 | 54,506 logic cells (57,857 in all) | runs/rbt_tile_signoff.rst |
 | Synthesized cells, top | <= 54,000 | 112,244 | runs/rbt_top_place.rst |
 | Static IR drop, tile / top | 0.5% / 1.5% | not measured | |
 
-Mutants, coverage and the flow checks are run by CI; their latest results are
-in the run records.
+Coverage is 100% of lines and branches in the tile and passes at the top;
+mutants are caught at 29 of 30 and 20 of 20 in the tile, and pass at the top
+(runs/rbt_tile_signoff.rst and CI).
 
 ## Using the repository
 
