@@ -29,10 +29,10 @@ ci-step:
 	else echo "$(STEP) fail" >> $(CI_LOG)/results; fi
 
 ci-signoff-tile:
-	signoff run signoff/rbt_tile.toml --only lock,design,bench,mutants -j 12
+	signoff run signoff/rbt_tile.toml --only lock,design,bench,coverage,mutants -j 12
 
 ci-signoff-top:
-	signoff run signoff/rbt_top.toml --only lock,design,bench,mutants -j 12
+	signoff run signoff/rbt_top.toml --only lock,design,bench,coverage,mutants -j 12
 
 # The tile's check runs on the database that ci-flow placed, the top's on its
 # synthesized netlist, because CI does not place the top.

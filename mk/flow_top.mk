@@ -4,7 +4,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_FLOW = $(RBT_ROOT)/flow/rbt_top
-TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_ROOT)/rtl 2>/dev/null)
+TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_RTL) 2>/dev/null)
 
 # TILE VIEWS
 # The top reads the views that the tile's flow writes. Until they exist it

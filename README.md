@@ -49,7 +49,7 @@ The test command, as CI runs it:
     make ci
 
 It runs the model's unit tests, the unit benches, the four-state reset check,
-`signoff run --only lock,design,bench,mutants` on both levels, the tile's flow
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow
 through global placement with its checks, `signoff run --early` on the tile's
 placed database and the top's synthesized netlist, and the floorplan and scan
 target check. It ends with a line `N passed, N failed`.
