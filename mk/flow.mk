@@ -75,10 +75,17 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # tile is routed.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEWS = $(TILE_WORK)/views
+# A view replaces the old one only when its content changed, so that the top
+# restarts from the stage that reads it and no earlier.
 tile-views: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+	rm -rf $(TILE_VIEWS).new
 	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			RBT_VIEW_ODB=$< RBT_VIEW_CORNER=$$corner RBT_VIEW_DIR=$(TILE_VIEWS) > /dev/null || exit 1; \
+			RBT_VIEW_ODB=$< RBT_VIEW_CORNER=$$corner RBT_VIEW_DIR=$(TILE_VIEWS).new > /dev/null || exit 1; \
+	done
+	mkdir -p $(TILE_VIEWS)
+	for file in $(TILE_VIEWS).new/*; do \
+		cmp -s $$file $(TILE_VIEWS)/$$(basename $$file) || cp $$file $(TILE_VIEWS)/; \
 	done
 	ls -l $(TILE_VIEWS)
 

@@ -11,10 +11,14 @@ TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT
 # reads a placeholder built here from the tile's synthesized netlist and its
 # planned outline.
 PLACEHOLDER_VIEWS = $(TOP_WORK)/tile_views
+# The tile's GDS is merged into the top's.
+TILE_VARIANT ?= base
+TOP_TILE_GDS = $(TILE_WORK)/results/asap7/rbt_tile/$(TILE_VARIANT)/6_final.gds
 TOP_TILE_VIEWS = $(if $(wildcard $(TILE_VIEWS)/rbt_tile.lef),$(TILE_VIEWS),$(PLACEHOLDER_VIEWS))
 # ORFS runs the steps named on one command line in parallel under make -j,
 # so its sub-makes are held to one job.
-TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) RBT_TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) RBT_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	RBT_TILE_GDS=$(TOP_TILE_GDS)
 
 PLACEHOLDER_WORK = $(TOP_WORK)/tile_placeholder
 PLACEHOLDER_ORFS = $(ORFS) -j1 DESIGN_CONFIG=$(RBT_ROOT)/flow/rbt_tile/config.mk WORK_HOME=$(PLACEHOLDER_WORK)
@@ -37,7 +41,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	done
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
-.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final \
 	top-check top-check-floorplan top-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
@@ -46,6 +50,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 
@@ -72,13 +77,19 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/pins
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl
+# The tree is balanced to the tile's clock latency in its Liberty views.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_trunk.tcl \
+		$(TOP_TILE_VIEWS)/rbt_tile_slow.lib $(TOP_TILE_VIEWS)/rbt_tile_fast.lib
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-route
+# Timing and congestion are judged at global route, before detailed routing.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLOW)/final.tcl
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) gds
 

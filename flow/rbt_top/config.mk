@@ -29,6 +29,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(RBT_KIT_MACROS),$(PLATFORM_DIR)/lib/N
 export RBT_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_slow.lib
 export RBT_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_fast.lib
 export RBT_TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
+# The kit's SRAMs have no layout, so they stay empty cells in the GDS.
+RBT_TILE_GDS ?= $(RBT_ROOT)/build/rbt_tile/results/asap7/rbt_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(RBT_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # FLOORPLAN
 # outline.tcl derives the die from the tile's outline, the channels between
@@ -54,9 +58,20 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # CLOCK TREE
+# Most setup misses at the top are one-cycle loops across the spine that
+# repair cannot close (runs/rbt_top_place.rst). On 10% of the 4,453 failing
+# endpoints it ran 20 minutes without moving the worst slack, so the tree
+# and global route repair hold only, until the RTL closes those loops.
+export TNS_END_PERCENT = 10
+export RBT_SETUP_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
 export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(RBT_LEVEL)/final.tcl

@@ -11,10 +11,14 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::rbt_sram_clocks {}
+set ::rbt_tile_clocks {}
 set ::rbt_free_registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match fakeram* $master] } {
+  if { $master eq "rbt_tile" } {
+    lappend ::rbt_tile_clocks [$inst getName]
+    [$inst findITerm clk] disconnect
+  } elseif { [string match fakeram* $master] } {
     set pin [$inst findITerm clk]
     if { [$pin getNet] eq $clock_net } {
       lappend ::rbt_sram_clocks [$inst getName]
@@ -24,5 +28,5 @@ foreach inst [$block getInsts] {
     lappend ::rbt_free_registers [$inst getName]
   }
 }
-utl::info FLW 971 "cts: [llength $::rbt_sram_clocks] SRAM clock pins taken off the tree,\
+utl::info FLW 971 "cts: [llength $::rbt_tile_clocks] tile and [llength $::rbt_sram_clocks] SRAM clock pins taken off the tree,\
   [llength $::rbt_free_registers] ungated registers to hang them on"

@@ -28,11 +28,16 @@ foreach name $::rbt_sram_clocks {
 # again before setup and hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
+source $::env(RBT_ROOT)/flow/rbt_top/clock_trunk.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+if { $::env(RBT_SETUP_REPAIR) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
