@@ -7,6 +7,7 @@
     "rtl/rbt_raystate.sv",
     "rtl/rbt_reset_sync.sv",
     "rtl/rbt_sched.sv",
+    "rtl/rbt_sched_band.sv",
     "rtl/rbt_skid_buffer.sv",
     "rtl/rbt_tile.sv",
     "rtl/rbt_trav.sv",

@@ -1,16 +1,18 @@
 -- SIZES
 
 const
-  RAY_COUNT : 3;           -- ray r runs on tile r % 2
+  RAY_COUNT : 2;           -- ray r runs on tile r
   SLOT_COUNT : 2;
   TREELET_COUNT : 3;
   MISS_DEPTH : 2;
-  BANK_COUNT : 2;
-  BEAT_COUNT : 4;          -- two beats a node, node n in bank n
+  PAIR_COUNT : 1;          -- node n in pair n, beat 0 in the even bank, beat 1 in the odd bank
+  BEAT_COUNT : 2;          -- beat b of a treelet is beat b % 2 of node b / 2
   PRIORITY_WAIT : 4;
-  WAIT_LIMIT : PRIORITY_WAIT + 1;
+  WAIT_LIMIT : PRIORITY_WAIT + 2;
+  HIDE_CYCLES : 4;         -- wait after a hide before the slot is given away
+  WAKE_DELAY : 3;          -- fill end to the wake-up of parked rays
 
-  NODE_CHOICES : TREELET_COUNT * BANK_COUNT;
+  NODE_CHOICES : TREELET_COUNT * PAIR_COUNT;
 
 -- TYPES
 
@@ -18,15 +20,16 @@ type
   RayId : 0..RAY_COUNT-1;
   SlotId : 0..SLOT_COUNT-1;
   TreeletId : 0..TREELET_COUNT-1;
-  BankId : 0..BANK_COUNT-1;
+  PairId : 0..PAIR_COUNT-1;
   BeatIndex : 0..BEAT_COUNT-1;
+  Side : 0..1;
 
   RayPhase : enum {Idle, Lookup, Unresolved, Parked, Ready, Reading, InTile};
 
   Ray : record
     phase : RayPhase;
     treelet : TreeletId;     -- treelet of the next node
-    bank : BankId;           -- bank of the next node
+    pair : PairId;           -- bank pair of the next node
     slot : SlotId;           -- referenced slot
     retry : boolean;
   end;
@@ -40,11 +43,26 @@ type
     written : array [BeatIndex] of boolean;   -- ghost, beat is in its bank
   end;
 
-  FillRegister : record
+  -- The lane copy of one slot. It follows the table two cycles late.
+  CopyEntry : record
+    state : SlotState;
+    tag : TreeletId;
+  end;
+
+  CopyOp : enum {NoOp, WriteOp, HideOp, ShowOp};
+
+  CopyUpdate : record
+    op : CopyOp;
+    slot : SlotId;
+    tag : TreeletId;
+  end;
+
+  FillEntry : record
     full : boolean;
     slot : SlotId;
     beat : BeatIndex;
     wait : 0..WAIT_LIMIT;
+    done : boolean;          -- written in the last cycle, reported now
   end;
 
 -- STATE
@@ -52,12 +70,40 @@ type
 var
   ray : array [RayId] of Ray;
   slot : array [SlotId] of Slot;
+  copy : array [SlotId] of CopyEntry;
+
+  -- register stages between the lanes and the treelet manager
+  copyNear : CopyUpdate;                  -- manager's output register
+  copyFar : CopyUpdate;                   -- lane's input register
+  fillCopyTimer : 0..2;                   -- fill end on its way to the copies
+  fillCopySlot : SlotId;
+  takeNear : array [SlotId] of 0..RAY_COUNT;   -- lane registers
+  takeFar : array [SlotId] of 0..RAY_COUNT;    -- manager's input registers
+  dropNear : array [SlotId] of 0..RAY_COUNT;
+  dropFar : array [SlotId] of 0..RAY_COUNT;
+  requestNear : array [RayId] of boolean;
+  requestFar : array [RayId] of boolean;
+  retryNear : boolean;
+  retryFar : boolean;
+  wakeTimer : 0..WAKE_DELAY;
+  wakeSlot : SlotId;
+
+  -- the request chosen in the last cycle, served now
+  wantValid : boolean;
+  wantTreelet : TreeletId;
+
+  -- allocation through a hide
+  hiding : boolean;
+  hideTimer : 0..HIDE_CYCLES;
+  hideSlot : SlotId;
+  hideTreelet : TreeletId;
 
   missQueue : array [0..MISS_DEPTH-1] of SlotId;
   missCount : 0..MISS_DEPTH;
   fillAccepted : 0..BEAT_COUNT;    -- beats of the oldest miss taken from the port
+  fillWritten : 0..BEAT_COUNT;     -- beats of the oldest miss reported written
 
-  fill : FillRegister;
+  fill : array [Side] of FillEntry;
   odd : boolean;                   -- cycle parity, odd tiles start on odd cycles
   quiet : boolean;                 -- no new rays, so the block must drain
 
@@ -73,9 +119,9 @@ begin
   return (TileOf(r) = 1) = odd;
 end;
 
-function FillBank() : BankId;
+function PairOf(b : BeatIndex) : PairId;
 begin
-  return fill.beat / 2;
+  return b / 2;
 end;
 
 function HoldsReference(r : RayId) : boolean;
@@ -110,28 +156,20 @@ begin
   return false;
 end;
 
-function SecondBeatOn(b : BankId) : boolean;
+-- A beat that has waited PRIORITY_WAIT cycles keeps new reads off its pair.
+function FillHasPriority(p : PairId) : boolean;
 begin
-  for r : RayId do
-    if ray[r].phase = Reading then
-      if ray[r].bank = b then
-        return true;
-      endif;
+  for e : Side do
+    if fill[e].full & !fill[e].done & fill[e].wait >= PRIORITY_WAIT & PairOf(fill[e].beat) = p then
+      return true;
     endif;
   endfor;
   return false;
 end;
 
--- A beat that has waited PRIORITY_WAIT cycles keeps new reads off its bank.
-function FillHasPriority(b : BankId) : boolean;
-begin
-  return fill.full & fill.wait >= PRIORITY_WAIT & FillBank() = b;
-end;
-
 function CanIssue(r : RayId) : boolean;
 begin
-  return ray[r].phase = Ready & StartsNow(r)
-       & !SecondBeatOn(ray[r].bank) & !FillHasPriority(ray[r].bank);
+  return ray[r].phase = Ready & StartsNow(r) & !FillHasPriority(ray[r].pair);
 end;
 
 function Looks(r : RayId) : boolean;
@@ -144,122 +182,163 @@ begin
   return missCount > 0 & fillAccepted < BEAT_COUNT;
 end;
 
-function ValidTag(t : TreeletId) : boolean;
+-- The entry for the next beat from the port is empty, or its beat is
+-- reported written in this cycle.
+function FillRoom() : boolean;
 begin
-  for s : SlotId do
-    if slot[s].state = Valid & slot[s].tag = t then
-      return true;
-    endif;
-  endfor;
-  return false;
+  return !fill[fillAccepted % 2].full | fill[fillAccepted % 2].done;
 end;
 
-function VictimFree() : boolean;
+function Free(s : SlotId) : boolean;
 begin
-  for s : SlotId do
-    if slot[s].state != Pending & slot[s].count = 0 then
-      return true;
-    endif;
-  endfor;
-  return false;
+  return slot[s].state != Pending & slot[s].count = 0 & takeFar[s] = 0;
 end;
 
-procedure CheckRead(r : RayId; b : BankId);
+procedure CheckRead(r : RayId; b : BeatIndex);
 var s : SlotId;
 begin
   s := ray[r].slot;
   assert slot[s].state = Valid "node read from a slot that is not valid";
   assert slot[s].tag = ray[r].treelet "node read from another treelet";
-  assert slot[s].written[2*b] & slot[s].written[2*b+1] "node read from a slot in mid-fill";
+  assert slot[s].written[b] "node read from a slot in mid-fill";
 end;
 
 procedure ClearRay(r : RayId);
 begin
   undefine ray[r].treelet;
-  undefine ray[r].bank;
+  undefine ray[r].pair;
   undefine ray[r].slot;
   undefine ray[r].retry;
+end;
+
+procedure ClearUpdate(var u : CopyUpdate);
+begin
+  u.op := NoOp;
+  undefine u.slot;
+  undefine u.tag;
+end;
+
+procedure Allocate(v : SlotId; t : TreeletId; var update : CopyUpdate);
+begin
+  assert slot[v].count = 0 & takeFar[v] = 0 & takeNear[v] = 0 "slot replaced while referenced";
+  assert copy[v].state = Invalid "slot replaced while a lane copy shows it";
+  slot[v].state := Pending;
+  slot[v].tag := t;
+  for i : BeatIndex do
+    slot[v].written[i] := false;
+  endfor;
+  missQueue[missCount] := v;
+  missCount := missCount + 1;
+  update.op := WriteOp;
+  update.slot := v;
+  update.tag := t;
 end;
 
 -- CLOCK
 
 -- Every decision below is taken from the registers at the start of the
 -- cycle. The only same-cycle paths are the ones written out.
-procedure Clock(next : 0..NODE_CHOICES; issue : 0..RAY_COUNT; offer : boolean);
+procedure Clock(next : 0..NODE_CHOICES; issue : 0..RAY_COUNT; offer : boolean;
+                serve : 0..RAY_COUNT);
 var
-  read : array [BankId] of boolean;
+  read : array [PairId] of array [Side] of boolean;
   fillEnds : boolean;
   endSlot : SlotId;
-  hit : array [SlotId] of boolean;
   added : array [SlotId] of 0..RAY_COUNT;
   dropped : array [SlotId] of 0..RAY_COUNT;
-  allocated : boolean;
+  requested : array [RayId] of boolean;
+  update : CopyUpdate;
+  pulse : boolean;
   released : boolean;
-  found : boolean;
+  present : boolean;
   victim : SlotId;
-  wasFull : boolean;
-  wasParked : array [RayId] of boolean;
+  found : boolean;
   tileResult : boolean;
   resulting : RayId;
+  wasCount : 0..RAY_COUNT;
+  wasHiding : boolean;
 begin
-  for b : BankId do
-    read[b] := false;
+  for p : PairId do
+    for e : Side do
+      read[p][e] := false;
+    endfor;
   endfor;
   for u : SlotId do
-    hit[u] := false;
     added[u] := 0;
     dropped[u] := 0;
   endfor;
-  fillEnds := false;
-  allocated := false;
-  wasFull := fill.full;
   for r : RayId do
-    wasParked[r] := ray[r].phase = Parked;
+    requested[r] := false;
   endfor;
+  ClearUpdate(update);
+  fillEnds := false;
+  pulse := false;
 
-  -- bank reads, second beats then the new issue
+  -- retry and wake-up events that reach the ray table now
+  if retryFar then
+    for r : RayId do
+      if ray[r].phase = Unresolved then
+        ray[r].retry := true;
+      endif;
+    endfor;
+  endif;
+  if wakeTimer = 1 then
+    for r : RayId do
+      if ray[r].phase = Parked & ray[r].slot = wakeSlot then
+        ray[r].phase := Ready;
+      endif;
+    endfor;
+  endif;
+
+  -- bank reads, second beats in odd banks and the new issue in an even bank
   for r : RayId do
     if ray[r].phase = Reading then
-      assert !read[ray[r].bank] "two reads on one bank";
-      read[ray[r].bank] := true;
-      CheckRead(r, ray[r].bank);
+      assert !read[ray[r].pair][1] "two reads on one bank";
+      read[ray[r].pair][1] := true;
+      CheckRead(r, 2 * ray[r].pair + 1);
     endif;
   endfor;
   if issue < RAY_COUNT then
-    assert !read[ray[issue].bank] "two reads on one bank";
-    read[ray[issue].bank] := true;
-    CheckRead(issue, ray[issue].bank);
+    assert !read[ray[issue].pair][0] "two reads on one bank";
+    read[ray[issue].pair][0] := true;
+    CheckRead(issue, 2 * ray[issue].pair);
   endif;
 
-  -- fill write into an unread bank
-  if fill.full then
-    if !read[FillBank()] then
-      slot[fill.slot].written[fill.beat] := true;
-      if fill.beat = BEAT_COUNT-1 then
-        fillEnds := true;
-        endSlot := fill.slot;
+  -- fill entries: a beat reported written leaves, another is written into
+  -- an unread bank, and the report follows a cycle later
+  for e : Side do
+    if fill[e].full then
+      if fill[e].done then
+        fillWritten := fillWritten + 1;
+        if fillWritten = BEAT_COUNT then
+          fillEnds := true;
+          endSlot := fill[e].slot;
+        endif;
+        fill[e].full := false;
+        fill[e].done := false;
+        undefine fill[e].slot;
+        undefine fill[e].beat;
+        undefine fill[e].wait;
+      elsif !read[PairOf(fill[e].beat)][e] then
+        slot[fill[e].slot].written[fill[e].beat] := true;
+        fill[e].done := true;
+      else
+        assert fill[e].wait < WAIT_LIMIT "fill beat starved";
+        fill[e].wait := fill[e].wait + 1;
       endif;
-      fill.full := false;
-      undefine fill.slot;
-      undefine fill.beat;
-      undefine fill.wait;
-    else
-      assert fill.wait < WAIT_LIMIT "fill beat starved";
-      fill.wait := fill.wait + 1;
     endif;
-  endif;
+  endfor;
 
-  -- lookups, hits first
+  -- lookups in the lane copy
   for r : RayId do
     if Looks(r) then
+      present := false;
       for u : SlotId do
-        if slot[u].state != Invalid & slot[u].tag = ray[r].treelet then
-          hit[u] := true;
+        if copy[u].state != Invalid & copy[u].tag = ray[r].treelet then
+          present := true;
           added[u] := added[u] + 1;
           ray[r].slot := u;
-          -- A lookup that meets the last beat's write sees the slot valid,
-          -- because the wake-up only covers rays parked before this cycle.
-          if slot[u].state = Valid | (fillEnds & endSlot = u) then
+          if copy[u].state = Valid then
             ray[r].phase := Ready;
           else
             ray[r].phase := Parked;
@@ -267,43 +346,85 @@ begin
           undefine ray[r].retry;
         endif;
       endfor;
+      if !present then
+        ray[r].phase := Unresolved;
+        ray[r].retry := false;
+        undefine ray[r].slot;
+        requested[r] := true;
+      endif;
     endif;
   endfor;
 
-  -- lookups, misses
-  for r : RayId do
-    if Looks(r) then
-      -- One allocation a cycle, never into a slot that a lookup hits now.
-      found := false;
-      if !allocated & missCount < MISS_DEPTH then
-        for u : SlotId do
-          if !found & slot[u].state != Pending & slot[u].count = 0 & !hit[u] then
-            found := true;
-            victim := u;
-          endif;
-        endfor;
-      endif;
-      if found then
-        assert slot[victim].count = 0 & added[victim] = 0 "slot replaced while referenced";
-        slot[victim].state := Pending;
-        slot[victim].tag := ray[r].treelet;
-        for i : BeatIndex do
-          slot[victim].written[i] := false;
-        endfor;
-        added[victim] := added[victim] + 1;
-        missQueue[missCount] := victim;
-        missCount := missCount + 1;
-        allocated := true;
-        ray[r].phase := Parked;
-        ray[r].slot := victim;
-        undefine ray[r].retry;
+  -- requests at the treelet manager: one chosen a cycle and served in the
+  -- next, unless a hide is under way
+  wasHiding := hiding;
+  if hiding then
+    if hideTimer = 0 then
+      if slot[hideSlot].count = 0 & takeFar[hideSlot] = 0 & missCount < MISS_DEPTH then
+        Allocate(hideSlot, hideTreelet, update);
       else
-        -- A ray that lost the allocation to another lookup retries at once.
-        ray[r].phase := Unresolved;
-        ray[r].retry := allocated;
+        update.op := ShowOp;
+        update.slot := hideSlot;
+      endif;
+      hiding := false;
+      undefine hideTimer;
+      undefine hideSlot;
+      undefine hideTreelet;
+      pulse := true;
+    else
+      hideTimer := hideTimer - 1;
+    endif;
+  elsif wantValid then
+    present := false;
+    for u : SlotId do
+      if slot[u].state != Invalid & slot[u].tag = wantTreelet then
+        present := true;
+      endif;
+    endfor;
+    -- invalid slots first, then any free slot
+    found := false;
+    for u : SlotId do
+      if !found & Free(u) & slot[u].state = Invalid then
+        found := true;
+        victim := u;
+      endif;
+    endfor;
+    for u : SlotId do
+      if !found & Free(u) then
+        found := true;
+        victim := u;
+      endif;
+    endfor;
+    if present then
+      pulse := true;
+    elsif missCount < MISS_DEPTH & found then
+      if slot[victim].state = Invalid then
+        Allocate(victim, wantTreelet, update);
+        pulse := true;
+      else
+        hiding := true;
+        hideTimer := HIDE_CYCLES;
+        hideSlot := victim;
+        hideTreelet := wantTreelet;
+        update.op := HideOp;
+        update.slot := victim;
       endif;
     endif;
-  endfor;
+  endif;
+  if !wasHiding then
+    for r : RayId do
+      if requestFar[r] & r != serve then
+        pulse := true;
+      endif;
+    endfor;
+  endif;
+  if serve < RAY_COUNT then
+    wantValid := true;
+    wantTreelet := ray[serve].treelet;
+  else
+    wantValid := false;
+    undefine wantTreelet;
+  endif;
 
   -- tile result, fixed latency
   tileResult := false;
@@ -320,8 +441,8 @@ begin
       ClearRay(resulting);
     else
       ray[resulting].phase := Lookup;
-      ray[resulting].treelet := next / BANK_COUNT;
-      ray[resulting].bank := next % BANK_COUNT;
+      ray[resulting].treelet := next / PAIR_COUNT;
+      ray[resulting].pair := next % PAIR_COUNT;
       undefine ray[resulting].slot;
     endif;
   endif;
@@ -336,23 +457,23 @@ begin
     ray[issue].phase := Reading;
   endif;
 
-  -- reference counts
+  -- reference counts take the references that reached the manager's inputs
   released := false;
   for u : SlotId do
-    if slot[u].count > 0 & slot[u].count + added[u] - dropped[u] = 0 then
+    wasCount := slot[u].count;
+    slot[u].count := slot[u].count + takeFar[u] - dropFar[u];
+    if wasCount > 0 & slot[u].count = 0 then
       released := true;
     endif;
-    slot[u].count := slot[u].count + added[u] - dropped[u];
+    takeFar[u] := takeNear[u];
+    takeNear[u] := added[u];
+    dropFar[u] := dropNear[u];
+    dropNear[u] := dropped[u];
   endfor;
 
   -- end of fill
   if fillEnds then
     slot[endSlot].state := Valid;
-    for r : RayId do
-      if wasParked[r] & ray[r].slot = endSlot then
-        ray[r].phase := Ready;
-      endif;
-    endfor;
     assert missQueue[0] = endSlot "fill retired out of order";
     for i := 0 to MISS_DEPTH-1 do
       if i + 1 < missCount then
@@ -363,24 +484,55 @@ begin
     endfor;
     missCount := missCount - 1;
     fillAccepted := 0;
+    fillWritten := 0;
+    assert wakeTimer = 0 & fillCopyTimer = 0 "fill ends too close together";
+    wakeTimer := WAKE_DELAY;
+    wakeSlot := endSlot;
+    fillCopyTimer := 2;
+    fillCopySlot := endSlot;
+  elsif wakeTimer > 0 then
+    wakeTimer := wakeTimer - 1;
+    if wakeTimer = 0 then
+      undefine wakeSlot;
+    endif;
   endif;
 
-  -- retry, also for a ray parked unresolved in this same cycle
-  if fillEnds | released then
-    for r : RayId do
-      if ray[r].phase = Unresolved then
-        ray[r].retry := true;
-      endif;
-    endfor;
+  -- lane copies take the update that reached their input registers
+  switch copyFar.op
+    case WriteOp:
+      copy[copyFar.slot].state := Pending;
+      copy[copyFar.slot].tag := copyFar.tag;
+    case HideOp:
+      copy[copyFar.slot].state := Invalid;
+    case ShowOp:
+      copy[copyFar.slot].state := Valid;
+  endswitch;
+  if fillCopyTimer = 1 then
+    copy[fillCopySlot].state := Valid;
+    undefine fillCopySlot;
   endif;
+  if fillCopyTimer > 0 & !fillEnds then
+    fillCopyTimer := fillCopyTimer - 1;
+  endif;
+  copyFar := copyNear;
+  copyNear := update;
 
-  -- fill port, ready only while the register was empty at the cycle start
+  -- retry events and request registers
+  retryFar := retryNear;
+  retryNear := pulse | fillEnds | released;
+  for r : RayId do
+    requestFar[r] := requestNear[r];
+    requestNear[r] := requested[r];
+  endfor;
+
+  -- fill port, ready while the entry for the next beat is free
   if offer then
-    assert !wasFull & FillOwed() "fill beat without ready";
-    fill.full := true;
-    fill.slot := missQueue[0];
-    fill.beat := fillAccepted;
-    fill.wait := 0;
+    assert FillOwed() & FillRoom() "fill beat without ready";
+    fill[fillAccepted % 2].full := true;
+    fill[fillAccepted % 2].done := false;
+    fill[fillAccepted % 2].slot := missQueue[0];
+    fill[fillAccepted % 2].beat := fillAccepted;
+    fill[fillAccepted % 2].wait := 0;
     fillAccepted := fillAccepted + 1;
   endif;
 
@@ -394,45 +546,73 @@ begin
   for r : RayId do
     ray[r].phase := Idle;
     ClearRay(r);
+    requestNear[r] := false;
+    requestFar[r] := false;
   endfor;
   for u : SlotId do
     slot[u].state := Invalid;
     undefine slot[u].tag;
     slot[u].count := 0;
     undefine slot[u].written;
+    copy[u].state := Invalid;
+    undefine copy[u].tag;
+    takeNear[u] := 0;
+    takeFar[u] := 0;
+    dropNear[u] := 0;
+    dropFar[u] := 0;
   endfor;
+  ClearUpdate(copyNear);
+  ClearUpdate(copyFar);
+  fillCopyTimer := 0;
+  undefine fillCopySlot;
+  retryNear := false;
+  retryFar := false;
+  wakeTimer := 0;
+  undefine wakeSlot;
+  wantValid := false;
+  undefine wantTreelet;
+  hiding := false;
+  undefine hideTimer;
+  undefine hideSlot;
+  undefine hideTreelet;
   undefine missQueue;
   missCount := 0;
   fillAccepted := 0;
-  fill.full := false;
-  undefine fill.slot;
-  undefine fill.beat;
-  undefine fill.wait;
+  fillWritten := 0;
+  for e : Side do
+    fill[e].full := false;
+    fill[e].done := false;
+    undefine fill[e].slot;
+    undefine fill[e].beat;
+    undefine fill[e].wait;
+  endfor;
   odd := false;
   quiet := false;
 end;
 
 -- CYCLE
 
-ruleset next : 0..NODE_CHOICES; issue : 0..RAY_COUNT; offer : boolean do
+ruleset next : 0..NODE_CHOICES; issue : 0..RAY_COUNT; offer : boolean; serve : 0..RAY_COUNT do
   rule "clock"
     (next = 0 | exists r : RayId do ray[r].phase = InTile endexists)
     & (issue = RAY_COUNT | CanIssue(issue))
-    & (!offer | (!fill.full & FillOwed()))
+    & (!offer | (FillOwed() & FillRoom()))
+    & (serve = RAY_COUNT | requestFar[serve])
+    & (serve < RAY_COUNT | !exists r : RayId do requestFar[r] endexists)
   ==>
-    Clock(next, issue, offer);
+    Clock(next, issue, offer, serve);
   endrule;
 endruleset;
 
 -- A dispatched ray looks up its root node in the next cycle. Several rays
 -- may arrive between two edges, which covers lookups from several lanes.
-ruleset r : RayId; t : TreeletId; b : BankId do
+ruleset r : RayId; t : TreeletId; p : PairId do
   rule "dispatch ray"
     !quiet & ray[r].phase = Idle
   ==>
     ray[r].phase := Lookup;
     ray[r].treelet := t;
-    ray[r].bank := b;
+    ray[r].pair := p;
   endrule;
 endruleset;
 
@@ -446,7 +626,7 @@ endrule;
 
 invariant "reference count matches the rays that hold the slot"
   forall u : SlotId do
-    slot[u].count = Holders(u)
+    slot[u].count + takeFar[u] + takeNear[u] - dropFar[u] - dropNear[u] = Holders(u)
   endforall;
 
 invariant "a treelet is held in at most one slot"
@@ -466,26 +646,29 @@ invariant "ray holds a slot of its own treelet"
     HoldsReference(r) -> slot[ray[r].slot].tag = ray[r].treelet
   endforall;
 
--- WAKE-UP AND RETRY
-
-invariant "parked ray waits on a pending slot"
-  forall r : RayId do
-    ray[r].phase = Parked -> slot[ray[r].slot].state = Pending
+invariant "a lane copy shows only what the table holds"
+  forall u : SlotId do
+    copy[u].state != Invalid -> (slot[u].state != Invalid & slot[u].tag = copy[u].tag)
   endforall;
 
-invariant "unresolved ray without retry could resolve now"
+-- WAKE-UP
+
+invariant "parked ray waits on a pending slot or a wake-up on its way"
   forall r : RayId do
-    (ray[r].phase = Unresolved & !ray[r].retry) ->
-      (!VictimFree() | missCount = MISS_DEPTH) & !ValidTag(ray[r].treelet)
+    ray[r].phase = Parked -> (slot[ray[r].slot].state = Pending | (wakeTimer > 0 & wakeSlot = ray[r].slot))
   endforall;
 
 -- FILL
 
-invariant "fill beat waits at most one read past its priority"
-  fill.full -> fill.wait <= WAIT_LIMIT;
+invariant "fill beat waits at most two reads past its priority"
+  forall e : Side do
+    fill[e].full -> fill[e].wait <= WAIT_LIMIT
+  endforall;
 
-invariant "fill register holds the oldest miss"
-  fill.full -> (missCount > 0 & fill.slot = missQueue[0]);
+invariant "fill entries hold the oldest miss"
+  forall e : Side do
+    fill[e].full -> (missCount > 0 & fill[e].slot = missQueue[0])
+  endforall;
 
 -- PROGRESS
 

@@ -16,7 +16,6 @@ module rbt_leaf_queue #(
   input  logic        done_status,
 
   output logic [31:0] pending,        // ray has a leaf request queued
-  output logic [31:0] pending_next,   // the same after this cycle
 
   output logic        head_valid,
   output logic [63:0] head_data,
@@ -42,6 +41,7 @@ module rbt_leaf_queue #(
 
   logic [31:0] write_hot;
   logic [31:0] done_hot;
+  logic [31:0] pending_next;
 
   assign write_hot = write_valid ? 32'd1 << write_ray : 32'd0;
   assign done_hot = done_valid ? 32'd1 << done_ray : 32'd0;

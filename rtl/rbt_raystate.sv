@@ -3,15 +3,16 @@ module rbt_raystate (
   input  logic              clk,
   input  logic              rst_n,
 
-  // first issue, reserved a cycle ahead by the scheduler
+  // first issue, from a register of the scheduler
   input  logic              first_valid,
   input  logic [6:0]        first_slot,
 
-  // deep parks from the lanes
-  input  logic [3:0]        park_valid,
+  // deep parks from the lanes, one outstanding in each
+  input  logic [3:0]        park_send,
   input  logic [3:0][6:0]   park_slot,
   input  logic [3:0][31:0]  park_node,
-  output logic [3:0]        park_grant,
+  output logic [3:0]        park_done,
+  output logic [3:0][6:0]   park_done_slot,
 
   // address reads for treelet look-ups, one requester per macro
   input  logic [1:0]        lookup_valid,
@@ -41,18 +42,44 @@ module rbt_raystate (
   logic [1:0]        park_rotate;
   logic [1:0][5:0]   park_row;
   logic [5:0]        park_rows [4];
+  logic [1:0][31:0]  park_word;
+  logic [3:0]        park_grant;
 
-  for (genvar l = 0; l < 4; l++) begin : row
-    assign park_rows[l] = park_slot[l][5:0];
+  // PARK ENTRIES
+  // A lane's park is copied here in the cycle it is sent, so the arbiter
+  // never waits on the lanes.
+  logic [3:0]        park_valid;
+  logic [3:0][6:0]   park_entry_slot;
+  logic [3:0][31:0]  park_entry_node;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_done <= '0;
+    end else begin
+      park_valid <= (park_valid & ~park_grant) | park_send;
+      park_done <= park_grant;
+    end
   end
 
-  logic [1:0][31:0]  park_word;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++)
+      if (park_send[l]) begin
+        park_entry_slot[l] <= park_slot[l];
+        park_entry_node[l] <= park_node[l];
+      end
+    park_done_slot <= park_entry_slot;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : row
+    assign park_rows[l] = park_entry_slot[l][5:0];
+  end
 
   // ARBITRATION
   // Fixed order per macro: first issue, deep park, look-up read, record write.
   for (genvar m = 0; m < 2; m++) begin : port
     for (genvar l = 0; l < 4; l++) begin : lane
-      assign park_here[m][l] = park_valid[l] && park_slot[l][6] == 1'(m);
+      assign park_here[m][l] = park_valid[l] && park_entry_slot[l][6] == 1'(m);
     end
 
     assign park_any[m] = |park_here[m];
@@ -69,7 +96,7 @@ module rbt_raystate (
     end
 
     assign park_row[m] = park_rows[park_pick[m]];
-    assign park_word[m] = park_node[park_pick[m]];
+    assign park_word[m] = park_entry_node[park_pick[m]];
 
     assign first_here[m] = first_valid && first_slot[6] == 1'(m);
     assign lookup_here[m] = !first_here[m] && !park_any[m] && lookup_valid[m];
@@ -125,5 +152,8 @@ module rbt_raystate (
           park_rotate[m] <= !park_rotate[m];
     end
   end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) (park_send & park_valid) == 4'd0);
 
 endmodule

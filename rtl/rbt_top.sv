@@ -136,228 +136,205 @@ module rbt_top #(
   // RAY STATE
   logic              first_valid;
   logic [6:0]        first_slot;
-  logic [3:0]        park_valid;
+  logic              first_macro;
   logic [3:0][6:0]   park_slot;
   logic [3:0][31:0]  park_node;
-  logic [3:0]        park_grant;
+  logic [3:0]        park_done;
+  logic [3:0][6:0]   park_done_slot;
   logic [1:0]        lookup_valid;
   logic [1:0][5:0]   lookup_row;
   logic [1:0]        lookup_grant;
   logic [1:0][255:0] raystate_rdata;
   logic [1:0]        raystate_lookup;
   logic [1:0][31:0]  raystate_node;
+  logic [3:0]        update_write;
 
   rbt_raystate u_raystate (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .first_valid  (first_valid),
-    .first_slot   (first_slot),
-    .park_valid   (park_valid),
-    .park_slot    (park_slot),
-    .park_node    (park_node),
-    .park_grant   (park_grant),
-    .lookup_valid (lookup_valid),
-    .lookup_row   (lookup_row),
-    .lookup_grant (lookup_grant),
-    .record_valid (record_valid),
-    .record_slot  (record_slot),
-    .record_word  (record_word),
-    .record_ready (record_ready),
-    .rdata        (raystate_rdata),
-    .read_lookup  (raystate_lookup)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .first_valid    (first_valid),
+    .first_slot     (first_slot),
+    .park_send      (update_write),
+    .park_slot      (park_slot),
+    .park_node      (park_node),
+    .park_done      (park_done),
+    .park_done_slot (park_done_slot),
+    .lookup_valid   (lookup_valid),
+    .lookup_row     (lookup_row),
+    .lookup_grant   (lookup_grant),
+    .record_valid   (record_valid),
+    .record_slot    (record_slot),
+    .record_word    (record_word),
+    .record_ready   (record_ready),
+    .rdata          (raystate_rdata),
+    .read_lookup    (raystate_lookup)
   );
 
   assign raystate_node[0] = raystate_rdata[0][255:224];
   assign raystate_node[1] = raystate_rdata[1][255:224];
 
   // TREELET MANAGER
-  logic [4:0]       tag_lookup_valid;
-  logic [4:0][26:0] tag_lookup_treelet;
-  logic [4:0]       tag_lookup_hold;
-  logic [4:0]       tag_lookup_ready;
-  logic [4:0]       tag_lookup_parked;
-  logic [4:0][4:0]  tag_lookup_slot;
-  logic [4:0]       tag_lookup_retry;
+  logic [3:0]       take_valid;
+  logic [3:0][4:0]  take_slot;
+  logic [3:0]       miss_request;
+  logic [3:0][26:0] miss_treelet;
+  logic [1:0]       copy_op;
+  logic [4:0]       copy_slot;
+  logic [26:0]      copy_treelet;
+  logic             copy_fill;
+  logic [4:0]       copy_fill_slot;
+  logic             engine_valid;
+  logic [26:0]      engine_treelet;
+  logic [6:0]       engine_ray;
+  logic [4:0]       engine_index;
+  logic             result_valid;
+  logic [6:0]       result_ray;
+  logic [4:0]       result_index;
+  logic             result_ready;
+  logic             result_parked;
+  logic [4:0]       result_slot;
   logic [3:0]       drop_valid;
   logic [3:0][4:0]  drop_slot;
-  logic             fill_end;
-  logic [4:0]       fill_end_slot;
+  logic             wake_valid;
+  logic [4:0]       wake_slot;
   logic             retry_event;
-  logic             fill_request;
-  logic [2:0]       fill_bank;
-  logic [7:0]       fill_addr;
-  logic             fill_discard;
-  logic             fill_write;
+  logic [1:0]        fill_offer;
+  logic [1:0][2:0]   fill_bank;
+  logic [1:0][7:0]   fill_addr;
+  logic [1:0][127:0] fill_beat;
+  logic [7:0]        fill_block;
+  logic [1:0]        fill_written;
 
   rbt_treelet u_treelet (
     .clk            (clk),
     .rst_n          (reset_n),
-    .lookup_valid   (tag_lookup_valid),
-    .lookup_treelet (tag_lookup_treelet),
-    .lookup_hold    (tag_lookup_hold),
-    .lookup_ready   (tag_lookup_ready),
-    .lookup_parked  (tag_lookup_parked),
-    .lookup_slot    (tag_lookup_slot),
-    .lookup_retry   (tag_lookup_retry),
+    .take_valid      (take_valid),
+    .take_slot       (take_slot),
+    .request_valid   (miss_request),
+    .request_treelet (miss_treelet),
+    .copy_op         (copy_op),
+    .copy_slot       (copy_slot),
+    .copy_treelet    (copy_treelet),
+    .copy_fill       (copy_fill),
+    .copy_fill_slot  (copy_fill_slot),
+    .engine_valid   (engine_valid),
+    .engine_treelet (engine_treelet),
+    .engine_ray     (engine_ray),
+    .engine_index   (engine_index),
+    .result_valid   (result_valid),
+    .result_ray     (result_ray),
+    .result_index   (result_index),
+    .result_ready   (result_ready),
+    .result_parked  (result_parked),
+    .result_slot    (result_slot),
     .drop_valid     (drop_valid),
     .drop_slot      (drop_slot),
-    .fill_end       (fill_end),
-    .fill_end_slot  (fill_end_slot),
+    .wake_valid     (wake_valid),
+    .wake_slot      (wake_slot),
     .retry_event    (retry_event),
     .miss_out_valid (miss_out_valid),
     .miss_out_data  (miss_out_data),
     .miss_out_ready (miss_out_ready),
     .fill_in_valid  (fill_in_valid),
-    .fill_request   (fill_request),
+    .fill_in_data   (fill_in_data),
+    .fill_in_ready  (fill_in_ready),
+    .fill_offer     (fill_offer),
     .fill_bank      (fill_bank),
     .fill_addr      (fill_addr),
-    .fill_discard   (fill_discard),
-    .fill_write     (fill_write)
+    .fill_data      (fill_beat),
+    .fill_block     (fill_block),
+    .fill_written   (fill_written)
   );
 
-  assign tag_lookup_hold[4] = 1'b0;
-  assign fill_in_ready = fill_write || fill_discard;
-
   // NODE BUFFER
-  logic [7:0]        read_valid;
-  logic [7:0][6:0]   read_node;
-  logic [7:0]        second_busy;
+  logic [3:0]        request_valid;
+  logic [3:0][3:0]   request_pair;
+  logic [3:0][7:0]   request_row;
+  logic [3:0][3:0]   request_granted;
+  logic [3:0]        start_grant;
   logic [7:0][127:0] bank_rdata;
 
   rbt_nodebuf u_nodebuf (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .read_valid  (read_valid),
-    .read_node   (read_node),
-    .second_busy (second_busy),
-    .fill_valid  (fill_write),
-    .fill_bank   (fill_bank),
-    .fill_addr   (fill_addr),
-    .fill_data   (fill_in_data),
-    .rdata       (bank_rdata)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .request_valid (request_valid),
+    .request_pair  (request_pair),
+    .request_row   (request_row),
+    .granted       (request_granted),
+    .fill_valid    (fill_offer),
+    .fill_bank     (fill_bank),
+    .fill_addr     (fill_addr),
+    .fill_data     (fill_beat),
+    .fill_block    (fill_block),
+    .fill_written  (fill_written),
+    .rdata         (bank_rdata)
   );
 
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      start_grant[k] = request_granted[0][k] | request_granted[1][k] | request_granted[2][k]
+                       | request_granted[3][k];
+  end
+
   // SCHEDULER
-  logic [3:0]        update_valid;
-  logic [3:0][4:0]   update_ray;
-  logic [3:0]        update_ready;
-  logic [3:0]        update_parked;
-  logic [3:0]        update_popwait;
-  logic [3:0]        update_write;
-  logic [3:0]        update_done;
-  logic [3:0]        update_pop;
-  logic [3:0]        update_retry;
-  logic [3:0][4:0]   update_slot;
-  logic [3:0][4:0]   update_index;
-  logic [127:0][4:0] ray_slot;
-  logic [3:0]        fresh_valid;
-  logic [3:0][4:0]   fresh_ray;
-  logic [3:0][4:0]   fresh_slot;
-  logic [3:0][4:0]   fresh_index;
-  logic [3:0]        fresh_pop;
-  logic [3:0]        fresh_blocked;
-  logic [3:0]        fresh_deep;
-  logic [3:0]        grant_valid;
-  logic [3:0][4:0]   grant_ray;
-  logic [3:0]        grant_fresh;
-  logic [3:0]        grant_deep;
-  logic [3:0][31:0]  deep;
-  logic [3:0]        deep_busy;
-  logic [3:0][31:0]  leaf_pending;
-  logic [3:0]        repop_valid;
-  logic [3:0][4:0]   repop_ray;
-  logic [3:0]        repop_hold;
-  logic [3:0]        repop_take;
-  logic [7:0][7:0]   start_bank;
-  logic [7:0][3:0]   launch_slot;
-  logic [7:0]        launch_first;
-  logic [7:0]        launch_load;
-  logic [3:0]        offset_pop;
-  logic [3:0]        offset_first;
-  logic              first_macro;
+  logic              event_accept;
+  logic [6:0]        event_accept_slot;
+  logic              event_record;
+  logic [6:0]        event_record_slot;
+  logic              event_lost;
+  logic [6:0]        event_lost_slot;
+  logic [3:0]        engine_offer;
+  logic [3:0][6:0]   engine_offer_slot;
+  logic [3:0]        first_offer;
+  logic [3:0][6:0]   first_offer_slot;
+  logic [3:0]        first_started;
+  logic [3:0][6:0]   first_started_slot;
   logic              done_sent;
   logic [6:0]        done_slot;
   logic [7:0]        tile_tmax_valid;
   logic [3:0]        tile_tmax_slot;
   logic [30:0]       tile_tmax_value;
 
-  rbt_sched #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE)) u_sched (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .accept_valid    (accept_valid),
-    .accept_slot     (accept_slot),
-    .slot_busy       (slot_busy),
-    .record_done     (record_valid && record_ready),
-    .record_slot     (record_slot),
-    .park_done       (park_grant),
-    .park_slot       (park_slot),
-    .update_valid    (update_valid),
-    .update_ray      (update_ray),
-    .update_ready    (update_ready),
-    .update_parked   (update_parked),
-    .update_popwait  (update_popwait),
-    .update_write    (update_write),
-    .update_done     (update_done),
-    .update_pop      (update_pop),
-    .update_retry    (update_retry),
-    .update_slot     (update_slot),
-    .update_index    (update_index),
-    .ray_slot        (ray_slot),
-    .fresh_valid     (fresh_valid),
-    .fresh_ray       (fresh_ray),
-    .fresh_slot      (fresh_slot),
-    .fresh_index     (fresh_index),
-    .fresh_pop       (fresh_pop),
-    .fresh_blocked   (fresh_blocked),
-    .fresh_deep      (fresh_deep),
-    .grant_valid     (grant_valid),
-    .grant_ray       (grant_ray),
-    .grant_fresh     (grant_fresh),
-    .grant_deep      (grant_deep),
-    .deep            (deep),
-    .deep_busy       (deep_busy),
-    .leaf_pending    (leaf_pending),
-    .repop_valid     (repop_valid),
-    .repop_ray       (repop_ray),
-    .repop_hold      (repop_hold),
-    .repop_take      (repop_take),
-    .lookup_valid    (lookup_valid),
-    .lookup_row      (lookup_row),
-    .lookup_grant    (lookup_grant),
-    .read_lookup     (raystate_lookup),
-    .read_node       (raystate_node),
-    .tag_valid       (tag_lookup_valid[4]),
-    .tag_treelet     (tag_lookup_treelet[4]),
-    .tag_ready       (tag_lookup_ready[4]),
-    .tag_parked      (tag_lookup_parked[4]),
-    .tag_slot        (tag_lookup_slot[4]),
-    .tag_retry       (tag_lookup_retry[4]),
-    .first_valid     (first_valid),
-    .first_slot      (first_slot),
-    .fill_end        (fill_end),
-    .fill_end_slot   (fill_end_slot),
-    .retry_event     (retry_event),
-    .fill_request    (fill_request),
-    .fill_bank       (fill_bank),
-    .fill_write      (fill_write),
-    .read_valid      (read_valid),
-    .read_node_bank  (read_node),
-    .second_busy     (second_busy),
-    .start_bank      (start_bank),
-    .launch_slot     (launch_slot),
-    .launch_first    (launch_first),
-    .launch_load     (launch_load),
-    .offset_pop      (offset_pop),
-    .offset_first    (offset_first),
-    .first_macro     (first_macro),
-    .done_sent       (done_sent),
-    .done_slot       (done_slot),
-    .tmax_in_valid   (tmax_in_valid),
-    .tmax_in_data    (tmax_in_data),
-    .tmax_in_ready   (tmax_in_ready),
-    .tile_tmax_valid (tile_tmax_valid),
-    .tile_tmax_slot  (tile_tmax_slot),
-    .tile_tmax_value (tile_tmax_value)
+  rbt_sched u_sched (
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .accept_valid       (accept_valid),
+    .accept_slot        (accept_slot),
+    .slot_busy          (slot_busy),
+    .record_done        (record_valid && record_ready),
+    .record_slot        (record_slot),
+    .event_accept       (event_accept),
+    .event_accept_slot  (event_accept_slot),
+    .event_record       (event_record),
+    .event_record_slot  (event_record_slot),
+    .event_lost         (event_lost),
+    .event_lost_slot    (event_lost_slot),
+    .engine_offer       (engine_offer),
+    .engine_offer_slot  (engine_offer_slot),
+    .first_offer        (first_offer),
+    .first_offer_slot   (first_offer_slot),
+    .first_started      (first_started),
+    .first_started_slot (first_started_slot),
+    .first_valid        (first_valid),
+    .first_slot         (first_slot),
+    .first_macro        (first_macro),
+    .lookup_valid       (lookup_valid),
+    .lookup_row         (lookup_row),
+    .lookup_grant       (lookup_grant),
+    .read_lookup        (raystate_lookup),
+    .read_node          (raystate_node),
+    .tag_valid          (engine_valid),
+    .tag_treelet        (engine_treelet),
+    .tag_ray            (engine_ray),
+    .tag_index          (engine_index),
+    .done_sent          (done_sent),
+    .done_slot          (done_slot),
+    .tmax_in_valid      (tmax_in_valid),
+    .tmax_in_data       (tmax_in_data),
+    .tmax_in_ready      (tmax_in_ready),
+    .tile_tmax_valid    (tile_tmax_valid),
+    .tile_tmax_slot     (tile_tmax_slot),
+    .tile_tmax_value    (tile_tmax_value)
   );
 
   // Done messages are seen leaving the port one cycle late, which is still
@@ -371,6 +348,121 @@ module rbt_top #(
 
   always_ff @(posedge clk) begin
     done_slot <= leaf_data[6:0];
+  end
+
+  // SCHEDULER BANDS
+  logic [3:0]        update_valid;
+  logic [3:0][4:0]   update_ray;
+  logic [3:0]        update_ready;
+  logic [3:0]        update_parked;
+  logic [3:0]        update_popwait;
+  logic [3:0]        update_done;
+  logic [3:0]        update_pop;
+  logic [3:0][4:0]   update_slot;
+  logic [3:0][4:0]   update_index;
+  logic [127:0][4:0] ray_slot;
+  logic [3:0]        next_valid;
+  logic [3:0][4:0]   next_ray;
+  logic [3:0][4:0]   next_slot;
+  logic [3:0][4:0]   next_index;
+  logic [3:0]        next_pop;
+  logic [3:0]        next_deep;
+  logic [3:0]        next_leaf;
+  logic [3:0]        grant_valid;
+  logic [3:0][4:0]   grant_ray;
+  logic [3:0]        grant_fresh;
+  logic [3:0]        grant_deep;
+  logic [3:0]        start_deep;
+  logic [3:0][31:0]  deep;
+  logic [3:0]        deep_busy;
+  logic [3:0][31:0]  leaf_pending;
+  logic [3:0]        repop_valid;
+  logic [3:0][4:0]   repop_ray;
+  logic [3:0]        repop_hold;
+  logic [3:0]        repop_take;
+  logic [7:0]        launch_valid;
+  logic [7:0][7:0]   launch_hot;
+  logic [7:0][3:0]   launch_slot;
+  logic [7:0]        launch_first;
+  logic [7:0]        launch_load;
+  logic [3:0]        offset_pop;
+  logic [3:0]        offset_first;
+
+  for (genvar k = 0; k < 4; k++) begin : band
+    logic [31:0][4:0] band_slot;
+
+    for (genvar q = 0; q < 32; q++) begin : ray
+      assign ray_slot[{q[4:1], k[1:0], q[0]}] = band_slot[q];
+    end
+
+    rbt_sched_band #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE), .LANE(2'(k))) u_band (
+      .clk                (clk),
+      .rst_n              (reset_n),
+      .accept_valid       (event_accept),
+      .accept_slot        (event_accept_slot),
+      .record_valid       (event_record),
+      .record_slot        (event_record_slot),
+      .park_done          (park_done[k]),
+      .park_slot          (park_done_slot[k]),
+      .lost_valid         (event_lost),
+      .lost_slot          (event_lost_slot),
+      .result_valid       (result_valid),
+      .result_slot        (result_ray),
+      .result_ready       (result_ready),
+      .result_parked      (result_parked),
+      .result_tag         (result_slot),
+      .result_index       (result_index),
+      .wake_valid         (wake_valid),
+      .wake_slot          (wake_slot),
+      .retry_event        (retry_event),
+      .update_valid       (update_valid[k]),
+      .update_ray         (update_ray[k]),
+      .update_ready       (update_ready[k]),
+      .update_parked      (update_parked[k]),
+      .update_popwait     (update_popwait[k]),
+      .update_write       (update_write[k]),
+      .update_done        (update_done[k]),
+      .update_pop         (update_pop[k]),
+      .update_slot        (update_slot[k]),
+      .update_index       (update_index[k]),
+      .ray_slot           (band_slot),
+      .next_valid         (next_valid[k]),
+      .next_ray           (next_ray[k]),
+      .next_slot          (next_slot[k]),
+      .next_index         (next_index[k]),
+      .next_pop           (next_pop[k]),
+      .next_deep          (next_deep[k]),
+      .next_leaf          (next_leaf[k]),
+      .deep               (deep[k]),
+      .deep_busy          (deep_busy[k]),
+      .leaf_pending       (leaf_pending[k]),
+      .grant_valid        (grant_valid[k]),
+      .grant_ray          (grant_ray[k]),
+      .grant_fresh        (grant_fresh[k]),
+      .grant_deep         (grant_deep[k]),
+      .start_deep         (start_deep[k]),
+      .repop_valid        (repop_valid[k]),
+      .repop_ray          (repop_ray[k]),
+      .repop_hold         (repop_hold[k]),
+      .repop_take         (repop_take[k]),
+      .request_valid      (request_valid[k]),
+      .request_pair       (request_pair[k]),
+      .request_row        (request_row[k]),
+      .request_grant      (start_grant[k]),
+      .launch_valid       (launch_valid[2*k +: 2]),
+      .launch_hot         (launch_hot[2*k +: 2]),
+      .launch_slot        (launch_slot[2*k +: 2]),
+      .launch_first       (launch_first[2*k +: 2]),
+      .launch_load        (launch_load[2*k +: 2]),
+      .offset_pop         (offset_pop[k]),
+      .offset_first       (offset_first[k]),
+      .engine_valid       (engine_offer[k]),
+      .engine_slot        (engine_offer_slot[k]),
+      .first_valid        (first_offer[k]),
+      .first_slot         (first_offer_slot[k]),
+      .first_started      (first_started[k]),
+      .first_started_slot (first_started_slot[k])
+    );
   end
 
   // TRAVERSAL
@@ -404,37 +496,38 @@ module rbt_top #(
     .update_write   (update_write),
     .update_done    (update_done),
     .update_pop     (update_pop),
-    .update_retry   (update_retry),
     .update_slot    (update_slot),
     .update_index   (update_index),
-    .fresh_valid    (fresh_valid),
-    .fresh_ray      (fresh_ray),
-    .fresh_slot     (fresh_slot),
-    .fresh_index    (fresh_index),
-    .fresh_pop      (fresh_pop),
-    .fresh_blocked  (fresh_blocked),
-    .fresh_deep     (fresh_deep),
+    .next_valid     (next_valid),
+    .next_ray       (next_ray),
+    .next_slot      (next_slot),
+    .next_index     (next_index),
+    .next_pop       (next_pop),
+    .next_deep      (next_deep),
+    .next_leaf      (next_leaf),
     .grant_valid    (grant_valid),
     .grant_ray      (grant_ray),
     .grant_fresh    (grant_fresh),
     .grant_deep     (grant_deep),
+    .start_deep     (start_deep),
     .pop_offset     (pop_offset),
     .deep           (deep),
     .deep_busy      (deep_busy),
     .leaf_pending   (leaf_pending),
-    .lookup_valid   (tag_lookup_valid[3:0]),
-    .lookup_treelet (tag_lookup_treelet[3:0]),
-    .lookup_hold    (tag_lookup_hold[3:0]),
-    .lookup_ready   (tag_lookup_ready[3:0]),
-    .lookup_parked  (tag_lookup_parked[3:0]),
-    .lookup_slot    (tag_lookup_slot[3:0]),
-    .lookup_retry   (tag_lookup_retry[3:0]),
+    .copy_op         (copy_op),
+    .copy_slot       (copy_slot),
+    .copy_treelet    (copy_treelet),
+    .copy_fill       (copy_fill),
+    .copy_fill_slot  (copy_fill_slot),
+    .take_valid      (take_valid),
+    .take_slot       (take_slot),
+    .request_valid   (miss_request),
+    .request_treelet (miss_treelet),
     .drop_valid     (drop_valid),
     .drop_slot      (drop_slot),
-    .park_valid     (park_valid),
     .park_slot      (park_slot),
     .park_node      (park_node),
-    .park_grant     (park_grant),
+    .park_grant     (park_done),
     .leaf_out_valid (leaf_out_valid),
     .leaf_out_data  (leaf_out_data),
     .leaf_out_ready (leaf_out_ready)
@@ -454,10 +547,12 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .bank_rdata       (bank_rdata),
-    .start_bank       (start_bank),
+    .launch_valid     (launch_valid),
+    .launch_hot       (launch_hot),
     .launch_slot      (launch_slot),
     .launch_first     (launch_first),
     .launch_load      (launch_load),
+    .start_grant      (start_grant),
     .offset_pop       (offset_pop),
     .offset_first     (offset_first),
     .first_macro      (first_macro),

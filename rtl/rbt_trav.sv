@@ -1,4 +1,4 @@
-// Traversal: four lanes, their stack banks and the leaf port arbiter.
+// Traversal: four lanes, their stack banks and the buffer ahead of the leaf port.
 module rbt_trav (
   input  logic              clk,
   input  logic              rst_n,
@@ -25,38 +25,39 @@ module rbt_trav (
   output logic [3:0]        update_write,
   output logic [3:0]        update_done,
   output logic [3:0]        update_pop,
-  output logic [3:0]        update_retry,
   output logic [3:0][4:0]   update_slot,
   output logic [3:0][4:0]   update_index,
-  output logic [3:0]        fresh_valid,
-  output logic [3:0][4:0]   fresh_ray,
-  output logic [3:0][4:0]   fresh_slot,
-  output logic [3:0][4:0]   fresh_index,
-  output logic [3:0]        fresh_pop,
-  output logic [3:0]        fresh_blocked,
-  output logic [3:0]        fresh_deep,
+  output logic [3:0]        next_valid,
+  output logic [3:0][4:0]   next_ray,
+  output logic [3:0][4:0]   next_slot,
+  output logic [3:0][4:0]   next_index,
+  output logic [3:0]        next_pop,
+  output logic [3:0]        next_deep,
+  output logic [3:0]        next_leaf,
   input  logic [3:0]        grant_valid,
   input  logic [3:0][4:0]   grant_ray,
   input  logic [3:0]        grant_fresh,
   input  logic [3:0]        grant_deep,
+  input  logic [3:0]        start_deep,
   output logic [3:0][95:0]  pop_offset,
   output logic [3:0][31:0]  deep,
   output logic [3:0]        deep_busy,
   output logic [3:0][31:0]  leaf_pending,
 
-  // treelet look-ups
-  output logic [3:0]        lookup_valid,
-  output logic [3:0][26:0]  lookup_treelet,
-  output logic [3:0]        lookup_hold,
-  input  logic [3:0]        lookup_ready,
-  input  logic [3:0]        lookup_parked,
-  input  logic [3:0][4:0]   lookup_slot,
-  input  logic [3:0]        lookup_retry,
+  // treelet manager
+  input  logic [1:0]        copy_op,
+  input  logic [4:0]        copy_slot,
+  input  logic [26:0]       copy_treelet,
+  input  logic              copy_fill,
+  input  logic [4:0]        copy_fill_slot,
+  output logic [3:0]        take_valid,
+  output logic [3:0][4:0]   take_slot,
+  output logic [3:0]        request_valid,
+  output logic [3:0][26:0]  request_treelet,
   output logic [3:0]        drop_valid,
   output logic [3:0][4:0]   drop_slot,
 
   // deep parks
-  output logic [3:0]        park_valid,
   output logic [3:0][6:0]   park_slot,
   output logic [3:0][31:0]  park_node,
   input  logic [3:0]        park_grant,
@@ -111,13 +112,15 @@ module rbt_trav (
       .repop_ray      (repop_ray[k]),
       .repop_hold     (repop_hold[k]),
       .repop_take     (repop_take[k]),
-      .lookup_valid   (lookup_valid[k]),
-      .lookup_treelet (lookup_treelet[k]),
-      .lookup_hold    (lookup_hold[k]),
-      .lookup_ready   (lookup_ready[k]),
-      .lookup_parked  (lookup_parked[k]),
-      .lookup_slot    (lookup_slot[k]),
-      .lookup_retry   (lookup_retry[k]),
+      .copy_op         (copy_op),
+      .copy_slot       (copy_slot),
+      .copy_treelet    (copy_treelet),
+      .copy_fill       (copy_fill),
+      .copy_fill_slot  (copy_fill_slot),
+      .take_valid      (take_valid[k]),
+      .take_slot       (take_slot[k]),
+      .request_valid   (request_valid[k]),
+      .request_treelet (request_treelet[k]),
       .drop_valid     (drop_valid[k]),
       .drop_slot      (drop_slot[k]),
       .ray_slot       (lane_slot),
@@ -129,24 +132,23 @@ module rbt_trav (
       .update_write   (update_write[k]),
       .update_done    (update_done[k]),
       .update_pop     (update_pop[k]),
-      .update_retry   (update_retry[k]),
       .update_slot    (update_slot[k]),
       .update_index   (update_index[k]),
-      .fresh_valid    (fresh_valid[k]),
-      .fresh_ray      (fresh_ray[k]),
-      .fresh_slot     (fresh_slot[k]),
-      .fresh_index    (fresh_index[k]),
-      .fresh_pop      (fresh_pop[k]),
-      .fresh_blocked  (fresh_blocked[k]),
-      .fresh_deep     (fresh_deep[k]),
+      .next_valid     (next_valid[k]),
+      .next_ray       (next_ray[k]),
+      .next_slot      (next_slot[k]),
+      .next_index     (next_index[k]),
+      .next_pop       (next_pop[k]),
+      .next_deep      (next_deep[k]),
+      .next_leaf      (next_leaf[k]),
       .grant_valid    (grant_valid[k]),
       .grant_ray      (grant_ray[k]),
       .grant_fresh    (grant_fresh[k]),
       .grant_deep     (grant_deep[k]),
+      .start_deep     (start_deep[k]),
       .pop_offset     (pop_offset[k]),
       .deep           (deep[k]),
       .deep_busy      (deep_busy[k]),
-      .park_valid     (park_valid[k]),
       .park_slot      (park_slot[k]),
       .park_node      (park_node[k]),
       .park_grant     (park_grant[k]),
@@ -157,32 +159,62 @@ module rbt_trav (
     );
   end
 
-  // LEAF PORT ARBITER
-  logic [1:0] lane_pointer;
-  logic [1:0] lane_pick;
-  logic [3:0] lane_hot;
+  // LEAF PORT MERGE
+  // Lane k hands its head to the merge buffer in a cycle that the buffer has
+  // promised to it. The promise is made two cycles ahead, when the buffer
+  // holds at most two messages counting the one arriving, so that it has
+  // room whatever the lanes send before then. A lane thus decides from its
+  // own registers, and the buffer is at the north end beside the port stage.
+  logic [1:0]        turn;           // lane promised in this cycle's decision
+  logic [3:0]        promise;
+  logic [3:0]        room;           // the promise, registered at each lane
+  logic [3:0][63:0]  buffer;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [2:0]        count;
+  logic              push;
+  logic              pop;
+  logic [63:0]       push_data;
 
-  rbt_round_robin #(.WIDTH(4)) u_pick (
-    .request (head_valid),
-    .pointer (lane_pointer),
-    .valid    (leaf_out_valid),
-    .pick_hot (lane_hot),
-    .pick     (lane_pick)
-  );
+  assign head_take = head_valid & room;
+  assign push = |head_take;
+  assign pop = leaf_out_valid && leaf_out_ready;
+  assign leaf_out_valid = count != 3'd0;
+  assign leaf_out_data = buffer[read_pointer];
 
   always_comb begin
-    leaf_out_data = '0;
+    push_data = '0;
     for (int k = 0; k < 4; k++)
-      leaf_out_data = leaf_out_data | ({64{lane_hot[k]}} & head_data[k]);
+      push_data = push_data | ({64{head_take[k]}} & head_data[k]);
   end
-
-  assign head_take = leaf_out_ready ? lane_hot : 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      lane_pointer <= 2'd0;
-    else if (leaf_out_ready && leaf_out_valid)
-      lane_pointer <= lane_pick + 2'd1;
+    if (!rst_n) begin
+      turn <= 2'd0;
+      promise <= '0;
+      room <= '0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      turn <= turn + 2'd1;
+      promise <= count + 3'(push) <= 3'd2 ? 4'd1 << turn : 4'd0;
+      room <= promise;
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer + 2'd1;
+      count <= count + 3'(push) - 3'(pop);
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (push)
+      buffer[write_pointer] <= push_data;
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) (head_take & (head_take - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || count != 3'd4 || pop);
 
 endmodule

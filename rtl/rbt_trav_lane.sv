@@ -26,14 +26,16 @@ module rbt_trav_lane #(
   input  logic             repop_hold,
   output logic             repop_take,
 
-  // treelet look-up port
-  output logic             lookup_valid,
-  output logic [26:0]      lookup_treelet,
-  output logic             lookup_hold,
-  input  logic             lookup_ready,
-  input  logic             lookup_parked,
-  input  logic [4:0]       lookup_slot,
-  input  logic             lookup_retry,
+  // tag copy updates and references, to and from the treelet manager
+  input  logic [1:0]       copy_op,
+  input  logic [4:0]       copy_slot,
+  input  logic [26:0]      copy_treelet,
+  input  logic             copy_fill,
+  input  logic [4:0]       copy_fill_slot,
+  output logic             take_valid,
+  output logic [4:0]       take_slot,
+  output logic             request_valid,  // the copy has no such treelet
+  output logic [26:0]      request_treelet,
   output logic             drop_valid,
   output logic [4:0]       drop_slot,
 
@@ -49,32 +51,31 @@ module rbt_trav_lane #(
   output logic             update_write,   // waits for its ray-state write
   output logic             update_done,
   output logic             update_pop,
-  output logic             update_retry,
   output logic [4:0]       update_slot,
   output logic [4:0]       update_index,
 
-  // candidate for the pick in the next cycle
-  output logic             fresh_valid,
-  output logic [4:0]       fresh_ray,
-  output logic [4:0]       fresh_slot,
-  output logic [4:0]       fresh_index,
-  output logic             fresh_pop,
-  output logic             fresh_blocked,  // leaf request queued, or a deep ray while one is out
-  output logic             fresh_deep,     // the candidate holds eight entries
+  // candidate for a start in the next cycle, from the look-up
+  output logic             next_valid,
+  output logic [4:0]       next_ray,
+  output logic [4:0]       next_slot,
+  output logic [4:0]       next_index,
+  output logic             next_pop,
+  output logic             next_deep,      // the candidate holds eight entries
+  output logic             next_leaf,      // the candidate has a leaf request queued
 
-  // issue of one of the lane's rays, one cycle after its start
+  // issue of one of the lane's rays, two cycles after its start
   input  logic             grant_valid,
   input  logic [4:0]       grant_ray,
   input  logic             grant_fresh,
   input  logic             grant_deep,
+  input  logic             start_deep,     // a deep ray's start waits for its grant
   output logic [95:0]      pop_offset,     // offset of the last cycle's candidate
 
   // stack depth limit
   output logic [31:0]      deep,           // ray holds eight entries
   output logic             deep_busy,      // a node of a deep ray is outstanding
 
-  // deep park to ray state
-  output logic             park_valid,
+  // deep park to ray state, sent with update_write
   output logic [6:0]       park_slot,
   output logic [31:0]      park_node,
   input  logic             park_grant,
@@ -250,6 +251,53 @@ module rbt_trav_lane #(
     op2_treelet <= descend_treelet;
   end
 
+  // TAG COPY
+  // A read-only copy of the treelet manager's tags, which changes two cycles
+  // after the manager's own table. The manager hides a slot in every copy
+  // before it gives the slot to another treelet.
+  localparam logic [1:0] COPY_WRITE = 2'd1;
+  localparam logic [1:0] COPY_HIDE  = 2'd2;
+  localparam logic [1:0] COPY_SHOW  = 2'd3;
+
+  logic [31:0][26:0] copy_tag;
+  logic [31:0]       copy_valid;
+  logic [31:0]       copy_pending;
+  logic [1:0]        copy_op_held;
+  logic [4:0]        copy_slot_held;
+  logic [26:0]       copy_treelet_held;
+  logic              copy_fill_held;
+  logic [4:0]        copy_fill_slot_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_op_held <= 2'd0;
+      copy_fill_held <= 1'b0;
+      copy_valid <= '0;
+      copy_pending <= '0;
+    end else begin
+      copy_op_held <= copy_op;
+      copy_fill_held <= copy_fill;
+      case (copy_op_held)
+        COPY_WRITE: copy_pending[copy_slot_held] <= 1'b1;
+        COPY_HIDE:  copy_valid[copy_slot_held] <= 1'b0;
+        COPY_SHOW:  copy_valid[copy_slot_held] <= 1'b1;
+        default:    ;
+      endcase
+      if (copy_fill_held) begin
+        copy_valid[copy_fill_slot_held] <= 1'b1;
+        copy_pending[copy_fill_slot_held] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_slot_held <= copy_slot;
+    copy_treelet_held <= copy_treelet;
+    copy_fill_slot_held <= copy_fill_slot;
+    if (copy_op_held == COPY_WRITE)
+      copy_tag[copy_slot_held] <= copy_treelet_held;
+  end
+
   // STAGE 2: NEXT CHILD OF A POP
   logic [1:0]   take;
   logic [1:0]   child;
@@ -257,8 +305,8 @@ module rbt_trav_lane #(
   logic [3:0]   entry_carry;
   logic [4:0]   entry_index [4];
   logic [2:0]   entry_count;
-  logic [4:0]   next_index;
-  logic [26:0]  next_treelet;
+  logic [4:0]   node_index;
+  logic [26:0]  node_treelet;
   logic         exhaust;
 
   assign take = consumed[op2_ray];
@@ -272,10 +320,31 @@ module rbt_trav_lane #(
   end
 
   assign child = child_at(stack_rdata[185:178], entry_hit, take);
-  assign next_index = op2_kind == OP_POP ? entry_index[child] : op2_index;
-  assign next_treelet = op2_kind != OP_POP ? op2_treelet
+  assign node_index = op2_kind == OP_POP ? entry_index[child] : op2_index;
+  assign node_treelet = op2_kind != OP_POP ? op2_treelet
                         : entry_carry[child] ? stack_rdata[149:123] : stack_rdata[122:96];
   assign exhaust = 3'(take) + 3'd1 == entry_count;
+
+  // Both treelet numbers of a popped entry, or the descend's one, are matched
+  // against the copy here, a cycle ahead of the look-up, and the child picks
+  // one result. A slot whose tag the copy rewrites at the end of this cycle
+  // is left out, so the look-up sees the tags as they are in its own cycle.
+  logic [26:0] compare_low;
+  logic [31:0] match_low;
+  logic [31:0] match_high;
+  logic [31:0] match_next;
+  logic [31:0] rewritten;
+
+  assign compare_low = op2_kind == OP_POP ? stack_rdata[122:96] : op2_treelet;
+
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      match_low[s] = copy_tag[s] == compare_low;
+      match_high[s] = copy_tag[s] == stack_rdata[149:123];
+      rewritten[s] = copy_op_held == COPY_WRITE && copy_slot_held == 5'(s);
+    end
+    match_next = (op2_kind == OP_POP && entry_carry[child] ? match_high : match_low) & ~rewritten;
+  end
 
   // STAGE 3 REGISTER
   logic         op3_valid;
@@ -290,6 +359,7 @@ module rbt_trav_lane #(
   logic         op3_multi;
   logic         op3_hold;
   logic         op3_result;
+  logic [31:0]  op3_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -301,29 +371,63 @@ module rbt_trav_lane #(
   always_ff @(posedge clk) begin
     op3_kind <= op2_kind;
     op3_ray <= op2_ray;
-    op3_index <= next_index;
-    op3_treelet <= next_treelet;
+    op3_index <= node_index;
+    op3_treelet <= node_treelet;
     op3_depth <= op2_depth;
     op3_multi <= op2_multi;
     op3_hold <= op2_hold;
     op3_result <= op2_result;
     op3_offset <= stack_rdata[95:0];
+    op3_match <= match_next;
     op3_exhaust <= exhaust;
     op3_below <= stack_rdata[187:186];
   end
 
   // STAGE 3: LOOK-UP
-  logic op3_descend;
-  logic op3_pop;
-  logic deep_descend;
-  logic failed;
-  logic park_load;
+  logic        lookup_valid;
+  logic        lookup_hit;
+  logic        lookup_ready;
+  logic        lookup_parked;
+  logic [4:0]  lookup_slot;
+  logic [31:0] copy_match;
+  logic        op3_descend;
+  logic        op3_pop;
+  logic        deep_descend;
+  logic        failed;
+  logic        park_load;
 
   assign lookup_valid = op3_valid && op3_kind != OP_DONE;
-  assign lookup_treelet = op3_treelet;
-  assign lookup_hold = op3_hold;
-  assign drop_valid = op3_valid && op3_result;
-  assign drop_slot = ray_slot[op3_ray];
+
+  always_comb begin
+    lookup_slot = 5'd0;
+    for (int s = 0; s < 32; s++) begin
+      copy_match[s] = (copy_valid[s] || copy_pending[s]) && op3_match[s];
+      if (copy_match[s])
+        lookup_slot = 5'(s);
+    end
+    lookup_hit = lookup_valid && |copy_match;
+    lookup_ready = lookup_valid && |(copy_match & copy_valid);
+    lookup_parked = lookup_valid && |(copy_match & copy_pending);
+  end
+
+  // References and misses go to the treelet manager from registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      request_valid <= 1'b0;
+      drop_valid <= 1'b0;
+    end else begin
+      take_valid <= lookup_hit && !op3_hold;
+      request_valid <= lookup_valid && !lookup_hit;
+      drop_valid <= op3_valid && op3_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_slot <= lookup_slot;
+    request_treelet <= op3_treelet;
+    drop_slot <= ray_slot[op3_ray];
+  end
 
   assign op3_descend = op3_kind == OP_DESCEND;
   assign op3_pop = op3_kind == OP_POP;
@@ -359,7 +463,6 @@ module rbt_trav_lane #(
     update_write <= park_load;
     update_done <= op3_kind == OP_DONE;
     update_pop <= op3_pop || (op3_descend && !lookup_ready && !deep_descend);
-    update_retry <= lookup_retry;
     update_slot <= lookup_slot;
     update_index <= op3_index;
     push_ray <= op3_ray;
@@ -368,42 +471,47 @@ module rbt_trav_lane #(
   end
 
   // FRESH CANDIDATE AND POP OFFSET
-  logic [31:0] leaf_pending_next;
-  logic        fresh_deep_next;
-  logic        fresh_leaf;
+  // The scheduler band turns the look-up's answer into the next cycle's start
+  // request. The candidate's stack commit follows it to the grant, two cycles
+  // after the start. A leaf request counts as queued until the cycle after it
+  // leaves, which keeps the leaf port's take out of this path.
+  logic [4:0]  fresh_ray;
+  logic        fresh_pop;
   logic        fresh_exhaust;
   logic [1:0]  fresh_below;
   logic [95:0] fresh_offset;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fresh_valid <= 1'b0;
-    else
-      fresh_valid <= lookup_valid && lookup_ready;
-  end
-
+  logic [4:0]  started_ray;
+  logic        started_pop;
+  logic        started_exhaust;
+  logic [1:0]  started_below;
   logic [4:0]  commit_ray;
   logic        commit_pop;
   logic        commit_exhaust;
   logic [1:0]  commit_below;
 
-  assign fresh_deep_next = op3_depth == 4'd8 || (op3_depth == 4'd7 && op3_descend && op3_multi && lookup_ready);
+  assign next_valid = lookup_valid && lookup_ready;
+  assign next_ray = op3_ray;
+  assign next_slot = lookup_slot;
+  assign next_index = op3_index;
+  assign next_pop = op3_pop;
+  assign next_deep = op3_depth == 4'd8 || (op3_depth == 4'd7 && op3_descend && op3_multi && lookup_ready);
+  assign next_leaf = leaf_pending[op3_ray];
 
   always_ff @(posedge clk) begin
     fresh_ray <= op3_ray;
-    fresh_leaf <= leaf_pending_next[op3_ray];
-    fresh_deep <= fresh_deep_next;
-    fresh_slot <= lookup_slot;
-    fresh_index <= op3_index;
     fresh_pop <= op3_pop;
     fresh_exhaust <= op3_exhaust;
     fresh_below <= op3_below;
     fresh_offset <= op3_offset;
     pop_offset <= fresh_offset;
-    commit_ray <= fresh_ray;
-    commit_pop <= fresh_pop;
-    commit_exhaust <= fresh_exhaust;
-    commit_below <= fresh_below;
+    started_ray <= fresh_ray;
+    started_pop <= fresh_pop;
+    started_exhaust <= fresh_exhaust;
+    started_below <= fresh_below;
+    commit_ray <= started_ray;
+    commit_pop <= started_pop;
+    commit_exhaust <= started_exhaust;
+    commit_below <= started_below;
   end
 
   // DEPTH AND CONSUMED COUNT
@@ -448,11 +556,11 @@ module rbt_trav_lane #(
   // later, with the ray's update.
   logic [4:0] deep_ray;
   logic       deep_held;
+  logic       park_valid;
   logic       deep_start;
 
   assign deep_start = grant_valid && grant_deep;
-  assign deep_busy = deep_held || deep_start;
-  assign fresh_blocked = fresh_leaf || (fresh_deep && deep_busy);
+  assign deep_busy = deep_held || deep_start || start_deep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,7 +602,6 @@ module rbt_trav_lane #(
     .done_ray    (result_ray),
     .done_status (finish_overflow),
     .pending     (leaf_pending),
-    .pending_next (leaf_pending_next),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_take   (head_take)
@@ -505,5 +612,6 @@ module rbt_trav_lane #(
   assert property (@(posedge clk) disable iff (!rst_n) !(res_valid[0] && res_valid[1]));
   assert property (@(posedge clk) disable iff (!rst_n) !repop_take || repop_depth != 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !update_write || !park_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !op3_hold || lookup_ready);
 
 endmodule

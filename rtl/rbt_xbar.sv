@@ -5,11 +5,13 @@ module rbt_xbar (
 
   input  logic [7:0][127:0] bank_rdata,
 
-  // start control: the bank in the start cycle, the rest one cycle after
-  input  logic [7:0][7:0]   start_bank,      // one-hot in the start cycle, else zero
+  // launch control, one cycle after the start, and the grant of each band
+  input  logic [7:0]        launch_valid,
+  input  logic [7:0][7:0]   launch_hot,      // even bank of the requested pair
   input  logic [7:0][3:0]   launch_slot,
   input  logic [7:0]        launch_first,
   input  logic [7:0]        launch_load,
+  input  logic [3:0]        start_grant,
   input  logic [3:0]        offset_pop,
   input  logic [3:0]        offset_first,
   input  logic              first_macro,
@@ -29,41 +31,45 @@ module rbt_xbar (
   output logic [127:0]      node_ctx         // one register for all tiles
 );
 
-  logic [7:0]      launch_valid;
-  logic [7:0][7:0] select;
+  logic [7:0] granted;
+  logic [7:0] beat_next;
 
-  // LAUNCH REGISTERS
-  // The select register holds the start bank for both beats, and drives the
-  // AND-OR below straight from its output.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      launch_valid <= '0;
-      select <= '0;
-    end else begin
-      for (int t = 0; t < 8; t++) begin
-        launch_valid[t] <= |start_bank[t];
-        select[t] <= start_bank[t] | (launch_valid[t] ? select[t] : 8'd0);
-      end
-    end
+  always_comb begin
+    for (int t = 0; t < 8; t++)
+      granted[t] = launch_valid[t] && start_grant[t >> 1];
   end
+
+  assign beat_next = node_valid & ~node_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_valid <= '0;
       node_beat <= '0;
     end else begin
-      node_valid <= launch_valid | (node_valid & ~node_beat);
-      node_beat <= node_valid & ~node_beat;
+      node_valid <= granted | beat_next;
+      node_beat <= beat_next;
     end
   end
 
-  // Written as a flat AND-OR of the eight banks, which maps to far fewer
-  // cells than an indexed select.
+  // LAUNCH REGISTERS
+  // Beat 0 comes from the even bank of the pair in the cycle after the start,
+  // and beat 1 from the odd bank a cycle later. The data are loaded whether
+  // or not the start was granted, since node_valid qualifies them.
   for (genvar t = 0; t < 8; t++) begin : tile
+    logic [7:0] odd;
     logic [7:0] hot;
 
-    assign hot = select[t];
+    assign hot = launch_hot[t] | odd;
 
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        odd <= '0;
+      else
+        odd <= launch_hot[t] << 1;
+    end
+
+    // Written as a flat AND-OR of the eight banks, which maps to far fewer
+    // cells than an indexed select.
     always_ff @(posedge clk) begin
       node_data[t] <= ({128{hot[0]}} & bank_rdata[0] | {128{hot[1]}} & bank_rdata[1]
                        | {128{hot[2]}} & bank_rdata[2])
@@ -72,8 +78,8 @@ module rbt_xbar (
                       | ({128{hot[6]}} & bank_rdata[6] | {128{hot[7]}} & bank_rdata[7]);
       if (launch_valid[t])
         node_slot[t] <= launch_slot[t];
-      node_first[t] <= launch_valid[t] && launch_first[t];
-      node_load_offset[t] <= launch_valid[t] && launch_load[t];
+      node_first[t] <= granted[t] && launch_first[t];
+      node_load_offset[t] <= granted[t] && launch_load[t];
     end
   end
 
