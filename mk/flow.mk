@@ -71,13 +71,31 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) gds
 
-# Views for the top: TILE_VIEW_STAGE=3_place lets the top start before the
+# The last setup misses are mended on the routed database by a scripted ECO
+# of its own variant, which writes the final report, netlist, SPEF and GDS
+# again. Its 6_final files are the tile's hand-off.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
+TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl
+	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
+	for suffix in odb sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_ECO_RESULTS)/6_0_routed.$$suffix; done
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/clock_period.txt $(TILE_ECO_RESULTS)/
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5
+	$(TILE_ECO_ORFS) do-6_final.sdc do-6_report
+	$(TILE_ECO_ORFS) do-gds
+
+.PHONY: tile-eco
+tile-eco: $(TILE_ECO_RESULTS)/6_final.odb
+
+# Views for the top: TILE_VIEW_STAGE=3_place TILE_VIEW_VARIANT=base lets the top start before the
 # tile is routed.
 TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_VARIANT ?= eco
 TILE_VIEWS = $(TILE_WORK)/views
 # A view replaces the old one only when its content changed, so that the top
 # restarts from the stage that reads it and no earlier.
-tile-views: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+tile-views: $(TILE_WORK)/results/asap7/rbt_tile/$(TILE_VIEW_VARIANT)/$(TILE_VIEW_STAGE).odb
 	rm -rf $(TILE_VIEWS).new
 	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(RBT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \

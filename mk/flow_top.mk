@@ -12,7 +12,7 @@ TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT
 # planned outline.
 PLACEHOLDER_VIEWS = $(TOP_WORK)/tile_views
 # The tile's GDS is merged into the top's.
-TILE_VARIANT ?= base
+TILE_VARIANT ?= eco
 TOP_TILE_GDS = $(TILE_WORK)/results/asap7/rbt_tile/$(TILE_VARIANT)/6_final.gds
 TOP_TILE_VIEWS = $(if $(wildcard $(TILE_VIEWS)/rbt_tile.lef),$(TILE_VIEWS),$(PLACEHOLDER_VIEWS))
 # ORFS runs the steps named on one command line in parallel under make -j,
@@ -26,9 +26,14 @@ PLACEHOLDER_NETLIST = $(PLACEHOLDER_WORK)/results/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_CONFIG_VALUE = $(shell sed -n 's/^export $(1) = //p' $(RBT_ROOT)/flow/rbt_tile/config.mk)
 
 # The tile is assumed to spend 300 ps of its 350 ps insertion limit inside.
+# TILE_PINS_ODB names a database of the tile whose pins are placed (from
+# 3_2_place_iop on): the abstract then carries the tile's own pins, which its
+# later stages keep, so the top can go ahead of the tile's route.
+TILE_PINS_ODB ?=
 $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.mk \
 		$(RBT_ROOT)/flow/rbt_tile/pins.tcl $(RBT_ROOT)/flow/rbt_tile/pdn.tcl \
-		$(RBT_ROOT)/constraints/rbt_tile.sdc $(TOP_FLOW)/tile_placeholder.tcl
+		$(RBT_ROOT)/constraints/rbt_tile.sdc $(TOP_FLOW)/tile_placeholder.tcl $(TOP_FLOW)/tile_lef.tcl \
+		$(TOP_FLOW)/tile_abstract.tcl $(TILE_PINS_ODB)
 	$(PLACEHOLDER_ORFS) clean_synth
 	$(PLACEHOLDER_ORFS) $(PLACEHOLDER_NETLIST)
 	for corner in fast slow; do \
@@ -36,9 +41,14 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 			RBT_TILE_OUT=$(PLACEHOLDER_VIEWS) RBT_TILE_INSERTION_PS=300 \
 			RBT_TILE_DIE_AREA="$(call TILE_CONFIG_VALUE,DIE_AREA)" \
 			RBT_TILE_CORE_AREA="$(call TILE_CONFIG_VALUE,CORE_AREA)" \
-			RBT_TILE_FLOW=$(RBT_ROOT)/flow/rbt_tile RUN_SCRIPT=$(TOP_FLOW)/tile_placeholder.tcl \
-			RUN_LOG_NAME_STEM=placeholder_$$corner run || exit 1; \
+			RBT_TILE_FLOW=$(RBT_ROOT)/flow/rbt_tile RBT_TILE_TOP_FLOW=$(TOP_FLOW) \
+			RUN_SCRIPT=$(TOP_FLOW)/tile_placeholder.tcl RUN_LOG_NAME_STEM=placeholder_$$corner run || exit 1; \
 	done
+	if [ -n "$(TILE_PINS_ODB)" ]; then \
+		$(PLACEHOLDER_ORFS) RBT_TILE_PINS_ODB=$(abspath $(TILE_PINS_ODB)) RBT_TILE_OUT=$(PLACEHOLDER_VIEWS) \
+			RBT_TILE_TOP_FLOW=$(TOP_FLOW) RUN_SCRIPT=$(TOP_FLOW)/tile_abstract.tcl \
+			RUN_LOG_NAME_STEM=placeholder_abstract run || exit 1; \
+	fi
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
 .PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final \

@@ -3,8 +3,8 @@ design = "designs/rbt_tile.json"
 
 [files]
 synth = "build/rbt_tile/results/asap7/rbt_tile/base/1_2_yosys.v"
-odb = "build/rbt_tile/results/asap7/rbt_tile/base/6_final.odb"
-gds = "build/rbt_tile/results/asap7/rbt_tile/base/6_final.gds"
+odb = "build/rbt_tile/results/asap7/rbt_tile/eco/6_final.odb"
+gds = "build/rbt_tile/results/asap7/rbt_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +19,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
+
+# Distances are compared as keys with 15 mantissa bits, and tmin's key is
+# rounded toward minus infinity, which drops its low eight mantissa bits.
+[[allow]]
+what = "unread_input"
+names = ["node_ctx[63]", "node_ctx[64]", "node_ctx[65]", "node_ctx[66]",
+         "node_ctx[67]", "node_ctx[68]", "node_ctx[69]", "node_ctx[70]"]
+reason = "the low eight mantissa bits of tmin, which its distance key drops when it rounds toward minus infinity (Krazel-RBT interface, Distance format)"
 
 [power]
 workload = "test=stream"

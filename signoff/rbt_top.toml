@@ -30,14 +30,14 @@ model = ["tb/fakeram7_64x256.sv"]
 [[macro]]
 name = "rbt_tile"
 lef = "build/rbt_tile/views/rbt_tile.lef"
-gds = "build/rbt_tile/results/asap7/rbt_tile/base/6_final.gds"
+gds = "build/rbt_tile/results/asap7/rbt_tile/eco/6_final.gds"
 lib = { slow = "build/rbt_tile/views/rbt_tile_slow.lib", fast = "build/rbt_tile/views/rbt_tile_fast.lib", typical = "build/rbt_tile/views/rbt_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are swapped in and stitched after synthesis, ahead of each tile's chains"
+reason = "the top's scan flops are swapped in and stitched after synthesis, around each tile's chains"
 
 [power]
 workload = "test=workload"

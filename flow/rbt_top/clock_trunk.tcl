@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc trunk_buffer { name input x y } {
   set master [[ord::get_db] findMaster $::env(RBT_TRUNK_BUFFER)]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -85,9 +85,12 @@ set view [open $::env(RBT_TILE_VIEWS)/rbt_tile_slow.lib]
 set text [read $view]
 close $view
 set internal {}
+# The pattern spells its braces as \x7b and \x7d, so that the braces of the
+# loop body still balance.
 foreach kind { min max } {
-  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s+cell_rise\\(scalar\\) \\{\\s+values\\(\"(\[0-9.\]+)\"" \
-          $text -> value] } {
+  set pattern [string map [list KIND $kind] \
+    {timing_type : KIND_clock_tree_path;[^\x7d]*?cell_rise\(scalar\) \x7b\s+values\("([0-9.]+)"}]
+  if { ![regexp $pattern $text -> value] } {
     utl::error FLW 983 "clock trunk: no ${kind}_clock_tree_path in the tile's slow view"
   }
   lappend internal $value

@@ -30,7 +30,7 @@ export RBT_SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_slow.
 export RBT_FAST_MACRO_LIBS = $(ADDITIONAL_LIBS) $(RBT_TILE_VIEWS)/rbt_tile_fast.lib
 export RBT_TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 # The kit's SRAMs have no layout, so they stay empty cells in the GDS.
-RBT_TILE_GDS ?= $(RBT_ROOT)/build/rbt_tile/results/asap7/rbt_tile/base/6_final.gds
+RBT_TILE_GDS ?= $(RBT_ROOT)/build/rbt_tile/results/asap7/rbt_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(RBT_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
@@ -58,12 +58,13 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # CLOCK TREE
-# Most setup misses at the top are one-cycle loops across the spine that
-# repair cannot close (runs/rbt_top_place.rst). On 10% of the 4,453 failing
-# endpoints it ran 20 minutes without moving the worst slack, so the tree
-# and global route repair hold only, until the RTL closes those loops.
+# With the old scheduler, setup repair on 10% of 4,453 failing endpoints ran
+# 20 minutes without moving the worst slack (runs/rbt_top_place.rst). The
+# band-local scheduler left three path groups worse than -50 ps at placement
+# (runs/rbt_top_loop6.rst), so the tree step repairs setup again, on the
+# worst 10% of the failing endpoints. Global route repairs nothing.
 export TNS_END_PERCENT = 10
-export RBT_SETUP_REPAIR = 0
+export RBT_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl

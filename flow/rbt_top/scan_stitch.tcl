@@ -1,8 +1,10 @@
 # SCAN CHAINS
 # Top chain k runs from scan_in[k] through a share of the top's flops near
 # tile k and then into the tile's scan_in[0]. The RTL already joins the tile's
-# two chains and drives scan_out[k] from the second, so only the link from
-# the port to the tile moves here.
+# two chains and drives scan_out[k] from the second. The tile's scan_out[1]
+# is then taken to one more top flop, the one nearest the port scan_out[k]
+# on the west edge, which drives the port: a tile pin in the spine would
+# otherwise reach the west edge inside the port's 0.5 ns budget in func.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,6 +32,35 @@ foreach inst [$block getInsts] {
     lappend flops [list $x $y [$inst getName] $inst]
   }
 }
+# LAST FLOPS
+# For each chain the flop nearest its scan_out port, taken out of the shares.
+# A reset synchroniser's stage never ends a chain.
+set last_flops [dict create]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $port eq "NULL" } {
+    utl::error FLW 937 "scan: no port scan_out\[$chain\]"
+  }
+  set port_box [$port getBBox]
+  set port_x [$port_box xCenter]
+  set port_y [$port_box yCenter]
+  set best -1
+  set nearest -1
+  for { set index 0 } { $index < [llength $flops] } { incr index } {
+    lassign [lindex $flops $index] x y name inst
+    if { [string match *reset_sync* $name] } {
+      continue
+    }
+    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest $index
+    }
+  }
+  dict set last_flops $chain [lindex $flops $nearest 3]
+  set flops [lreplace $flops $nearest $nearest]
+}
+
 set total [llength $flops]
 if { $total < $chain_count } {
   utl::error FLW 934 "scan: $total scan flops for $chain_count chains"
@@ -96,7 +127,17 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set net [driven_net $block [$flop findITerm QN]]
   }
   $tile_input connect $net
-  lappend lengths [llength $ordered]
+
+  # The tile's second chain into the last flop, and that flop to the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tile_output_net [$port getNet]
+  set last [dict get $last_flops $chain]
+  set scan_input [$last findITerm SI]
+  $scan_input disconnect
+  $scan_input connect $tile_output_net
+  $port disconnect
+  $port connect [driven_net $block [$last findITerm QN]]
+  lappend lengths [expr { [llength $ordered] + 1 }]
 }
 
-utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each ahead of its tile's chains"
+utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each with its tile's chains ahead of its last flop"
