@@ -107,9 +107,10 @@ proc trunk_arrivals { tile_pins } {
   set register_ps [expr { $sum / $count * 1e12 }]
   set sum 0.0
   foreach pin $tile_pins {
-    set sum [expr { $sum + [get_property [sta::db_pin_to_sta $pin] arrival_max_rise] }]
+    set vertex [lindex [[get_pins [[$pin getInst] getName]/clk] vertices] 0]
+    set sum [expr { $sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk slow] }]
   }
-  return [list $register_ps [expr { $sum / [llength $tile_pins] }]]
+  return [list $register_ps [expr { $sum / [llength $tile_pins] * 1e12 }]]
 }
 
 lassign [trunk_arrivals $tile_pins] register_ps pin_ps
