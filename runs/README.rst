@@ -97,3 +97,36 @@ once a run gets there. Each run has a record beside this file.
      - 59,129
      - 8,872 in 12,688 of core
      - rbt_tile_route.rst
+   * - band-local scheduler (loop6d)
+     - rbt_top
+     - detailed placement
+     - -203.5
+     - -7,407
+     - not run
+     - not run
+     - not run
+     - 120,303 in synthesis
+     - not recorded
+     - rbt_top_loop6.rst
+   * - routed and ECO, commit 339921d
+     - rbt_tile
+     - GDS, whole sign-off run (FAIL on hold)
+     - +2.7
+     - 0
+     - -3.9 at FF
+     - 0
+     - 0 (13,175 stock markers)
+     - 59,068 placed
+     - 8,794 in 12,688 of core
+     - rbt_tile_final.rst
+   * - last scan flop at the port, tree and global route, commit 339921d
+     - rbt_top
+     - global route, stopped (no convergence)
+     - -221.2 after the tree
+     - -14,377
+     - -117.5
+     - 746 cells after 25 iterations
+     - not run
+     - 163,559 instances
+     - 147,936 with macros, 71% of core
+     - rbt_top_route.rst

@@ -9,38 +9,39 @@ feeder, four traversal lanes with their stacks, the treelet manager and the
 eight-bank node buffer with its crossbar, in 18 SRAMs. The target is 1.0 GHz
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![rbt_top after detailed placement, cell density over the spine](runs/rbt_top_place.png)
+![rbt_tile after detailed routing, 84.996 x 153.36 um](runs/rbt_tile_route.png)
 
-**Status: not signed off.** The specification, the reference model, the full
-RTL, both benches and the constraints are in, the treelet protocol is
-model-checked, and both levels are placed at full size on their designed
-floorplans. The tile meets timing at global route with no overflow, but its
-detailed routing has not finished. The top misses timing by 784 ps after
-placement and is about twice its cell limit. No level has been through a
-whole sign-off run. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The tile is routed to GDS at full size and has
+been through one whole sign-off run, which failed only on hold at FF
+(-3.9 ps on 2 endpoints, opened by its setup ECO). The top has been through
+its clock tree, but its global route did not converge, so it has no GDS and
+no sign-off run. Every open item stands in `signoff/pending`.
+
+**RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
+commit. A later RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` |
-| Node tests per 1000 cycles, random scene | recorded | 2390 | top bench `random` |
-| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream` |
-| Tile latency, first beat to result | <= 16 cycles | 16 | tile bench, every result |
-| Result to the ray's next first beat | <= 6 cycles | 6 | smoke runs of the top RTL (doc/microarchitecture.rst) |
-| Tile setup / hold slack, 1.0 GHz | >= 0 | +0.8 ps at SS / +5.1 ps at FF, at global route | runs/rbt_tile_route.rst |
-| Top setup slack at SS, 1.0 GHz | >= 0 | -783.7 ps after placement | runs/rbt_top_place.rst |
-| Tile insertion delay | <= 350 ps | 233 to 305 ps at SS, at global route | runs/rbt_tile_route.rst |
-| Insertion delay to any flop, block | <= 595 ps | not measured (no top tree) | |
-| Skew, tile / block | 80 / 100 ps | 72 ps at SS in the tile / not measured | runs/rbt_tile_route.rst |
-| SLVT share, each level | <= 35% | 12.6% tile; top not measured | runs/rbt_tile_route.rst |
-| Synthesized cells, tile | <= 78,000 | 54,506 logic cells (57,857 in all) | runs/rbt_tile_signoff.rst |
-| Synthesized cells, top | <= 54,000 | 112,244 | runs/rbt_top_place.rst |
-| Static IR drop, tile / top | 0.5% / 1.5% | not measured | |
+| Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` (runs/rbt_top_loop6.rst) |
+| Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
+| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
+| Tile setup / hold slack, 1.0 GHz | >= 0 | +2.7 ps at SS / -3.9 ps at FF, signed off flat on the routed tile | runs/rbt_tile_final.rst |
+| Top setup / hold slack, 1.0 GHz | >= 0 | -221.2 / -117.5 ps after the clock tree, in the flow | runs/rbt_top_route.rst |
+| Tile insertion delay | <= 350 ps | 252 to 326 ps at SS (global-route views) | runs/rbt_top_route.rst |
+| Insertion delay to any flop, block | <= 595 ps | registers' mean 620.1 ps at SS after the tree | runs/rbt_top_route.rst |
+| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / not measured | |
+| SLVT share, each level | <= 35% | 13.0% tile; top not measured | runs/rbt_tile_final.rst |
+| Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
+| Synthesized cells, top | <= 54,000 | 120,303 | runs/rbt_top_loop6.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / not measured | runs/rbt_tile_final.rst |
+| Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
 
-Coverage is 100% of lines and branches in the tile and passes at the top;
-mutants are caught at 29 of 30 and 20 of 20 in the tile, and pass at the top
-(runs/rbt_tile_signoff.rst and CI).
+Coverage is 100% of lines and branches in the tile and passes at the top
+(both in CI). The tile's mutants pass with one survivor; the top's pass in CI
+with six survivors (runs/rbt_top_loop6.rst).
 
 ## Using the repository
 
@@ -65,8 +66,12 @@ Other targets:
 | `make model` | the Murphi model checks of the treelet protocol (outside CI) |
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
-| `make tile-place`, `make tile-route`, `make tile-final`, `make tile-views` | the tile's flow |
-| `make top-place` | the top's flow through placement |
+| `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
+| `make tile-eco` | the scripted timing ECO on the routed tile; its `eco` results are the hand-off |
+| `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session |
+| `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` whole on each, the own checks, and a summary (outside CI; passes only on SIGNOFF PASS) |
+| `make check-flat-timing`, `make check-clock-tree`, `make check-slvt`, `make check-floorplan-final` | own checks on the final databases (runs/own_checks.rst) |
 
 Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
 Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
