@@ -105,8 +105,10 @@ Second review
        the stack. The second overflows a full stack and needs two stack
        accesses for one result.
      - serious
-     - The waiting node and its offset stay in ray state, and a new ray
-       waiting for its root keeps its record and root address there.
+     - Below depth 8 the waiting node stays in the stack entry that its
+       descend writes anyway, and at depth 8 its address is parked in ray
+       state while the offset stays in the tile. A new ray waiting for its
+       root keeps its record and root address in ray state.
      - ``overflow``, ``thrash``
    * - After a reset, an old tmax update or acknowledge acts on a new ray in
        the same slot. A miss accepted in the two cycles before the internal
@@ -125,6 +127,30 @@ Second review
    * - Fills that use only idle bank cycles can wait without limit under
        full-rate reads of one bank.
      - serious
-     - A fill beat that has waited four cycles takes its bank, and the
-       scheduler withholds new reads of that bank until it is written.
+     - A fill beat that has waited four cycles takes its bank, and its bank
+       pair starts no new read until it is written.
      - ``fill_starve``, Murphi pipeline model
+
+Band-local scheduling rework
+----------------------------
+
+The top was reworked so that the node loop stays inside the row bands, with
+a scheduler band and a tag copy in each lane and the nodes in bank pairs. The
+rework's own bench runs found the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A tile whose starts all go to rays that its lane hands back as start
+       candidates never starts the rays still waiting for their first issue.
+       In the workload the last new rays never started, so the measuring
+       window never opened.
+     - serious
+     - A first issue, or a table ray passed over seven times in a row, goes
+       ahead of the lane's candidate.
+     - ``workload`` (4000 node tests per 1000 cycles)

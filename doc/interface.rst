@@ -431,8 +431,12 @@ tmax port
    * - [39]
      - 1 for a done acknowledge
 
-``tmax_ready`` can fall while an update waits for its ray's first node test,
-because the tile holds no context for the ray before then. An update sets the
+An update for a ray whose first node has not yet been granted its start
+waits at the head of the port, and so do the words behind it, until that start
+is granted, because the tile holds no context for the ray before then.
+``tmax_ready`` falls once the port's two registers are full. An acknowledge,
+or an update for a slot that is not in flight, is taken as soon as it reaches
+the head of the port. An update sets the
 ray's tmax to the smaller of the held value and the new one
 (a negative value is taken as +0). It is seen by every node test whose first
 beat reaches the tile after the update is written, and a node already in the
@@ -457,11 +461,24 @@ and [31:27] are zero. At most four requests are outstanding. The L1 returns
 each treelet as 64 fill beats, in request order, with beat 2i + b holding beat
 b of node i. Beats carry no tag, so the order rule is binding.
 
-A treelet becomes visible to the rays when its last beat is written. A fill
-beat is written into its bank in a cycle in which no node read uses the bank.
-A beat that has waited four cycles takes the bank first, and the scheduler
-starts no read on that bank until the beat is written. A slot that is being
-filled has no readers, so a fill write and a read never meet on one slot.
+The node buffer has four bank pairs. Beat 0 of node i is held in the even
+bank and beat 1 in the odd bank of pair i[2:1], and a node read uses the even
+bank in its first cycle and the odd bank in its second. Behind the port's two
+registers the fill beats wait in two entries, one for beat 0 and one for beat
+1 of a node. An entry takes the next beat of its kind once its last one is
+written, so with idle banks the port takes one beat a cycle. The first beat of
+a treelet is taken only after every beat of the treelet before it is written.
+``fill_ready`` falls once the port's two registers hold beats that wait for an
+entry.
+
+A beat is written into its bank in a cycle in which that bank reads no node.
+From the fifth cycle that a beat waits in its entry, its bank pair starts no
+node read until the beat is written. Beat 0 is therefore written at the
+latest in its fifth cycle in the entry, and beat 1 in its sixth, because the
+odd bank still reads the second beat of a node started before the hold. A
+treelet becomes visible to the rays when all 64 of its beats are written. A
+slot that is being filled has no readers, so a fill write and a read never
+meet on one slot.
 
 Reset
 -----

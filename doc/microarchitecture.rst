@@ -366,9 +366,11 @@ wake-up one cycle earlier (a parked ray is never woken).
 Results
 -------
 
-Measured with the top bench (Verilator, stand-in tile that checks every node
-beat, offset, context and issue time, and the landed tile and feeder for
-end-to-end runs):
+The rates are from the bench step of ``signoff run signoff/rbt_top.toml
+--only lock,design,bench`` on this RTL, where every run drives the whole top
+with its eight tiles. The loop figures are the result-to-beat-0 times counted
+over the workload scene for the run record of the band-local scheduling
+rework, and the cell count is from ``make top-place`` (variant loop6d).
 
 .. list-table::
    :header-rows: 1
@@ -376,10 +378,15 @@ end-to-end runs):
    * - Figure
      - Value
    * - Result to next beat 0, descend and pop, no contention
-     - 6 cycles (8 at ``BOXES_PER_CYCLE`` = 1)
+     - 6 cycles (26,853 nodes), 8 to 14 cycles for 22 nodes under contention
    * - Workload scene, each tile's nodes at index[2:0] = t, treelets resident
-     - 4000 node tests per 1000 cycles, no idle start opportunity
+     - 4000 node tests per 1000 cycles (26,682 in 6,669 cycles), no idle start
+       opportunity
    * - Random scene
-     - 2642 node tests per 1000 cycles
+     - 2642 node tests per 1000 cycles (5,015 in 1,898 cycles)
    * - Synthesized cells (project flow, tiles as black boxes)
      - 120,303, of which 25,013 flops
+
+At ``BOXES_PER_CYCLE`` = 1 the start cycles give 8 cycles from a result to the
+next beat 0. That setting was linted but not simulated, because no bench run
+uses it.

@@ -46,21 +46,54 @@ A ray packet is taken by the feeder, which computes the three direction
 reciprocals in one pipelined unit (``rbt_recip``, one axis a cycle) and writes
 the ray record to ray state. The ray's root is then looked up in the treelet
 tag table. Once the treelet is resident the scheduler issues the ray's first
-node: the node buffer bank is read, the crossbar selects the word into the
-tile's launch register, and the tile receives the node in two beats together
-with the ray's record. Each later node of the ray comes from its traversal
-lane, from the nearest internal hit of the last result or from a pop of the
-ray's stack.
+node: the node's bank pair reads beat 0 and then beat 1, the crossbar selects
+each word into the tile's launch register, and the tile receives the node in
+two beats together with the ray's record. Each later node of the ray comes
+from its traversal lane, from the nearest internal hit of the last result or
+from a pop of the ray's stack.
 
 The tile rebases the ray's offset to the node's corner, aligns it into the
 node's frame as fixed point, and runs the slab test on two children a cycle.
 Its result goes to traversal lane k (tiles 2k and 2k+1), which queues leaf
-requests, pushes or pops the ray's stack and resolves the next node's treelet.
-A ray whose next treelet is absent parks while the treelet manager requests
-the treelet over the miss port, and it is woken when the last fill beat is
-written. The top's units, the node loop cycle by cycle, the ray phases and the
-arbitration rules are in the microarchitecture note (*Krazel-RBT top
-microarchitecture*).
+requests, pushes or pops the ray's stack and resolves the next node's treelet
+in its own copy of the tag table. A ray whose next treelet is absent asks the
+treelet manager for it, which allocates a slot and requests the treelet over
+the miss port. The ray then parks on the slot, and it is woken when every beat
+of the fill is written. The top's units, the node loop cycle by cycle, the ray
+phases and the arbitration rules are in the microarchitecture note
+(*Krazel-RBT top microarchitecture*).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Use
+     - Macros
+     - Organization
+   * - Node buffer
+     - 8 x fakeram_256x128
+     - Four bank pairs. Node i of the treelet in slot s is held in pair
+       i[2:1] at row {s, i[4:3], i[0]}, beat 0 in the even bank and beat 1 in
+       the odd bank. A start reads the even bank, and the odd bank reads
+       beat 1 in the next cycle. Fill beats take cycles in which a bank reads
+       nothing.
+   * - Ray state
+     - 2 x fakeram7_64x256
+     - slot[6] selects the macro and slot[5:0] the row. The word holds the ray
+       record until the first issue, and then the next node of a ray that
+       waits on a miss at depth 8.
+   * - Stacks
+     - 4 x fakeram_256x128 and 4 x fakeram_256x64
+     - Bank k serves lane k. A 192-bit entry at row {ray in the lane, depth},
+       eight entries a ray.
+
+Each macro sits behind a wrapper (``rbt_sram_256x128``, ``rbt_sram_64x256``,
+``rbt_sram_256x64``). Starts read only even banks and second beats only odd
+banks, so a start never meets the second beat of the node started in the cycle
+before.
 
 Tile pipeline
 -------------
@@ -82,13 +115,15 @@ Rate
 
 At ``BOXES_PER_CYCLE`` = 2 each tile starts a node every second cycle, so the
 block peaks at four node tests a cycle. The node buffer gives eight words a
-cycle and the tiles take eight, so the peak is reached only without bank
-collisions and fill writes. The workload scene keeps each tile's rays in the
-tile's own bank with every treelet resident, and must measure at least 4000
-node tests per 1000 cycles over a window of at least 2,000 cycles after
-warm-up. A second scene with random rays records the realistic rate. The
-tile's own bench streams nodes back to back and must reach 500 per 1000
-cycles.
+cycle and the tiles take eight, so the peak is reached only when the four
+starts of a cycle want different bank pairs (or the same node) and no fill
+write takes a bank. The workload scene puts each tile's nodes at a node index
+whose bits [2:0] equal the tile number, so each lane's two tiles share the
+lane's bank pair on alternate cycles. With every treelet resident it must
+measure at least 4000 node tests per 1000 cycles over a window of at least
+2,000 cycles after warm-up. A second scene with random rays records the
+realistic rate. The tile's own bench streams nodes back to back and must reach
+500 per 1000 cycles.
 
 Latency
 ~~~~~~~
@@ -191,14 +226,16 @@ With the 89.3 x 160.9 um tile of the first synthesis the core is
 288.7 x 774.4 um and the die 290.9 x 776.5 um. The macros take 137,757 of
 the 223,587 um2 of core.
 
-The spine is built in four row bands. Band k holds traversal lane k, stack
-bank k (one 256 x 128 and one 256 x 64 macro), node banks 2k and 2k+1, and the
-launch and result registers of tiles 2k and 2k+1. Macros are mirrored in pairs
+The spine is built in four row bands. Band k holds traversal lane k with its
+scheduler band and its copy of the treelet tags, stack bank k (one 256 x 128
+and one 256 x 64 macro), node bank pair k (banks 2k and 2k+1), and the launch
+and result registers of tiles 2k and 2k+1. Macros are mirrored in pairs
 so that their pin edges (left edge, M4) face a logic channel, with room for
 about five buffers in front of each pin edge for hold repair. Bank outputs run
 north and south on M5 and M7 over the macros, which block M1 to M4 only. The
-feeder, ray state and the north port registers sit at the north end of the
-spine, and the fill, miss and tag logic at the south end.
+feeder, ray state, the slot table and the north port registers sit at the
+north end of the spine, and the treelet manager with its tag table, miss and
+fill logic at the south end.
 
 Top signals route up to M7, and M8 and M9 carry power only. The power grid is
 fed at points on the M9 straps at a 40 um bump pitch.

@@ -33,17 +33,20 @@ ray-state word (the microarchitecture note gives the details).
 Miss requests leave in queue order, and at most four misses are outstanding.
 A miss counts against the four from its allocation until the last beat of its
 fill is written. The L1 returns fills whole and in request order. Beats carry
-no tag, so each beat is written into the slot of the oldest outstanding miss,
-in arrival order. When the last beat is written the tag becomes valid and
-every ray parked on the slot becomes ready. Its reference is already held, so
-the wake-up reads nothing from the tag table.
+no tag, so each beat belongs to the slot of the oldest outstanding miss, in
+arrival order. When every beat of the fill is written the tag becomes valid
+and every ray parked on the slot becomes ready. Its reference is already
+held, so the wake-up reads nothing from the tag table.
 
-A fill beat is written into its bank in a cycle in which no node read uses
-that bank. A node read holds its bank for two cycles. A beat that has waited
-four cycles takes priority, and the scheduler starts no new read on that bank
-until the beat is written. A beat is therefore written at most five cycles
-after it reaches the fill write register (four cycles of waiting and one for
-the second beat of a read already under way).
+A node is split over a bank pair, beat 0 in the even bank and beat 1 in the
+odd bank, and a node read uses the even bank in its first cycle and the odd
+bank in its second. Fill beats wait in two entries, one for even beats and one
+for odd beats, and a beat is written in a cycle in which its bank reads
+nothing. A beat that has waited four cycles takes priority, and its pair
+starts no new read until the beat is written. An even beat is therefore
+written at the latest in its fifth cycle in the entry, and an odd beat in its
+sixth, because the second beat of a read already under way still holds the
+odd bank.
 
 A ray ends with a done message after its last leaf request. The primitive
 tester acknowledges it after the ray's last tmax update, and only then is the
@@ -106,9 +109,10 @@ counterexample that shows why it is needed.
        the next cycle, and D2 sends a retry.
      - P2
    * - D5
-     - The tag becomes valid when the last beat is written into its bank, not
-       when it is taken from the port. Beats of a fill are written in arrival
-       order, so the last write means every beat is in place.
+     - The tag becomes valid when every beat of the fill is written into its
+       bank, not when the last beat is taken from the port. The two fill
+       entries can write an even and an odd beat out of arrival order, so the
+       writes are counted.
      - P1
    * - D6
      - A lookup that meets the cycle of the last beat's write must end ready.
@@ -152,43 +156,58 @@ Models
    * - Level
      - Messages between rays, treelet manager, miss port, L1 and primitive
        tester, one atomic step at a time
-     - Scheduler and fill pipeline, one rule per clock edge
+     - Lane tag copies, treelet manager, bank pair and fill entries, one rule
+       per clock edge, with the rules of the microarchitecture note
    * - Sizes
      - 4 rays, 3 slots, 4 treelets, 2 misses outstanding, fills of 2 beats
-     - 3 rays on 2 tiles, 2 slots, 3 treelets, 2 misses, 2 banks, fills of 4
-       beats (node n in bank n, two beats a node)
+     - 2 rays (ray r on tile r), 2 slots, 3 treelets, 2 misses, 1 bank pair,
+       fills of 2 beats (one node, beat 0 in the even bank and beat 1 in the
+       odd bank)
    * - Contents
      - Lookup, allocation, references, miss queue and miss port, L1 with
        owed fills, fill beats, wake-up, retry, done message, acknowledge and
        late tmax update, reset with its two-cycle window
-     - Bank occupancy, parity of tile starts, fill write register with its
-       wait count and priority, tag table, counts, allocation, wake-up and
-       retry, with every same-cycle path written out
+     - Parity of tile starts, beat 0 read at the start and beat 1 in the next
+       cycle, the two fill entries with their wait counts, the hold on the
+       pair and the write report a cycle later, the tag table and a lane copy
+       that follows it through two registers, references and drops through
+       two registers each, one request chosen a cycle and served in the
+       next, allocation of an invalid slot, the hide of a valid slot
+       (``HIDE_CYCLES`` = 4) and its show, fill end, the wake-up
+       ``WAKE_DELAY`` = 3 cycles after it, and retry events through two
+       registers, with every same-cycle path written out
    * - Leaves out
      - Cycle timing, the stack, pops, configuration, node contents and tmax
        values (only the ray that an update reaches is tracked), leaf requests
        before a ray's last node, back-pressure on the ray port
      - Reset, the miss port handshake (the L1 may start a fill any cycle after
-       the allocation), the two-entry skid buffer in front of the fill write
-       register, a read shared by several tiles, keeping a reference across
-       results in one treelet, victim policies other than the lowest free slot
+       the allocation), the fill port's skid buffer, the ray-state look-up
+       (a new ray looks up its root in the lane copy), stacks, pops and deep
+       parks, a second ray on a tile and so a read shared by several tiles,
+       more than one bank pair, keeping a reference across results in one
+       treelet, the order in which waiting requests are chosen (any one may
+       be served), victim policies other than invalid slots first and then
+       the lowest free slot
 
 Rays, slots and treelets are scalarsets in the message model, so any victim
-policy is covered there. The pipeline model ties ray r to tile r mod 2 and
-beat b to bank b/2, so only treelets are symmetric. The tile returns its result
-a fixed time after the node's second beat. With one tile of each parity at
-most one result arrives in a cycle, but several lookups can still meet in one
-cycle, because rays may be dispatched between any two clock edges. That
-stands for lookups from several lanes and the feeder in one cycle. Every
-unused field is undefined (an idle ray's treelet, bank and slot, a free queue
-entry, an empty fill register), which keeps the state count down.
+policy is covered there. The pipeline model ties ray r to tile r and beat b
+to the even or odd bank of its one pair, so only treelets are symmetric. The
+tile returns its result a fixed time after the node's second beat. With one
+tile of each parity at most one result arrives in a cycle, but both rays can
+still look up in one cycle, because rays may be dispatched between any two
+clock edges. That stands for lookups from several lanes and the ray-state
+look-up in one cycle. Every unused field is undefined (an idle ray's treelet,
+pair and slot, a free queue entry, an empty fill entry, an empty copy
+update), which keeps the state count down.
 
 The message model sizes are the smallest that give every resolution outcome
 with two fills outstanding. With 4 rays and 3 slots, three rays can hold every slot while the
 fourth misses, and with 3 slots and 2 misses the queue can be full while a
-victim is free. The pipeline model at 3 slots and 4 treelets did not finish in
-15 minutes, so it keeps 2 slots. There a full miss queue always coincides
-with no free victim.
+victim is free. The first pipeline model, without lane copies, did not finish
+in 15 minutes at 3 slots and 4 treelets, so the pipeline model keeps 2 slots.
+There a full miss queue always coincides with no free victim. With a third
+ray (two rays on one tile) the present pipeline model passed 18 million
+states and was stopped at the five-minute limit, so it keeps one ray a tile.
 
 Checks
 ------
@@ -211,13 +230,18 @@ Checks
        index.
      - messages
    * - Data
-     - A parked ray's slot is pending with its treelet. A ready, reading or
-       issued ray's slot is valid with its treelet. Each read beat checks that
-       both beats of its node are written.
+     - A parked ray's slot is pending with its treelet, or in the pipeline
+       model has a wake-up on its way. In the message model a ready or issued
+       ray's slot is valid with its treelet. In the pipeline model every ray
+       that holds a reference holds a slot of its own treelet, each read beat
+       finds its slot valid with the ray's treelet and the beat written, and
+       a lane copy shows a slot only with the table's tag. No slot is given to
+       a new treelet while a copy shows it.
      - both
    * - Bank use
-     - No two reads and no read and fill write meet on one bank in one cycle.
-       A beat waits at most five cycles.
+     - No two reads meet on one bank in one cycle, and a fill beat is written
+       only into a bank that reads nothing. A beat is passed over by reads at
+       most six times, two more than the four that give it priority.
      - pipeline
    * - tmax updates
      - Each ray carries a ghost generation bit that flips with every new ray
@@ -226,7 +250,7 @@ Checks
    * - Lost retry
      - An unresolved ray without its retry flag must have no free victim (or
        a full queue) and no valid tag for its treelet.
-     - both
+     - messages
    * - Deadlock
      - rumur's deadlock check, which fails on a state whose every move leads
        back to itself or that has no move at all.
@@ -251,7 +275,8 @@ Results
 -------
 
 ``make model`` builds and runs both models (rumur 2025.02.02, C compiled with
-``cc -O2 -mcx16 -pthread``, 4 threads, 5-minute limit each).
+``cc -O2 -mcx16 -pthread``, 4 threads, 5-minute limit each). The figures are
+from its run on the present models.
 
 .. list-table::
    :header-rows: 1
@@ -265,24 +290,29 @@ Results
      - pass
      - 1,540,496
      - 10,728,366
-     - 140 s
+     - 121 s
    * - ``treelet_pipeline``
      - pass
-     - 728,488
-     - 2,897,688
-     - 56 s
+     - 776,428
+     - 1,884,306
+     - 58 s
 
 Most of each run is the liveness proof, which rumur does after the search
-(about 37 s and 11 s of search). Run times vary by about 10% from run to run
+(about 37 s and 8 s of search). Run times vary by about 10% from run to run
 on a shared machine.
 
 Counterexamples
 ---------------
 
-Each case below is the model run with one rule removed or replaced by its
-first, simpler form. The trace is the shortest one (one thread). The bench
-scenario reproduces it at the ports of ``rbt_top``. Node index bits [2:0]
-select the bank, and beats 62 and 63 of a fill are node 31 in bank 7.
+Each case below is a model run with one rule removed or replaced by its
+first, simpler form. The trace is the shortest one (one thread). M1 to M6
+come from the message model. P1 to P8 come from the first pipeline model,
+which resolved every lookup in the tag table itself and held node n in bank
+n. They were not run again on the present pipeline model, which keeps their
+rules in the form that the microarchitecture note gives. P9 and P10 come from
+the present pipeline model. A named bench scenario reproduces its case at the
+ports of ``rbt_top``. In the bench, node index bits [2:1] select the bank
+pair, and beats 62 and 63 of a fill are node 31 in banks 6 and 7.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +378,14 @@ select the bank, and beats 62 and 63 of a fill are node 31 in bank 7.
      - Reference held while ready (D1)
      - ray holds a slot of another treelet
      - ``thrash``
+   * - P9
+     - Hide of a valid slot for ``HIDE_CYCLES`` = 4, cut to 2
+     - slot replaced while referenced
+     - none aimed at it
+   * - P10
+     - Wake-up three cycles after the fill end, cut to two
+     - parked ray waits on a pending slot or a wake-up on its way
+     - none aimed at it
 
 **M1, owed fill across reset.** Ray A misses treelet T, the miss is sent,
 ``rst_n`` falls before any beat, the internal reset clears the miss queue,
@@ -401,8 +439,8 @@ requested. When ``leaf_ready`` rises, A's next node must be tested against T.
 The last beat is taken from the port in cycle 8, the tag becomes valid and
 the ray wakes, and in cycle 9 its read takes bank 1 ahead of the waiting
 write. In the bench, the root is node 31 of an absent treelet, in a slot that
-held another treelet before, and rays of a tile of the other parity read
-bank 7 at full rate while the 64 beats arrive back to back. The ray's first
+held another treelet before, and rays of tiles 6 and 7 read pair 3 (banks 6
+and 7) at full rate while the 64 beats arrive back to back. The ray's first
 message must come from the new node 31.
 
 **P2, victim hit in the same cycle.** Ray 1 is the last user of slot 0
@@ -439,9 +477,25 @@ follows, and the last ray must finish.
 
 **P7, fill starved.** Rays 0 and 2 run on tile 0 and read bank 0 back to
 back. A beat of slot 1 for bank 0 waits until its count passes five. In the
-bench, this is the ``fill_starve`` run, with every bank read at full rate by
-rays of one tile parity while four roots are filled. Every fill must finish,
-and each parked ray must wake.
+bench, this is the ``fill_starve`` run, with every bank pair read at full rate
+by the two tiles of its lane while four roots are filled. Every fill must
+finish, and each parked ray must wake.
+
+**P9, hide too short.** A valid slot without references is hidden for a
+request. With a hide of two cycles the slot is given to the new treelet while
+a reference that a lookup took in the lane copy, before the hide reached the
+copy, is still on its way to the counts. The model stops at the assertion
+that a slot is replaced while referenced. With a hide of three cycles the
+model passes (777,868 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
+margin. ``thrash`` and ``races`` replace valid slots while other rays look
+up, but no bench run is aimed at the cycles of the hide.
+
+**P10, early wake-up.** With the wake-up two cycles after the fill end, a ray
+that looks up in the last cycle in which the lane copy still shows the slot
+as pending parks after the wake-up has passed, and waits on a valid slot for
+good. ``races`` sweeps second lookups from 8 cycles before to 3 cycles after a
+treelet's last beat, and ``backpressure`` wakes several rays together, but no
+bench run is aimed at this cycle.
 
 Running the models
 ------------------
@@ -451,8 +505,8 @@ fails, does not build, or is stopped at its five-minute limit (reported as
 undecided). It fails at once, before building, if rumur is not installed (the
 Debian package ``rumur``). Logs and traces are kept in ``build/model``.
 
-The target was seen to fail on a planted fault. A copy of the pipeline model
-in ``build/model/planted``, with the fill priority removed, was run with
+The target was seen to fail on a planted fault. A copy of the first pipeline
+model in ``build/model/planted``, with the fill priority removed, was run with
 ``make model MODEL_SOURCES=build/model/planted MODEL_BUILD=build/model/planted``
 and gave::
 
@@ -466,6 +520,13 @@ tester never acknowledges, and on one whose L1 stops while two fills are
 owed. The pipeline liveness check failed on a model that sets no retry when a
 count reaches zero and has the lost-retry invariant turned off.
 
+Cases P9 and P10 were run on copies of the present pipeline model with
+``HIDE_CYCLES`` = 2 and with ``WAKE_DELAY`` = 2, built with the same rumur and
+cc options and run on one thread. They stopped with::
+
+   Assertion failed: .../treelet_pipeline.m:223.3-94: slot replaced while referenced
+   invariant "parked ray waits on a pending slot or a wake-up on its way" failed
+
 Not checked
 -----------
 
@@ -477,6 +538,9 @@ Not checked
 - Liveness under fairness. A ray that loses every allocation to other rays
   forever is not found, because only reachability of a good state is
   checked.
-- A lost retry in the pipeline model does not lead to a permanent hang at
-  these sizes, because a later release always comes. The lost-retry invariant
-  is what fails (P6).
+- Cases P1 to P8 on the present pipeline model.
+- A lost retry in the present pipeline model, other than one that stops a ray
+  for good. That model has no lost-retry invariant, so a retry that comes
+  late but comes is not found. The first pipeline model had one, and it is
+  what failed in P6.
+- A bench run aimed at the exact cycles of P9 and P10.

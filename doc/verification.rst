@@ -145,9 +145,10 @@ word, miss request and fill.
    * - ``workload``
      - One short ray into each of 31 treelets loads the node buffer. Then
        all 128 slots get one ray each, pooled by tile. Each ray goes twice
-       round a 120-node loop in its tile's own node bank, one hit internal
-       child a node and a leaf request every 16 nodes, with ``leaf_ready``
-       high. Prints ``node_tests_per_kcycle``.
+       round a 120-node loop at node indices whose bits [2:0] equal the tile
+       number, so the two tiles of a lane share the lane's bank pair. It has
+       one hit internal child a node and a leaf request every 16 nodes, with
+       ``leaf_ready`` high. Prints ``node_tests_per_kcycle``.
      - Budgets (rate); review case 8
    * - ``random``
      - Pooled dispatch of 384 random rays, some with a negative or nonzero
@@ -209,9 +210,10 @@ word, miss request and fill.
        that ready is high.
      - Reset; review case 3; protocol M1, M2, M3
    * - ``fill_starve``
-     - Chains at full rate in every bank, with four rays whose roots sit in
-       node 31 (bank 7) of absent treelets, read by even tiles while tile 7
-       reads bank 7, after 28 other treelets have filled the node buffer.
+     - Chains at full rate in every bank pair, with four rays whose roots
+       sit in node 31 (pair 3, banks 6 and 7) of absent treelets, started on
+       the even tiles while tiles 6 and 7 read pair 3, after 28 other
+       treelets have filled the node buffer.
      - Miss and fill ports; protocol P1, P7
    * - ``races``
      - All 32 slots held by rays whose leaf requests wait, and a 33rd
@@ -308,10 +310,27 @@ and every tile has at least eleven of them issuing (shown by a first leaf
 request), which is what a 22-cycle node loop needs to fill a tile. It closes
 at the first done message of a measured ray, so every slot is in flight and
 every treelet resident throughout. The bench fails if the window is shorter
-than 2,000 cycles. The estimate was checked once against a count of beat-0
-cycles at the tile ports, in a copy of the bench that reads them: both gave
-17,148 node tests in 4,287 cycles. The random run measures between its 32nd
-and 320th done messages.
+than 2,000 cycles. The estimate was checked once, on the RTL before the
+band-local scheduling rework, against a count of beat-0 cycles at the tile
+ports in a copy of the bench that reads them: both gave 17,148 node tests in
+4,287 cycles. The random run measures between its 32nd and 320th done
+messages.
+
+On the present RTL, the bench step of ``signoff run signoff/rbt_top.toml
+--only lock,design,bench`` gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Window
+   * - ``node_tests_per_kcycle``
+     - 4000 (26,682 node tests in 6,669 cycles)
+     - 2,917 to 9,586 ns
+   * - ``random_node_tests_per_kcycle``
+     - 2642 (5,015 node tests in 1,898 cycles)
+     - cycles 923 to 2,821
 
 Where the interface note leaves a bound open
 --------------------------------------------
