@@ -81,7 +81,7 @@ $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_fi
 	for suffix in odb sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_ECO_RESULTS)/6_0_routed.$$suffix; done
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/clock_period.txt $(TILE_ECO_RESULTS)/
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=3
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5
 	$(TILE_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TILE_ECO_ORFS) do-gds
 

@@ -75,13 +75,26 @@ four faster twins sits on the launch side of that path. The flow's own
 session had read hold at -3.2 ps before the swap while sign-off read it as
 met, so the flow's hold figure at FF is about 3 ps pessimistic here.
 
-What followed
--------------
+A hold ECO that was tried and dropped
+-------------------------------------
 
-The ECO script now also repairs hold after the swap, with a 3 ps margin, on
-the locked placement (only new buffers move), and routes the nets of the new
-buffers again. Its first try inserted 19 hold buffers. Until a whole run on
-that database passes, the hold miss stands in ``signoff/pending``.
+A second version of the ECO script repaired hold after the swap, with a
+3 ps margin, on a locked placement (only new buffers moved), read the SPEF
+once per corner and routed the nets of the new buffers again::
+
+    [INFO RSZ-0032] Inserted 19 hold buffers.
+    [INFO FLW-0991] eco: 46 nets of swapped and added cells routed again
+    [INFO DRT-0199]   Number of violations = 846.
+    [INFO DRT-0199]   Number of violations = 656.
+    [INFO DRT-0199]   Number of violations = 655.
+
+Detailed routing was not converging after three iterations (25 minutes) and
+the run was stopped. The buffers were legalized between locked cells and
+refilled rows, and their pins are the likely cause, but the violations were
+not read. The committed script is the swap-only version, whose database is
+the one signed off above, and the hold miss stands in ``signoff/pending``.
+A next try should leave the fillers out around the new buffers until they
+are routed, or mend the two endpoints by a resized launch cell instead.
 
 The tile's internal insertion from its clock pin is 252 to 326 ps at SS in
 the views written from the global-route database, inside the 350 ps limit.

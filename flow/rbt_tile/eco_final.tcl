@@ -1,8 +1,7 @@
-# TIMING ECO ON THE ROUTED TILE
-# The last setup misses are mended by swapping cells for their SLVT twins,
-# and hold misses that a faster twin opens by delay buffers. A twin has the
-# same outline, but its M1 pins differ slightly, so the nets of every swapped
-# or added cell are routed again.
+# SETUP ECO ON THE ROUTED TILE
+# The last setup misses are mended by swapping cells for their SLVT twins.
+# A twin has the same outline, but its M1 pins differ slightly, so the nets
+# of every swapped cell are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)
 
@@ -10,10 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-# Each corner reads the SPEF on its own, or hold at FF reads a few ps off.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
-}
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -30,34 +26,11 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(RBT_ECO_SETUP_MARGIN
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
   -skip_last_gasp -match_cell_footprint -verbose
 
-# HOLD
-# Only new buffers may move: every other cell is locked while they are
-# legalized among the filler-free rows.
-report_worst_slack -min
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-repair_timing -hold -hold_margin $::env(RBT_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# NETS OF THE CHANGED CELLS
+# NETS OF THE SWAPPED CELLS
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [string match *FILLER* $name] || [string match *TAP* $name] } {
-    continue
-  }
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+  if { ![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -74,7 +47,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 991 "eco: [llength $nets] nets of swapped and added cells routed again"
+utl::info FLW 991 "eco: [llength $nets] nets of swapped cells routed again"
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
