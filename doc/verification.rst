@@ -355,6 +355,115 @@ Not checked
   cases. They cover a range of offsets, and the outcome is checked whatever
   the timing.
 
+Mutants
+-------
+
+The mutants check of ``signoff run signoff/rbt_top.toml --only mutants``
+draws the same mutants before and after the changes below, because the RTL
+did not change. Before them it caught 27 of 30 mutants over all modules and
+15 of 20 in control logic, with six survivors in the top's own files. After
+them it catches 28 of 30 and 17 of 20. The two other survivors sit in the
+tile's datapath (``rtl/rbt_tile_align.sv`` line 25 and ``rtl/rbt_tile.sv``
+line 504) and were not analysed here. The table gives each of the six, the
+run that now catches it, or the reason it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Effect at the ports
+     - Outcome
+   * - ``rbt_sched.sv`` line 129: band 0's first-issue report is matched
+       against slot 66 with band 1's slot register
+     - none (see below)
+     - stands, equivalent
+   * - ``rbt_treelet.sv`` line 277: slot 22 never counts as an empty slot
+     - a resident treelet without references is replaced while slot 22 is
+       still empty, and is requested again
+     - caught by ``races``: "treelet 32 requested again after only 32
+       distinct treelets since reset"
+   * - ``rbt_trav_lane.sv`` line 549: the depth-8 flag of lane 1 ray 4
+       (slot 18) stuck at 1
+     - later starts only (see below)
+     - stands
+   * - ``rbt_sched_band.sv`` line 390: one term of band 3's deep flag for a
+       stage-A start inverted
+     - a depth-8 start of slot 118 or 119 is not counted, a second depth-8
+       ray of the lane parks over its park, and that ray never finishes
+     - caught by ``overflow``: cycle limit with slots 126 and 127 in flight
+   * - ``rbt_trav_lane.sv`` line 464: lane 1's done update stuck at 0
+     - none (see below)
+     - stands, equivalent
+   * - ``rbt_trav_lane.sv`` line 298: lane 0's tag copy writes bit 23 of slot
+       13 at every allocation
+     - lane 0 misses a resident treelet in slot 13, and the manager answers
+       each request with a retry
+     - caught by ``races``: no transfer for 4,000 cycles with one slot in
+       flight
+
+Each catch was first seen by running the check's mutant netlist under the
+new bench, and then in the full run of the check that gave the figures
+above.
+
+The two catches in ``races`` come from a new first phase and a new bench
+check:
+
+- 32 treelets fill the node buffer after reset, the last of them with a
+  number that differs from every other one in bits [26:5]. Then every slot
+  runs a ray whose root in one of them descends into another, so each lane
+  looks up each of the 32 treelets in its own tag copy.
+- The bench fails when a treelet is requested again before 33 distinct
+  treelets have been requested since the last reset. The node buffer holds 32
+  treelets (interface note, Node address and treelets), and a resident
+  treelet is given up only for a miss that finds no empty slot (top
+  microarchitecture note, Tag copies), so no treelet can be replaced before
+  the 33rd distinct request.
+
+The catch in ``overflow`` comes from a new last phase. After the 48 deep
+rays, every slot runs a ray that pushes eight times without a leaf hit and
+then misses twice at depth 8, so it parks its next node in ray state twice.
+The 32 rays of each lane then queue for the one depth-8 node that the lane
+lets out at a time. The run's cycle limit was raised from 20,000 to 40,000
+cycles, because the run now takes 18,151 cycles, most of them spent on 254
+treelet fills.
+
+Why three mutants stand:
+
+- ``rbt_sched.sv`` line 129. In the original the term is always false,
+  because a band reports only slots of its own lane and slot 66 is in lane 1.
+  The mutant clears slot 66's unstarted flag when band 0 reports a granted
+  first issue while band 1's report register holds slot 66. That register is
+  loaded three cycles after band 1's start request register, which holds
+  ray 16 of band 1 (slot 66) in three cases only. The first is band 1's own
+  first issue, which is chosen only in band 1's turns (cycle[2:1] = 1) and
+  never in band 0's. The second is a stage-A pick, which passes over rays
+  whose first issue is still to come. The third is the lane's candidate,
+  which needs a node result of the ray. With nothing to pick, the register
+  holds ray 0 or 1 (slot 2 or 3). In the last two cases the ray's granted
+  first issue has already cleared the flag, and a new ray in the slot cannot
+  reach either path before its own first result, so the extra clear never
+  changes the flag. A probe in an uncommitted copy of the RTL printed every
+  cycle in which one band reported while another band's register held an
+  unstarted slot. Over the twelve runs as they were before these changes,
+  and apart from the first cycle of each run, before reset had acted, it
+  printed only slots 0 to 7.
+- ``rbt_trav_lane.sv`` line 464. With the done update lost, a finished
+  ray's table entry stays ISSUED instead of going to IDLE. No logic reads
+  either state. Every reader of the table compares the phase with READY,
+  POPWAIT, LOOKUP or PARKED, the update still sets the ray's other fields and
+  retry flag as before, and the slot's next accept overwrites the entry with
+  WRITE. The signal has no other load.
+- ``rbt_trav_lane.sv`` line 549. A ray that is falsely flagged at depth 8
+  only joins the starts that its lane lets out one at a time. Its stage-A
+  starts wait for a depth-8 node of the lane and hold the next one back, and
+  its lane candidates use the lane's own depth and are not affected. No
+  depth-8 node ever leaves earlier than in the original, so the park register
+  is never shared, and the messages are the same with some starts later.
+  Neither the interface note nor the plan bounds such a start. The one rate
+  that the plan sets, in the workload scene, involves no ray at depth 8, and
+  there the mutant reads 4000 like the original.
+
 Building and running
 --------------------
 

@@ -338,6 +338,8 @@ module rbt_top_tb;
   longint leaf_stalls = 0;
   bit filled [0:MAX_TREE-1];
   int requested [0:MAX_TREE-1];
+  bit requested_since_reset [0:MAX_TREE-1];
+  int distinct_since_reset = 0;
   int misses = 0;
   int beats = 0;
   int treelets_filled = 0;
@@ -472,7 +474,11 @@ module rbt_top_tb;
     miss_count = 0;
     fill_beat = 0;
     fill_wait = 0;
-    for (int i = 0; i < MAX_TREE; i++) filled[i] = 1'b0;
+    for (int i = 0; i < MAX_TREE; i++) begin
+      filled[i] = 1'b0;
+      requested_since_reset[i] = 1'b0;
+    end
+    distinct_since_reset = 0;
     config_root = '0;
     config_widening = '0;
     epoch_dones = 0;
@@ -1229,7 +1235,14 @@ module rbt_top_tb;
         fail($sformatf("miss request for treelet %0d with four requests outstanding", miss_data[26:0]));
       end else if (outstanding(index)) begin
         fail($sformatf("second miss request for treelet %0d while its fill is owed", miss_data[26:0]));
+      end else if (requested_since_reset[index] && distinct_since_reset <= 32) begin
+        fail($sformatf("treelet %0d requested again after only %0d distinct treelets since reset, which the node buffer holds",
+                       miss_data[26:0], distinct_since_reset));
       end else begin
+        if (!requested_since_reset[index]) begin
+          requested_since_reset[index] = 1'b1;
+          distinct_since_reset++;
+        end
         miss_tree[(miss_head + miss_count) % MAX_MISS] = index;
         miss_cycle[(miss_head + miss_count) % MAX_MISS] = cycle;
         miss_count++;

@@ -782,6 +782,25 @@ def deep_tree(memory, root, pairs, fresh=None, last="overflow"):
             tube_node(memory, fresh, parent, [(KIND_LEAF, 5, 8), (KIND_LEAF, 9, 11)], 0xF0004000)
 
 
+def parking_tree(memory, home, middle, targets):
+    """Levels 0 to 7 in the home treelet push their far child without a leaf hit, so a ray
+    reaches a full stack with no message. There a split node sends each of four strips in x,
+    without a push, to its own node in the middle treelet, which descends into its own target treelet.
+    Both descends at full depth miss, so each ray parks its next node twice."""
+    root = home << 5
+    for level in range(8):
+        address = root + 2 * level
+        tube_node(memory, address, [0, 0, 0], [(KIND_INTERNAL, 5, 10), (KIND_INTERNAL, 20, 25)], address + 2)
+        tube_node(memory, address + 3, [0, 0, 0], [(KIND_LEAF, 12, 16)], 0xF0010000 | home << 4 | level)
+    strips = [(KIND_INTERNAL, [28 + 2 * strip, 28, 5], [30 + 2 * strip, 36, 10]) for strip in range(4)]
+    memory.put(root + 16, make_node([0, 0, 0], [0, 0, 0], [0, 0, 0], strips, middle << 5))
+    for strip, target in enumerate(targets):
+        tube_node(memory, middle << 5 | strip, [0, 0, 0], [(KIND_INTERNAL, 5, 10)], target << 5 | strip)
+        tube_node(memory, target << 5 | strip, [0, 0, 0], [(KIND_EMPTY, None, None), (KIND_LEAF, 12, 16)],
+                  0xF0011000 | target)
+    return root
+
+
 def build_overflow():
     case = Case("overflow", 606)
     rng = case.random
@@ -795,7 +814,6 @@ def build_overflow():
     # depth 8 reached behind a miss with no push: the ray finishes normally
     deep_tree(memory, 5 << 5, [(5 << 5) + 2 * k for k in range(1, 8)] + [31 << 5 | 9], fresh=(6 << 5) | 1,
               last="descend")
-    case.add_memory(memory, latencies={30: 150, 31: 150})
 
     def status(expected):
         def check(trace):
@@ -803,13 +821,30 @@ def build_overflow():
                 raise ValueError("deep ray ended with status %d" % trace.status)
         return check
 
+    # every slot parks at full depth twice, so the rays of each lane wait on one another for the
+    # one deep node that the lane allows out at a time
+    parking = {}
+    for tile in range(8):
+        for group in range(4):
+            home = 0x100 + 4 * tile + group
+            targets = [0x300 + 4 * (home - 0x100) + strip for strip in range(4)]
+            parking[tile, group] = parking_tree(memory, home, home + 0x100, targets)
+    case.add_memory(memory, latencies={30: 150, 31: 150})
+
     for index in range(48):
         variant = index % 3
         root = (1 << 5, 3 << 5, 5 << 5)[variant]
         origin, direction = short_ray(rng)
         case.add_ray(memory, origin, direction, 0.0, 100.0, root, tile=rng.randrange(8),
                      shape=status(1 if variant < 2 else 0))
+    for tile in range(8):
+        for group in range(4):
+            for strip in range(4):
+                origin = [29.0 + 2 * strip, 32.0, -5.0]
+                case.add_ray(memory, origin, [0.0, 0.0, 1.0], 0.0, 100.0, parking[tile, group], tile=tile,
+                             gap=48, shape=status(0))
     case.head[H_POOLED] = 1
+    case.head[H_LIMIT] = 40000
     return case
 
 
@@ -1003,10 +1038,25 @@ def single(memory, treelet, index=0):
     return address
 
 
+def resident_set(memory):
+    """32 treelets that fill the node buffer. Node 0 is a root with a leaf, node 1 a root whose one
+    internal child is node 30 of the treelet before it, and node 30 has a leaf. The last treelet's
+    number differs from every other one in bits [26:5]."""
+    numbers = [0x20 + index for index in range(31)] + [0x7FFFFDF]
+    for position, treelet in enumerate(numbers):
+        root = treelet << 5
+        tube_node(memory, root, [0, 0, 0], [(KIND_LEAF, 10, 15)], 0xF0009000 + position)
+        tube_node(memory, root + 1, [0, 0, 0], [(KIND_EMPTY, None, None), (KIND_INTERNAL, 20, 30)],
+                  numbers[position - 1] << 5 | 30)
+        tube_node(memory, root + 30, [0, 0, 0], [(KIND_LEAF, 40, 45)], 0xF0009100 + position)
+    return numbers
+
+
 def build_races():
     case = Case("races", 1111)
     rng = case.random
     memory = Memory()
+    resident = resident_set(memory)
     holders = [holder(memory, 100 + index) for index in range(32)]
     unresolved = single(memory, 132)
     kept = holder(memory, 140)
@@ -1032,9 +1082,17 @@ def build_races():
         case.add_ray(memory, origin, direction, 0.0, tmax, root, slot=slot, **options)
         return len(case.entries) - 1
 
+    # 32 treelets fill the node buffer after reset, the one with the far number last. Then every
+    # lane descends into each of them, which must find it resident in the lane's tag copy.
+    for position, treelet in enumerate(resident):
+        ray(treelet << 5, position, trigger=(IDLE, 0, 10) if position == 31 else (0, 0, 0))
+    for slot in range(128):
+        lane_ray = (slot >> 3) << 1 | (slot & 1)
+        ray(resident[(lane_ray + 1) % 32] << 5 | 1, slot, trigger=(IDLE, 0, 10) if slot == 0 else (0, 0, 0))
+
     # every slot of the node buffer held, a 33rd treelet waits for a release (M5)
     for index, root in enumerate(holders):
-        ray(root, index, leaf_hold=2800 if index == 0 else 0)
+        ray(root, index, leaf_hold=2800 if index == 0 else 0, trigger=(IDLE, 0, 10) if index == 0 else (0, 0, 0))
     ray(unresolved, 40)
 
     # a ray keeps its treelet while more than 32 others pass through the buffer (M6, P8)
