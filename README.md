@@ -41,7 +41,7 @@ a failing test, named in its commit.
 
 Coverage is 100% of lines and branches in the tile and passes at the top
 (both in CI). The tile's mutants pass with one survivor; the top's pass in CI
-with six survivors (runs/rbt_top_loop6.rst).
+with three survivors, two of them equivalent (doc/verification.rst).
 
 ## Using the repository
 
