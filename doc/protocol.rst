@@ -276,7 +276,10 @@ Results
 
 ``make model`` builds and runs both models (rumur 2025.02.02, C compiled with
 ``cc -O2 -mcx16 -pthread``, 4 threads, 5-minute limit each). The figures are
-from its run on the present models.
+from its latest run on the present models, which printed::
+
+   treelet_messages: pass, 1540496 states in 136 s
+   treelet_pipeline: pass, 776428 states in 56 s
 
 .. list-table::
    :header-rows: 1
@@ -290,29 +293,30 @@ from its run on the present models.
      - pass
      - 1,540,496
      - 10,728,366
-     - 121 s
+     - 136 s
    * - ``treelet_pipeline``
      - pass
      - 776,428
      - 1,884,306
-     - 58 s
+     - 56 s
 
 Most of each run is the liveness proof, which rumur does after the search
-(about 37 s and 8 s of search). Run times vary by about 10% from run to run
-on a shared machine.
+(37 s and 8 s of search in this run). Run times vary by about 10% from run to
+run on a shared machine. The run before this one gave the same state and rule
+counts in 121 s and 58 s.
 
 Counterexamples
 ---------------
 
 Each case below is a model run with one rule removed or replaced by its
 first, simpler form. The trace is the shortest one (one thread). M1 to M6
-come from the message model. P1 to P8 come from the first pipeline model,
+come from the message model. P1 to P8 were found on the first pipeline model,
 which resolved every lookup in the tag table itself and held node n in bank
-n. They were not run again on the present pipeline model, which keeps their
-rules in the form that the microarchitecture note gives. P9 and P10 come from
-the present pipeline model. A named bench scenario reproduces its case at the
-ports of ``rbt_top``. In the bench, node index bits [2:1] select the bank
-pair, and beats 62 and 63 of a fill are node 31 in banks 6 and 7.
+n, and were then re-created on copies of the present pipeline model (see
+below). P9 and P10 come from the present pipeline model. A named bench
+scenario reproduces its case at the ports of ``rbt_top``. In the bench, node
+index bits [2:1] select the bank pair, and beats 62 and 63 of a fill are node
+31 in banks 6 and 7.
 
 .. list-table::
    :header-rows: 1
@@ -487,15 +491,198 @@ a reference that a lookup took in the lane copy, before the hide reached the
 copy, is still on its way to the counts. The model stops at the assertion
 that a slot is replaced while referenced. With a hide of three cycles the
 model passes (777,868 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
-margin. ``thrash`` and ``races`` replace valid slots while other rays look
-up, but no bench run is aimed at the cycles of the hide.
+margin. The failing lookup hits the slot in the cycle in which its lane copy
+applies the hide. ``thrash`` and ``races`` replace valid slots while other
+rays look up, but no bench run is aimed at that cycle, and the probe below
+found none that reaches it.
 
 **P10, early wake-up.** With the wake-up two cycles after the fill end, a ray
 that looks up in the last cycle in which the lane copy still shows the slot
 as pending parks after the wake-up has passed, and waits on a valid slot for
-good. ``races`` sweeps second lookups from 8 cycles before to 3 cycles after a
-treelet's last beat, and ``backpressure`` wakes several rays together, but no
-bench run is aimed at this cycle.
+good. The failing lookup parks in the cycle in which its lane copy applies
+the fill end. ``races`` sweeps second rays from 8 cycles before to 3 cycles
+after a treelet's last beat, and ``backpressure`` wakes several rays
+together, but no bench run is aimed at this cycle. The probe below found it
+once each in ``config``, ``overflow`` and ``fill_starve``, and never in
+``races``.
+
+Bench reach of P9 and P10
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees only the ports, so we put a probe into an uncommitted copy of
+the RTL. In every lane it printed each lookup that hit the lane's tag copy
+(ready or parked), and each hide and fill end that the copy applied. All
+twelve bench runs passed with the probe (1 ns clock). The table counts the
+lookups that fall on the cycles of the two cases. A hide and a fill end are
+counted once, although every lane copy applies them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 14 36
+
+   * - Run
+     - Hides
+     - Ready hits 0 to 8 cycles before a hide of the slot
+     - Parked hits
+     - Parked hits 0 cycles before the fill end of the slot
+   * - ``thrash``
+     - 18
+     - 0
+     - 96
+     - 0
+   * - ``config``
+     - 0
+     - 0
+     - 25
+     - 1 (lane 0, slot 2, 256 ns)
+   * - ``overflow``
+     - 222
+     - 0
+     - 143
+     - 1 (lane 3, slot 5, 769 ns)
+   * - ``fill_starve``
+     - 4
+     - 0
+     - 314
+     - 1 (lane 3, slot 16, 1,209 ns)
+   * - ``races``
+     - 261
+     - 0
+     - 0
+     - 0
+   * - ``edge``
+     - 90
+     - 0
+     - 67
+     - 0
+
+The other six runs have no hide and no parked hit in the cycle of a fill
+end. So the cycle of P9 is reached by no run, and no lookup in any run hits
+a slot in the eight cycles before its hide reaches the lane copy. The cycle
+of P10 is reached three times, in runs that are not
+aimed at it, and each of those rays was woken (the runs end with every ray
+finished). The P3 sweep in ``races`` never parks a lookup in a lane copy. Its
+second rays are new rays, and a new ray's root is resolved by the ray-state
+look-up in the treelet manager's own table.
+
+Cases on the present pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of P1 to P8 was re-created on a copy of ``formal/treelet_pipeline.m``
+in which the present form of the rule was put back into its faulty form.
+The copies were built with the same rumur and cc options as ``make model``
+and run on one thread. States are counted up to the failure, or over the
+whole search. The copies for P9 and P10 were run again in the same way. With
+``HIDE_CYCLES`` = 2 the copy fails after 241,182 states and with 3 it passes
+with 777,868 states, and with ``WAKE_DELAY`` = 2 it fails after 12,083
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 35 15
+
+   * - Case
+     - Faulty form in the copy
+     - Result
+     - States
+   * - P1
+     - Fill end (tag valid, queue entry retired, wake-up and copy update
+       started) at the port's last beat. A new fill waits while a wake-up is
+       on its way, because the model has one wake-up timer.
+     - fails, "fill entries hold the oldest miss"
+     - 923
+   * - P1
+     - The same, with that invariant removed
+     - pass
+     - 686,020
+   * - P2
+     - A slot is free in the cycle in which its count reaches zero, for the
+       victim choice and at the end of a hide
+     - fails, "slot replaced while referenced"
+     - 374,688
+   * - P2
+     - The same, with the replacement check made on the rays that hold the
+       slot instead of on the counts
+     - pass
+     - 767,164
+   * - P2
+     - A valid victim allocated when the request is served, without a hide
+     - fails, "slot replaced while a lane copy shows it"
+     - 151,779
+   * - P3
+     - The wake-up reaches only the rays parked on the slot before the fill
+       end's cycle
+     - fails, "parked ray waits on a pending slot or a wake-up on its way"
+     - 19,491
+   * - P4
+     - A served request allocates without looking for its treelet in the
+       table
+     - fails, "a treelet is held in at most one slot"
+     - 955
+   * - P4
+     - Every request of a cycle served in the next, each against the table
+       as it was at the start of that cycle
+     - fails, "a treelet is held in at most one slot"
+     - 586
+   * - P5
+     - No retry event for a request that is not chosen
+     - pass
+     - 730,540
+   * - P6
+     - A retry event reaches only the rays that stalled before its cycle
+     - pass
+     - 425,512
+   * - P7
+     - No fill priority
+     - pass
+     - 776,428
+   * - P8
+     - The reference is taken at issue, so a parked or ready ray holds none
+     - fails, "ray holds a slot of its own treelet"
+     - 238,735
+
+P3, P4 and P8 fail as they did on the first model. In P8 the ray hits the
+slot in its lane copy in the cycle that applies the hide, holds no reference,
+and the hide ends with an allocation in the cycle in which the ray issues. In
+P3 the ray that requested the treelet is itself the one that parks after the
+fill end, while its lane copy still shows the slot as pending, so the present
+pipeline reaches the case with a single ray.
+
+In the present pipeline the hide does the work of D4. A slot freed in the
+cycle in which its count reaches zero is caught only by the count check in
+the allocation, and with a check on the rays that hold the slot the copy
+passes, so no ray reads a replaced slot. A valid slot given away without a
+hide fails at once.
+
+P1 is caught only by a bookkeeping invariant. The lane copy shows the fill
+end two cycles later and the wake-up acts three cycles later, and with one
+ray a tile a bank is read in at most two cycles of four, so the last beat is
+always written before a woken ray reads it. A beat that waits longer needs
+more readers on the pair than the model has.
+
+P7's copy explores exactly the states of the present model, so no fill beat
+ever waits the four cycles that give it priority. A ray starts at most every
+fourth cycle (start, second beat, result, lookup), so starving a beat takes
+two rays on each tile. With three rays a pair is still read in at most three
+cycles of four. We did not run a model with three or four rays for P7.
+
+P5 and P6 pass because, at these sizes, a served request never finds both no
+victim and no room. A copy with an assertion on that outcome passed with 776,428
+states. Every request is then answered by its own retry event, and the retry
+at a count of zero or a fill end is never needed. Copies without the retry at
+a count of zero and without the retry at a fill end also passed (438,112 and
+798,364 states) with the following invariant added. An unresolved ray whose
+retry flag is clear, with no request, service, hide or retry event on its
+way, must find its treelet neither in the table nor in its lane copy, and
+must find no free slot or a full miss queue. That invariant passes on the
+present model (776,428 states). On copies with three rays (rays 0 and 2 on
+tile 0) it catches P5 after 477,113 states, where ray 1's request is passed
+over twice while ray 2's finds a full queue, so ray 1 waits on a pending
+treelet that its lane copy shows. It also catches the copy without the retry
+at a count of zero after 3,464,289 states. The three-ray copy of P6 reached
+15.3 million states without a failure and was stopped after 20 minutes, and
+the three-ray model with the invariant and no fault reached 16.6 million
+states in the same time.
 
 Running the models
 ------------------
@@ -517,8 +704,10 @@ With rumur missing from ``PATH`` it printed ``model: FAIL, rumur is not
 installed`` and with ``MODEL_TIMEOUT=5`` both models were reported as
 undecided. The deadlock check failed as intended on a message model whose
 tester never acknowledges, and on one whose L1 stops while two fills are
-owed. The pipeline liveness check failed on a model that sets no retry when a
-count reaches zero and has the lost-retry invariant turned off.
+owed. The pipeline liveness check failed on a copy of the first pipeline
+model that sets no retry when a count reaches zero and has the lost-retry
+invariant turned off. The same fault in the present pipeline model passes
+(see above).
 
 Cases P9 and P10 were run on copies of the present pipeline model with
 ``HIDE_CYCLES`` = 2 and with ``WAKE_DELAY`` = 2, built with the same rumur and
@@ -538,9 +727,16 @@ Not checked
 - Liveness under fairness. A ray that loses every allocation to other rays
   forever is not found, because only reachability of a good state is
   checked.
-- Cases P1 to P8 on the present pipeline model.
-- A lost retry in the present pipeline model, other than one that stops a ray
-  for good. That model has no lost-retry invariant, so a retry that comes
-  late but comes is not found. The first pipeline model had one, and it is
-  what failed in P6.
-- A bench run aimed at the exact cycles of P9 and P10.
+- D5 (P1) and the fill priority (P7) in the present pipeline model. With one
+  ray a tile no fill beat waits long enough for either to matter, so their
+  faulty forms pass, or fail only on bookkeeping.
+- D2 and the retry of a request that is not chosen (P5, P6) in the present
+  pipeline model. At two rays and two slots a request never finds both no
+  victim and no room, so these retries are never needed. The model has no
+  lost-retry invariant, so a retry that comes late but comes is not found.
+  The invariant given above catches P5 with three rays, but three-ray runs
+  do not finish (over 16 million states in 20 minutes), so it is not in the
+  model. The first pipeline model had one, and it is what failed in P6.
+- A bench run that reaches the cycle of P9. The probe found none. The cycle
+  of P10 is reached only by runs that are not aimed at it, and the ``races``
+  sweep reaches no lane copy at all.

@@ -93,6 +93,12 @@ Checks
    * - Miss requests (Miss and fill ports; protocol note, Normal operation)
      - bits [31:27] zero, a treelet of the scene, at most four outstanding,
        and no second request for a treelet whose fill is still owed
+   * - Treelet replacement (Node address and treelets; top
+       microarchitecture note, Tag copies)
+     - no treelet is requested again before 33 distinct treelets have been
+       requested since the last reset, because the node buffer holds 32 and
+       a resident treelet is given up only for a miss that finds no empty
+       slot
    * - Fill progress (Miss and fill ports)
      - in ``fill_starve``, no beat waits more than 40 cycles
    * - Retry after a release (protocol note, D2)
@@ -184,7 +190,12 @@ word, miss request and fill.
      - Trees nine levels deep that push at every level. One kind overflows at
        the ninth push, one overflows after a miss at full depth, and one
        reaches full depth behind a miss with no push and ends normally after
-       eight pops.
+       eight pops. Then every slot runs a ray that pushes eight times
+       without a leaf hit and misses twice at depth 8, so it parks its next
+       node in ray state twice and the 32 rays of each lane queue for the one
+       depth-8 node that the lane lets out at a time. The cycle limit is
+       40,000 cycles. The run takes 18,151, most of them on 254 treelet
+       fills.
      - Traversal; review case 6
    * - ``tmax``
      - Ordered stream with updates after the first, second or third leaf
@@ -216,13 +227,18 @@ word, miss request and fill.
        treelets have filled the node buffer.
      - Miss and fill ports; protocol P1, P7
    * - ``races``
-     - All 32 slots held by rays whose leaf requests wait, and a 33rd
-       treelet that must be taken after the releases. A ray that keeps its
-       treelet while 40 others pass through. Second lookups on a treelet
-       from 8 cycles before to 3 cycles after its last beat. Then twelve
-       rounds with 31 slots held, a ray walking one treelet, and a ray on an
-       absent treelet started at offsets from 0 to 55 cycles after it.
-     - protocol M5, M6, P2, P3, P6, P8
+     - 32 treelets fill the node buffer after reset, the last of them with a
+       number that differs from every other one in bits [26:5]. Then every
+       slot runs a ray whose root in one of them descends into another, so
+       each lane looks up each of the 32 treelets in its own tag copy, and a
+       second request for any of them fails the run. Next, all 32 slots
+       held by rays whose leaf requests wait, and a 33rd treelet that must be
+       taken after the releases. A ray that keeps its treelet while 40 others
+       pass through. Second lookups on a treelet from 8 cycles before to 3
+       cycles after its last beat. Then twelve rounds with 31 slots held, a
+       ray walking one treelet, and a ray on an absent treelet started at
+       offsets from 0 to 55 cycles after it.
+     - Node address and treelets; protocol M5, M6, P2, P3, P6, P8
    * - ``edge``
      - The tile's arithmetic edge cases on every tile, leaf queue data,
        bound and racing tmax updates, treelet replacement under pops and a
@@ -359,13 +375,13 @@ Mutants
 -------
 
 The mutants check of ``signoff run signoff/rbt_top.toml --only mutants``
-draws the same mutants before and after the changes below, because the RTL
-did not change. Before them it caught 27 of 30 mutants over all modules and
-15 of 20 in control logic, with six survivors in the top's own files. After
-them it catches 28 of 30 and 17 of 20. The two other survivors sit in the
-tile's datapath (``rtl/rbt_tile_align.sv`` line 25 and ``rtl/rbt_tile.sv``
-line 504) and were not analysed here. The table gives each of the six, the
-run that now catches it, or the reason it stands.
+draws the same mutants on every run while the RTL is unchanged. Before the
+bench additions below it caught 27 of 30 mutants over all modules and 15 of
+20 in control logic, with eight survivors. The last full run of the check,
+with four jobs on the present RTL and bench, caught 28 of 30 (93.3%, against
+a bar of 85%) and 17 of 20 in control logic (85%, against 70%). The table
+gives each of the eight survivors, the run that now catches it, or the reason
+it stands.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +390,10 @@ run that now catches it, or the reason it stands.
    * - Mutant
      - Effect at the ports
      - Outcome
+   * - ``rbt_tile_align.sv`` line 25: the shift clamp of tile 5's z axis
+       compares with 30 instead of 31
+     - none (see below)
+     - stands, equivalent
    * - ``rbt_sched.sv`` line 129: band 0's first-issue report is matched
        against slot 66 with band 1's slot register
      - none (see below)
@@ -395,6 +415,10 @@ run that now catches it, or the reason it stands.
    * - ``rbt_trav_lane.sv`` line 464: lane 1's done update stuck at 0
      - none (see below)
      - stands, equivalent
+   * - ``rbt_tile.sv`` line 504: tile 4's ``res_order`` register loads
+       while ``active[15]`` is low and holds while it is high
+     - none (see below)
+     - stands, equivalent
    * - ``rbt_trav_lane.sv`` line 298: lane 0's tag copy writes bit 23 of slot
        13 at every allocation
      - lane 0 misses a resident treelet in slot 13, and the manager answers
@@ -406,30 +430,20 @@ Each catch was first seen by running the check's mutant netlist under the
 new bench, and then in the full run of the check that gave the figures
 above.
 
-The two catches in ``races`` come from a new first phase and a new bench
-check:
+The two catches in ``races`` come from its first phase and the treelet
+replacement check, and the catch in ``overflow`` from its last phase (see
+Checks and Runs). The cycle limit of ``overflow`` was raised from 20,000 to
+40,000 cycles for that phase.
 
-- 32 treelets fill the node buffer after reset, the last of them with a
-  number that differs from every other one in bits [26:5]. Then every slot
-  runs a ray whose root in one of them descends into another, so each lane
-  looks up each of the 32 treelets in its own tag copy.
-- The bench fails when a treelet is requested again before 33 distinct
-  treelets have been requested since the last reset. The node buffer holds 32
-  treelets (interface note, Node address and treelets), and a resident
-  treelet is given up only for a miss that finds no empty slot (top
-  microarchitecture note, Tag copies), so no treelet can be replaced before
-  the 33rd distinct request.
+Why five mutants stand:
 
-The catch in ``overflow`` comes from a new last phase. After the 48 deep
-rays, every slot runs a ray that pushes eight times without a leaf hit and
-then misses twice at depth 8, so it parks its next node in ray state twice.
-The 32 rays of each lane then queue for the one depth-8 node that the lane
-lets out at a time. The run's cycle limit was raised from 20,000 to 40,000
-cycles, because the run now takes 18,151 cycles, most of them spent on 254
-treelet fills.
-
-Why three mutants stand:
-
+- ``rbt_tile_align.sv`` line 25. The mutant sets the shift distance to 31
+  for every alignment shift above 30 instead of above 31. It differs from the
+  original only for a shift of exactly 31, where the original takes the low
+  five bits of the shift, which are 31, and the mutant takes the clamp value
+  31. The shift distance is therefore the same for every input, and so is
+  every later value. A simulation of both expressions over all 1,024 values
+  of the 10-bit shift found no difference.
 - ``rbt_sched.sv`` line 129. In the original the term is always false,
   because a band reports only slots of its own lane and slot 66 is in lane 1.
   The mutant clears slot 66's unstarted flag when band 0 reports a granted
@@ -463,6 +477,27 @@ Why three mutants stand:
   Neither the interface note nor the plan bounds such a start. The one rate
   that the plan sets, in the workload scene, involves no ray at depth 8, and
   there the mutant reads 4000 like the original.
+- ``rbt_tile.sv`` line 504. The order register ahead of ``res_order`` loads a
+  node's order at the end of the node's cycle 13 and keeps it until the next
+  node's cycle 13. The crossbar drives beat 1 in the cycle after every beat
+  0, so beat 0 never reaches a tile in two consecutive cycles and the next
+  node's cycle 13 comes two cycles later at the earliest. For the same reason
+  ``active[15]`` is low in a node's cycle 14. The mutant's register therefore
+  loads the node's order at the end of cycle 14 and holds it through cycle 15,
+  so it has the original's value in the cycle ``res_valid`` is high. In other
+  cycles the two differ, but nothing acts on ``res_order`` then. The tile does
+  not read it. Lane 2 registers it in every cycle, but writes the stack and
+  the leaf queue and sets its next operation from it only with its result
+  valid flag set, and then takes tile 5's result whenever tile 5's
+  ``res_valid`` is high. The next-node index and treelet that load from it in
+  other cycles are used only by a descend, and without a result the next
+  operation is a pop. A probe in an uncommitted copy of the RTL kept a
+  second register with the mutant's enable in every tile, compared it with
+  ``res_hit`` and ``res_order`` at every result, and counted cycles in which
+  ``active[15]`` followed itself. Over the twelve runs it compared 73,078
+  results and found no difference and no such cycle. With the probe's enable
+  moved to ``active[13]`` it reported differences in every tile in
+  ``distant``, so the probe can fail.
 
 Building and running
 --------------------
@@ -474,8 +509,9 @@ Building and running
 
 A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
-``races``), or after 20 errors. All twelve runs take about 7 s together, half
-of it in ``edge``.
+``races``), or after 20 errors. Run one after another from this build, on the present
+RTL and bench, the twelve runs took 10.8 s together, 5.1 s of it in
+``edge``.
 ``python3 tests/gen_top_scenes.py`` rewrites every scene, and
 ``python3 tests/gen_top_scenes.py RUN`` one of them. ``make scenes-check``
 writes every scene into the build folder and fails when a committed

@@ -41,7 +41,8 @@ a failing test, named in its commit.
 
 Coverage is 100% of lines and branches in the tile and passes at the top
 (both in CI). The tile's mutants pass with one survivor; the top's pass in CI
-with three survivors, two of them equivalent (doc/verification.rst).
+(28 of 30) with five survivors, four of them equivalent and one unobservable
+at the ports within the specified bounds (doc/verification.rst).
 
 ## Using the repository
 
