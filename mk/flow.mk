@@ -76,12 +76,14 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # again. Its 6_final files are the tile's hand-off.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
-$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl $(TILE_FLOW)/eco_apply.tcl
 	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
 	for suffix in odb sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_ECO_RESULTS)/6_0_routed.$$suffix; done
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/clock_period.txt $(TILE_ECO_RESULTS)/
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=10
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
 	$(TILE_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TILE_ECO_ORFS) do-gds
 

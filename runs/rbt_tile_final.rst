@@ -2,10 +2,11 @@ rbt_tile: route, ECO and the whole sign-off run
 ===============================================
 
 The tile RTL of commit 339921d went from synthesis to GDS with
-``make tile-final NUM_CORES=8`` (base variant, 1 h 45 min, detailed route
-62 min at 19.2 GB), then through the setup ECO with ``make tile-eco``, the
-views with ``make tile-views`` and one whole
-``signoff run signoff/rbt_tile.toml -j 8 --record``.
+``make tile-eco NUM_CORES=8`` (base variant to ``6_final``, then the eco
+variant), the views with ``make tile-views`` and one whole
+``signoff run signoff/rbt_tile.toml -j 8 --record``. The base flow gave the
+same figures as in the run before it (WNS -3.44 ps, DRT clean), so the flow
+repeats at eight threads.
 
 Route
 -----
@@ -14,38 +15,63 @@ Detailed routing ended clean and the final report of the base variant read::
 
     [INFO DRT-0199]   Number of violations = 0.
     worst slack max -3.44
+    worst slack min -4.19        (the flow's own reading at FF)
     tns max -5.50
-    setup violation count 3
-    hold violation count 0
 
-The three setup endpoints are the enable pins of clock gates in
-``u_context``, one gate stage after the global-route database met timing.
+The setup endpoints are the enable pins of clock gates in ``u_context``.
 
 Setup ECO
 ---------
 
-``flow/rbt_tile/eco_final.tcl`` reads the routed database and its SPEF,
-swaps cells on the failing paths for their SLVT twins (same outline) and
-routes the nets of every swapped cell again. The SLVT twins' M1 pins differ
-slightly, so a swap without new wires left 8 open nets in an earlier try,
-which routing, LVS and parasitics failed. With the nets routed again::
+The ECO runs in two sessions on a copy of the routed database.
+``flow/rbt_tile/eco_final.tcl`` reads it with its SPEF, lets
+``repair_timing`` swap cells on the failing paths for their SLVT twins, puts
+back any swapped cell that lies on a hold path with less than 10 ps of slack
+(none did), and writes the list. ``flow/rbt_tile/eco_apply.tcl`` then swaps
+those cells in the routed database and keeps every wire::
 
-    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
-    [INFO FLW-0991] eco: 8 nets of swapped cells routed again
-    [INFO DRT-0199]   Number of violations = 0.
-    worst slack max 2.70        (final report of the eco variant)
+    [INFO FLW-0994] eco: u_context/place4738 to BUFx2_ASAP7_75t_SL, hold slack 95.94 ps through it
+    [INFO FLW-0994] eco: u_context/place4727 to BUFx3_ASAP7_75t_SL, hold slack 87.94 ps through it
+    [INFO FLW-0994] eco: u_context/_11199_ to INVx1_ASAP7_75t_SL, hold slack 180.74 ps through it
+    [INFO FLW-0994] eco: u_context/place5202 to BUFx2_ASAP7_75t_SL, hold slack 201.41 ps through it
+    [INFO FLW-0995] eco: 4 cells swapped in the routed database
+    worst slack max 6.29
+
+A twin's LEF macro differs from its cell's only in the threshold-voltage
+layers (LVTN, LVTP against SLVTN, SLVTP), so no net needs new wires. Two
+earlier versions of the script read it otherwise:
+
+- A single session that swapped and then ended the incremental global route
+  left the 8 nets of the swapped cells without wires. Sign-off failed them
+  in ``parasitics`` and ``lvs`` (opens such as ``u_context/place4738/A``).
+  Ending the incremental route strips the routing of the nets that the swap
+  marked, and the cells' pins were not the cause, as an earlier record had
+  assumed.
+- The version signed off in the previous run destroyed those 8 nets' wires
+  and routed them again. That run read hold at FF -3.9 ps on 2 endpoints in
+  ``g_box[0].u_slab`` (``positive_2[1]`` to ``positive_3[1]``), far from the
+  swapped cells, so the detailed router's changes to neighbouring wires are
+  the likely cause. In this session the same step, run again on the same
+  database, began with 716 violations and had 684 after two iterations, and
+  it was stopped.
+
+A third try, which inserted 19 hold buffers on a locked placement, had left
+655 violations after three iterations and was dropped before this run.
 
 Sign-off
 --------
 
-The whole run on the ECO database (logs in ``build/signoff/rbt_tile``) gave
-``SIGNOFF FAIL``: 26 checks passed, ``slack`` failed, and frozen, macros,
-antenna, rebuilt, levels, faults and record had nothing to judge::
+The first whole run on the two-session ECO database failed only ``slack``,
+because the pending row for the old hold miss matched nothing. With the row
+removed, the second whole run gave::
 
-    FAIL  slack        28 of 30 items passed, 112 s
-          fail hold/func/FF: -0.00391 ns (at least 0), g_box[0].u_slab/positive_2[1]$_DFFE_PP_/QN
-          to g_box[0].u_slab/positive_3[1]$_DFFE_PP_/D; 2 of 17735 endpoints miss, by 0.004448 ns in all
-    PASS  lvs, routing, drc (13,175 stock markers in 15 rules), ir, power, gatesim, equiv, rtl, mutants, coverage
+    SIGNOFF PASS rbt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        30 of 30 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed   (36 of 144 windows; 13,131 markers in 15 rules that stock blocks break too)
+
+Logs are in ``build/signoff/rbt_tile``, and ``--record`` wrote the
+figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +79,9 @@ antenna, rebuilt, levels, faults and record had nothing to judge::
    * - figure
      - value
    * - setup slack, SS
-     - +2.7 ps
+     - +6.3 ps
    * - hold slack, FF
-     - -3.9 ps (2 endpoints)
+     - 0.0 ps (met)
    * - power, workload
      - 28.3 mW
    * - synthesized cells
@@ -65,36 +91,14 @@ antenna, rebuilt, levels, faults and record had nothing to judge::
    * - cell area, utilization of the core
      - 8,793.8 um2, 69.3%
    * - wire length
-     - 296,810 um
-   * - SLVT share (``make check-slvt``)
+     - 296,736 um
+   * - SLVT share (``make check-slvt``, run before this ECO)
      - 13.0% (7,663 of 59,068 cells)
 
-The figures are in ``runs/signoff.csv``, written by that run's ``--record``.
-The hold miss is new: the base database passed hold at FF, so one of the
-four faster twins sits on the launch side of that path. The flow's own
-session had read hold at -3.2 ps before the swap while sign-off read it as
-met, so the flow's hold figure at FF is about 3 ps pessimistic here.
+Views
+-----
 
-A hold ECO that was tried and dropped
--------------------------------------
-
-A second version of the ECO script repaired hold after the swap, with a
-3 ps margin, on a locked placement (only new buffers moved), read the SPEF
-once per corner and routed the nets of the new buffers again::
-
-    [INFO RSZ-0032] Inserted 19 hold buffers.
-    [INFO FLW-0991] eco: 46 nets of swapped and added cells routed again
-    [INFO DRT-0199]   Number of violations = 846.
-    [INFO DRT-0199]   Number of violations = 656.
-    [INFO DRT-0199]   Number of violations = 655.
-
-Detailed routing was not converging after three iterations (25 minutes) and
-the run was stopped. The buffers were legalized between locked cells and
-refilled rows, and their pins are the likely cause, but the violations were
-not read. The committed script is the swap-only version, whose database is
-the one signed off above, and the hold miss stands in ``signoff/pending``.
-A next try should leave the fillers out around the new buffers until they
-are routed, or mend the two endpoints by a resized launch cell instead.
-
-The tile's internal insertion from its clock pin is 252 to 326 ps at SS in
-the views written from the global-route database, inside the 350 ps limit.
+The views written from the ECO database give the tile's internal insertion
+as 229 to 313 ps at SS and 145 to 212 ps at FF. The global-route views that
+the top's first clock tree used read 252 to 350 ps at SS, about 25 to 35 ps
+more.

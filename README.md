@@ -11,11 +11,11 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
 ![rbt_tile after detailed routing, 84.996 x 153.36 um](runs/rbt_tile_route.png)
 
-**Status: not signed off.** The tile is routed to GDS at full size and has
-been through one whole sign-off run, which failed only on hold at FF
-(-3.9 ps on 2 endpoints, opened by its setup ECO). The top has been through
-its clock tree, but its global route did not converge, so it has no GDS and
-no sign-off run. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The tile is routed to GDS at full size and its
+whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top
+has been through its clock tree, but its global route has not yet
+converged, so it has no GDS and no sign-off run. Every open item stands in
+`signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -28,9 +28,9 @@ a failing test, named in its commit.
 | Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` (runs/rbt_top_loop6.rst) |
 | Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
-| Tile setup / hold slack, 1.0 GHz | >= 0 | +2.7 ps at SS / -3.9 ps at FF, signed off flat on the routed tile | runs/rbt_tile_final.rst |
+| Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -221.2 / -117.5 ps after the clock tree, in the flow | runs/rbt_top_route.rst |
-| Tile insertion delay | <= 350 ps | 252 to 326 ps at SS (global-route views) | runs/rbt_top_route.rst |
+| Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
 | Insertion delay to any flop, block | <= 595 ps | registers' mean 620.1 ps at SS after the tree | runs/rbt_top_route.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / not measured | |
 | SLVT share, each level | <= 35% | 13.0% tile; top not measured | runs/rbt_tile_final.rst |
