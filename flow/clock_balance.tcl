@@ -36,9 +36,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
 }
 set sums [dict create]
-dict for { pin corners } [dict get [::clock_arrival::latencies] clk] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set gate [clock_source [[$inst findITerm CLK] getNet]]
+dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set gate [clock_source [[sta::sta_to_db_pin $pin] getNet]]
   set key [expr { $gate eq "root" ? "root" : [$gate getName] }]
   dict set gates $key $gate
   dict incr counts $key

@@ -56,6 +56,8 @@ export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Depth of the soft blockages in front of the SRAM pin edges (macros.tcl)
+export RBT_SRAM_ESCAPE_UM = 4
 
 # CLOCK TREE
 # With the old scheduler, setup repair on 10% of 4,453 failing endpoints ran
@@ -73,6 +75,11 @@ export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(RBT_LEVEL)/fastroute.tcl
+# The last few overflowing cells are left to the detailed router rather than
+# to an hour of extra global-route iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(RBT_LEVEL)/global_route.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RBT_LEVEL)/final.tcl

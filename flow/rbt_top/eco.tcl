@@ -28,10 +28,19 @@ foreach name $::rbt_sram_clocks {
 # again before setup and hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
+source $::env(RBT_ROOT)/flow/clock_balance.tcl
 source $::env(RBT_ROOT)/flow/rbt_top/clock_trunk.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+source $::env(RBT_ROOT)/flow/rbt_top/hold_census.tcl
+rbt_hold_census "before repair"
+rbt_hold_census "before repair" 0 max
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+if { [env_var_equals RBT_CTS_TRIAL 1] } {
+  utl::info FLW 974 "cts: trial run, stopped before timing repair"
+  exit
+}
 
 if { $::env(RBT_SETUP_REPAIR) } {
   repair_timing_helper
@@ -44,3 +53,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+rbt_hold_census "after repair"
+rbt_hold_census "after repair" 0 max

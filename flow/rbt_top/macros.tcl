@@ -120,3 +120,27 @@ foreach inst [$block getInsts] {
       [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]]
   }
 }
+
+# SRAM PIN ESCAPES
+# Every SRAM has its pins on one edge, and the placer had packed the cells of
+# the lane channel against them. With the hold buffers that the banks' inputs
+# need, the channel beside lane 1's stack overflowed global routing about
+# eightfold. A soft blockage in front of each pin edge keeps the first
+# placement out of it, and leaves it to the hold and repair buffers.
+set depth [expr { int($::env(RBT_SRAM_ESCAPE_UM) * [$block getDbUnitsPerMicron]) }]
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "MY" } {
+    set x1 [$box xMax]
+    set x2 [expr { [$box xMax] + $depth }]
+  } else {
+    set x1 [expr { [$box xMin] - $depth }]
+    set x2 [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+}
+utl::info FLW 954 "macros: soft blockages of $::env(RBT_SRAM_ESCAPE_UM) um in front of the SRAM pin edges"
