@@ -76,7 +76,7 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # again. Its 6_final files are the tile's hand-off.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
-$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl $(TILE_FLOW)/eco_apply.tcl
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl $(TILE_FLOW)/eco_apply.tcl $(TILE_FLOW)/eco_load.tcl
 	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
 	for suffix in odb sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_ECO_RESULTS)/6_0_routed.$$suffix; done
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/clock_period.txt $(TILE_ECO_RESULTS)/

@@ -1,14 +1,7 @@
 # SWAPS ON THE ROUTED TILE
 # A twin differs from its cell only in the threshold-voltage implant layers,
 # with the same pins, so the routing stays as it is.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)
-
-set ::clock_tree_built 1
-read_sdc $::env(RBT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
+source $::env(RBT_ROOT)/flow/rbt_tile/eco_load.tcl
 
 set block [ord::get_db_block]
 set list [open $::env(RESULTS_DIR)/6_0_swaps.txt]

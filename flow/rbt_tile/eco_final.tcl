@@ -1,14 +1,7 @@
 # SETUP ECO ON THE ROUTED TILE
 # The last setup misses are mended by swapping cells for their SLVT twins,
 # none of them on a path that then misses hold. This session chooses them.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)
-
-set ::clock_tree_built 1
-read_sdc $::env(RBT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
+source $::env(RBT_ROOT)/flow/rbt_tile/eco_load.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

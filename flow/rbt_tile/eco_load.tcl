@@ -1,0 +1,9 @@
+# ROUTED DATABASE WITH ITS PARASITICS
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)
+
+set ::clock_tree_built 1
+read_sdc $::env(RBT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
