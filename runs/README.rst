@@ -130,3 +130,47 @@ once a run gets there. Each run has a record beside this file.
      - 163,559 instances
      - 147,936 with macros, 71% of core
      - rbt_top_route.rst
+   * - two-session ECO, commit 339921d
+     - rbt_tile
+     - GDS, whole sign-off run (PASS)
+     - +6.3
+     - 0
+     - 0.0 at FF
+     - 0
+     - 0 (13,131 stock markers)
+     - 59,068 placed
+     - 8,794 in 12,688 of core
+     - rbt_tile_final.rst
+   * - census and gate balancing, density 0.42
+     - rbt_top
+     - global route, stopped
+     - -233.0 after the tree
+     - -11,325
+     - -108.1
+     - 5,663 cells after 5 iterations
+     - not run
+     - 15,492 hold buffers
+     - not recorded
+     - rbt_top_route.rst
+   * - SRAM pin blockages, density 0.32
+     - rbt_top
+     - global route (failed after it, GRT-0116)
+     - -307.5 after the tree
+     - -154,785
+     - -132.6
+     - 677 cells
+     - not run
+     - 429 hold buffers
+     - not recorded
+     - rbt_top_route.rst
+   * - SRAM pin blockages, density 0.42
+     - rbt_top
+     - global route
+     - -682.7 after the tree
+     - -15,362
+     - -70.7
+     - 193 cells
+     - not run
+     - 15,503 hold buffers
+     - not recorded
+     - rbt_top_route.rst

@@ -80,6 +80,13 @@ export FASTROUTE_TCL = $(RBT_LEVEL)/fastroute.tcl
 # to an hour of extra global-route iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(RBT_LEVEL)/global_route.tcl
+# The kit has no antenna rules, and the repair's own global route loses the
+# routing of a congested design (EST-0005 right after it).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# A top whose detailed route has not converged after 20 iterations has a
+# placement or congestion problem to mend, which more iterations do not.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RBT_LEVEL)/final.tcl

@@ -13,8 +13,9 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
 **Status: not signed off.** The tile is routed to GDS at full size and its
 whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top
-has been through its clock tree, but its global route has not yet
-converged, so it has no GDS and no sign-off run. Every open item stands in
+has been through its clock tree and global route (193 overflowing grid
+cells left to the detailed router), but it has no detailed route, GDS or
+sign-off run yet (runs/rbt_top_route.rst). Every open item stands in
 `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
@@ -29,10 +30,10 @@ a failing test, named in its commit.
 | Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
-| Top setup / hold slack, 1.0 GHz | >= 0 | -221.2 / -117.5 ps after the clock tree, in the flow | runs/rbt_top_route.rst |
+| Top setup / hold slack, 1.0 GHz | >= 0 | -682.7 / -70.7 ps after the clock tree and its repair, in the flow | runs/rbt_top_route.rst |
 | Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
-| Insertion delay to any flop, block | <= 595 ps | registers' mean 620.1 ps at SS after the tree | runs/rbt_top_route.rst |
-| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / not measured | |
+| Insertion delay to any flop, block | <= 595 ps | registers' mean 633.1 ps, tile flops' 640.5 ps at SS after the tree | runs/rbt_top_route.rst |
+| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / registers spread over about 120 ps after the tree, in the flow | runs/rbt_top_route.rst |
 | SLVT share, each level | <= 35% | 13.0% tile; top not measured | runs/rbt_tile_final.rst |
 | Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
 | Synthesized cells, top | <= 54,000 | 120,303 | runs/rbt_top_loop6.rst |
