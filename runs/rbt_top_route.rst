@@ -100,6 +100,12 @@ placer had packed cells against the SRAM's pin edge.
 Second and third runs
 ---------------------
 
+.. image:: rbt_top_place.png
+
+The picture is the third run's placement (``make top-image``), with the
+placement density over the spine, the tiles on either side and the SRAM
+pairs in the spine's four row bands.
+
 Both placed the top again from its floorplan with the views of the routed
 tile, with two changes that the first run's congestion called for:
 
@@ -174,3 +180,15 @@ Outline
 
 Core 280.098 x 744.120 um, die 282.258 x 746.280 um
 (``[INFO FLW-0942]``). Macros take 127,055 um2 of the 208,427 um2 core.
+After the third run's global route the design area is 149,579 um2, 72% of
+the core with the macros, and the standard cells take 22,524 um2, 27.7% of
+the free core.
+
+Detailed route
+--------------
+
+The third run went on to detailed routing (``make top-final``, 14 threads,
+at most 20 iterations). Its first iteration counted 14,570 violations at
+30% of the die and 25,911 at 60%, after 40 minutes. The route had not
+ended when this record was committed, so the top still has no detailed
+route, GDS or sign-off run.
