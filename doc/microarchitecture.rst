@@ -99,9 +99,12 @@ cannot be shorter, because a tile starts only on cycles of its own parity.
      - Next node: the nearest internal hit for a descend, or the
        consumed-th internal hit in entry order of the entry read for a pop.
        The tags of the lane's copy are matched against both treelet numbers
-       of the entry, or the descend's one, and the child picks the result.
+       of the entry, or the descend's one. Both results and the child's
+       choice between them are registered.
    * - r+3
-     - Look-up: the match with the copy's pending and valid bits. The ray's
+     - Look-up: the chosen match with the copy's pending and valid bits. The
+       choice comes after the register because the child is known only late
+       in r+2, from the stack read. The ray's
        new state and depth are registered, and so are its reference and, on
        a miss, its request to the treelet manager. The scheduler band chooses
        the start request of r+4 from the look-up's answer and stage A, and

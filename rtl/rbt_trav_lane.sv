@@ -306,7 +306,8 @@ module rbt_trav_lane #(
   logic [4:0]   entry_index [4];
   logic [2:0]   entry_count;
   logic [4:0]   node_index;
-  logic [26:0]  node_treelet;
+  logic         carry_select;
+  logic [26:0]  node_treelet_low;
   logic         exhaust;
 
   assign take = consumed[op2_ray];
@@ -321,18 +322,19 @@ module rbt_trav_lane #(
 
   assign child = child_at(stack_rdata[185:178], entry_hit, take);
   assign node_index = op2_kind == OP_POP ? entry_index[child] : op2_index;
-  assign node_treelet = op2_kind != OP_POP ? op2_treelet
-                        : entry_carry[child] ? stack_rdata[149:123] : stack_rdata[122:96];
+  assign carry_select = op2_kind == OP_POP && entry_carry[child];
+  assign node_treelet_low = op2_kind != OP_POP ? op2_treelet : stack_rdata[122:96];
   assign exhaust = 3'(take) + 3'd1 == entry_count;
 
   // Both treelet numbers of a popped entry, or the descend's one, are matched
-  // against the copy here, a cycle ahead of the look-up, and the child picks
-  // one result. A slot whose tag the copy rewrites at the end of this cycle
-  // is left out, so the look-up sees the tags as they are in its own cycle.
+  // against the copy here, a cycle ahead of the look-up. The child's choice
+  // between them comes late from the stack read, so both results are
+  // registered and the choice is made after the register. A slot whose tag
+  // the copy rewrites at the end of this cycle is left out, so the look-up
+  // sees the tags as they are in its own cycle.
   logic [26:0] compare_low;
   logic [31:0] match_low;
   logic [31:0] match_high;
-  logic [31:0] match_next;
   logic [31:0] rewritten;
 
   assign compare_low = op2_kind == OP_POP ? stack_rdata[122:96] : op2_treelet;
@@ -343,7 +345,6 @@ module rbt_trav_lane #(
       match_high[s] = copy_tag[s] == stack_rdata[149:123];
       rewritten[s] = copy_op_held == COPY_WRITE && copy_slot_held == 5'(s);
     end
-    match_next = (op2_kind == OP_POP && entry_carry[child] ? match_high : match_low) & ~rewritten;
   end
 
   // STAGE 3 REGISTER
@@ -352,6 +353,11 @@ module rbt_trav_lane #(
   logic [4:0]   op3_ray;
   logic [4:0]   op3_index;
   logic [26:0]  op3_treelet;
+  logic         op3_carry;
+  logic [26:0]  op3_treelet_low;
+  logic [26:0]  op3_treelet_high;
+  logic [31:0]  op3_match_low;
+  logic [31:0]  op3_match_high;
   logic [95:0]  op3_offset;
   logic         op3_exhaust;
   logic [1:0]   op3_below;
@@ -372,16 +378,22 @@ module rbt_trav_lane #(
     op3_kind <= op2_kind;
     op3_ray <= op2_ray;
     op3_index <= node_index;
-    op3_treelet <= node_treelet;
+    op3_carry <= carry_select;
+    op3_treelet_low <= node_treelet_low;
+    op3_treelet_high <= stack_rdata[149:123];
     op3_depth <= op2_depth;
     op3_multi <= op2_multi;
     op3_hold <= op2_hold;
     op3_result <= op2_result;
     op3_offset <= stack_rdata[95:0];
-    op3_match <= match_next;
+    op3_match_low <= match_low & ~rewritten;
+    op3_match_high <= match_high & ~rewritten;
     op3_exhaust <= exhaust;
     op3_below <= stack_rdata[187:186];
   end
+
+  assign op3_treelet = op3_carry ? op3_treelet_high : op3_treelet_low;
+  assign op3_match = op3_carry ? op3_match_high : op3_match_low;
 
   // STAGE 3: LOOK-UP
   logic        lookup_valid;
