@@ -23,7 +23,14 @@ opt -purge
 # CLOCK GATES
 # Each enable that loads at least RBT_CLOCK_GATE_MIN flops in the modules of
 # RBT_CLOCK_GATE_MODULES gets one gate. The test pin is tied low here and
-# taken over by scan_en at scan insertion.
+# taken over by scan_en at scan insertion. Registers whose enable comes from
+# a port keep a mux instead (RBT_CLOCK_GATE_EXCLUDE, patterns of the kept
+# modules), because a gate is clocked ahead of its registers and would take
+# that time from the port's budget.
+foreach pattern [env_var_or_empty RBT_CLOCK_GATE_EXCLUDE] {
+  select -assert-min 1 $pattern
+  dffunmap -ce-only $pattern
+}
 clockgate -pos $::env(RBT_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(RBT_CLOCK_GATE_MIN) {*}$::env(RBT_CLOCK_GATE_MODULES)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$::env(RBT_CLOCK_GATE)

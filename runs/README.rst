@@ -174,3 +174,36 @@ once a run gets there. Each run has a record beside this file.
      - 15,503 hold buffers
      - not recorded
      - rbt_top_route.rst
+   * - stack read registered at r+2 (``fix``)
+     - rbt_top
+     - detailed placement
+     - -173.2
+     - -571
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 147,197 with macros (20,142 of cells)
+     - rbt_top_fourth_run.rst
+   * - no clock gates (``nogate``, not adopted)
+     - rbt_top
+     - detailed placement
+     - -411.8
+     - -163,278
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_fourth_run.rst
+   * - port stages moved to their edges (not adopted)
+     - rbt_top
+     - detailed placement
+     - -687.7
+     - -142,082
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_fourth_run.rst

@@ -34,6 +34,12 @@ RBT_TILE_GDS ?= $(RBT_ROOT)/build/rbt_tile/results/asap7/rbt_tile/eco/6_final.gd
 export ADDITIONAL_GDS = $(RBT_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
+# SYNTHESIS
+# The output ports' skid buffers load their data on the port's ready. A clock
+# gate there took 450 ps of input budget and the gate's early clock, and
+# failed setup by 683 ps after the tree (runs/rbt_top_route.rst).
+export RBT_CLOCK_GATE_EXCLUDE = *.u_miss_port *.u_leaf_port
+
 # FLOORPLAN
 # outline.tcl derives the die from the tile's outline, the channels between
 # tiles, the spine's logic channels (west, lane, east) and the end strips.
