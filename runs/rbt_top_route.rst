@@ -187,8 +187,42 @@ the free core.
 Detailed route
 --------------
 
-The third run went on to detailed routing (``make top-final``, 14 threads,
-at most 20 iterations). Its first iteration counted 14,570 violations at
-30% of the die and 25,911 at 60%, after 40 minutes. The route had not
-ended when this record was committed, so the top still has no detailed
-route, GDS or sign-off run.
+The third run's global route was taken into detailed routing three times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Threads
+     - Outcome
+   * - ``make top-final``, at most 20 iterations
+     - 14
+     - killed by the kernel for want of memory (signal 9, peak 49.0 GB)
+       at 60% of the first iteration, after 17 minutes
+   * - the same, with ``MALLOC_ARENA_MAX=4``
+     - 8
+     - the first iteration took about 75 minutes and ended with 60,869
+       violations at 45 GB; stopped in the second iteration, since 20
+       iterations at that pace would not end in the session
+   * - the same database, ``DETAILED_ROUTE_ARGS`` with
+       ``-droute_end_iter 3``, on a machine with 24 GB of swap added
+     - 14
+     - see below
+
+The router's memory grew from 6.6 GB after pin access to 37 GB between 10%
+and 20% of the first iteration, at 8 threads as at 14, and to 53 GB (with
+swap) in the second. Its first iteration gives the same count at both thread
+counts. At 14 threads without the arena limit it ran about twice as fast as
+at 8 with it.
+
+The third attempt counts ``-droute_end_iter 3`` from zero, so it runs four
+iterations. Violations after each::
+
+    iteration 0   60,869
+    iteration 1   10,025
+    iteration 2    6,867
+
+After the second iteration most of them lie on M2 (5,306) and M3 (3,219),
+in end-of-line keep-out (4,330), metal spacing (2,150), end-of-line spacing
+(1,007) and shorts (914), spread over the spine between x = 100 and 180 um,
+where the logic and the hold buffers are densest.
