@@ -52,7 +52,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
 .PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-	top-check top-check-floorplan top-image top-clean
+	top-check top-check-floorplan top-image top-route-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
 top-early-netlist: $(TOP_RESULTS)/1_2_yosys.v
@@ -118,7 +118,11 @@ top-check-floorplan: $(TOP_RESULTS)/3_3_place_gp.odb
 # The picture is drawn without a display.
 top-image: $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_place.png \
-		RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
+		RBT_IMAGE_DENSITY=true RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
+
+top-route-image: $(TOP_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_route.png \
+		RBT_IMAGE_DENSITY=false RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=route_image run
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_WORK)/objects/asap7/rbt_top/$(FLOW_VARIANT)

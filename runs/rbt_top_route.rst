@@ -221,8 +221,42 @@ iterations. Violations after each::
     iteration 0   60,869
     iteration 1   10,025
     iteration 2    6,867
+    iteration 3      383
 
 After the second iteration most of them lie on M2 (5,306) and M3 (3,219),
 in end-of-line keep-out (4,330), metal spacing (2,150), end-of-line spacing
 (1,007) and shorts (914), spread over the spine between x = 100 and 180 um,
 where the logic and the hold buffers are densest.
+
+The route ended after the fourth iteration with 383 violations (metal
+spacing 134, shorts 91, end-of-line keep-out 77, end-of-line spacing 29,
+cut spacing 25, 27 to recheck), and the GDS was written from it with the
+tile's GDS merged (``do-gds``). It took 2 h 25 min from the start of the
+attempt, 39 minutes of them in the first iteration.
+
+.. image:: rbt_top_route.png
+
+The picture is the routed top (``make top-route-image``), without the power
+grid. The flow's final report, with its own parasitics at SS and FF::
+
+    worst slack max -558.25          (miss_ready into clone_1_u_miss_port/_258_)
+    tns max -81696.73
+    worst slack min -123.20          (u_sched/tile_tmax_value into u_xbar/node_data)
+    setup violation count 1710
+    hold violation count 2082
+    max slew violation count 682
+    max cap violation count 37
+    Design area 149579 um^2 72% utilization.
+
+The clock tree check on the routed top (``make check-clock-tree``, SS, from
+``clk``)::
+
+    top       25013 flops,  586.4 to  744.6 ps
+    u_tile0    8814 flops,  620.2 to  664.0 ps
+    u_tile6    8814 flops,  712.6 to  756.4 ps
+    flops: 95525 pins, insertion 586.4 to 756.4 ps, spread 170.0 ps
+
+Every top register and every tile flop arrives later than 586 ps, and the
+tile flops of the south rows up to 92 ps later than those of the north rows,
+against 595 ps and 100 ps. The trunk's wires are longer to the south tiles
+than the tree builder's estimate allowed for.
