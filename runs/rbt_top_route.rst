@@ -258,5 +258,6 @@ The clock tree check on the routed top (``make check-clock-tree``, SS, from
 
 Every top register and every tile flop arrives later than 586 ps, and the
 tile flops of the south rows up to 92 ps later than those of the north rows,
-against 595 ps and 100 ps. The trunk's wires are longer to the south tiles
-than the tree builder's estimate allowed for.
+against 595 ps and 100 ps. The tiles share one tree inside, so the 92 ps
+lie in the routed trunk to their clock pins. Why the south rows come late
+was not traced in this round.
