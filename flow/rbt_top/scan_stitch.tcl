@@ -137,6 +137,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   $scan_input connect $tile_output_net
   $port disconnect
   $port connect [driven_net $block [$last findITerm QN]]
+  # The tile's net keeps the port's name otherwise, and a Verilog netlist then
+  # joins it to the port, with two drivers.
+  $tile_output_net rename "u_tile${chain}_scan_out"
   lappend lengths [expr { [llength $ordered] + 1 }]
 }
 
