@@ -6,6 +6,16 @@ and 30 ps of setup uncertainty, in the flow's own timing session (ideal clocks
 before the tree). Overflow and DRC count are from global and detailed routing
 once a run gets there. Each run has a record beside this file.
 
+The RTL of both levels is frozen at commit 339921d. Since then one change has
+been made, with the report that asked for it:
+
+- d271627: the lanes register both tag matches and the child's choice at
+  r+2, from the third top run's placement (stack read into ``op3_match``,
+  -180.8 ps; rbt_top_fourth_run.rst).
+
+The routed top of the third run was built from commit 4e6d2f5, whose RTL is
+that of 339921d.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,6 +184,17 @@ once a run gets there. Each run has a record beside this file.
      - 15,503 hold buffers
      - not recorded
      - rbt_top_route.rst
+   * - third run routed, four detailed-route iterations, commit 4e6d2f5
+     - rbt_top
+     - GDS, whole sign-off run
+     - -674.4 (sign-off, SS)
+     - -82,820 (sign-off, SS)
+     - -125.7 (sign-off, FF)
+     - 193 cells left to the router
+     - 383
+     - 112,260 without buffers and ties
+     - 149,579 with macros
+     - rbt_top_route.rst, rbt_top_signoff.rst
    * - stack read registered at r+2 (``fix``)
      - rbt_top
      - detailed placement

@@ -1,0 +1,79 @@
+rbt_top: first whole sign-off run
+=================================
+
+The routed third run (runs/rbt_top_route.rst, commit 4e6d2f5, frozen RTL) was
+judged by ``signoff run signoff/rbt_top.toml -j 8 --record`` from a checkout
+of that commit, with the tile's views and GDS of its signed-off ECO run. The
+own checks ran beside it on the same files (``make check-flat-timing``,
+``make check-clock-tree``, ``make check-slvt``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the routed third run
+   * - lock, design, bench, coverage, mutants, constrained, sdc, exceptions
+     - pass
+   * - gatesim, placement, crossings, power, grid, parasitics, corners,
+       antenna
+     - pass; each failed only on its pending row, which said "not run" and
+       has been removed
+   * - size
+     - 112,260 cells, buffers and ties aside, against 54,000
+   * - structure
+     - 8 nets with drivers that can fight, ``scan_out[0]`` to ``[7]``
+   * - equiv
+     - 8 of 5,722 macro inputs differ, the tiles' ``scan_in[0]``
+   * - rtl
+     - 3,366 of 24,914 registers and 466 of 5,722 macro inputs not shown
+       equal to the RTL
+   * - ir
+     - 2.16% on VSS, 1.66% on VDD, against 1.5%
+   * - electrical
+     - 685 pins over the slew limit at SS, 36 over the capacitance limit
+   * - slack
+     - setup -674.4 ps at SS, hold -114.4 ps at SS and -125.7 ps at FF
+   * - clocks
+     - port register skew 106.1 ps against 50, clock slew 381.8 ps at TT
+       against 60
+
+The scan-out fault is the stitch's: after it moved the port to the last top
+flop, the tile's scan-out net kept the port's name, and the netlist that is
+written from the database joins that net to the port again. The same nets
+are the 16 drivers without parasitics in the flat timing check. The stitch
+renames the net from commit 79f57a9, which the top has not been rerun with.
+
+The equivalence check compares the tiles' input pins as outputs of the top.
+The plan's chain order, the top's share of flops first and then the tile's
+two chains, rewires each tile's ``scan_in[0]`` after synthesis, and
+``[[inserted]]`` takes ports only: a trial with ``u_tile*/scan_in*`` in its
+list stopped with "matches no port of the final netlist". This stays open as
+a fault of the command.
+
+Most of the registers that the rtl check could not match are arrays that
+synthesis turned into flops (the bands' ``ray_slot``, ``index`` and
+``phase``, the lanes' ``depth`` and ``consumed``), and the macro inputs are
+those of one ray-state SRAM. They were not traced in this round.
+
+Timing, flat
+------------
+
+``make check-flat-timing`` read the top's final netlist and SPEF with the
+routed tile's under all eight instances::
+
+    func slow: setup WNS -704.0 ps, TNS -89716.1 ps
+    func slow: hold WNS -114.4 ps, TNS -5441.8 ps
+    func fast: setup WNS -485.5 ps, TNS -1519.3 ps
+    func fast: hold WNS -125.7 ps, TNS -35501.6 ps
+    shift slow: hold WNS -114.4 ps, TNS -5437.7 ps
+    shift fast: hold WNS -125.7 ps, TNS -35491.3 ps
+
+The worst setup path is the same as sign-off's, ``miss_ready`` into the miss
+port's clock gate, which synthesis no longer inserts (commit 2bea6b4). The
+worst hold path, at both corners, is also sign-off's: the scheduler's tmax
+value into a crossbar flop's scan input.
+
+``make check-slvt``: the top 15.5% (22,943 of 147,755 cells), the tile 13.0%.

@@ -9,18 +9,22 @@ feeder, four traversal lanes with their stacks, the treelet manager and the
 eight-bank node buffer with its crossbar, in 18 SRAMs. The target is 1.0 GHz
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![rbt_tile after detailed routing, 84.996 x 153.36 um](runs/rbt_tile_route.png)
+![rbt_top after detailed routing, 282.258 x 746.28 um, with the eight tiles as abstracts](runs/rbt_top_route.png)
 
 **Status: not signed off.** The tile is routed to GDS at full size and its
-whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top
-has been through its clock tree and global route (193 overflowing grid
-cells left to the detailed router), but it has no detailed route, GDS or
-sign-off run yet (runs/rbt_top_route.rst). Every open item stands in
-`signoff/pending`.
+whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top is
+routed to GDS from its third run, with 383 routing violations left after
+four detailed-route iterations, and fails timing, its clock tree targets and
+several layout checks (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst).
+That database was built from commit 4e6d2f5, whose RTL is the frozen one.
+The RTL has since registered the lanes' stack read (commit d271627), which a
+later top run has placed but not routed (runs/rbt_top_fourth_run.rst). Every
+open item stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+a failing test, named in its commit. Since the freeze, commit d271627
+registers the lanes' stack read, from the third top run's placement report.
 
 ## Targets and measured results
 
@@ -30,15 +34,16 @@ a failing test, named in its commit.
 | Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
-| Top setup / hold slack, 1.0 GHz | >= 0 | -682.7 / -70.7 ps after the clock tree and its repair, in the flow | runs/rbt_top_route.rst |
+| Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
-| Insertion delay to any flop, block | <= 595 ps | registers' mean 633.1 ps, tile flops' 640.5 ps at SS after the tree | runs/rbt_top_route.rst |
-| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / registers spread over about 120 ps after the tree, in the flow | runs/rbt_top_route.rst |
-| SLVT share, each level | <= 35% | 13.0% tile; top not measured | runs/rbt_tile_final.rst |
+| Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
+| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 170.0 ps at SS, routed third run | runs/rbt_top_route.rst |
+| SLVT share, each level | <= 35% | 13.0% tile, 15.5% top (`make check-slvt`) | runs/rbt_top_signoff.rst |
 | Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
 | Synthesized cells, top | <= 54,000 | 120,303 | runs/rbt_top_loop6.rst |
-| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / not measured | runs/rbt_tile_final.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD | runs/rbt_top_signoff.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
+| Routing violations, top | 0 | 383 after four detailed-route iterations, routed third run | runs/rbt_top_route.rst |
 
 Coverage is 100% of lines and branches in the tile and passes at the top
 (both in CI). The tile's mutants pass with one survivor; the top's pass in CI
@@ -79,6 +84,8 @@ Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
 Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Python 3.11 with pytest, and rumur for
 `make model`. `build/` holds every result and is made from committed files.
+The top's detailed route holds up to about 54 GB, so a machine with 48 GB of
+memory needs swap for `make top-final` and `make signoff`.
 
 ## Documents
 
