@@ -228,3 +228,14 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_fourth_run.rst
+   * - committed flow, commit 2bea6b4 (``run4``)
+     - rbt_top
+     - detailed placement
+     - -76.3
+     - -6,541
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 147,330 with macros (20,275 of cells)
+     - rbt_top_fourth_run.rst

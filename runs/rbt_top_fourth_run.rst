@@ -124,3 +124,21 @@ but the gated registers then arrive up to about 385 ps after the ungated
 ones. Neither tree was adopted. The next step is to build the gated
 branches so that the gated registers arrive with the ungated ones, from an
 earlier tap of the register tree, before any hold repair.
+
+Placement of the committed flow
+-------------------------------
+
+The RTL of d271627 with the output ports' muxes (variant ``run4``, commit
+2bea6b4, scan stitch before 79f57a9) was placed again from its floorplan at
+four threads. Path groups at SS, ideal clocks::
+
+    -76.3 ps    3 ends  u_treelet/engine_held -> u_treelet/miss_count
+    -75.3 ps   64 ends  u_treelet/engine_held -> u_treelet/state
+    -67.2 ps    1 end   u_treelet/engine_held -> u_treelet clock gate
+    -64.5 ps    9 ends  band[*].u_band/cycle -> band[*].u_band/request_row
+
+WNS -76.3 ps and TNS -6,541 ps, against about -50 ps. The tmax port's
+registers stayed near their pins in this placement, so its paths met timing,
+which shows how far the port stages depend on the placer. The treelet
+manager's engine state fans out to its 32 slot states and clock gates and
+is the next path to shorten.

@@ -39,11 +39,21 @@ Results
    * - clocks
      - port register skew 106.1 ps against 50, clock slew 381.8 ps at TT
        against 60
+   * - macros
+     - pass; failed only on its pending row, removed
+   * - lvs
+     - 25 shorts, from the routing's 91 shorts (no device is extracted on
+       ASAP7, and the SRAMs and tiles are taken as their LEF pins)
 
 The scan-out fault is the stitch's: after it moved the port to the last top
 flop, the tile's scan-out net kept the port's name, and the netlist that is
 written from the database joins that net to the port again. The same nets
-are the 16 drivers without parasitics in the flat timing check. The stitch
+are the 16 drivers without parasitics in the flat timing check, and they
+break every chain in the scan shift check (``make check-scan-top`` on the
+final databases): each of the eight chains stops after 11,939 or 11,940
+flops, at the tile's ``scan_out[1]``, whose net reaches both the port and
+the last top flop. Each tile's own two chains trace whole (4,407 flops
+each). The stitch
 renames the net from commit 79f57a9, which the top has not been rerun with.
 
 The equivalence check compares the tiles' input pins as outputs of the top.
@@ -77,3 +87,9 @@ worst hold path, at both corners, is also sign-off's: the scheduler's tmax
 value into a crossbar flop's scan input.
 
 ``make check-slvt``: the top 15.5% (22,943 of 147,755 cells), the tile 13.0%.
+
+The floorplan check on the final databases (the two commands of
+``make check-floorplan-final``) fails nothing at either level: the tile's
+core is 83.92 x 151.20 um (1.802:1), its synthesized cells fill 59.6% of it
+and its placed cells 69.7% of the free core; the top's placed cells fill
+27.7% of its free core, and the channels between tiles are 5.42 um.
