@@ -44,6 +44,10 @@ Results
    * - lvs
      - 25 shorts, from the routing's 91 shorts (no device is extracted on
        ASAP7, and the SRAMs and tiles are taken as their LEF pins)
+   * - drc
+     - 22 markers in 8 rules that stock blocks do not break (M4 to M6 bends
+       and spacing, V4 and V5 spacing), on 435 of the die's 2,175 windows;
+       305,330 markers in 19 rules that stock blocks break too are not judged
 
 The scan-out fault is the stitch's: after it moved the port to the last top
 flop, the tile's scan-out net kept the port's name, and the netlist that is
