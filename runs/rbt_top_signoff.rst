@@ -10,6 +10,12 @@ own checks ran beside it on the same files (``make check-flat-timing``,
 Results
 -------
 
+The verdict was ``SIGNOFF FAIL`` after 82 minutes: 9 checks passed, 12 were
+open (every miss on a pending row) and 10 failed. Each of the 10 failed only
+because a pending row of the earlier list still said "not run" where nothing
+failed any more, and those rows have been removed, so the list now matches
+the run. The run has not been repeated with the new list.
+
 .. list-table::
    :header-rows: 1
 
@@ -44,6 +50,19 @@ Results
    * - lvs
      - 25 shorts, from the routing's 91 shorts (no device is extracted on
        ASAP7, and the SRAMs and tiles are taken as their LEF pins)
+   * - routing
+     - 344 violations in 25 of 29 rules (metal spacing 122, shorts 91,
+       end-of-line keep-out 77, end-of-line spacing 29, cut spacing 25)
+   * - levels
+     - the tile's whole run had judged an earlier write of its GDS: the
+       tile's ECO stage was run again after that run
+   * - goals
+     - pass
+   * - record
+     - failed only on its pending row, removed; 16 figures written to
+       runs/signoff.csv, among them power 187.3 mW over the workload
+       window, in which the tiles and SRAMs count only what their Liberty
+       and the 4 mW for each SRAM state (an estimate)
    * - drc
      - 22 markers in 8 rules that stock blocks do not break (M4 to M6 bends
        and spacing, V4 and V5 spacing), on 435 of the die's 2,175 windows;
