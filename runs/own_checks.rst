@@ -66,7 +66,7 @@ tile is counted at its own level.
 What was run
 ------------
 
-The top has not been routed, so the top's figures below come from a stand-in:
+The figures below were taken before the top was routed, from a stand-in:
 the netlist of ``3_place.odb`` with parasitics estimated by placement
 (``estimate_parasitics -placement -spef_file``). It has no clock tree, so
 ``clk`` reaches about 20,000 flops, 18 SRAMs and the eight tile pins on one
@@ -193,3 +193,6 @@ spread and the top's SLVT share must be run again on
 three targets fail on the missing files. How much worse hold inside a tile
 reads flat than alone has not been measured, since the placed top's clock
 arrives 30 to 50 ns late at the tiles.
+
+The routed top's figures from the same checks are in rbt_top_signoff.rst
+and rbt_top_route.rst.
