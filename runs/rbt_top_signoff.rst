@@ -116,3 +116,8 @@ The floorplan check on the final databases (the two commands of
 core is 83.92 x 151.20 um (1.802:1), its synthesized cells fill 59.6% of it
 and its placed cells 69.7% of the free core; the top's placed cells fill
 27.7% of its free core, and the channels between tiles are 5.42 um.
+
+The tile's whole run was repeated on its present files
+(``signoff run signoff/rbt_tile.toml -j 12 --record``): SIGNOFF PASS, 27
+passed, with the same figures in runs/signoff.csv. The top's rows there
+were written by this run, in the checkout of commit 4e6d2f5, and copied.
