@@ -142,3 +142,19 @@ registers stayed near their pins in this placement, so its paths met timing,
 which shows how far the port stages depend on the placer. The treelet
 manager's engine state fans out to its 32 slot states and clock gates and
 is the next path to shorten.
+
+The same placement went on through the stock tree and its repair
+(``do-cts``, four threads)::
+
+    clock trunk: 5 delay buffers; registers at 679.6 ps, tile flops at 678.3 ps at SS
+    max census before repair: register -> clock gate   78 endpoints, worst -1129.3 ps
+    min census before repair: 12692 endpoints below 0 ps, worst -132.0 ps
+    Inserted 14179 hold buffers.
+    worst slack max -491.93 / worst slack min -72.17 / tns max -18166.85
+    max census after repair: register -> clock gate    63 endpoints, worst -491.9 ps
+
+No path from a port into a clock gate is left, so the output ports' muxes
+did what they were for. The worst paths now run from registers into clock
+gates, which the tree clocks up to several hundred picoseconds ahead of
+their registers, and the registers arrive at 679.6 ps, above 595 ps. The
+tree, not the logic, is the next fix at the top.
