@@ -155,6 +155,6 @@ The same placement went on through the stock tree and its repair
 
 No path from a port into a clock gate is left, so the output ports' muxes
 did what they were for. The worst paths now run from registers into clock
-gates, which the tree clocks up to several hundred picoseconds ahead of
+gates, which the tree clocks ahead of
 their registers, and the registers arrive at 679.6 ps, above 595 ps. The
 tree, not the logic, is the next fix at the top.

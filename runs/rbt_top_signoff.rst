@@ -121,3 +121,10 @@ The tile's whole run was repeated on its present files
 (``signoff run signoff/rbt_tile.toml -j 12 --record``): SIGNOFF PASS, 27
 passed, with the same figures in runs/signoff.csv. The top's rows there
 were written by this run, in the checkout of commit 4e6d2f5, and copied.
+
+With the repeated tile run in place and the pending list as it now stands,
+the checks that had failed on stale rows were run again on the same top
+(``--only levels,gatesim,crossings,placement,macros,grid,antenna,power,corners,parasitics``):
+all pass, levels included, and antenna has nothing to judge. With the
+tiles' own runs counted, the top's power over the workload window reads
+413.6 mW (187.3 mW without them). The whole run itself was not repeated.

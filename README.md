@@ -43,7 +43,7 @@ registers the lanes' stack read, from the third top run's placement report.
 | Synthesized cells, top | <= 54,000 | 120,303 | runs/rbt_top_loop6.rst |
 | Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD | runs/rbt_top_signoff.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
-| Top power, workload | recorded | 187.3 mW, routed third run; tiles and SRAMs only as their Liberty and 4 mW an SRAM state (an estimate) | runs/rbt_top_signoff.rst |
+| Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
 | Routing violations, top | 0 | 383 after four detailed-route iterations, routed third run | runs/rbt_top_route.rst |
 
 Coverage is 100% of lines and branches in the tile and passes at the top
