@@ -234,7 +234,10 @@ ray-state look-up, and serves it in the next cycle:
   look-up in the meantime reaches the counts two cycles after that. After
   ``HIDE_CYCLES`` = 4 cycles (3 is the least that is safe) the slot is
   allocated if its count is still zero, or shown again. Requests that arrive
-  during a hide are dropped.
+  during a hide are dropped. At the hide's end the ray-state look-up of that
+  cycle is compared with the hidden slot's tag alone, from a copy of the
+  look-up loaded only while the hide is on, rather than through the whole
+  table's match; the two agree there, which an assertion in the RTL checks.
 
 A served or dropped request is followed by a retry event, which the lanes see
 after the copies hold the answer. A request that finds neither a free slot
@@ -272,7 +275,9 @@ Arbitration
        issue offered for the tile, or a ready ray by round robin. A first
        issue, or a stage-A candidate passed over seven times in a row, goes
        ahead of the lane's candidate, so that a tile busy with lane
-       candidates still starts new rays.
+       candidates still starts new rays. Stage A picks for both of the
+       band's tiles side by side, and the cycle count chooses between the
+       two results.
    * - Bank pair
      - One read of the even bank a cycle, for the band with the highest
        rotating priority, and every band of that cycle that wants the same

@@ -345,53 +345,70 @@ module rbt_sched_band #(
   // STAGE A
   // The tile that starts in the next cycle takes the first issue offered for
   // it, or else a ready ray by round robin. Rays still waiting for their first
-  // issue are left to the pick above.
-  logic [1:0][3:0] tile_ray_pointer;
-  logic [15:0]     eligible;
-  logic            eligible_any;
-  logic [3:0]      pick_ray;
-  logic [15:0]     pick_hot;
-  logic [15:0]     take_hot;
-  logic [3:0]      take_ray;
-  logic            take_first;
-  logic [4:0]      take_slot;
-  logic [4:0]      take_index;
-  logic            take_deep;
+  // issue are left to the pick above. Both tiles' picks are made side by
+  // side, and the cycle count only chooses between their results, so that
+  // it reaches the table's many entries through no select.
+  logic [1:0][3:0]  tile_ray_pointer;
+  logic [1:0][15:0] eligible;
+  logic [1:0]       tile_any;
+  logic [1:0][3:0]  tile_pick;
+  logic [1:0][15:0] tile_pick_hot;
+  logic [1:0][4:0]  tile_slot;
+  logic [1:0][4:0]  tile_index;
+  logic [1:0]       tile_deep;
+  logic             eligible_any;
+  logic [3:0]       pick_ray;
+  logic [3:0]       take_ray;
+  logic             take_first;
+  logic [4:0]       take_slot;
+  logic [4:0]       take_index;
+  logic             take_deep;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      logic [4:0] q;
-      q = {4'(i), next_tile};
-      eligible[i] = phase[q] == READY && !pop[q] && !first[q] && !leaf_pending[q]
-                    && !(deep[q] && busy_next);
+  assign take_first = first_valid;
+
+  for (genvar t = 0; t < 2; t++) begin : tile_stage
+    logic [15:0] take_hot;
+
+    always_comb begin
+      for (int i = 0; i < 16; i++) begin
+        logic [4:0] q;
+        q = {4'(i), 1'(t)};
+        eligible[t][i] = phase[q] == READY && !pop[q] && !first[q] && !leaf_pending[q]
+                         && !(deep[q] && busy_next);
+      end
+    end
+
+    rbt_round_robin #(.WIDTH(16)) u_pick (
+      .request  (eligible[t]),
+      .pointer  (tile_ray_pointer[t]),
+      .valid    (tile_any[t]),
+      .pick_hot (tile_pick_hot[t]),
+      .pick     (tile_pick[t])
+    );
+
+    assign take_hot = take_first ? first_hot : tile_pick_hot[t];
+
+    always_comb begin
+      tile_slot[t] = '0;
+      tile_index[t] = '0;
+      tile_deep[t] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        tile_deep[t] = tile_deep[t] | (take_hot[i] & deep[{4'(i), 1'(t)}]);
+        tile_slot[t] = tile_slot[t] | ({5{take_hot[i]}} & ray_slot[{4'(i), 1'(t)}]);
+        tile_index[t] = tile_index[t] | ({5{take_hot[i]}} & index[{4'(i), 1'(t)}]);
+      end
     end
   end
 
-  rbt_round_robin #(.WIDTH(16)) u_pick (
-    .request  (eligible),
-    .pointer  (tile_ray_pointer[next_tile]),
-    .valid    (eligible_any),
-    .pick_hot (pick_hot),
-    .pick     (pick_ray)
-  );
-
-  assign take_first = first_valid;
-  assign take_hot = take_first ? first_hot : pick_hot;
+  assign eligible_any = tile_any[next_tile];
+  assign pick_ray = tile_pick[next_tile];
   assign take_ray = take_first ? first_ray : pick_ray;
+  assign take_slot = tile_slot[next_tile];
+  assign take_index = tile_index[next_tile];
+  assign take_deep = tile_deep[next_tile];
   assign held_here = take_first || eligible_any;
   assign held_ahead = take_first || passed[next_tile] == 3'd7;
   assign fresh_wins = fresh_here && !(held_here && held_ahead);
-
-  always_comb begin
-    take_slot = '0;
-    take_index = '0;
-    take_deep = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      take_deep = take_deep | (take_hot[i] & deep[{4'(i), next_tile}]);
-      take_slot = take_slot | ({5{take_hot[i]}} & ray_slot[{4'(i), next_tile}]);
-      take_index = take_index | ({5{take_hot[i]}} & index[{4'(i), next_tile}]);
-    end
-  end
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin

@@ -270,6 +270,8 @@ module rbt_treelet (
   logic        victim_usable;
   logic        victim_invalid;
   logic [4:0]  hidden_slot;
+  logic [26:0] hidden_tag;         // tag of the hidden slot, fixed while the hide is on
+  logic        engine_hidden;      // the look-up matches the hidden slot
 
   always_comb begin
     for (int s = 0; s < 32; s++) begin
@@ -300,6 +302,30 @@ module rbt_treelet (
   // reached it, and then becomes the new treelet's.
   assign hide_end = hiding && hide_timer == 3'd0;
 
+  // The hide's end checks the look-up against the hidden slot alone. Its
+  // copies of the look-up are loaded only while a hide is on, so they stay
+  // registers of their own, next to that check, and the look-up's wide
+  // fan-out into the table is off its path.
+  logic             engine_hide_valid;
+  logic [26:0]      engine_hide_treelet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      engine_hide_valid <= 1'b0;
+    else
+      engine_hide_valid <= engine_valid && hiding;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hiding)
+      engine_hide_treelet <= engine_treelet;
+  end
+
+  // While a hide is on, no slot is allocated before its end, and the hidden
+  // slot stays valid with its tag, so this equals engine_match[hidden_slot]
+  // at the hide's end (asserted below).
+  assign engine_hidden = engine_hide_valid && engine_hide_treelet == hidden_tag;
+
   always_comb begin
     allocate = 1'b0;
     allocate_slot = victim;
@@ -309,7 +335,7 @@ module rbt_treelet (
     if (hide_end) begin
       allocate_slot = hidden_slot;
       allocate_treelet = hide_treelet;
-      if (count[hidden_slot] == 8'd0 && !arriving[hidden_slot] && !engine_match[hidden_slot]
+      if (count[hidden_slot] == 8'd0 && !arriving[hidden_slot] && !engine_hidden
           && miss_count != 3'd4)
         allocate = 1'b1;
       else
@@ -489,6 +515,8 @@ module rbt_treelet (
       hidden_slot <= victim;
       hide_treelet <= want;
     end
+    if (!hiding)
+      hidden_tag <= tag[victim];
     if (fill_last)
       fill_end_slot <= head_slot;
     wake_slot <= fill_end_slot;
@@ -509,5 +537,6 @@ module rbt_treelet (
   assert property (@(posedge clk) disable iff (!rst_n) fill_written == 2'd0 || miss_count != 3'd0);
   assert property (@(posedge clk) disable iff (!rst_n) (fill_written & ~entry_valid) == 2'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !allocate || state[allocate_slot] != PENDING);
+  assert property (@(posedge clk) disable iff (!rst_n) !hide_end || engine_hidden == engine_match[hidden_slot]);
 
 endmodule
