@@ -6,12 +6,16 @@ and 30 ps of setup uncertainty, in the flow's own timing session (ideal clocks
 before the tree). Overflow and DRC count are from global and detailed routing
 once a run gets there. Each run has a record beside this file.
 
-The RTL of both levels is frozen at commit 339921d. Since then one change has
-been made, with the report that asked for it:
+The RTL of both levels is frozen at commit 339921d. Since then two changes
+have been made, each with the report that asked for it:
 
 - d271627: the lanes register both tag matches and the child's choice at
   r+2, from the third top run's placement (stack read into ``op3_match``,
   -180.8 ps; rbt_top_fourth_run.rst).
+- 8070076: the treelet manager checks a hide's end against the hidden slot's
+  tag alone, and each scheduler band picks for both tiles side by side, from
+  the fourth run's placement (``engine_held`` into the slot states, -76.3 ps;
+  ``cycle[0]`` into ``request_row``, -64.5 ps; rbt_top_fifth_run.rst).
 
 The routed top of the third run was built from commit 4e6d2f5, whose RTL is
 that of 339921d.
@@ -239,3 +243,14 @@ that of 339921d.
      - not recorded
      - 147,330 with macros (20,275 of cells)
      - rbt_top_fourth_run.rst
+   * - hide check and two-tile pick, commit 8070076 (``run5``)
+     - rbt_top
+     - detailed placement
+     - -37.3
+     - -101
+     - not run
+     - not run
+     - not run
+     - 125,491 in synthesis
+     - 147,461 with macros (20,406 of cells)
+     - rbt_top_fifth_run.rst

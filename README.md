@@ -17,14 +17,18 @@ routed to GDS from its third run, with 383 routing violations left after
 four detailed-route iterations, and fails timing, its clock tree targets and
 several layout checks (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst).
 That database was built from commit 4e6d2f5, whose RTL is the frozen one.
-The RTL has since registered the lanes' stack read (commit d271627), which a
-later top run has placed but not routed (runs/rbt_top_fourth_run.rst). Every
-open item stands in `signoff/pending`.
+The RTL has since registered the lanes' stack read (commit d271627) and
+shortened two treelet and scheduler paths (commit 8070076); the top placed
+with them reads a worst slack of -37.3 ps at SS before the tree
+(runs/rbt_top_fifth_run.rst), and has not been routed. Every open item
+stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit. Since the freeze, commit d271627
-registers the lanes' stack read, from the third top run's placement report.
+registers the lanes' stack read, from the third top run's placement report,
+and commit 8070076 takes the treelet manager's look-up fan-out and the
+scheduler bands' tile select off two paths, from the fourth run's.
 
 ## Targets and measured results
 
@@ -35,6 +39,7 @@ registers the lanes' stack read, from the third top run's placement report.
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
+| Top placed slack, flow timing before the tree | about -50 ps or better | -37.3 ps, TNS -101 ps (`run5`, commit 8070076) | runs/rbt_top_fifth_run.rst |
 | Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
 | Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 170.0 ps at SS, routed third run | runs/rbt_top_route.rst |
