@@ -10,23 +10,7 @@ set buffer_cell $::env(RBT_GATE_BUFFER)
 set step [expr { $::env(RBT_GATE_BUFFER_PS) * 1e-12 }]
 set tolerance [expr { $::env(RBT_GATE_TOLERANCE_PS) * 1e-12 }]
 
-proc clock_source { net } {
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      return $inst
-    }
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-        return [clock_source [$input getNet]]
-      }
-    }
-  }
-  return root
-}
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 # Mean arrival at SS of each gate's registers
 estimate_parasitics -placement
@@ -35,26 +19,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   dict set gate_clocks [[sta::sta_to_db_inst $cell] getName] \
     [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
 }
-set sums [dict create]
-dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set gate [clock_source [[sta::sta_to_db_pin $pin] getNet]]
-  set key [expr { $gate eq "root" ? "root" : [$gate getName] }]
-  dict set gates $key $gate
-  dict incr counts $key
-  set arrival [dict get $corners slow]
-  if { [dict exists $sums $key] } {
-    set arrival [expr { $arrival + [dict get $sums $key] }]
-  }
-  dict set sums $key $arrival
-}
-set target [expr { [dict get $sums root] / [dict get $counts root] }]
+set means [clock_gate_means]
+set target [lindex [dict get $means root] 1]
 
 set inserted 0
-dict for { key gate } $gates {
+dict for { key entry } $means {
   if { $key eq "root" } {
     continue
   }
-  set mean [expr { [dict get $sums $key] / [dict get $counts $key] }]
+  lassign $entry gate mean
   set early [expr { $target - $mean }]
   if { $early <= $tolerance } {
     continue

@@ -84,3 +84,78 @@ by the specified chain order) was tried again under signoff 1.6d with
 run's final netlist (``signoff run ... --only equiv``): it stops with
 "matches no port of the final netlist", as before. The item stays open as a
 fault of the command.
+
+Clock tree on the fifth placement
+---------------------------------
+
+The committed flow went on through the stock tree and its repair
+(``do-cts`` on ``run5``, six threads). Arrivals are the flow's mean figures
+at SS; censuses are the flow's own (flow/rbt_top/hold_census.tcl)::
+
+    clock: ungated registers at 723.9 ps, 53 buffers added
+    clock trunk: 8 delay buffers; registers at 734.8 ps, tile flops at 727.8 ps at SS
+    max census before repair: register -> clock gate   45 endpoints, worst -341.9 ps
+    min census before repair: 12665 endpoints below 0 ps, worst -166.3 ps
+    Inserted 15019 hold buffers.
+    worst slack max -171.54 / worst slack min -131.27 / tns max -6694.62
+    max census after repair: register -> clock gate   45 endpoints, worst -171.5 ps
+    min census after repair: register -> register   1287 endpoints, worst -131.3 ps
+
+Setup after repair is better than the fourth run's (-491.9 ps), since the
+treelet's allocation no longer reaches its clock gates late; the registers
+still arrive far above 595 ps, and hold repair still takes 15,019 buffers.
+
+The worst hold paths before repair are scan links, a register's QN straight
+into the next register's SI, between registers of different clock branches::
+
+    u_fill_port/spare_data[69] (clock 678.4 ps) -> u_treelet/fill_data[153] SI (clock 866.4 ps)   -166.3 ps
+    u_ray_port/out_data[81]    (clock 670.0 ps) -> u_feeder/u_recip/sign[11] SI (clock 866.6 ps) -158.6 ps
+
+The top's chains were stitched by location only, so nearly every link
+crosses from one clock branch to another. The tile's chains run through one
+clock gate's registers at a time (``RBT_SCAN_BY_GATE``), which there took
+the hold buffers away. The top's stitch now has the same option
+(flow/rbt_top/scan_stitch.tcl); with it the fifth run's netlist has 428
+links between branches in its eight chains.
+
+Gate taps (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two trials built the tree without insertion delays
+(``CTS_ARGS=-sink_clustering_enable -repair_clock_nets -no_insertion_delay``)
+on the ``run5`` placement and moved each late clock gate's clock pin up its
+branch of the register tree (flow/rbt_top/gate_taps.tcl, ``RBT_GATE_TAPS=1``),
+stopping before repair (``RBT_CTS_TRIAL=1``). Before the move, gates'
+registers arrived up to about 300 ps after the ungated registers (the port
+stages' and the treelet's fill registers, spread over 330 to 510 um of the
+spine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Hold below zero before repair
+     - Worst setup before repair
+   * - stock (above)
+     - 723.9 ps
+     - 12,665 endpoints, worst -166.3 ps
+     - -341.9 ps, register to clock gate
+   * - taps, one pass, each gate as high as it stays no earlier than its
+       lateness allows
+     - 553.7 ps; 330 gates still more than 10 ps late, by up to 86.1 ps
+     - 11,783, worst -167.2 ps
+     - -337.8 ps to a clock gate, -176.0 ps register to register
+   * - taps, three passes, each gate to the level nearest its lateness
+       (the script as committed)
+     - 573.8 ps, all registers 493.2 to 809.7 ps; 143 gates still late, by
+       up to 108.2 ps
+     - 14,318, worst -255.8 ps
+     - -325.5 ps to a clock gate, -280.6 ps register to register
+
+The gates taken up the tree load its upper nets, which slows everything
+below them, and the passes chase that. The paths into clock gates stay
+about as bad, since a gate clocked early by its lateness takes that much off
+its enable's cycle: the worst, ``u_tmax_port/out_data[32]`` into the
+scheduler's gate ``u_sched/_6651_``, launches at 690.0 ps and is captured at
+308.9 ps. Neither trial was adopted.

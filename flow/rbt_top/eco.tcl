@@ -28,6 +28,9 @@ foreach name $::rbt_sram_clocks {
 # again before setup and hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
+if { [env_var_equals RBT_GATE_TAPS 1] } {
+  source $::env(RBT_ROOT)/flow/rbt_top/gate_taps.tcl
+}
 source $::env(RBT_ROOT)/flow/clock_balance.tcl
 source $::env(RBT_ROOT)/flow/rbt_top/clock_trunk.tcl
 estimate_parasitics -placement

@@ -92,8 +92,29 @@ proc driven_net { block iterm } {
 
 # STITCH
 # Each share is taken in rows of RBT_SCAN_ROW_UM, serpentine, and in the
-# direction that ends at the row nearest the tile's scan input.
+# direction that ends at the row nearest the tile's scan input. A link
+# between registers of different clock branches carries the skew between
+# them and nearly always needs hold buffers, so with RBT_SCAN_BY_GATE the
+# chain runs through all of a share's registers behind one clock gate, or
+# all of its ungated ones, before it moves on.
 set row_pitch [expr { round($::env(RBT_SCAN_ROW_UM) * $dbu) }]
+set by_gate [expr { [info exists ::env(RBT_SCAN_BY_GATE)] && $::env(RBT_SCAN_BY_GATE) }]
+set branch_links 0
+
+# Items {x y name payload} in serpentine rows; returns the payloads.
+proc share_order { items southward pitch } {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y name payload
+    set row [expr { $southward ? -($y / $pitch) : $y / $pitch }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along $name $payload]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lindex $entry 3
+  }]
+}
+
 set lengths {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set tile [dict get $tiles $chain]
@@ -104,16 +125,32 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set top_y [lindex [lsort -integer -decreasing -index 1 $share] 0 1]
   set bottom_y [lindex [lsort -integer -index 1 $share] 0 1]
   set southward [expr { abs($pin_y - $bottom_y) < abs($pin_y - $top_y) }]
-  set keyed {}
-  foreach entry $share {
-    lassign $entry x y name inst
-    set row [expr { $southward ? -($y / $row_pitch) : $y / $row_pitch }]
-    set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $along $name $inst]
+  if { $by_gate } {
+    # Registers of one clock branch in a row, the branches taken in rows by
+    # their centre.
+    set groups [dict create]
+    foreach entry $share {
+      dict lappend groups [[[[lindex $entry 3] findITerm CLK] getNet] getName] $entry
+    }
+    set centres {}
+    dict for { name members } $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        set sum_x [expr { $sum_x + [lindex $entry 0] }]
+        set sum_y [expr { $sum_y + [lindex $entry 1] }]
+      }
+      set count [llength $members]
+      lappend centres [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $name $members]
+    }
+    set ordered {}
+    foreach members [share_order $centres $southward $row_pitch] {
+      lappend ordered {*}[share_order $members $southward $row_pitch]
+    }
+    incr branch_links [expr { [dict size $groups] - 1 }]
+  } else {
+    set ordered [share_order $share $southward $row_pitch]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lindex $entry 3
-  }]
 
   set net [$tile_input getNet]
   if { $net eq "NULL" } {
@@ -144,3 +181,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each with its tile's chains ahead of its last flop"
+if { $by_gate } {
+  utl::info FLW 938 "scan: by clock branch, $branch_links links between branches"
+}
