@@ -159,3 +159,57 @@ about as bad, since a gate clocked early by its lateness takes that much off
 its enable's cycle: the worst, ``u_tmax_port/out_data[32]`` into the
 scheduler's gate ``u_sched/_6651_``, launches at 690.0 ps and is captured at
 308.9 ps. Neither trial was adopted.
+
+Scan by clock branch and split gates
+------------------------------------
+
+The ``run5`` netlist was placed again from its floorplan with the chains
+stitched by clock branch (variant ``run6``, ``RBT_SCAN_BY_GATE=1``, eight
+threads): WNS -17.9 ps, TNS -31.6 ps at detailed placement. Two trees were
+then built on that placement with their repair (``do-cts``):
+
+* ``run6``: the stock tree, as committed before (eight threads);
+* ``split6``: the same with each clock gate whose registers span more than
+  40 um of height copied for each further strip of at least 8 registers
+  before the tree is built (flow/rbt_top/gate_split.tcl,
+  ``RBT_GATE_SPLIT_UM=40 RBT_GATE_SPLIT_MIN=8``, six threads): 96 gates
+  split, 99 copies. A first trial on the ``run5`` placement, at 60 um
+  without a least strip, made copies for single registers and took the
+  registers from 723.9 to 617.6 ps before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, SS unless named)
+     - ``run5`` stock, by location
+     - ``run6`` stock, by branch
+     - ``split6`` split gates, by branch
+   * - Registers / tile flops
+     - 734.8 / 727.8 ps
+     - 650.7 / 657.8 ps
+     - 606.1 / 603.0 ps
+   * - Hold below zero before repair
+     - 12,665, worst -166.3 ps
+     - 4,491, worst -122.9 ps
+     - 4,330, worst -75.3 ps
+   * - Setup before repair
+     - -341.9 ps into a clock gate
+     - -263.5 ps into a clock gate
+     - -321.7 ps into a clock gate
+   * - Hold buffers
+     - 15,019
+     - 1,290
+     - 935
+   * - Setup after repair (WNS / TNS)
+     - -171.5 / -6,694.6 ps
+     - -48.5 / -2,666.6 ps
+     - -5.7 / -5.9 ps
+   * - Hold after repair
+     - -131.3 ps, 1,287 endpoints
+     - +3.3 ps
+     - -7.0 ps, 1 endpoint (register to SRAM)
+
+Both changes are adopted in flow/rbt_top/config.mk. The registers still
+arrive 11 ps above the block's 595 ps at SS in the flow's estimate, before
+routing; the routed third run's tree came out about 50 ps later than its
+estimate.

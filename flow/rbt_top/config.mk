@@ -56,6 +56,10 @@ export PDN_TCL = $(RBT_LEVEL)/pdn.tcl
 
 # SCAN
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RBT_LEVEL)/scan_stitch.tcl
+# Chains run through one clock branch's registers at a time. Stitched by
+# location alone, nearly every link crossed branches, and the tree's repair
+# took 15,019 hold buffers; by branch it took 1,290 (runs/rbt_top_fifth_run.rst).
+export RBT_SCAN_BY_GATE = 1
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
@@ -76,6 +80,13 @@ export RBT_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
+# Clock gates whose registers spread over more than 40 um of height get a
+# copy for each further strip of at least 8 registers (gate_split.tcl). The
+# tree then needs less delay at its root: registers at 606.1 ps against
+# 650.7 ps, setup -5.7 ps and hold -7.0 ps after repair
+# (runs/rbt_top_fifth_run.rst).
+export RBT_GATE_SPLIT_UM = 40
+export RBT_GATE_SPLIT_MIN = 8
 export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
 
 # ROUTING

@@ -30,3 +30,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "cts: [llength $::rbt_tile_clocks] tile and [llength $::rbt_sram_clocks] SRAM clock pins taken off the tree,\
   [llength $::rbt_free_registers] ungated registers to hang them on"
+
+if { [info exists ::env(RBT_GATE_SPLIT_UM)] && $::env(RBT_GATE_SPLIT_UM) > 0 } {
+  source $::env(RBT_ROOT)/flow/rbt_top/gate_split.tcl
+}
