@@ -37,7 +37,9 @@ Levels and modes
 There is one clock domain, so the design has no clock-domain crossing. The
 reset pin is timed as an ordinary input and goes through ``rbt_reset_sync``
 before it fans out. Top chain k runs through a share of the top's flops and
-then through both chains of tile k.
+then through both chains of tile k. Within a share the chain takes the
+registers of one clock branch at a time, so that few links cross from one
+branch to another.
 
 Data flow
 ---------
@@ -186,6 +188,9 @@ clock pins and the top's registers.
   insertion, so that registers on both sides of a tile port see one clock.
 - SRAM clock pins are taken off the macro tree and hung on the register tree.
   They may run early for the bank read.
+- A clock gate whose registers spread over more than 40 um of height is
+  copied, before the tree is built, for each further strip of at least eight
+  of its registers, so that no gated branch needs a long subtree of its own.
 
 Floorplan
 ---------
