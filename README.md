@@ -19,9 +19,11 @@ several layout checks (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst).
 That database was built from commit 4e6d2f5, whose RTL is the frozen one.
 The RTL has since registered the lanes' stack read (commit d271627) and
 shortened two treelet and scheduler paths (commit 8070076); the top placed
-with them reads a worst slack of -37.3 ps at SS before the tree
-(runs/rbt_top_fifth_run.rst), and has not been routed. Every open item
-stands in `signoff/pending`.
+with them reads a worst slack of -37.3 ps at SS before the tree. With the
+scan chains stitched by clock branch and the spread clock gates split, the
+flow reads -5.7 ps setup and -7.0 ps hold after the tree and its repair,
+with 935 hold buffers against 15,019 (runs/rbt_top_fifth_run.rst). That
+top has not been routed. Every open item stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -40,6 +42,7 @@ scheduler bands' tile select off two paths, from the fourth run's.
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -37.3 ps, TNS -101 ps (`run5`, commit 8070076) | runs/rbt_top_fifth_run.rst |
+| Top slack after the tree and its repair, flow timing | >= 0 | -5.7 ps setup, -7.0 ps hold at SS; registers at 606.1 ps (`split6`, the flow of commit da1a31d) | runs/rbt_top_fifth_run.rst |
 | Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
 | Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 170.0 ps at SS, routed third run | runs/rbt_top_route.rst |
