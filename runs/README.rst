@@ -254,3 +254,36 @@ that of 339921d.
      - 125,491 in synthesis
      - 147,461 with macros (20,406 of cells)
      - rbt_top_fifth_run.rst
+   * - chains by clock branch (``run6``)
+     - rbt_top
+     - tree and repair
+     - -48.5 after the tree (placed -17.9)
+     - -2,666.6
+     - +3.3
+     - not run
+     - not run
+     - 1,290 hold buffers
+     - not recorded
+     - rbt_top_fifth_run.rst
+   * - chains by clock branch and split gates (``split6``)
+     - rbt_top
+     - global route
+     - -5.7 after the tree; -197.0 at global route
+     - -5.9 after the tree; -11,151.8 at global route
+     - -7.0 after the tree
+     - 236
+     - not run
+     - 935 hold buffers
+     - 149,440 with macros, 72%
+     - rbt_top_fifth_run.rst
+   * - committed flow from synthesis, commit ce104e1 (``run7``)
+     - rbt_top
+     - tree and repair
+     - -5.74 after the tree (placed -17.87)
+     - -5.93
+     - -6.96
+     - not run
+     - not run
+     - 935 hold buffers
+     - not recorded
+     - rbt_top_fifth_run.rst

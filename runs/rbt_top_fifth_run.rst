@@ -213,3 +213,33 @@ Both changes are adopted in flow/rbt_top/config.mk. The registers still
 arrive 11 ps above the block's 595 ps at SS in the flow's estimate, before
 routing; the routed third run's tree came out about 50 ps later than its
 estimate.
+
+The committed flow from synthesis
+---------------------------------
+
+With both changes in flow/rbt_top/config.mk, ``make top-cts
+FLOW_VARIANT=run7 NUM_CORES=8`` (commit ce104e1) ran the top from synthesis
+through the tree and its repair. It gave the same figures as the stages run
+by hand: placed WNS -17.87 ps and TNS -31.58 ps; 428 links between branches;
+96 gates split into 99 copies; registers at 606.1 ps and tile flops at
+603.0 ps; 935 hold buffers; after repair setup -5.74 ps (TNS -5.93 ps) and
+hold -6.96 ps.
+
+Global route (``split6``)
+-------------------------
+
+``do-5_1_grt`` on ``split6`` (four threads, 39 minutes; no repair at this
+stage, as configured)::
+
+    Total   13856600  4254128  30.70%   7 / 9 / 236   (overflow, max H / max V / total)
+    Total wirelength: 2787213 um
+    worst slack max -197.01 / tns max -11151.79
+    max slew violation count 576 / max cap violation count 9
+
+The worst path at global route runs from a lane's leaf queue
+(``lane[1].u_leaf_queue/pending[27]``, clocked at 699.8 ps) into
+``band[1].u_band/request_pair[1]`` (610.8 ps): the routed wires of the
+parasitic estimate add about 200 ps to a path that met timing after the
+tree. The overflow is 236 against 193 cells left in the third run. Detailed
+routing was not started; the path and the overflow are the next things to
+read.
