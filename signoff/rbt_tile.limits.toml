@@ -24,3 +24,9 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_node_tests_per_kcycle"
 min = 500
+
+# Outline at 60% utilization of the frozen RTL's 7,607 um2 of cells,
+# about 1.8:1 (84.996 x 153.36 um die).
+[[goal]]
+figure = "die_area_um2"
+max = 13100

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size corrected at the first synthesis of the whole top: about
+# 120,000 cells (scheduling table, lane tag copies, leaf queues, crossbar).
+cells = 240000
 
 [limits]
 ir_drop_pct = 1.5
@@ -88,3 +90,9 @@ min = 4000
 
 [[goal]]
 figure = "bench_random_node_tests_per_kcycle"
+
+# Outline: two tile columns of 84.996 x 153.36 um, channels of at most 12 um
+# and a spine of at most 140 um.
+[[goal]]
+figure = "die_area_um2"
+max = 233000
