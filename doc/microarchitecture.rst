@@ -243,6 +243,44 @@ A served or dropped request is followed by a retry event, which the lanes see
 after the copies hold the answer. A request that finds neither a free slot
 nor room in the miss queue waits for the next count release or fill end.
 
+Fill end and release timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count from the manager's event cycle. For a fill that is cycle F, in which
+the bank reports the last beat written (``fill_last``) and at whose end the
+table marks the slot valid. For a release it is the first cycle in which a
+count reads zero. Every later step passes through registers, and a ray table
+entry changes at the end of the cycle named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - F
+     - Last beat written. The table shows the slot valid from F+1.
+   * - F+1
+     - The retry event and the copy update leave the manager.
+   * - F+2
+     - Every band sets the retry flag of each of its rays. Every lane copy
+       marks the slot valid.
+   * - F+3
+     - A look-up in a copy sees the slot valid. The manager's ``wake_valid``
+       is high.
+   * - F+4
+     - The band's wake register is high, and every PARKED ray on the slot
+       becomes READY.
+
+A release sets the retry flags in the same way, at the end of the second
+cycle after the event. A look-up in F+2 is the last that sees the slot
+pending. Its PARKED update lands at the end of F+3, so the band's wake-up
+in F+4 finds it, with no cycle to spare. A probe that printed these signals
+in an uncommitted copy of the top-level testbench saw this order for the
+last fill of ``overflow`` and for the retries after count releases in
+``random``. It also saw a look-up in F+2 woken in F+4, once each in
+``config``, ``overflow`` and ``fill_starve``.
+
 Waiting on a miss
 -----------------
 
@@ -324,7 +362,7 @@ Collisions
   the tag in the table and its ray retries.
 - Look-up in a copy that still shows a finished fill as pending: the ray
   parks and is woken, since the wake-up acts four cycles after the fill end
-  and the copy changes two cycles after it.
+  and the copy changes two cycles after it (Fill end and release timing).
 - Count reaching zero or fill end while a ray stalls: every ray's retry flag
   is set two cycles after the event, over any clear made up to then.
 - Fill write and read on one bank: never in one cycle, the bank decides
@@ -360,16 +398,25 @@ Differences from the treelet protocol note
 - A valid slot is reused only after it has been hidden from every copy for
   ``HIDE_CYCLES`` cycles.
 - The wake-up acts four cycles after the fill end and the retry two cycles
-  after a count reaches zero, later than the protocol's examples, because the
-  copies and the ray tables see both through registers. Both still reach
-  every ray that parked or stalled up to then.
+  after a count first reads zero, later than the protocol's examples,
+  because the copies and the ray tables see both through registers. Both
+  still reach every ray that parked or stalled up to then.
 - A result whose next node is in the same slot keeps its reference across the
   result.
 
 The Murphi model ``formal/treelet_pipeline.m`` (``make model``) follows these
-rules with two rays, two slots, three treelets and one bank pair. It fails
-with ``HIDE_CYCLES`` = 2 (a slot is replaced while referenced) and with the
-wake-up one cycle earlier (a parked ray is never woken).
+rules with two rays, two slots, three treelets and one bank pair. Its look-up
+outcome reaches the ray table a cycle after the look-up, through the lane's
+update register, and its wake-up and retry pass through the bands' registers,
+so its wake-up acts in F+4 (``WAKE_DELAY`` = 4) and its retry flags are set
+in F+2 and two cycles after a release, as above. On these paths only the
+victim choice comes sooner than in the RTL. A slot is free for a request
+served in the first cycle its count reads zero, where the RTL's candidate
+and victim registers make that two cycles later. Run by hand with the commands
+of ``make model`` and two threads, the model passes with 598,768 states in
+63 s. It fails with ``HIDE_CYCLES`` = 2 (a slot is replaced while
+referenced) and with ``WAKE_DELAY`` = 3 (a parked ray is never woken), and
+passes with ``HIDE_CYCLES`` = 3.
 
 Results
 -------

@@ -47,6 +47,7 @@ memory. Boxes are given as pairs of corners, and each becomes one leaf child.
    trace = traverse(scene, ray)
    trace.messages        # LeafRequest and Done objects in the order the leaf port sends them
    trace.node_tests      # number of node tests
+   trace.steps           # each node test: address, result, action, stack depth
    trace.status          # 0 normal, 1 stack overflow
 
 The feeder keeps the configuration, so packets are passed to it in stream

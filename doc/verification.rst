@@ -110,6 +110,12 @@ Checks
        before that treelet's last beat, is seen by that node and every later
        one; the run fails when fewer bound updates than the scene sets could
        be judged
+   * - Waits at depth 8 (top microarchitecture note, Waiting on a miss)
+     - in ``overflow`` and ``edge``, a ray that the scene sends into an
+       absent treelet by a descend at depth 8 has that treelet requested
+       while it waits, and sends its next message only after the treelet's
+       last beat; the run fails when fewer such waits are seen than the
+       scene sets (129 in ``overflow``, 16 in ``edge``)
    * - End of run
      - every ray finished and acknowledged, no valid output high; in
        ``workload`` and ``random`` every slot used, in ``backpressure`` every
@@ -127,6 +133,23 @@ ends none of them. The tester sends an update only after the ray's ``n``-th
 message, so it can act only after the node that sent that message. An update
 for an idle slot may reach the slot's next ray, so the bench gives such
 updates a value that changes nothing.
+
+A wait at depth 8 is marked by the generator when the model's traversal
+reaches the named treelet by a descend with one internal hit at depth 8. The
+mark gives the number of messages sent before the ray's first node in that
+treelet. The bench sees the wait only at the ports, as the treelet's miss
+request while the ray has sent no more than that many messages, then the
+fill, then the next message. A depth-8 descend that misses its lane copy
+parks in ray state, and a probe in an uncommitted copy of the bench counted
+the lanes' ray-state park writes to confirm it. It found 254 parks and 254
+wake-ups of parked depth-8 rays in ``overflow`` and 16 of each in ``edge``.
+The check was seen to fail on two scenes built by hand. In one, the lone ray
+of ``overflow`` starts a level lower and reaches the treelet at depth 7
+("only 128 of at least 129 waits at depth 8 were seen"). In the other, its
+mark expects one message fewer before the treelet ("message 3, from treelet
+1281, before that treelet was requested"). The lone ray is the last phase of
+``overflow`` rather than a run of its own, because the sign-off command takes
+at most twelve bench runs and the bench has twelve.
 
 A bound update names the treelet of the node that the ray tests next. The
 generator marks each sequence in which the update takes effect after the
@@ -193,9 +216,11 @@ word, miss request and fill.
        eight pops. Then every slot runs a ray that pushes eight times
        without a leaf hit and misses twice at depth 8, so it parks its next
        node in ray state twice and the 32 rays of each lane queue for the one
-       depth-8 node that the lane lets out at a time. The cycle limit is
-       40,000 cycles. The run takes 18,151, most of them on 254 treelet
-       fills.
+       depth-8 node that the lane lets out at a time. Last, one ray alone
+       sends four leaf requests on its way to depth 8, parks on a treelet
+       with a 300-cycle latency, and after the wake-up tests that treelet's
+       node and pops eight times. The cycle limit is 40,000 cycles. The run
+       takes 19,056, most of them on 256 treelet fills.
      - Traversal; review case 6
    * - ``tmax``
      - Ordered stream with updates after the first, second or third leaf
@@ -299,7 +324,8 @@ neighbouring slots. After them come:
   absent treelet while four misses with a 600-cycle latency are outstanding,
   so each must keep its next node's address until it can ask for the
   treelet. Two rays in each lane and ray state macro (slot bit 6) use
-  treelet numbers that are complements of each other;
+  treelet numbers that are complements of each other, and each ray is
+  checked as a wait at depth 8;
 - for every slot, an acknowledge sent while the ray's done message waits
   behind a held leaf port, with the slot's next ray packet behind it in the
   stream. The acknowledge must be dropped. The real acknowledges of a group of
@@ -509,9 +535,10 @@ Building and running
 
 A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
-``races``), or after 20 errors. Run one after another from this build, on the present
-RTL and bench, the twelve runs took 10.8 s together, 5.1 s of it in
-``edge``.
+``races``), or after 20 errors. In the bench step of ``signoff run
+signoff/rbt_top.toml --only lock,design,bench`` on the present RTL and bench,
+the twelve runs took 8.8 s together, 4.0 s of it in ``edge`` and 0.9 s in
+``overflow``, against the 40 s that the sign-off command allows.
 ``python3 tests/gen_top_scenes.py`` rewrites every scene, and
 ``python3 tests/gen_top_scenes.py RUN`` one of them. ``make scenes-check``
 writes every scene into the build folder and fails when a committed

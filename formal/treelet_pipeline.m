@@ -10,7 +10,7 @@ const
   PRIORITY_WAIT : 4;
   WAIT_LIMIT : PRIORITY_WAIT + 2;
   HIDE_CYCLES : 4;         -- wait after a hide before the slot is given away
-  WAKE_DELAY : 3;          -- fill end to the wake-up of parked rays
+  WAKE_DELAY : 4;          -- fill end to the band's wake register
 
   NODE_CHOICES : TREELET_COUNT * PAIR_COUNT;
 
@@ -24,14 +24,23 @@ type
   BeatIndex : 0..BEAT_COUNT-1;
   Side : 0..1;
 
-  RayPhase : enum {Idle, Lookup, Unresolved, Parked, Ready, Reading, InTile};
+  RayPhase : enum {Idle, Lookup, Unresolved, Resolving, Parked, Ready, Reading, InTile};
 
+  -- A look-up's outcome is registered in the lane and written into the ray
+  -- table at the end of the next cycle, as Resolving.
   Ray : record
     phase : RayPhase;
     treelet : TreeletId;     -- treelet of the next node
     pair : PairId;           -- bank pair of the next node
     slot : SlotId;           -- referenced slot
     retry : boolean;
+    outcome : RayPhase;      -- Ready, Parked or Unresolved while Resolving
+  end;
+
+  -- one register of the fill end's way to the bands
+  WakeStage : record
+    full : boolean;
+    slot : SlotId;
   end;
 
   SlotState : enum {Invalid, Pending, Valid};
@@ -83,10 +92,10 @@ var
   dropFar : array [SlotId] of 0..RAY_COUNT;
   requestNear : array [RayId] of boolean;
   requestFar : array [RayId] of boolean;
-  retryNear : boolean;
-  retryFar : boolean;
-  wakeTimer : 0..WAKE_DELAY;
-  wakeSlot : SlotId;
+  releaseLast : boolean;                  -- a count reads zero for the first cycle
+  retryNear : boolean;                    -- manager's retry register
+  retryFar : boolean;                     -- band's retry register
+  wake : array [1..WAKE_DELAY] of WakeStage;   -- the last is the band's wake register
 
   -- the request chosen in the last cycle, served now
   wantValid : boolean;
@@ -127,7 +136,25 @@ end;
 function HoldsReference(r : RayId) : boolean;
 begin
   return ray[r].phase = Parked | ray[r].phase = Ready
-       | ray[r].phase = Reading | ray[r].phase = InTile;
+       | ray[r].phase = Reading | ray[r].phase = InTile
+       | (ray[r].phase = Resolving & ray[r].outcome != Unresolved);
+end;
+
+function WaitsParked(r : RayId) : boolean;
+begin
+  return ray[r].phase = Parked | (ray[r].phase = Resolving & ray[r].outcome = Parked);
+end;
+
+function WakeOnItsWay(s : SlotId) : boolean;
+begin
+  for i := 1 to WAKE_DELAY do
+    if wake[i].full then
+      if wake[i].slot = s then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function Holders(s : SlotId) : 0..RAY_COUNT;
@@ -209,6 +236,7 @@ begin
   undefine ray[r].pair;
   undefine ray[r].slot;
   undefine ray[r].retry;
+  undefine ray[r].outcome;
 end;
 
 procedure ClearUpdate(var u : CopyUpdate);
@@ -257,6 +285,7 @@ var
   resulting : RayId;
   wasCount : 0..RAY_COUNT;
   wasHiding : boolean;
+  landing : array [RayId] of boolean;
 begin
   for p : PairId do
     for e : Side do
@@ -274,21 +303,10 @@ begin
   fillEnds := false;
   pulse := false;
 
-  -- retry and wake-up events that reach the ray table now
-  if retryFar then
-    for r : RayId do
-      if ray[r].phase = Unresolved then
-        ray[r].retry := true;
-      endif;
-    endfor;
-  endif;
-  if wakeTimer = 1 then
-    for r : RayId do
-      if ray[r].phase = Parked & ray[r].slot = wakeSlot then
-        ray[r].phase := Ready;
-      endif;
-    endfor;
-  endif;
+  -- look-ups of the last cycle, written into the ray table at the end of this one
+  for r : RayId do
+    landing[r] := ray[r].phase = Resolving;
+  endfor;
 
   -- bank reads, second beats in odd banks and the new issue in an even bank
   for r : RayId do
@@ -339,19 +357,19 @@ begin
           added[u] := added[u] + 1;
           ray[r].slot := u;
           if copy[u].state = Valid then
-            ray[r].phase := Ready;
+            ray[r].outcome := Ready;
           else
-            ray[r].phase := Parked;
+            ray[r].outcome := Parked;
           endif;
-          undefine ray[r].retry;
         endif;
       endfor;
       if !present then
-        ray[r].phase := Unresolved;
-        ray[r].retry := false;
+        ray[r].outcome := Unresolved;
         undefine ray[r].slot;
         requested[r] := true;
       endif;
+      ray[r].phase := Resolving;
+      undefine ray[r].retry;
     endif;
   endfor;
 
@@ -471,6 +489,32 @@ begin
     dropNear[u] := dropped[u];
   endfor;
 
+  -- ray table writes, in the bands' order: a look-up's outcome goes ahead
+  -- of the wake-up, and the retry register sets the flag over a clear
+  if wake[WAKE_DELAY].full then
+    for r : RayId do
+      if ray[r].phase = Parked & ray[r].slot = wake[WAKE_DELAY].slot then
+        ray[r].phase := Ready;
+      endif;
+    endfor;
+  endif;
+  if retryFar then
+    for r : RayId do
+      if ray[r].phase = Unresolved then
+        ray[r].retry := true;
+      endif;
+    endfor;
+  endif;
+  for r : RayId do
+    if landing[r] then
+      ray[r].phase := ray[r].outcome;
+      undefine ray[r].outcome;
+      if ray[r].phase = Unresolved then
+        ray[r].retry := retryFar;
+      endif;
+    endif;
+  endfor;
+
   -- end of fill
   if fillEnds then
     slot[endSlot].state := Valid;
@@ -485,16 +529,18 @@ begin
     missCount := missCount - 1;
     fillAccepted := 0;
     fillWritten := 0;
-    assert wakeTimer = 0 & fillCopyTimer = 0 "fill ends too close together";
-    wakeTimer := WAKE_DELAY;
-    wakeSlot := endSlot;
+    assert fillCopyTimer = 0 "fill ends too close together";
     fillCopyTimer := 2;
     fillCopySlot := endSlot;
-  elsif wakeTimer > 0 then
-    wakeTimer := wakeTimer - 1;
-    if wakeTimer = 0 then
-      undefine wakeSlot;
-    endif;
+  endif;
+  for i := WAKE_DELAY to 2 by -1 do
+    wake[i] := wake[i-1];
+  endfor;
+  wake[1].full := fillEnds;
+  if fillEnds then
+    wake[1].slot := endSlot;
+  else
+    undefine wake[1].slot;
   endif;
 
   -- lane copies take the update that reached their input registers
@@ -519,7 +565,8 @@ begin
 
   -- retry events and request registers
   retryFar := retryNear;
-  retryNear := pulse | fillEnds | released;
+  retryNear := pulse | fillEnds | releaseLast;
+  releaseLast := released;
   for r : RayId do
     requestFar[r] := requestNear[r];
     requestNear[r] := requested[r];
@@ -565,10 +612,13 @@ begin
   ClearUpdate(copyFar);
   fillCopyTimer := 0;
   undefine fillCopySlot;
+  releaseLast := false;
   retryNear := false;
   retryFar := false;
-  wakeTimer := 0;
-  undefine wakeSlot;
+  for i := 1 to WAKE_DELAY do
+    wake[i].full := false;
+    undefine wake[i].slot;
+  endfor;
   wantValid := false;
   undefine wantTreelet;
   hiding := false;
@@ -655,7 +705,7 @@ invariant "a lane copy shows only what the table holds"
 
 invariant "parked ray waits on a pending slot or a wake-up on its way"
   forall r : RayId do
-    ray[r].phase = Parked -> (slot[ray[r].slot].state = Pending | (wakeTimer > 0 & wakeSlot = ray[r].slot))
+    WaitsParked(r) -> (slot[ray[r].slot].state = Pending | WakeOnItsWay(ray[r].slot))
   endforall;
 
 -- FILL

@@ -46,6 +46,7 @@ module rbt_top_tb;
   localparam int H_FROM_START = 38;
   localparam int H_BOUND_MIN = 39;
   localparam int H_BOUND_CYCLES = 40;
+  localparam int H_DEEP_MIN = 41;
   localparam int H_LEAF_PHASES = 64;
   localparam int H_FILL_PHASES = 96;
   localparam logic [31:0] MAGIC = 32'h5242_5431;
@@ -284,6 +285,12 @@ module rbt_top_tb;
   longint bound_cycle [0:127];
   int bounds_judged = 0;
   int bounds_unjudged = 0;
+  bit deep_open [0:127];       // the ray must wait at depth 8 for a treelet
+  int deep_tree [0:127];
+  int deep_position [0:127];   // messages sent before the ray's first node in that treelet
+  int deep_stage [0:127];      // 0 waiting, 1 treelet requested, 2 treelet filled
+  int deep_requests = 0;
+  int deep_waits = 0;
   int slots_busy = 0;
 
   // DISPATCH
@@ -467,6 +474,7 @@ module rbt_top_tb;
       slot_state[s] = 0;
       slot_pending[s] = 0;
       bound_open[s] = 1'b0;
+      deep_open[s] = 1'b0;
     end
     for (int i = 0; i < MAX_PEND; i++) pend_valid[i] = 1'b0;
     tmax_item = -1;
@@ -646,6 +654,12 @@ module rbt_top_tb;
     end
     slot_alive[s] = alive;
     slot_position[s] = position + 1;
+    if (deep_open[s] && position == deep_position[s]) begin
+      deep_open[s] = 1'b0;
+      if (deep_stage[s] == 2) deep_waits++;
+      else fail($sformatf("slot %0d entry %0d: message %0d, from treelet %0d, before that treelet was %s",
+                          s, e, position, tree[deep_tree[s]][26:0], deep_stage[s] == 0 ? "requested" : "filled"));
+    end
     if (int'(head[H_FIGURE]) == 1 && e >= int'(head[H_MEASURED])) begin
       if (message[7] && window_first_cycle >= 0 && window_last_cycle < 0) begin
         window_last_cycle = cycle;
@@ -685,6 +699,11 @@ module rbt_top_tb;
     end
 
     // done message
+    if (deep_open[s]) begin
+      deep_open[s] = 1'b0;
+      fail($sformatf("slot %0d entry %0d: done before its wait at depth 8 for treelet %0d", s, e,
+                     tree[deep_tree[s]][26:0]));
+    end
     ended = 1'b0;
     for (int c = 0; c < e_cand_count(e); c++)
       if (alive[c] && int'(cand[e_cand_base(e) + c][47:32]) == position + 1) ended = 1'b1;
@@ -784,6 +803,18 @@ module rbt_top_tb;
     slot_late_sent[s] = 1'b0;
     slot_lost[s] = 1'b0;
     bound_open[s] = 1'b0;
+    deep_open[s] = 1'b0;
+    for (int u = e_upd_base(e); u < e_upd_base(e) + e_upd_count(e); u++)
+      if (int'(upd[u][47:40]) == 9) begin
+        deep_open[s] = 1'b1;
+        deep_tree[s] = find_tree(upd[u][106:80], epoch);
+        deep_position[s] = int'(upd[u][63:48]);
+        deep_stage[s] = 0;
+        if (deep_tree[s] < 0) begin
+          fail($sformatf("entry %0d waits for treelet %0d, which the scene does not hold", e, upd[u][106:80]));
+          deep_open[s] = 1'b0;
+        end
+      end
     slot_uses[s]++;
     rays_accepted++;
     schedule_updates(s, 6, 0, 1'b0);
@@ -990,6 +1021,7 @@ module rbt_top_tb;
       edge_pending[1][s] = 1'b0;
       slot_pending[s] = 0;
       slot_late_sent[s] = 1'b0;
+      deep_open[s] = 1'b0;
     end
     for (int i = 0; i < MAX_PEND; i++) pend_valid[i] = 1'b0;
     for (int t = 0; t < 8; t++) tile_marked[t] = 0;
@@ -1247,6 +1279,11 @@ module rbt_top_tb;
         miss_cycle[(miss_head + miss_count) % MAX_MISS] = cycle;
         miss_count++;
         requested[index]++;
+        for (int s = 0; s < 128; s++)
+          if (deep_open[s] && deep_stage[s] == 0 && deep_tree[s] == index) begin
+            deep_stage[s] = 1;
+            deep_requests++;
+          end
         for (int i = deadline_met; i < deadline_count; i++)
           if (e_root(deadline_entry[i % 16])[31:5] == miss_data[26:0]) begin
             deadline_entry[i % 16] = deadline_entry[deadline_met % 16];
@@ -1276,6 +1313,8 @@ module rbt_top_tb;
       if (fill_beat == 64) begin
         filled[miss_tree[miss_head]] = 1'b1;
         judge_bounds(miss_tree[miss_head]);
+        for (int s = 0; s < 128; s++)
+          if (deep_open[s] && deep_stage[s] == 1 && deep_tree[s] == miss_tree[miss_head]) deep_stage[s] = 2;
         if (verbose) $display("INFO cycle %0d: treelet %0d filled", cycle, tree[miss_tree[miss_head]][26:0]);
         treelets_filled++;
         fill_done_cycle = cycle;
@@ -1374,6 +1413,11 @@ module rbt_top_tb;
     $display("INFO at most %0d ray packets taken while waiting for their slots", start_most);
     if (int'(head[H_BOUND_MIN]) != 0 || bounds_judged + bounds_unjudged != 0)
       $display("INFO %0d bound updates judged, %0d not judged", bounds_judged, bounds_unjudged);
+    if (int'(head[H_DEEP_MIN]) != 0 || deep_requests != 0)
+      $display("INFO %0d waits at depth 8 seen through request, fill and the next message, %0d requests", deep_waits,
+               deep_requests);
+    if (deep_waits < int'(head[H_DEEP_MIN]))
+      fail($sformatf("only %0d of at least %0d waits at depth 8 were seen", deep_waits, head[H_DEEP_MIN]));
     if (bounds_judged < int'(head[H_BOUND_MIN]))
       fail($sformatf("only %0d of at least %0d bound updates could be judged", bounds_judged, head[H_BOUND_MIN]));
     if (leaf_valid) fail("leaf_valid high after every ray has finished");

@@ -51,6 +51,7 @@ H_TILE_RAYS = 37
 H_FROM_START = 38
 H_BOUND_MIN = 39
 H_BOUND_CYCLES = 40
+H_DEEP_MIN = 41
 H_LEAF_PHASES = 64
 H_FILL_PHASES = 96
 MAGIC = 0x52425431
@@ -70,6 +71,7 @@ EARLY_ACK = 5
 STRAY_UPDATE = 6
 STRAY_ACK = 7
 BOUND_UPDATE = 8
+DEEP_WAIT = 9          # not sent: the ray waits at depth 8 for this treelet
 
 # reset triggers
 AFTER_DONES = 1
@@ -228,6 +230,23 @@ def walk(memory, ray, updates):
     return results
 
 
+def deep_wait_row(trace, treelet):
+    """The marker of a wait at depth 8: the ray's first node in the treelet follows a descend with
+    one internal hit at full depth, and its argument is the number of messages sent before that
+    node is tested."""
+    steps = trace.steps
+    first = next((index for index, step in enumerate(steps) if step.address >> 5 == treelet), None)
+    if not first:
+        return None
+    step = steps[first - 1]
+    kinds = [(step.result.refs >> (2 * child)) & 3 for child in range(4)]
+    internal = [child for child in range(4) if step.result.hit >> child & 1 and kinds[child] == KIND_INTERNAL]
+    if step.depth != 8 or step.action != "descend" or len(internal) != 1:
+        return None
+    before = sum(1 for mark in trace.progress if mark <= first)
+    return Update(DEEP_WAIT, argument=before, treelet=treelet)
+
+
 def encode_messages(trace):
     return tuple(message.encode() & ~0x7F for message in trace.messages)
 
@@ -271,8 +290,10 @@ class Case:
                                  tl_count=0, ack_delay=0, gap=gap, leaf_hold=0, trigger=(0, 0, 0), deadline=0))
 
     def add_ray(self, memory, origin, direction, tmin, tmax, root, widening=0, slot=None, tile=None, epoch=0,
-                updates=(), ack_delay=0, gap=0, leaf_hold=0, shape=None, trigger=(0, 0, 0), deadline=0):
-        """origin and direction as FP32 bits or floats; slot fixed, or tile for a pooled run."""
+                updates=(), ack_delay=0, gap=0, leaf_hold=0, shape=None, trigger=(0, 0, 0), deadline=0,
+                deep_wait=None):
+        """origin and direction as FP32 bits or floats; slot fixed, or tile for a pooled run.
+        deep_wait names a treelet that the ray should first reach by a descend at depth 8."""
         origin = [value if isinstance(value, int) else f32(value) for value in origin]
         direction = [value if isinstance(value, int) else f32(value) for value in direction]
         tmin = tmin if isinstance(tmin, int) else f32(tmin)
@@ -311,13 +332,21 @@ class Case:
             visited = treelets if visited is None else visited & treelets
         tl_base = len(self.treelet_lists)
         self.treelet_lists.extend(sorted(visited))
+        rows = [update.row() for update in updates]
+        if deep_wait is not None:
+            wait = deep_wait_row(plain, deep_wait)
+            if wait is None:
+                print("%s: entry %d does not reach treelet %d by a descend at depth 8"
+                      % (self.name, len(self.entries), deep_wait), file=sys.stderr)
+            else:
+                rows.append(wait.row())
         upd_base = len(self.updates)
-        self.updates.extend(update.row() for update in updates)
+        self.updates.extend(rows)
 
         self.entries.append(dict(packet=packet, config=False, tile=tile if tile is not None else (slot or 0) & 7,
                                  root=root, widening=widening, epoch=epoch, cand_base=cand_base,
                                  cand_count=len(sequences), node_tests=plain.node_tests, upd_base=upd_base,
-                                 upd_count=len(updates), tl_base=tl_base, tl_count=len(visited),
+                                 upd_count=len(rows), tl_base=tl_base, tl_count=len(visited),
                                  ack_delay=ack_delay, gap=gap, leaf_hold=leaf_hold, trigger=trigger,
                                  deadline=deadline))
         self.node_tests += plain.node_tests
@@ -828,8 +857,14 @@ def build_overflow():
         for group in range(4):
             home = 0x100 + 4 * tile + group
             targets = [0x300 + 4 * (home - 0x100) + strip for strip in range(4)]
-            parking[tile, group] = parking_tree(memory, home, home + 0x100, targets)
-    case.add_memory(memory, latencies={30: 150, 31: 150})
+            parking[tile, group] = parking_tree(memory, home, home + 0x100, targets), targets
+
+    # one ray alone at the end: leaf requests on the way down, a park at depth 8 on a slow
+    # treelet, then the treelet's node and eight pops
+    lone_home, lone_target = 0x500, 0x501
+    deep_tree(memory, lone_home << 5, [(lone_home << 5) + 2 * k for k in range(1, 9)], fresh=lone_target << 5,
+              last="descend")
+    case.add_memory(memory, latencies={30: 150, 31: 150, lone_target: 300})
 
     for index in range(48):
         variant = index % 3
@@ -839,10 +874,15 @@ def build_overflow():
                      shape=status(1 if variant < 2 else 0))
     for tile in range(8):
         for group in range(4):
+            root, targets = parking[tile, group]
             for strip in range(4):
                 origin = [29.0 + 2 * strip, 32.0, -5.0]
-                case.add_ray(memory, origin, [0.0, 0.0, 1.0], 0.0, 100.0, parking[tile, group], tile=tile,
-                             gap=48, shape=status(0))
+                case.add_ray(memory, origin, [0.0, 0.0, 1.0], 0.0, 100.0, root, tile=tile, gap=48,
+                             shape=status(0), deep_wait=targets[strip])
+    origin, direction = short_ray(rng)
+    case.add_ray(memory, origin, direction, 0.0, 100.0, lone_home << 5, tile=5, gap=case.rays,
+                 shape=status(0), deep_wait=lone_target)
+    case.head[H_DEEP_MIN] = 8 * 4 * 4 + 1
     case.head[H_POOLED] = 1
     case.head[H_LIMIT] = 40000
     return case
@@ -2179,7 +2219,7 @@ def build_edge():
             for pattern, treelet in enumerate((number, number ^ 0x7FFFFFF)):
                 home = 0x540 + len(deep)
                 root, keeper = silent_deep_tree(memory, home, treelet << 5 | rng.randrange(32))
-                deep.append((root, 64 * macro + 16 * (pattern + 1) + 2 * lane))
+                deep.append((root, 64 * macro + 16 * (pattern + 1) + 2 * lane, treelet))
                 origin, direction = short_ray(rng)
                 case.add_ray(memory, origin, direction, 0.0, 100.0, keeper, slot=2 * len(deep) - 1,
                              trigger=(IDLE, 0, 5) if len(deep) == 1 else (0, 0, 0))
@@ -2188,9 +2228,10 @@ def build_edge():
         origin, direction = short_ray(rng)
         case.add_ray(memory, origin, direction, 0.0, 100.0, single(memory, treelet), slot=8 + 32 * index,
                      trigger=(IDLE, 0, 5) if index == 0 else (0, 0, 0))
-    for root, slot in deep:
+    for root, slot, treelet in deep:
         origin, direction = short_ray(rng)
-        case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=slot)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, root, slot=slot, deep_wait=treelet)
+    case.head[H_DEEP_MIN] = len(deep)
 
     # An acknowledge sent while the ray's done message waits behind a held leaf port is dropped,
     # so the next ray for the slot, already taken into the input registers, must keep waiting.

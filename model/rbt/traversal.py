@@ -21,6 +21,7 @@ class Step:
     load_offset: bool    # the tile takes the offset from the port (root or pop)
     result: object
     action: str          # descend, pop, done or overflow
+    depth: int = 0       # stack entries when the node is tested
 
 
 @dataclass
@@ -70,7 +71,7 @@ class Walker:
             messages.append(LeafRequest(self.ray.slot, base, leaf_mask, result.order))
 
         # descend, push or pop
-        step = Step(self.address, list(self.offset), self.load_offset, result, "")
+        step = Step(self.address, list(self.offset), self.load_offset, result, "", len(self.stack))
         if internal:
             if len(internal) > 1 and len(self.stack) == STACK_DEPTH:
                 step.action = "overflow"

@@ -75,6 +75,7 @@ def test_overflow_after_eight_entries():
     assert trace.status == packets.STATUS_OVERFLOW
     assert trace.node_tests == STACK_DEPTH + 1
     assert [step.address for step in trace.steps] == [2 * level for level in range(STACK_DEPTH + 1)]
+    assert [step.depth for step in trace.steps] == list(range(STACK_DEPTH + 1))
     assert trace.steps[-1].action == "overflow"
     assert trace.messages == [Done(9, packets.STATUS_OVERFLOW)]
 
