@@ -154,3 +154,45 @@ rework's own bench runs found the fault below.
      - A first issue, or a table ray passed over seven times in a row, goes
        ahead of the lane's candidate.
      - ``workload`` (4000 node tests per 1000 cycles)
+
+Physical implementation
+-----------------------
+
+The top's layout runs raised the cases below against the RTL and the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The stitch rewired each tile's ``scan_in[0]`` after synthesis, to put
+       the top's share of flops ahead of the tile, so 8 of 5,722 macro inputs
+       differed from the synthesized netlist and the equivalence check could
+       not pair them.
+     - moderate
+     - Each chain runs as the RTL connects it, from ``scan_in[k]`` through a
+       scan input register and tile k's two chains, then through the top's
+       share of flops to ``scan_out[k]``. The stitch rewires only the top's
+       flops and the ``scan_out`` ports.
+     - ``equiv`` on the placed sixth run (6 of 6 items), ``make
+       check-scan-top``
+   * - With the tile pins connected straight to ``scan_in``, the path from
+       the west edge to tile 1's ``scan_in[0]`` ran about 450 um inside the
+       0.5 ns func budget and missed setup by 114.5 ps after placement.
+     - moderate
+     - A register behind each ``scan_in`` pin in the RTL, as for every other
+       input. The flow keeps it off the chains, so in shift it passes the
+       chain's data one cycle later.
+     - ``make check-scan-top`` (chain lengths include the register)
+   * - The spine's logic channels, 10.8, 21.6 and 10.8 um wide, each faced
+       two pin edges (tile and node bank, or both stack macros). Global
+       route overflowed there (236 in the fifth run), and the third run's
+       detailed route held 54 GB with 60,869 markers in the same channels.
+     - serious
+     - Channels of 16.2, 37.8 and 16.2 um, a spine of 137.08 um and a die of
+       230,793 um2, inside the 233,000 um2 outline.
+     - global route of the sixth run

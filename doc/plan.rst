@@ -36,10 +36,12 @@ Levels and modes
 
 There is one clock domain, so the design has no clock-domain crossing. The
 reset pin is timed as an ordinary input and goes through ``rbt_reset_sync``
-before it fans out. Top chain k runs through a share of the top's flops and
-then through both chains of tile k. Within a share the chain takes the
-registers of one clock branch at a time, so that few links cross from one
-branch to another.
+before it fans out. Top chain k runs from ``scan_in[k]`` through both chains
+of tile k, as the RTL connects them, and then through a share of the top's
+flops to ``scan_out[k]``. The stitch therefore rewires only the top's flops
+and the ``scan_out`` ports. Within a share the chain takes the registers of
+one clock branch at a time, so that few links cross from one branch to
+another.
 
 Data flow
 ---------
@@ -150,7 +152,8 @@ The first synthesis of the tile gave 65,405 cells (8,404 um2) at
 the area: the context table, the 16-stage pipeline of node data and sideband,
 and the product registers stay at one box a cycle, which therefore saves only
 19% of the cells while it halves the rate. The sizing rule of the first plan
-(the value nearest 26,000 cells) would give 1. We keep 2, the planned value:
+(the value nearest 26,000 cells) would give 1. We keep 2, the planned value,
+as the project's decision:
 
 - both counts are more than twice the estimate, so neither meets the
   estimate and the rule does not separate them on area;
@@ -158,7 +161,38 @@ and the product registers stay at one box a cycle, which therefore saves only
 - the rate limits (4000 node tests per 1000 cycles at the top, 500 in the tile
   bench) are written for 2.
 
-The top's count is recorded with its first synthesis in runs/.
+The top's first estimate of 18,000 cells left out the 128-ray scheduling
+table, the lanes' tag copies, the depth of the leaf queues and the 8 x 8
+crossbar. Its first synthesis of the whole function gave about 120,000 cells,
+and the plan is corrected to 120,000 cells for the top, which the limits hold
+to twice that. The present RTL synthesizes to 125,491 cells (variant
+``run7``, commit ce104e1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Traversal lanes (four), with their leaf queues (4 x 4,591)
+     - 56,204
+   * - Scheduler bands (four), with the 128-ray scheduling table
+     - 27,201
+   * - Treelet manager and its tag table
+     - 13,112
+   * - Crossbar, 8 x 8
+     - 10,928
+   * - Feeder and reciprocal unit
+     - 7,124
+   * - Slot table and scheduler control
+     - 3,753
+   * - Port stages (five skid buffers)
+     - 3,128
+   * - Node buffer control
+     - 1,805
+   * - Ray state control
+     - 1,265
+   * - Lane control, reset and top glue
+     - 971
 
 Timing
 ~~~~~~
@@ -218,18 +252,21 @@ Row k holds tiles 2k and 2k+1. Channels between tiles are at most 12 um, and
 
 The outline is derived from the tile's die and the spine's contents.
 
-- Width: two tile columns and a spine of 110.08 um. From west to east the
-  spine holds a 10.8 um logic channel, node bank 2k, the 256 x 128 stack
-  macro, a 21.6 um lane channel, the 256 x 64 stack macro, node bank 2k+1 and
-  another 10.8 um channel, with the macros 16.72 um wide.
+- Width: two tile columns and a spine of 137.08 um. From west to east the
+  spine holds a 16.2 um logic channel, node bank 2k, the 256 x 128 stack
+  macro, a 37.8 um lane channel, the 256 x 64 stack macro, node bank 2k+1 and
+  another 16.2 um channel, with the macros 16.72 um wide. The channels were
+  10.8, 21.6 and 10.8 um until the fifth run, whose global route overflowed
+  where the tiles' and the node banks' pin edges face the west channel and
+  where the stack macros face the lane channel.
 - Height: four tiles, three channels of 5.4 um, and equal strips of 57.24 um
   at the north and south ends. The equal strips put the channel between rows
   1 and 2 at mid-height, where the clock enters. The north strip holds the two
   ray-state macros (46.8 um tall) and the north port registers.
 
-With the 89.3 x 160.9 um tile of the first synthesis the core is
-288.7 x 774.4 um and the die 290.9 x 776.5 um. The macros take 137,757 of
-the 223,587 um2 of core.
+With the 85.0 x 153.4 um tile the core is 307.1 x 744.1 um and the die
+309.3 x 746.3 um, 230,793 um2 against the outline limit of 233,000 um2. A
+spine of 140 um would reach that limit.
 
 The spine is built in four row bands. Band k holds traversal lane k with its
 scheduler band and its copy of the treelet tags, stack bank k (one 256 x 128

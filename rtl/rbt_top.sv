@@ -568,6 +568,17 @@ module rbt_top #(
     .node_ctx         (node_ctx)
   );
 
+  // SCAN INPUT STAGE
+  // Each chain's input lands in a register behind its pin, as every other
+  // input does, since a tile's scan pin lies up to 450 um from the west edge.
+  // The flow keeps these registers off the chains, so in shift they pass
+  // scan_in to the tile one cycle later.
+  logic [7:0] scan_in_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in;
+  end
+
   // TILES
   logic [7:0][1:0] tile_scan_out;
 
@@ -575,7 +586,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[0][0], scan_in[0]}),
+    .scan_in          ({tile_scan_out[0][0], scan_in_stage[0]}),
     .scan_out         (tile_scan_out[0]),
     .node_valid       (node_valid[0]),
     .node_beat        (node_beat[0]),
@@ -600,7 +611,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[1][0], scan_in[1]}),
+    .scan_in          ({tile_scan_out[1][0], scan_in_stage[1]}),
     .scan_out         (tile_scan_out[1]),
     .node_valid       (node_valid[1]),
     .node_beat        (node_beat[1]),
@@ -625,7 +636,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[2][0], scan_in[2]}),
+    .scan_in          ({tile_scan_out[2][0], scan_in_stage[2]}),
     .scan_out         (tile_scan_out[2]),
     .node_valid       (node_valid[2]),
     .node_beat        (node_beat[2]),
@@ -650,7 +661,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[3][0], scan_in[3]}),
+    .scan_in          ({tile_scan_out[3][0], scan_in_stage[3]}),
     .scan_out         (tile_scan_out[3]),
     .node_valid       (node_valid[3]),
     .node_beat        (node_beat[3]),
@@ -675,7 +686,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[4][0], scan_in[4]}),
+    .scan_in          ({tile_scan_out[4][0], scan_in_stage[4]}),
     .scan_out         (tile_scan_out[4]),
     .node_valid       (node_valid[4]),
     .node_beat        (node_beat[4]),
@@ -700,7 +711,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[5][0], scan_in[5]}),
+    .scan_in          ({tile_scan_out[5][0], scan_in_stage[5]}),
     .scan_out         (tile_scan_out[5]),
     .node_valid       (node_valid[5]),
     .node_beat        (node_beat[5]),
@@ -725,7 +736,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[6][0], scan_in[6]}),
+    .scan_in          ({tile_scan_out[6][0], scan_in_stage[6]}),
     .scan_out         (tile_scan_out[6]),
     .node_valid       (node_valid[6]),
     .node_beat        (node_beat[6]),
@@ -750,7 +761,7 @@ module rbt_top #(
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .scan_in          ({tile_scan_out[7][0], scan_in[7]}),
+    .scan_in          ({tile_scan_out[7][0], scan_in_stage[7]}),
     .scan_out         (tile_scan_out[7]),
     .node_valid       (node_valid[7]),
     .node_beat        (node_beat[7]),

@@ -15,6 +15,9 @@ KIT_LIBRARIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 SRAM_MODELS = ["tb/fakeram_256x128.sv", "tb/fakeram_256x64.sv", "tb/fakeram7_64x256.sv"]
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+# A plain flop whose D lies on a chain's path is a stage of the chain (the
+# top's scan input stages), shifted like a scan flop.
+STAGE_FLOP = re.compile(r"^DFFHQNx\d+_ASAP7_75t_\w+$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 # Cells that pass a scan bit on unchanged or inverted, with their inversion
@@ -130,6 +133,8 @@ class Trace:
                     if output:
                         pending.append((output, inversion ^ passing))
                 elif SCAN_FLOP.match(master) and pin == "SI":
+                    reached.append(("flop", name, inversion))
+                elif STAGE_FLOP.match(master) and pin == "D":
                     reached.append(("flop", name, inversion))
                 elif master in self.blocks and re.fullmatch(r"scan_in\[\d+\]", pin):
                     reached.append(("block", (name, pin), inversion))

@@ -45,7 +45,10 @@ export RBT_CLOCK_GATE_EXCLUDE = *.u_miss_port *.u_leaf_port
 # tiles, the spine's logic channels (west, lane, east) and the end strips.
 export PRE_FLOORPLAN_TCL = $(RBT_LEVEL)/outline.tcl
 export RBT_TILE_CHANNEL = 5.4
-export RBT_SPINE_CHANNELS = 10.8 21.6 10.8
+# The spine's logic channels hold both facing pin edges (tile and node bank,
+# stack macros and lane). At 10.8, 21.6 and 10.8 um the fifth run's global
+# route overflowed in the west and lane channels (runs/rbt_top_fifth_run.rst).
+export RBT_SPINE_CHANNELS = 16.2 37.8 16.2
 export RBT_END_HEIGHT = 57.24
 export RBT_CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(RBT_LEVEL)/floorplan.tcl
@@ -60,12 +63,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RBT_LEVEL)/scan_stitch.tcl
 # location alone, nearly every link crossed branches, and the tree's repair
 # took 15,019 hold buffers; by branch it took 1,290 (runs/rbt_top_fifth_run.rst).
 export RBT_SCAN_BY_GATE = 1
+# The scan input stages pass scan_in to the tiles in shift as well.
+export RBT_SCAN_EXCLUDE = scan_in_stage*
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RBT_LEVEL)/port_registers.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The wider spine lowers the placer's density bound. At 0.20 over it (0.386)
+# a lane's tag copies spread 350 um along the east channel, and the stack
+# read missed by 1.1 ns at global placement; at 0.25 (0.436, as with the
+# narrower spine) the worst register path there was -4.2 ps
+# (runs/rbt_top_sixth_run.rst).
+export PLACE_DENSITY_LB_ADDON = 0.25
 # Depth of the soft blockages in front of the SRAM pin edges (macros.tcl)
 export RBT_SRAM_ESCAPE_UM = 4
 

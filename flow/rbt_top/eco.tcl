@@ -50,6 +50,13 @@ if { $::env(RBT_SETUP_REPAIR) } {
 } else {
   repair_timing_helper -hold
 }
+
+# DESIGN RULES
+# Gates copied before the tree and cells cloned by the repair join nets that
+# placement buffered, and nothing repairs slew after this step. In the third
+# run scan_en reached 2.41 ns at a cloned clock gate (runs/rbt_top_signoff.rst).
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

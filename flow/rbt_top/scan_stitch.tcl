@@ -1,10 +1,11 @@
 # SCAN CHAINS
-# Top chain k runs from scan_in[k] through a share of the top's flops near
-# tile k and then into the tile's scan_in[0]. The RTL already joins the tile's
-# two chains and drives scan_out[k] from the second. The tile's scan_out[1]
-# is then taken to one more top flop, the one nearest the port scan_out[k]
-# on the west edge, which drives the port: a tile pin in the spine would
-# otherwise reach the west edge inside the port's 0.5 ns budget in func.
+# Top chain k runs as the RTL joins it, from scan_in[k] through tile k's two
+# chains, and then from the tile's scan_out[1] through a share of the top's
+# flops near the tile to scan_out[k]. Only the top's flops and the scan_out
+# ports are rewired, so the tiles' scan pins keep their synthesized nets. The
+# chain's last flop is the one nearest the port on the west edge: a tile pin
+# in the spine would otherwise reach the west edge inside the port's 0.5 ns
+# budget in func.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -92,7 +93,7 @@ proc driven_net { block iterm } {
 
 # STITCH
 # Each share is taken in rows of RBT_SCAN_ROW_UM, serpentine, and in the
-# direction that ends at the row nearest the tile's scan input. A link
+# direction that starts at the row nearest the tile's scan output. A link
 # between registers of different clock branches carries the skew between
 # them and nearly always needs hold buffers, so with RBT_SCAN_BY_GATE the
 # chain runs through all of a share's registers behind one clock gate, or
@@ -118,13 +119,18 @@ proc share_order { items southward pitch } {
 set lengths {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set tile [dict get $tiles $chain]
-  set tile_input [$tile findITerm "scan_in\[0\]"]
-  set pin_y [[$tile_input getBBox] yCenter]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tile_output [$tile findITerm "scan_out\[1\]"]
+  set tile_output_net [$tile_output getNet]
+  if { $tile_output_net eq "NULL" || [$port getNet] ne $tile_output_net } {
+    utl::error FLW 935 "scan: [$tile getName]/scan_out\[1\] does not drive scan_out\[$chain\]"
+  }
+  set pin_y [[$tile_output getBBox] yCenter]
   set share [dict get $shares $chain]
 
   set top_y [lindex [lsort -integer -decreasing -index 1 $share] 0 1]
   set bottom_y [lindex [lsort -integer -index 1 $share] 0 1]
-  set southward [expr { abs($pin_y - $bottom_y) < abs($pin_y - $top_y) }]
+  set southward [expr { abs($pin_y - $top_y) < abs($pin_y - $bottom_y) }]
   if { $by_gate } {
     # Registers of one clock branch in a row, the branches taken in rows by
     # their centre.
@@ -152,35 +158,23 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set ordered [share_order $share $southward $row_pitch]
   }
 
-  set net [$tile_input getNet]
-  if { $net eq "NULL" } {
-    utl::error FLW 935 "scan: [$tile getName]/scan_in\[0\] is not connected"
-  }
-  $tile_input disconnect
-  foreach flop $ordered {
+  # The tile's second chain, the share and the last flop, then the port.
+  $port disconnect
+  # The tile's net keeps the port's name otherwise, and a Verilog netlist then
+  # joins it to the port, with two drivers.
+  $tile_output_net rename "u_tile${chain}_scan_out"
+  set net $tile_output_net
+  foreach flop [concat $ordered [list [dict get $last_flops $chain]]] {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     set net [driven_net $block [$flop findITerm QN]]
   }
-  $tile_input connect $net
-
-  # The tile's second chain into the last flop, and that flop to the port.
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tile_output_net [$port getNet]
-  set last [dict get $last_flops $chain]
-  set scan_input [$last findITerm SI]
-  $scan_input disconnect
-  $scan_input connect $tile_output_net
-  $port disconnect
-  $port connect [driven_net $block [$last findITerm QN]]
-  # The tile's net keeps the port's name otherwise, and a Verilog netlist then
-  # joins it to the port, with two drivers.
-  $tile_output_net rename "u_tile${chain}_scan_out"
+  $port connect $net
   lappend lengths [expr { [llength $ordered] + 1 }]
 }
 
-utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each with its tile's chains ahead of its last flop"
+utl::info FLW 936 "scan: $chain_count chains of $lengths top flops, each behind its tile's chains"
 if { $by_gate } {
   utl::info FLW 938 "scan: by clock branch, $branch_links links between branches"
 }
