@@ -170,12 +170,17 @@ Models
      - Parity of tile starts, beat 0 read at the start and beat 1 in the next
        cycle, the two fill entries with their wait counts, the hold on the
        pair and the write report a cycle later, the tag table and a lane copy
-       that follows it through two registers, references and drops through
-       two registers each, one request chosen a cycle and served in the
-       next, allocation of an invalid slot, the hide of a valid slot
-       (``HIDE_CYCLES`` = 4) and its show, fill end, the wake-up
-       ``WAKE_DELAY`` = 3 cycles after it, and retry events through two
-       registers, with every same-cycle path written out
+       that follows it through two registers, a look-up's outcome written
+       into the ray table a cycle later from the lane's update register,
+       references and drops through two registers each, one request chosen a
+       cycle and served in the next, allocation of an invalid slot, the hide
+       of a valid slot (``HIDE_CYCLES`` = 4) and its show, fill end, the
+       wake-up through a shift register whose last stage is the band's wake
+       register (``WAKE_DELAY`` = 4), and retry events through the manager's
+       and the band's retry registers, with one more register after a
+       release. Every same-cycle path is written out, and ray table writes
+       keep the RTL's priority (a look-up's outcome over the wake-up, a
+       retry flag over a clear)
    * - Leaves out
      - Cycle timing, the stack, pops, configuration, node contents and tmax
        values (only the ray that an update reaches is tracked), leaf requests
@@ -187,7 +192,9 @@ Models
        more than one bank pair, keeping a reference across results in one
        treelet, the order in which waiting requests are chosen (any one may
        be served), victim policies other than invalid slots first and then
-       the lowest free slot
+       the lowest free slot, the two-cycle lag of the candidate and victim
+       registers (a slot is free in the model for a request served in the
+       first cycle its count reads zero)
 
 Rays, slots and treelets are scalarsets in the message model, so any victim
 policy is covered there. The pipeline model ties ray r to tile r and beat b
@@ -206,8 +213,9 @@ fourth misses, and with 3 slots and 2 misses the queue can be full while a
 victim is free. The first pipeline model, without lane copies, did not finish
 in 15 minutes at 3 slots and 4 treelets, so the pipeline model keeps 2 slots.
 There a full miss queue always coincides with no free victim. With a third
-ray (two rays on one tile) the present pipeline model passed 18 million
-states and was stopped at the five-minute limit, so it keeps one ray a tile.
+ray (two rays on one tile) the present pipeline model passed 8.88 million
+states on 2 threads with about 960,000 still queued and was stopped at the
+five-minute limit, so it keeps one ray a tile.
 
 Checks
 ------
@@ -275,11 +283,10 @@ Results
 -------
 
 ``make model`` builds and runs both models (rumur 2025.02.02, C compiled with
-``cc -O2 -mcx16 -pthread``, 4 threads, 5-minute limit each). The figures are
-from its latest run on the present models, which printed::
-
-   treelet_messages: pass, 1540496 states in 136 s
-   treelet_pipeline: pass, 776428 states in 56 s
+``cc -O2 -mcx16 -pthread``, 4 threads, 5-minute limit each). The figures below
+are from a run of its commands by hand on the present models, with rumur's
+``--threads 2`` in place of 4. Each verifier printed ``No error found.``, and
+the table gives the counts and time of its last line.
 
 .. list-table::
    :header-rows: 1
@@ -293,17 +300,17 @@ from its latest run on the present models, which printed::
      - pass
      - 1,540,496
      - 10,728,366
-     - 136 s
+     - 194 s
    * - ``treelet_pipeline``
      - pass
-     - 776,428
-     - 1,884,306
-     - 56 s
+     - 598,768
+     - 1,346,850
+     - 59 s
 
 Most of each run is the liveness proof, which rumur does after the search
-(37 s and 8 s of search in this run). Run times vary by about 10% from run to
-run on a shared machine. The run before this one gave the same state and rule
-counts in 121 s and 58 s.
+(79 s and 14 s of search in this run). State and rule counts do not depend on
+the number of threads, but run times do, and they also vary from run to run
+on a shared machine.
 
 Counterexamples
 ---------------
@@ -313,10 +320,13 @@ first, simpler form. The trace is the shortest one (one thread). M1 to M6
 come from the message model. P1 to P8 were found on the first pipeline model,
 which resolved every lookup in the tag table itself and held node n in bank
 n, and were then re-created on copies of the present pipeline model (see
-below). P9 and P10 come from the present pipeline model. A named bench
-scenario reproduces its case at the ports of ``rbt_top``. In the bench, node
-index bits [2:1] select the bank pair, and beats 62 and 63 of a fill are node
-31 in banks 6 and 7.
+below). P9 and P10 come from the present pipeline model. The copies are
+written by ``formal/pipeline_cases.py``. Every pipeline case
+was run again on the model as it is now, with the RTL's registers on its
+look-up outcome, wake-up and retry paths. A named bench scenario reproduces
+its case at the ports of ``rbt_top``. In the bench, node index bits [2:1]
+select the bank pair, and beats 62 and 63 of a fill are node 31 in banks 6
+and 7.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +397,7 @@ index bits [2:1] select the bank pair, and beats 62 and 63 of a fill are node
      - slot replaced while referenced
      - none aimed at it
    * - P10
-     - Wake-up three cycles after the fill end, cut to two
+     - Wake-up four cycles after the fill end, cut to three
      - parked ray waits on a pending slot or a wake-up on its way
      - none aimed at it
 
@@ -490,18 +500,20 @@ request. With a hide of two cycles the slot is given to the new treelet while
 a reference that a lookup took in the lane copy, before the hide reached the
 copy, is still on its way to the counts. The model stops at the assertion
 that a slot is replaced while referenced. With a hide of three cycles the
-model passes (777,868 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
+model passes (622,264 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
 margin. The failing lookup hits the slot in the cycle in which its lane copy
 applies the hide. ``thrash`` and ``races`` replace valid slots while other
 rays look up, but no bench run is aimed at that cycle, and the probe below
 found none that reaches it.
 
-**P10, early wake-up.** With the wake-up two cycles after the fill end, a ray
-that looks up in the last cycle in which the lane copy still shows the slot
-as pending parks after the wake-up has passed, and waits on a valid slot for
-good. The failing lookup parks in the cycle in which its lane copy applies
-the fill end. ``races`` sweeps second rays from 8 cycles before to 3 cycles
-after a treelet's last beat, and ``backpressure`` wakes several rays
+**P10, early wake-up.** The last lookup that finds the slot pending is made
+in the cycle in which its lane copy applies the fill end, the second after
+the fill end. Its parked outcome reaches the ray table at the end of the
+third, through the lane's update register. With the wake-up in that third
+cycle (``WAKE_DELAY`` = 3) the wake-up does not find the ray parked, the
+outcome written in the same cycle leaves it parked, and the ray waits on a
+valid slot for good. ``races`` sweeps second rays from 8 cycles before to 3
+cycles after a treelet's last beat, and ``backpressure`` wakes several rays
 together, but no bench run is aimed at this cycle. The probe below found it
 once each in ``config``, ``overflow`` and ``fill_starve``, and never in
 ``races``.
@@ -572,10 +584,10 @@ Each of P1 to P8 was re-created on a copy of ``formal/treelet_pipeline.m``
 in which the present form of the rule was put back into its faulty form.
 The copies were built with the same rumur and cc options as ``make model``
 and run on one thread. States are counted up to the failure, or over the
-whole search. The copies for P9 and P10 were run again in the same way. With
-``HIDE_CYCLES`` = 2 the copy fails after 241,182 states and with 3 it passes
-with 777,868 states, and with ``WAKE_DELAY`` = 2 it fails after 12,083
-states.
+whole search. The copies for P9 and P10 were run in the same way. With
+``HIDE_CYCLES`` = 2 the copy fails after 127,692 states and with 3 it passes
+with 622,264 states. With ``WAKE_DELAY`` = 3 it fails after 21,031 states,
+and with 2 after 15,800.
 
 .. list-table::
    :header-rows: 1
@@ -587,33 +599,34 @@ states.
      - States
    * - P1
      - Fill end (tag valid, queue entry retired, wake-up and copy update
-       started) at the port's last beat. A new fill waits while a wake-up is
-       on its way, because the model has one wake-up timer.
+       started) at the port's last beat. The first beat of a new fill waits
+       while a fill end is on its way to the lane copy, because the model
+       keeps one fill end on that path at a time.
      - fails, "fill entries hold the oldest miss"
      - 923
    * - P1
      - The same, with that invariant removed
      - pass
-     - 686,020
+     - 541,864
    * - P2
      - A slot is free in the cycle in which its count reaches zero, for the
        victim choice and at the end of a hide
      - fails, "slot replaced while referenced"
-     - 374,688
+     - 395,292
    * - P2
      - The same, with the replacement check made on the rays that hold the
        slot instead of on the counts
      - pass
-     - 767,164
+     - 589,360
    * - P2
      - A valid victim allocated when the request is served, without a hide
      - fails, "slot replaced while a lane copy shows it"
-     - 151,779
+     - 74,738
    * - P3
      - The wake-up reaches only the rays parked on the slot before the fill
        end's cycle
      - fails, "parked ray waits on a pending slot or a wake-up on its way"
-     - 19,491
+     - 21,279
    * - P4
      - A served request allocates without looking for its treelet in the
        table
@@ -627,26 +640,27 @@ states.
    * - P5
      - No retry event for a request that is not chosen
      - pass
-     - 730,540
+     - 588,460
    * - P6
      - A retry event reaches only the rays that stalled before its cycle
      - pass
-     - 425,512
+     - 387,688
    * - P7
      - No fill priority
      - pass
-     - 776,428
+     - 598,768
    * - P8
      - The reference is taken at issue, so a parked or ready ray holds none
      - fails, "ray holds a slot of its own treelet"
-     - 238,735
+     - 166,019
 
 P3, P4 and P8 fail as they did on the first model. In P8 the ray hits the
 slot in its lane copy in the cycle that applies the hide, holds no reference,
 and the hide ends with an allocation in the cycle in which the ray issues. In
-P3 the ray that requested the treelet is itself the one that parks after the
-fill end, while its lane copy still shows the slot as pending, so the present
-pipeline reaches the case with a single ray.
+P3 the ray that requested the treelet is itself the one that is missed. Its
+lookup in the cycle before the fill end finds the slot pending, and the
+parked outcome reaches the ray table in the fill end's own cycle, so the
+present pipeline reaches the case with a single ray.
 
 In the present pipeline the hide does the work of D4. A slot freed in the
 cycle in which its count reaches zero is caught only by the count check in
@@ -655,34 +669,39 @@ passes, so no ray reads a replaced slot. A valid slot given away without a
 hide fails at once.
 
 P1 is caught only by a bookkeeping invariant. The lane copy shows the fill
-end two cycles later and the wake-up acts three cycles later, and with one
-ray a tile a bank is read in at most two cycles of four, so the last beat is
-always written before a woken ray reads it. A beat that waits longer needs
-more readers on the pair than the model has.
+end at the end of the second cycle after it and the wake-up acts in the
+fourth, and with one ray a tile a bank is read in at most two cycles of six,
+so the last beat is always written before a woken ray reads it. A beat that
+waits longer needs more readers on the pair than the model has.
 
 P7's copy explores exactly the states of the present model, so no fill beat
 ever waits the four cycles that give it priority. A ray starts at most every
-fourth cycle (start, second beat, result, lookup), so starving a beat takes
-two rays on each tile. With three rays a pair is still read in at most three
-cycles of four. We did not run a model with three or four rays for P7.
+sixth cycle (start, second beat, result, lookup, update register, and a
+cycle to come back to its tile's parity), so starving a beat takes two rays
+on each tile. With three rays a bank is still read in at most three cycles
+of six. We did not run a model with three or four rays for P7.
 
-P5 and P6 pass because, at these sizes, a served request never finds both no
-victim and no room. A copy with an assertion on that outcome passed with 776,428
-states. Every request is then answered by its own retry event, and the retry
-at a count of zero or a fill end is never needed. Copies without the retry at
-a count of zero and without the retry at a fill end also passed (438,112 and
-798,364 states) with the following invariant added. An unresolved ray whose
-retry flag is clear, with no request, service, hide or retry event on its
-way, must find its treelet neither in the table nor in its lane copy, and
-must find no free slot or a full miss queue. That invariant passes on the
-present model (776,428 states). On copies with three rays (rays 0 and 2 on
-tile 0) it catches P5 after 477,113 states, where ray 1's request is passed
-over twice while ray 2's finds a full queue, so ray 1 waits on a pending
-treelet that its lane copy shows. It also catches the copy without the retry
-at a count of zero after 3,464,289 states. The three-ray copy of P6 reached
-15.3 million states without a failure and was stopped after 20 minutes, and
-the three-ray model with the invariant and no fault reached 16.6 million
-states in the same time.
+P5 and P6 pass because, at these sizes, a served request that does not find
+its treelet in the table always finds a free slot and room in the miss queue.
+A copy with an assertion on that outcome passed with 598,768 states. Every
+request is then answered by its own retry event, and the retry at a count of
+zero or a fill end is never needed. Copies without the retry at a count of
+zero and without the retry at a fill end also passed (231,904 and 608,296
+states) with the following invariant added. An unresolved ray whose retry
+flag is clear, with no request, service, hide or retry event on its way,
+must find its treelet neither in the table nor in its lane copy, and must
+find no free slot or a full miss queue. That invariant passes on the present
+model (598,768 states) and on the copies of P5 and P6 (588,460 and 387,688
+states). On copies with three rays (rays 0 and 2 on tile 0) it catches P5
+after 391,860 states. There ray 1's retry looks up in the cycle in which its
+lane copy writes ray 1's pending treelet, and so misses. Its new request is
+passed over while ray 2's finds a full queue, and ray 1 waits on a treelet
+that its lane copy shows. It also catches the copy without the retry at a
+count of zero after 2,909,151 states. The three-ray copy of P6 and the
+three-ray model with the invariant and no fault were not run on the present
+model. Before its look-up, wake-up and retry paths were given the RTL's
+registers, they reached 15.3 and 16.6 million states without a failure and
+were stopped after 20 minutes.
 
 Running the models
 ------------------
@@ -710,10 +729,10 @@ invariant turned off. The same fault in the present pipeline model passes
 (see above).
 
 Cases P9 and P10 were run on copies of the present pipeline model with
-``HIDE_CYCLES`` = 2 and with ``WAKE_DELAY`` = 2, built with the same rumur and
+``HIDE_CYCLES`` = 2 and with ``WAKE_DELAY`` = 3, built with the same rumur and
 cc options and run on one thread. They stopped with::
 
-   Assertion failed: .../treelet_pipeline.m:223.3-94: slot replaced while referenced
+   Assertion failed: treelet_pipeline.m:251.3-94: slot replaced while referenced
    invariant "parked ray waits on a pending slot or a wake-up on its way" failed
 
 Not checked
@@ -731,12 +750,18 @@ Not checked
   ray a tile no fill beat waits long enough for either to matter, so their
   faulty forms pass, or fail only on bookkeeping.
 - D2 and the retry of a request that is not chosen (P5, P6) in the present
-  pipeline model. At two rays and two slots a request never finds both no
-  victim and no room, so these retries are never needed. The model has no
-  lost-retry invariant, so a retry that comes late but comes is not found.
-  The invariant given above catches P5 with three rays, but three-ray runs
-  do not finish (over 16 million states in 20 minutes), so it is not in the
-  model. The first pipeline model had one, and it is what failed in P6.
+  pipeline model. At two rays and two slots a served request that misses the
+  table always finds a free slot and room, so these retries are never
+  needed. The model has no lost-retry invariant, so a retry that comes late
+  but comes is not found. The invariant given above catches P5 with three
+  rays, but three-ray runs do not finish in five minutes (see Models), so it
+  is not in the model. The first pipeline model had one, and it is what
+  failed in P6.
+- The victim choice at RTL timing. The pipeline model frees a slot for a
+  request served in the first cycle its count reads zero, and the RTL's
+  candidate and victim registers free it two cycles later. A request served
+  in between finds a victim in the model and none in the RTL, so its wait
+  for the next retry is not checked at cycle level.
 - A bench run that reaches the cycle of P9. The probe found none. The cycle
   of P10 is reached only by runs that are not aimed at it, and the ``races``
   sweep reaches no lane copy at all.
