@@ -47,9 +47,11 @@ signoff-build-tile:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-eco
 	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory views-rbt_tile
 
 signoff-build-top:
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory views-rbt_top
 
 # The step passes only on SIGNOFF PASS. OPEN (every miss listed in
 # signoff/pending) is still a failed step here.

@@ -14,6 +14,16 @@ sdc = ["constraints/rbt_tile.sdc"]
 name = "shift"
 sdc = ["constraints/rbt_tile.sdc"]
 
+# The committed abstract and timing models of the tile against the ones
+# that make views builds from the final database.
+[[rebuilt]]
+committed = "views/rbt_tile/rbt_tile.lef"
+built = "build/views/rbt_tile/rbt_tile.lef"
+
+[[rebuilt]]
+committed = "views/rbt_tile/rbt_tile_*.lib"
+built = "build/views/rbt_tile/rbt_tile_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
