@@ -3,22 +3,54 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE
+# With RBT_KEEP_REGISTERS, every register of the RTL stays a flop of its own.
+# The canonicalize step sets keep on the flops, which stops opt_merge from
+# joining equal registers, and the state machines keep their RTL coding.
+set keep_registers [env_var_equals RBT_KEEP_REGISTERS 1]
+set coarse_args {}
+if { $keep_registers } {
+  lappend coarse_args -nofsm
+}
 set synth_args [env_var_or_empty SYNTH_ARGS]
 if { $::env(SYNTH_HIERARCHICAL) } {
-  synth -run :fine
+  synth -run :fine {*}$coarse_args
   convert_liberty_areas
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-  synth -flatten -run coarse:fine {*}$synth_args
+  synth -flatten -run coarse:fine {*}$synth_args {*}$coarse_args
 } else {
-  synth -flatten -run :fine {*}$synth_args
+  synth -flatten -run :fine {*}$synth_args {*}$coarse_args
 }
+
+# Kept flops are skipped by opt_dff, so their enables and resets are taken
+# in here, and the flops kept again until they are mapped.
+if { $keep_registers } {
+  setattr -unset keep t:\$dff
+  opt_dff
+  opt_expr
+  opt_clean
+  setattr -set keep 1 t:\$*dff*
+}
+
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 
+if { $keep_registers } {
+  setattr -unset keep t:\$_*DFF*
+  opt_dff
+  opt_expr
+  opt_clean
+  setattr -unset init w:*
+}
+
 # Registers take the names of the wires that they drive, for equivalence.
+# Kept registers skip opt here, whose opt_merge would still join equal flops.
 renames -wire
-opt -purge
+if { $keep_registers } {
+  opt_clean -purge
+} else {
+  opt -purge
+}
 
 # CLOCK GATES
 # Each enable that loads at least RBT_CLOCK_GATE_MIN flops in the modules of

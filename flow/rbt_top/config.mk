@@ -39,6 +39,12 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # gate there took 450 ps of input budget and the gate's early clock, and
 # failed setup by 683 ps after the tree (runs/rbt_top_route.rst).
 export RBT_CLOCK_GATE_EXCLUDE = *.u_miss_port *.u_leaf_port
+# Every register of the RTL leaves synthesis as a flop of its own, under its
+# own name. Merged copies (the lanes' update and push rays, the bands' grant
+# and lost rays), the reciprocal's widened array and the feeder's read
+# pointer taken into its memory left 3,361 of 25,209 registers unmatched to
+# the RTL (runs/rbt_top_sixth_run.rst).
+export RBT_KEEP_REGISTERS = 1
 
 # FLOORPLAN
 # outline.tcl derives the die from the tile's outline, the channels between
