@@ -167,49 +167,103 @@ proc span_free { used key_prefix first width sites } {
 # Registers in order along the edge, each at the free span nearest its
 # target, searching rows inward from the edge until one lies within reach.
 set reach [expr { int($reach_um * $dbu) }]
+
+proc take_span { inst x rows reach } {
+  upvar 1 used used site_width site_width
+  set width [expr { ([[$inst getMaster] getWidth] + $site_width - 1) / $site_width }]
+  foreach row $rows {
+    lassign $row row_y row_x sites orient
+    set centre [expr { int(($x - $row_x) / $site_width) - $width / 2 }]
+    for { set step 0 } { $step * $site_width <= $reach } { incr step } {
+      foreach first [list [expr { $centre - $step }] [expr { $centre + $step }]] {
+        if { [span_free $used "$row_y,$row_x" $first $width $sites] } {
+          for { set site $first } { $site < $first + $width } { incr site } {
+            dict set used "$row_y,$row_x,$site" 1
+          }
+          $inst setOrient $orient
+          $inst setLocation [expr { $row_x + $first * $site_width }] $row_y
+          $inst setPlacementStatus FIRM
+          return $row_y
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set placed 0
 set worst 0
 set north_rows [lsort -integer -decreasing -index 0 $rows]
 set south_rows [lsort -integer -increasing -index 0 $rows]
 foreach target [lsort -real -index 0 $targets] {
   lassign $target x y inst
-  set width [expr { ([[$inst getMaster] getWidth] + $site_width - 1) / $site_width }]
-  set order [expr { $y > $die_middle ? $north_rows : $south_rows }]
-  set best ""
-  foreach row $order {
-    lassign $row row_y row_x sites orient
-    set centre [expr { int(($x - $row_x) / $site_width) - $width / 2 }]
-    set found ""
-    for { set step 0 } { $step * $site_width <= $reach } { incr step } {
-      foreach first [list [expr { $centre - $step }] [expr { $centre + $step }]] {
-        if { [span_free $used "$row_y,$row_x" $first $width $sites] } {
-          set found $first
-          break
-        }
-      }
-      if { $found ne "" } {
-        break
-      }
-    }
-    if { $found ne "" } {
-      set best [list $row_y $row_x $found $orient]
-      break
-    }
-  }
-  if { $best eq "" } {
+  set row_y [take_span $inst $x [expr { $y > $die_middle ? $north_rows : $south_rows }] $reach]
+  if { $row_y eq "" } {
     utl::error FLW 993 "port registers: no free row within reach of [$inst getName]"
   }
-  lassign $best row_y row_x first orient
-  for { set site $first } { $site < $first + $width } { incr site } {
-    dict set used "$row_y,$row_x,$site" 1
-  }
-  set place_x [expr { $row_x + $first * $site_width }]
-  $inst setOrient $orient
-  $inst setLocation $place_x $row_y
-  $inst setPlacementStatus FIRM
   set worst [expr { max($worst, abs($y - $row_y)) }]
   incr placed
 }
-set ::rbt_port_registers [lmap target $targets { [lindex $target 2] getName }]
-utl::info FLW 994 [format "port registers: %d placed at their edges (%d under their module's middle), at most %.1f um from the pin row" \
-  $placed $unowned [expr { $worst / double($dbu) }]]
+
+# PORT LOGIC
+# The skid buffers' own gates (data muxes, enables, ready and valid logic) go
+# beside the registers they serve, so that the long wires lie on the data
+# coming from inside the core, which has a whole cycle. Held only at their
+# registers, the leaf port's data muxes were drawn 250 um inside, and each
+# register's hold loop missed by 245 ps (runs/rbt_top_sixth_run.rst). A gate
+# goes to the middle of its placed neighbours, in passes, so that gates
+# behind other gates follow them.
+set logic {}
+foreach inst [$block getInsts] {
+  set module [lindex [split [$inst getName] /] 0]
+  if { $module in $modules && ![is_register $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed] } {
+    lappend logic $inst
+  }
+}
+set rows_by_y [lsort -integer -index 0 $rows]
+set gates 0
+for { set pass 0 } { $pass < 4 && [llength $logic] > 0 } { incr pass } {
+  set waiting {}
+  set ready {}
+  foreach inst $logic {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour ne $inst && [$neighbour getPlacementStatus] eq "FIRM" } {
+          lassign [$neighbour getLocation] x y
+          set sum_x [expr { $sum_x + $x }]
+          set sum_y [expr { $sum_y + $y }]
+          incr count
+        }
+      }
+    }
+    if { $count == 0 } {
+      lappend waiting $inst
+    } else {
+      lappend ready [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $inst]
+    }
+  }
+  foreach entry $ready {
+    lassign $entry x y inst
+    set near [lmap entry [lsort -integer -index 1 [lmap row $rows_by_y { list $row [expr { abs([lindex $row 0] - $y) }] }]] {
+      lindex $entry 0
+    }]
+    # Wider searches where the rows near the target are full or cut by a macro
+    if { [take_span $inst $x [lrange $near 0 199] $reach] eq ""
+         && [take_span $inst $x [lrange $near 0 999] [expr { 10 * $reach }]] eq "" } {
+      utl::error FLW 997 "port registers: no free row near [$inst getName]"
+    }
+    incr gates
+  }
+  set logic $waiting
+}
+utl::info FLW 994 [format "port registers: %d placed at their edges (%d under their module's middle), at most %.1f um from the pin row;\
+  %d of their gates beside them, %d left to the placer" \
+  $placed $unowned [expr { $worst / double($dbu) }] $gates [llength $logic]]
