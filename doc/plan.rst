@@ -215,8 +215,14 @@ between rows 1 and 2 to a root in the spine, and from there to the eight tile
 clock pins and the top's registers.
 
 - Insertion delay is at most 595 ps from ``clk`` to any flop, tile flops
-  included, and at most 350 ps inside a tile. The top's path to a tile clock
-  pin therefore has at most 245 ps.
+  included, and at most 350 ps inside a tile. The routed tile's flops
+  arrive 228.7 to 291.1 ps after its clock pin on the rising edge at SS, so
+  the top's path to a tile pin has at most about 300 ps, and the eight
+  paths must agree within about 15 ps to leave the block's skew to the
+  top's registers.
+- The tile pins get a trunk of their own, an H from a root in the lane
+  channel with equal wire (293.3 um) and four equal buffer stages to every
+  pin, on M6 and M7 with double spacing.
 - Skew is at most 80 ps within a tile and 100 ps across the block.
 - The top's registers are balanced to the tile pin latency plus the tile's own
   insertion, so that registers on both sides of a tile port see one clock.

@@ -97,6 +97,11 @@ export RBT_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
+# Stock clustering grouped clock gates up to 307 um across and buffered the
+# tree every 46 um, and the ungated registers arrived at 602.6 ps. With
+# macro clusters of 40 um and 100 um between buffers they arrive at 531.4 ps,
+# and the balanced tile trunk at 287 ps (runs/rbt_top_sixth_run.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 40 -distance_between_buffers 100
 # Clock gates whose registers spread over more than 40 um of height get a
 # copy for each further strip of at least 8 registers (gate_split.tcl). The
 # tree then needs less delay at its root: registers at 606.1 ps against

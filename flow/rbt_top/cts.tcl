@@ -1,6 +1,7 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and above at about 19, so delays are estimated on M5.
+# The platform estimates clock wires at 51 ohm/um, and M5 has about 19, so
+# the register tree is estimated on M5. The tile trunk is measured on M6 and
+# M7 in clock_trunk.tcl, which sets M5 back afterwards.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCKS
