@@ -91,10 +91,13 @@ export RBT_SRAM_ESCAPE_UM = 4
 # 20 minutes without moving the worst slack (runs/rbt_top_place.rst). The
 # band-local scheduler left three path groups worse than -50 ps at placement
 # (runs/rbt_top_loop6.rst), so the tree step repairs setup again, on the
-# worst 10% of the failing endpoints. Global route repairs nothing.
+# worst 10% of the failing endpoints.
 export TNS_END_PERCENT = 10
 export RBT_SETUP_REPAIR = 1
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route repairs slew, setup and hold on its own parasitics. Without
+# it the sixth run's first trial left 630 slew and 402 setup violations at
+# global route, with no overflow to lose (runs/rbt_top_sixth_run.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
 # Stock clustering grouped clock gates up to 307 um across and buffered the
