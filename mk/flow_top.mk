@@ -82,7 +82,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
-		$(TOP_FLOW)/port_registers.tcl
+		$(TOP_FLOW)/port_registers.tcl $(TOP_FLOW)/port_release.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb

@@ -75,6 +75,7 @@ export RBT_SCAN_EXCLUDE = scan_in_stage*
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(RBT_LEVEL)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(RBT_LEVEL)/port_release.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 # The wider spine lowers the placer's density bound. At 0.20 over it (0.386)

@@ -11,15 +11,6 @@ set_wire_rc -clock -layer M5
 # leaf of a register that no clock gate drives.
 set block [ord::get_db_block]
 
-# PORT REGISTERS
-# Held at their edges through placement (port_registers.tcl), free again for
-# the tree's repair.
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "FIRM" && [regexp {^u_(ray|tmax|fill|leaf|miss)_port/} [$inst getName]] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 set clock_net [[$block findBTerm clk] getNet]
 set ::rbt_sram_clocks {}
 set ::rbt_tile_clocks {}

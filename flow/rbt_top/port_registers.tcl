@@ -3,7 +3,8 @@
 # edge, under the pins they serve, and held there through global and detailed
 # placement. Left to the placer, the miss and tmax ports' registers were drawn
 # hundreds of um towards their logic, and the port paths took that wire inside
-# their budgets (runs/rbt_top_fifth_run.rst). cts.tcl releases them.
+# their budgets (runs/rbt_top_fifth_run.rst). port_release.tcl frees them
+# after global placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set modules { u_ray_port u_tmax_port u_fill_port u_leaf_port u_miss_port }
