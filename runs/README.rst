@@ -6,7 +6,7 @@ and 30 ps of setup uncertainty, in the flow's own timing session (ideal clocks
 before the tree). Overflow and DRC count are from global and detailed routing
 once a run gets there. Each run has a record beside this file.
 
-The RTL of both levels is frozen at commit 339921d. Since then two changes
+The RTL of both levels is frozen at commit 339921d. Since then three changes
 have been made, each with the report that asked for it:
 
 - d271627: the lanes register both tag matches and the child's choice at
@@ -16,6 +16,9 @@ have been made, each with the report that asked for it:
   tag alone, and each scheduler band picks for both tiles side by side, from
   the fourth run's placement (``engine_held`` into the slot states, -76.3 ps;
   ``cycle[0]`` into ``request_row``, -64.5 ps; rbt_top_fifth_run.rst).
+- c3514bc: a register behind each ``scan_in`` pin drives its tile's
+  ``scan_in[0]``, from the sixth run's first placement (``scan_in[1]`` to
+  ``u_tile1/scan_in[0]``, -114.5 ps; rbt_top_sixth_run.rst).
 
 The routed top of the third run was built from commit 4e6d2f5, whose RTL is
 that of 339921d.
@@ -287,3 +290,36 @@ that of 339921d.
      - 935 hold buffers
      - not recorded
      - rbt_top_fifth_run.rst
+   * - sixth run's first trial, run7's synthesis, spine 137.08 um (``s1``)
+     - rbt_top
+     - global route
+     - -388.9 placed; -232.9 after the tree; -270.3 at global route
+     - -1,437.7 after the tree; -15,473.8 at global route
+     - +1.6 after the tree
+     - 0
+     - not run
+     - 7,497 hold buffers
+     - 147,466 placed, 65%
+     - rbt_top_sixth_run.rst
+   * - density 0.25 over the bound, global placement only (``b2``)
+     - rbt_top
+     - global placement
+     - -55.9 (``scan_in[1]``), -4.2 the next
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_sixth_run.rst
+   * - commit c3514bc from synthesis (``s2``)
+     - rbt_top
+     - tree and repair
+     - -245.4 placed; -133.3 after the tree
+     - -6,210.4 after the tree
+     - +1.6 after the tree
+     - not run
+     - not run
+     - 9,512 hold buffers
+     - 147,399 placed, 65%
+     - rbt_top_sixth_run.rst

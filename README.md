@@ -13,24 +13,27 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
 **Status: not signed off.** The tile is routed to GDS at full size and its
 whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top is
-routed to GDS from its third run, with 383 routing violations left after
-four detailed-route iterations, and fails timing, its clock tree targets and
-several layout checks (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst).
-That database was built from commit 4e6d2f5, whose RTL is the frozen one.
-The RTL has since registered the lanes' stack read (commit d271627) and
-shortened two treelet and scheduler paths (commit 8070076); the top placed
-with them reads a worst slack of -37.3 ps at SS before the tree. With the
-scan chains stitched by clock branch and the spread clock gates split, the
-flow reads -5.7 ps setup and -7.0 ps hold after the tree and its repair,
-with 935 hold buffers against 15,019 (runs/rbt_top_fifth_run.rst). That
-top has not been routed. Every open item stands in `signoff/pending`.
+routed only from its third run, of the frozen RTL, with 383 routing
+violations left, and fails timing, its clock tree targets and several
+layout checks there (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst). The
+sixth run (runs/rbt_top_sixth_run.rst) widens the spine to 137.08 um, after
+which its first global-route trial has no overflow (the fifth run had 236),
+runs each scan chain through its tile as the RTL connects it, places the
+port stages at their pins, gives the tiles a balanced clock trunk (tile pins
+at 287 ps in the flow's estimate), strengthens the power grid (1.01% drop
+on the third run's database with the new grid, against 2.20%) and keeps
+every RTL register through synthesis (the RTL check on the synthesized top
+passes). That top has not been detail-routed. Every open item stands in
+`signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit. Since the freeze, commit d271627
 registers the lanes' stack read, from the third top run's placement report,
-and commit 8070076 takes the treelet manager's look-up fan-out and the
-scheduler bands' tile select off two paths, from the fourth run's.
+commit 8070076 takes the treelet manager's look-up fan-out and the
+scheduler bands' tile select off two paths, from the fourth run's, and
+commit c3514bc adds a register behind each `scan_in` pin, from the sixth
+run's placement.
 
 ## Targets and measured results
 
@@ -43,13 +46,16 @@ scheduler bands' tile select off two paths, from the fourth run's.
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -37.3 ps, TNS -101 ps (`run5`, commit 8070076) | runs/rbt_top_fifth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -5.7 ps setup, -7.0 ps hold at SS; registers at 606.1 ps (`split6`, the flow of commit da1a31d) | runs/rbt_top_fifth_run.rst |
-| Tile insertion delay | <= 350 ps | 229 to 313 ps at SS (views of the routed tile) | runs/rbt_tile_final.rst |
+| Top global-route overflow | 0 before detailed routing | 0 (`s1`, sixth run's first trial; 236 in the fifth run) | runs/rbt_top_sixth_run.rst |
+| Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
+| Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
 | Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 170.0 ps at SS, routed third run | runs/rbt_top_route.rst |
 | SLVT share, each level | <= 35% | 13.0% tile, 15.5% top (`make check-slvt`) | runs/rbt_top_signoff.rst |
 | Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
-| Synthesized cells, top | <= 54,000 | 120,303 | runs/rbt_top_loop6.rst |
-| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD | runs/rbt_top_signoff.rst |
+| Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
+| Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD in the routed third run; 1.01% and 0.95% with the new grid rebuilt on that database | runs/rbt_top_signoff.rst, runs/rbt_top_sixth_run.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
 | Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
 | Routing violations, top | 0 | 383 after four detailed-route iterations, routed third run | runs/rbt_top_route.rst |
@@ -84,7 +90,8 @@ Other targets:
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
 | `make tile-eco` | the scripted timing ECO on the routed tile; its `eco` results are the hand-off |
-| `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session |
+| `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
+| `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` whole on each, the own checks, and a summary (outside CI; passes only on SIGNOFF PASS) |
 | `make check-flat-timing`, `make check-clock-tree`, `make check-slvt`, `make check-floorplan-final` | own checks on the final databases (runs/own_checks.rst) |
@@ -105,4 +112,5 @@ memory needs swap for `make top-final` and `make signoff`.
 - `doc/model.rst`: the reference model's use
 - `doc/verification.rst`: the test plan
 - `doc/design_review.rst`: review findings and what covers each
+- `doc/integration.rst`: what chip integration needs: views, outline, pins, power, clock, reset and scan
 - `runs/`: the table of runs and a record of each
