@@ -1,13 +1,18 @@
 # PORT REGISTERS
-# The five skid buffers' registers are placed in the rows along their ports'
-# edge, under the pins they serve, and held there through global and detailed
-# placement. Left to the placer, the miss and tmax ports' registers were drawn
+# The skid buffers' registers on the pin side are placed in the rows along
+# their ports' edge, under the pins they serve, and held there through
+# global placement. Left to the placer, the miss and tmax ports' registers were drawn
 # hundreds of um towards their logic, and the port paths took that wire inside
 # their budgets (runs/rbt_top_fifth_run.rst). port_release.tcl frees them
 # after global placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set modules { u_ray_port u_tmax_port u_fill_port u_leaf_port u_miss_port }
+# An input stage's output registers sit in a loop with its consumer's ready
+# inside the core, so only its spare entry and its ready stay at the edge.
+# Held there too, the tmax stage's valid missed by 436.6 ps through the
+# scheduler and back (runs/rbt_top_sixth_run.rst).
+set output_modules { u_leaf_port u_miss_port }
 set search_depth 3
 set fanout_limit 16
 set reach_um 3.0
@@ -23,7 +28,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set module [lindex [split [$inst getName] /] 0]
-  if { $module in $modules } {
+  if { $module in $output_modules
+       || ($module in $modules && [regexp {/(spare_|in_ready)} [$inst getName]]) } {
     dict lappend registers $module $inst
   }
 }
@@ -34,7 +40,8 @@ if { [dict size $registers] != [llength $modules] } {
 # Ports by pin position
 # Each register belongs to the port that reaches it through the fewest
 # combinational cells, searched from all ports at once. Nets with more than
-# a few pins (enables, selects) are not followed.
+# a few pins (enables, selects) are not followed, and a port claims only the
+# registers of its own interface's stage.
 set owner [dict create]
 set front {}
 foreach port [$block getBTerms] {
@@ -45,31 +52,37 @@ foreach port [$block getBTerms] {
   if { [llength $pins] == 0 } {
     continue
   }
+  set stage u_[lindex [split [$port getName] _] 0]_port
+  if { $stage ni $modules } {
+    continue
+  }
   set box [[lindex $pins 0] getBBox]
-  lappend front [list [$port getNet] [$box xCenter] [$box yCenter]]
+  lappend front [list [$port getNet] [$box xCenter] [$box yCenter] $stage]
 }
 set seen_nets [dict create]
 set seen_insts [dict create]
 for { set depth 0 } { $depth <= $search_depth && [llength $front] > 0 } { incr depth } {
   set next {}
   foreach entry $front {
-    lassign $entry net x y
-    if { [dict exists $seen_nets [$net getId]] } {
+    lassign $entry net x y stage
+    if { [dict exists $seen_nets "$stage [$net getId]"] } {
       continue
     }
-    dict set seen_nets [$net getId] 1
+    dict set seen_nets "$stage [$net getId]" 1
     set iterms [$net getITerms]
     if { [llength $iterms] > $fanout_limit } {
       continue
     }
     foreach iterm $iterms {
       set inst [$iterm getInst]
-      if { [dict exists $seen_insts [$inst getId]] } {
+      if { [dict exists $seen_insts "$stage [$inst getId]"] } {
         continue
       }
-      dict set seen_insts [$inst getId] 1
+      dict set seen_insts "$stage [$inst getId]" 1
       if { [is_register $inst] } {
-        dict set owner [$inst getName] [list $x $y]
+        if { [lindex [split [$inst getName] /] 0] eq $stage && ![dict exists $owner [$inst getName]] } {
+          dict set owner [$inst getName] [list $x $y]
+        }
         continue
       }
       if { [[$inst getMaster] isBlock] } {
@@ -78,7 +91,7 @@ for { set depth 0 } { $depth <= $search_depth && [llength $front] > 0 } { incr d
       foreach other [$inst getITerms] {
         set other_net [$other getNet]
         if { $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" } {
-          lappend next [list $other_net $x $y]
+          lappend next [list $other_net $x $y $stage]
         }
       }
     }
@@ -207,7 +220,7 @@ foreach target [lsort -real -index 0 $targets] {
 }
 
 # PORT LOGIC
-# The skid buffers' own gates (data muxes, enables, ready and valid logic) go
+# The output stages' own gates (data muxes, enables, ready and valid logic) go
 # beside the registers they serve, so that the long wires lie on the data
 # coming from inside the core, which has a whole cycle. Held only at their
 # registers, the leaf port's data muxes were drawn 250 um inside, and each
@@ -217,7 +230,7 @@ foreach target [lsort -real -index 0 $targets] {
 set logic {}
 foreach inst [$block getInsts] {
   set module [lindex [split [$inst getName] /] 0]
-  if { $module in $modules && ![is_register $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed] } {
+  if { $module in $output_modules && ![is_register $inst] && ![[$inst getMaster] isBlock] && ![$inst isFixed] } {
     lappend logic $inst
   }
 }
