@@ -178,8 +178,8 @@ floorplan.
        scan input register and tile k's two chains, then through the top's
        share of flops to ``scan_out[k]``. The stitch rewires only the top's
        flops and the ``scan_out`` ports.
-     - ``equiv`` on the placed sixth run (6 of 6 items), ``make
-       check-scan-top``
+     - ``equiv`` on the placed sixth run (``s3``, 6 of 6 items), ``make
+       check-scan-top`` (``s3``, eight chains shifted through)
    * - With the tile pins connected straight to ``scan_in``, the path from
        the west edge to tile 1's ``scan_in[0]`` ran about 450 um inside the
        0.5 ns func budget and missed setup by 114.5 ps after placement.
@@ -187,7 +187,8 @@ floorplan.
      - A register behind each ``scan_in`` pin in the RTL, as for every other
        input. The flow keeps it off the chains, so in shift it passes the
        chain's data one cycle later.
-     - ``make check-scan-top`` (chain lengths include the register)
+     - ``make check-scan-top`` (``s3``, each chain starts at its
+       register)
    * - The spine's logic channels, 10.8, 21.6 and 10.8 um wide, each faced
        two pin edges (tile and node bank, or both stack macros). Global
        route overflowed there (236 in the fifth run), and the third run's

@@ -178,6 +178,40 @@ synthesized top (``1_synth.odb``) passed: 25,568 of 25,568 registers and
 5,722 of 5,722 macro inputs. Synthesis gives 125,280 cells. The check on a
 placed database of this netlist with the present stitch has not been run.
 
+Logic and scan checks on the placed top
+---------------------------------------
+
+``s3`` is the flow of commit 877eaa4 from synthesis (125,280 cells), placed
+before the port stages' last change. On its ``3_place.odb``::
+
+    signoff run build/scratch_cfg/s3_place.toml --only equiv,rtl,structure
+    PASS  equiv        6 of 6 items passed, 73 s
+    PASS  structure    6 of 6 items passed, 89 s
+    PASS  rtl          6 of 6 items passed, 155 s
+
+    make check-scan-top (CHECKS_TOP_ODB = s3/3_place.odb)
+    chain 0: 11996 flops (3182 here, then u_tile0 chain 0, u_tile0 chain 1), inverting, first scan_in_stage[0]
+    chain 0: shifted through in 11996 cycles, inverted, as traced
+    check-scan rbt_top: PASS
+
+All eight chains shift through whole (11,996 or 11,997 flops, each with its
+tile's 2 x 4,407). The checks compare with ``scan_en`` = 0 and leave
+``scan_out`` out, as ``[[inserted]]`` states. They have not been run on a
+routed top.
+
+Its placement still had the port stages wrong::
+
+    u_leaf_port/spare_valid -> u_leaf_port/out_data[59]/D      -447.6 ps
+    u_tmax_port/out_data[33] -> u_sched ... -> u_tmax_port/out_valid/D   -436.6 ps
+
+The leaf stage's spare register for bit 59 had been claimed by a fill pin
+(the search crossed from one stage to another) and placed at the south
+edge, and the tmax stage's output registers, held at the north edge, sat
+in a loop with the scheduler's ready in the spine. A pin now claims only
+its own stage's registers, input stages keep only their spare entry and
+ready at the edge, and only the output stages' gates are placed (636
+registers and 632 gates, ``s4``).
+
 Not run
 -------
 
