@@ -195,7 +195,13 @@ before the port stages' last change. On its ``3_place.odb``::
     check-scan rbt_top: PASS
 
 All eight chains shift through whole (11,996 or 11,997 flops, each with its
-tile's 2 x 4,407). The checks compare with ``scan_en`` = 0 and leave
+tile's 2 x 4,407). The scan check now follows a chain through a plain flop's
+D, for the input registers. On a copy of that netlist with
+``scan_in_stage[0]``'s D moved to chain 1's input net it fails::
+
+    chain 0: broken after 0 flops, the path from scan_in[0] (net scan_in[0]) reaches no scan input
+    chain 1: broken after 0 flops, the path from scan_in[1] (net scan_in[1]) fans out to scan_in_stage[0]$_DFF_P_, scan_in_stage[1]$_DFF_P_
+    check-scan rbt_top: FAIL The checks compare with ``scan_en`` = 0 and leave
 ``scan_out`` out, as ``[[inserted]]`` states. They have not been run on a
 routed top.
 
