@@ -117,7 +117,9 @@ Top
 Top outline and pins
 ~~~~~~~~~~~~~~~~~~~~
 
-In the trial the top is 282.258 x 746.28 um. ``flow/rbt_top/outline.tcl``
+With the present flow the top is 309.258 x 746.28 um (230,793 um2), with a
+spine of 137.08 um (``s3`` of the sixth run); the pin extents below are from
+the earlier trial on the 282.258 um outline. ``flow/rbt_top/outline.tcl``
 derives the outline from the tile's and from the widths of the spine's
 logic channels, so the final top is as wide as the channels in its flow
 configuration make it. The west column holds tiles 0, 2, 4 and 6
@@ -155,9 +157,10 @@ east edge.
 Top power
 ~~~~~~~~~
 
-The top's grid continues the tile's rails and M5 and M6 straps, ties them
-on M7 (0.544 wide at a 10.8 pitch) to the power-only layers, and ends in
-its M9 straps, which are the supply pins.
+The top's grid continues the tile's rails and M5 and M6 straps, with M5
+straps just inside the row ends of every logic channel, ties them on M7
+(0.544 um wide, at 10.8 um over the spine and 5.4 um over the tiles) to the
+power-only layers, and ends in its M9 straps, which are the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -167,23 +170,24 @@ its M9 straps, which are the supply pins.
      - Straps
    * - M8
      - horizontal
-     - 1.6 um wide, 8 um pitch for each net, VDD and VSS alternating every 4 um
+     - 2.0 um wide, 6 um pitch for each net, VDD and VSS alternating every 3 um, centred on the core
    * - M9
      - vertical
-     - the same, 35 straps of each net, VSS first at x = 2.28 to 3.88 um
+     - the same, VSS first
 
 The IR figures assume bumps on a 40 um grid centred on the die, 16 um pads,
-VDD and VSS in a checkerboard. On the trial's outline that is 7 columns by
-19 rows (67 VDD and 66 VSS bumps). A bump feeds each M9 strap of its own net
-that runs under its pad, at three points 6 um apart, which gives 402 VDD and
-396 VSS feed points. ``flow/rbt_top/power_sources.py`` writes these points
+VDD and VSS in a checkerboard. A bump feeds each M9 strap of its own net
+that runs under its pad, at points 6 um apart, which gives 597 VDD and 597
+VSS feed points on the present outline. ``flow/rbt_top/power_sources.py`` writes these points
 from the floorplan, and the top's sign-off configuration holds its output,
 which must be written again whenever the outline changes. A chip bump plan
 with fewer or other points must be checked again.
 
 The top's IR share is 1.5%. The routed third run, built from the frozen RTL,
-read 2.16% on VSS and 1.66% on VDD (*rbt_top: first whole sign-off run*),
-so the limit is not met yet. The drops of the two levels add, which is why
+read 2.16% on VSS and 1.66% on VDD (*rbt_top: first whole sign-off run*).
+With the present grid rebuilt on that database the check read 1.01% and
+0.95% (*rbt_top: sixth run*), which a routed top with the grid has yet to
+confirm. The drops of the two levels add, which is why
 the 2% per rail is split into 0.5% for a tile and 1.5% for the top.
 
 Clock
@@ -309,7 +313,8 @@ Scan
 
 Scan shift is the ``shift`` mode, at 100 MHz with ``scan_en`` high. The top
 has eight chains, ``scan_in[k]`` to ``scan_out[k]``, and each tile two.
-Chain k runs from ``scan_in[k]`` through tile k's chain 0, then its chain 1,
+Chain k runs from ``scan_in[k]`` through a register behind the pin (not a
+scan flop, it shifts with every clock), tile k's chain 0, then its chain 1,
 then the top's share of flops near tile k, and ends at ``scan_out[k]``. The
 last flop of each share is the one nearest the port on the west edge.
 
@@ -322,22 +327,22 @@ last flop of each share is the one nearest the port on the west edge.
    * - tile chain 0 or 1
      - 4,407
      - the tile's routed database
-   * - top share of chain k
-     - 3,163 or 3,164
-     - ``run7``
+   * - top share of chain k, with the input register
+     - 3,182 or 3,183
+     - ``s3``, placed
    * - top chain k
-     - 11,977 or 11,978
+     - 11,996 or 11,997
      - both
 
-A whole load takes 11,978 shift cycles, about 120 us at 100 MHz. Within a
+A whole load takes 11,997 shift cycles, about 120 us at 100 MHz. Within a
 share or a tile's chain the flops are taken one clock branch at a time, in
 rows of 5 um, serpentine, so the order follows the placement and changes
 with every run. Each link runs from a flop's QN to the next flop's SI, so a
 bit is inverted at every flop, and the scan shift simulations
 (``make check-scan-tile``, ``make check-scan-top``) trace each chain
 through the netlist. Note that ``run7`` and the routed third run were
-stitched with the top's share ahead of the tile's chains, so their chains
-differ from the order above.
+stitched with the top's share ahead of the tile's chains and had no input
+register, so their chains differ from the order above.
 
 Corners and derates
 -------------------
