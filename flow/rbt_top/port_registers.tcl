@@ -225,8 +225,9 @@ foreach target [lsort -real -index 0 $targets] {
 # coming from inside the core, which has a whole cycle. Held only at their
 # registers, the leaf port's data muxes were drawn 250 um inside, and each
 # register's hold loop missed by 245 ps (runs/rbt_top_sixth_run.rst). A gate
-# goes to the middle of its placed neighbours, in passes, so that gates
-# behind other gates follow them.
+# goes to the middle of its placed neighbours in its own stage, over nets of
+# a few pins, in passes, so that gates behind other gates follow them. A
+# neighbour in another stage once drew a leaf gate to mid-height.
 set logic {}
 foreach inst [$block getInsts] {
   set module [lindex [split [$inst getName] /] 0]
@@ -243,14 +244,16 @@ for { set pass 0 } { $pass < 4 && [llength $logic] > 0 } { incr pass } {
     set sum_x 0
     set sum_y 0
     set count 0
+    set stage [lindex [split [$inst getName] /] 0]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout_limit } {
         continue
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if { $neighbour ne $inst && [$neighbour getPlacementStatus] eq "FIRM" } {
+        if { $neighbour ne $inst && [$neighbour getPlacementStatus] eq "FIRM"
+             && [lindex [split [$neighbour getName] /] 0] eq $stage } {
           lassign [$neighbour getLocation] x y
           set sum_x [expr { $sum_x + $x }]
           set sum_y [expr { $sum_y + $y }]
