@@ -50,6 +50,14 @@ at its top level).
      - 0.436
      - not read
      - -245.4 (leaf port hold loop)
+   * - ``s3``, commit 877eaa4
+     - 0.436
+     - not read
+     - -447.6 (leaf spare register at the south edge)
+   * - ``s4``, commit 1dcbfe2
+     - 0.436
+     - not read
+     - -233.9 (leaf stage gate at mid-height)
 
 Scan connection
 ---------------
@@ -216,7 +224,14 @@ edge, and the tmax stage's output registers, held at the north edge, sat
 in a loop with the scheduler's ready in the spine. A pin now claims only
 its own stage's registers, input stages keep only their spare entry and
 ready at the edge, and only the output stages' gates are placed (636
-registers and 632 gates, ``s4``).
+registers and 632 gates, ``s4``). ``s4`` then read -233.9 ps after
+detailed placement, ``leaf_ready`` to the leaf stage's ``spare_valid``,
+with 82 failing endpoints, all in the two output stages: the gate that
+forms the spare entry's next state had been put at the middle of its placed
+neighbours, and one of them, on the stage's input valid from the core, was
+a register of another stage at the south edge, so the gate landed at
+mid-height. A gate now counts only its own stage's neighbours over nets of
+a few pins (``s5``).
 
 Not run
 -------
