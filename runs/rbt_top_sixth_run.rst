@@ -197,6 +197,9 @@ before the port stages' last change. On its ``3_place.odb``::
     PASS  structure    6 of 6 items passed, 89 s
     PASS  rtl          6 of 6 items passed, 155 s
 
+    signoff run build/scratch_cfg/s3_place.toml --only size
+    cells: 1.1697e+05 cells (at most 3.6e+05), buffers and ties aside; 240000 planned
+
     make check-scan-top (CHECKS_TOP_ODB = s3/3_place.odb)
     chain 0: 11996 flops (3182 here, then u_tile0 chain 0, u_tile0 chain 1), inverting, first scan_in_stage[0]
     chain 0: shifted through in 11996 cycles, inverted, as traced
