@@ -129,6 +129,22 @@ the port registers spread over 68 ps against 50. ``s1`` and ``s2`` were
 built while the trunk script was being written, with tile pins at 408 and
 378 ps, and their tree repairs took 7,497 and 9,512 hold buffers.
 
+On the wider spine the trunk's branches are 306.8 um. The tree of ``s4``
+(commit 1dcbfe2, from synthesis, the port stages still with the cross-stage
+gate) read, in the flow's estimate at SS::
+
+    clock trunk: 2 delay buffers; tile pins 306.3 to 306.9 ps, registers 502.5 to 627.1 ps (mean 556.0)
+    before repair: setup -271.2 ps, hold -123.1 ps
+    after repair:  setup -183.6 ps, TNS -2,731.6 ps, hold +3.9 ps, 3,952 hold buffers
+    max census after repair: port -> register 83 endpoints, worst -183.6 ps
+                             register -> register 26 endpoints, worst -26.4 ps
+                             register -> clock gate 2 endpoints, worst -15.1 ps
+                             register -> sram 3 endpoints, worst -12.5 ps
+
+Apart from the output stages, whose gate placement ``s5`` corrects, the
+tree's repair leaves the design within 27 ps, with 3,952 hold buffers
+against 9,512 in ``s2``.
+
 Global route
 ------------
 
