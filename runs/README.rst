@@ -323,3 +323,14 @@ that of 339921d.
      - 9,512 hold buffers
      - 147,399 placed, 65%
      - rbt_top_sixth_run.rst
+   * - commit 1dcbfe2 from synthesis (``s4``)
+     - rbt_top
+     - tree and repair
+     - -233.9 placed; -183.6 after the tree (-26.4 outside the output stages)
+     - -2,731.6 after the tree
+     - +3.9 after the tree
+     - not run
+     - not run
+     - 3,952 hold buffers
+     - 147,406 placed, 65%
+     - rbt_top_sixth_run.rst
