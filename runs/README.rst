@@ -334,3 +334,14 @@ that of 339921d.
      - 3,952 hold buffers
      - 147,406 placed, 65%
      - rbt_top_sixth_run.rst
+   * - commit d061afd, synthesis of ``s3`` (``s5``)
+     - rbt_top
+     - detailed placement
+     - -9.7
+     - -175.5 over 41 endpoints
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 147,389 placed, 64%
+     - rbt_top_sixth_run.rst

@@ -58,6 +58,11 @@ at its top level).
      - 0.436
      - not read
      - -233.9 (leaf stage gate at mid-height)
+   * - ``s5``, commit d061afd
+     - 0.436
+     - not read
+     - -9.7 (lane 2's leaf queue head to its done flags), 41 endpoints
+       below zero, -175.5 ps summed over them
 
 Scan connection
 ---------------
@@ -250,7 +255,10 @@ forms the spare entry's next state had been put at the middle of its placed
 neighbours, and one of them, on the stage's input valid from the core, was
 a register of another stage at the south edge, so the gate landed at
 mid-height. A gate now counts only its own stage's neighbours over nets of
-a few pins (``s5``).
+a few pins. ``s5`` (synthesis of ``s3``, this script) reads -9.7 ps after
+detailed placement, the best placement of the top so far (run7: -17.9 ps),
+with no port stage among the failing paths. Its density map is
+runs/rbt_top_place.png.
 
 Not run
 -------

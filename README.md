@@ -44,7 +44,7 @@ run's placement.
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
-| Top placed slack, flow timing before the tree | about -50 ps or better | -37.3 ps, TNS -101 ps (`run5`, commit 8070076) | runs/rbt_top_fifth_run.rst |
+| Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -5.7 ps setup, -7.0 ps hold at SS; registers at 606.1 ps (`split6`, the flow of commit da1a31d) | runs/rbt_top_fifth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 (`s1`, sixth run's first trial; 236 in the fifth run) | runs/rbt_top_sixth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
