@@ -345,3 +345,14 @@ that of 339921d.
      - not recorded
      - 147,389 placed, 64%
      - rbt_top_sixth_run.rst
+   * - ``s4`` and ``s5`` at global route, with repair
+     - rbt_top
+     - global route
+     - -44.3 (``s4``), -55.3 (``s5``)
+     - -259.9, -1,706.2
+     - 2 and 54 hold violations
+     - 0, 0
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_sixth_run.rst

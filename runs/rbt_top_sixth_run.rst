@@ -169,6 +169,35 @@ buffer nets that the tree's repair, with placement parasitics, left at
 600 to 770 ps. Global route now repairs slew, setup and hold itself
 (``SKIP_INCREMENTAL_REPAIR = 0``).
 
+With that repair, both committed-flow trials reach global route with no
+overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Overflow
+     - WNS / TNS (ps)
+     - Setup / hold violations
+     - Slew / cap violations
+   * - ``s4`` (tree: -183.6 ps, 3,952 hold buffers)
+     - 0 at 25.1% usage
+     - -44.3 / -259.9
+     - 15 / 2
+     - 49 / 0
+   * - ``s5`` (tree: tile pins 346.3 to 346.8 ps, registers 537.4 to 699.0 ps,
+       5 delay buffers at the trunk's root; -56.8 ps setup and -65.4 ps hold
+       after its repair, which added only 6 hold buffers)
+     - 0 at 25.0% usage
+     - -55.3 / -1,706.2
+     - 140 / 54
+     - 56 / 0
+
+``s5``'s tree came out later and wider than the trunk trials on run7's
+placement, and its hold repair stopped after six buffers with -65.4 ps
+left; neither was traced before this record. Detailed routing was not
+started on either.
+
 Power grid
 ----------
 
