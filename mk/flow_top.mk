@@ -129,3 +129,14 @@ top-route-image: $(TOP_RESULTS)/6_final.odb
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_WORK)/objects/asap7/rbt_top/$(FLOW_VARIANT)
+
+# CLOCK REPORT
+# The register arrivals of a built tree at SS, by clock source, region and
+# port stage (flow/rbt_top/clock_arrivals.tcl, scripts/clock_arrivals.py).
+TOP_CLOCK_ODB ?= $(TOP_RESULTS)/4_0_tree.odb
+.PHONY: top-clock-report
+top-clock-report:
+	@test -s $(TOP_CLOCK_ODB) || { echo "top-clock-report: $(TOP_CLOCK_ODB) is missing"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals \
+		RBT_ODB=$(abspath $(TOP_CLOCK_ODB)) RBT_OUT=$(TOP_REPORTS)/clock_arrivals.txt > /dev/null
+	$(PYTHON) $(RBT_ROOT)/scripts/clock_arrivals.py $(TOP_REPORTS)/clock_arrivals.txt
