@@ -356,3 +356,14 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_sixth_run.rst
+   * - seventh run, commit 8e0dbcb from a clean build (``s5`` repeated)
+     - rbt_top
+     - global route, with repair
+     - -55.31
+     - -1,706.15
+     - 54 hold violations, worst -37.46
+     - 0 at 24.95%
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_seventh_run.rst
