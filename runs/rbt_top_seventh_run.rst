@@ -114,3 +114,22 @@ routing from here, although timing is not nearly met, so that the routed
 top's sign-off items (routing, DRC, LVS, IR, electrical, extracted timing)
 are read once with the present design; the tree's cause above is the fix
 for the run after.
+
+Detailed route
+--------------
+
+Detailed routing started at 06:38 on 10 threads from the global route
+above. Its first iteration, as the router reported it::
+
+    Completing 10% with 0 violations.      elapsed 00:02:34, memory 16,688 MB
+    Completing 30% with 14055 violations.  elapsed 00:15:42, memory 38,504 MB
+    Completing 60% with 26084 violations.  elapsed 00:39:03, memory 40,188 MB
+
+The router's resident size stayed at 40 to 42 GB from 30% on. On this
+48 GB machine, with the tile's detailed route in the same memory, that
+needed the 24 GB swap file that no committed file makes, and the tile's
+route was stopped (SIGSTOP) to leave the top the memory; its iterations
+resume after the top's. The first iteration's violations are about 43% of
+the third run's 60,869 at the same point. The route had not ended when this
+record was written, so the routed top's counts, extracted timing, IR, DRC
+and LVS are not in it.

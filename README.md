@@ -23,8 +23,14 @@ port stages at their pins, gives the tiles a balanced clock trunk (tile pins
 at 287 ps in the flow's estimate), strengthens the power grid (1.01% drop
 on the third run's database with the new grid, against 2.20%) and keeps
 every RTL register through synthesis (the RTL check on the synthesized top
-passes). That top has not been detail-routed. Every open item stands in
-`signoff/pending`.
+passes). That top has not been detail-routed. The seventh run
+(runs/rbt_top_seventh_run.rst) rebuilds it from a clean build with the
+committed flow, repeats the sixth run's `s5` (-9.7 ps placed, no overflow
+and -55.3 ps at global route), and finds the tree's cause: the end strips'
+ungated registers, most of the port stages' spare entries among them, are
+clocked 70 to 100 ps after the gated registers beside them
+(`make top-clock-report`). Its detailed route was started and had not ended
+when the record was written. Every open item stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -100,8 +106,10 @@ Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
 Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Python 3.11 with pytest, and rumur for
 `make model`. `build/` holds every result and is made from committed files.
-The top's detailed route holds up to about 54 GB, so a machine with 48 GB of
-memory needs swap for `make top-final` and `make signoff`.
+The top's detailed route held up to about 54 GB in the third run and 40 to
+42 GB in the seventh run's first iteration, so a machine with 48 GB of
+memory needs swap for `make top-final` and `make signoff`, and the tile's
+route must not run beside it.
 
 ## Documents
 
