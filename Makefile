@@ -11,7 +11,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help bench signoff-tile-bench signoff-top-bench
 
 help:
-	@echo "targets: ci bench model vectors model-test scenes-check unit-tests formal-tile check-xprop check-scan-tile check-scan-top tile-place tile-route tile-final tile-eco tile-views tile-image views views-check views-update top-tile-placeholder top-place top-grt top-route top-final signoff check-flat-timing check-clock-tree check-slvt check-floorplan-final"
+	@echo "targets: ci bench model vectors model-test scenes-check unit-tests formal-tile check-xprop check-scan-tile check-scan-top tile-place tile-route tile-final tile-eco tile-views tile-image views views-check views-update top-tile-placeholder top-place top-grt top-route top-final top-clock-report signoff check-flat-timing check-clock-tree check-slvt check-floorplan-final"
 
 # FUNCTION CHECKS
 bench: signoff-tile-bench signoff-top-bench
