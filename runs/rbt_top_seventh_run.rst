@@ -124,12 +124,13 @@ above. Its first iteration, as the router reported it::
     Completing 10% with 0 violations.      elapsed 00:02:34, memory 16,688 MB
     Completing 30% with 14055 violations.  elapsed 00:15:42, memory 38,504 MB
     Completing 60% with 26084 violations.  elapsed 00:39:03, memory 40,188 MB
+    Completing 80% with 36935 violations.  elapsed 01:02:16, memory 45,359 MB
 
-The router's resident size stayed at 40 to 42 GB from 30% on. On this
-48 GB machine, with the tile's detailed route in the same memory, that
-needed the 24 GB swap file that no committed file makes, and the tile's
-route was stopped (SIGSTOP) to leave the top the memory; its iterations
-resume after the top's. The first iteration's violations are about 43% of
-the third run's 60,869 at the same point. The route had not ended when this
+The router's size rose to 45 GB by 80% of the first iteration, with the
+machine's 48 GB full and up to 18 GB in swap files that no committed file
+makes. The tile's detailed route, first paused (SIGSTOP) to leave the top
+the memory, was stopped at 08:10 in its third iteration (3,084 violations
+after the second); the tile is to be routed again on its own. At 80% the
+first iteration had 36,935 violations (the third run ended it with 60,869). The route had not ended when this
 record was written, so the routed top's counts, extracted timing, IR, DRC
 and LVS are not in it.
