@@ -125,12 +125,32 @@ above. Its first iteration, as the router reported it::
     Completing 30% with 14055 violations.  elapsed 00:15:42, memory 38,504 MB
     Completing 60% with 26084 violations.  elapsed 00:39:03, memory 40,188 MB
     Completing 80% with 36935 violations.  elapsed 01:02:16, memory 45,359 MB
+    Completing 100% with 45317 violations. elapsed 01:33:08, memory 45,999 MB
+    [INFO DRT-0199]   Number of violations = 60541.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    603      0    957      0    137      0     19      0
+    EOL                  0   3297      0    832      0    316      0     43      0     20      0      0
+    Metal Spacing       71   1432      0   3876      0    770      0    565      0     55      0      0
+    Recheck             52   8066      0   5013      0   1511      0    491      0     86      0      5
+    Short                0   5501    228   2040     51    561    141    881     41    295      0     16
+    eolKeepOut           0  17940      0   2802      0   1490      0    261      0     75      0      0
+    [INFO DRT-0267] cpu time = 14:22:32, elapsed time = 01:33:21, memory = 43505.79 (MB), peak = 47772.69 (MB)
+    Total wire length = 2418021 um.
 
 The router's size rose to 45 GB by 80% of the first iteration, with the
 machine's 48 GB full and up to 18 GB in swap files that no committed file
 makes. The tile's detailed route, first paused (SIGSTOP) to leave the top
 the memory, was stopped at 08:10 in its third iteration (3,084 violations
-after the second); the tile is to be routed again on its own. At 80% the
-first iteration had 36,935 violations (the third run ended it with 60,869). The route had not ended when this
+after the second); the tile is to be routed again on its own. The first
+iteration ended with 60,541 violations, as many as the third run's 60,869,
+though global route now has no overflow (the third run's spine was 27 um
+narrower). Two thirds of them are on M2 and M3 (end-of-line keep-out
+17,940 and shorts 5,501 on M2; spacing 3,876 on M3), which points at pin
+access and local density in the logic channels rather than at the spine's
+global capacity. The router does not write the first iteration's markers
+(the flow reports them every fifth iteration), so where they lie was not
+read in this run; the next run writes them after the first iteration
+(``-drc_report_iter_step 1``) and is judged on that map before it goes on. The route had not ended when this
 record was written, so the routed top's counts, extracted timing, IR, DRC
 and LVS are not in it.
