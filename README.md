@@ -29,8 +29,9 @@ committed flow, repeats the sixth run's `s5` (-9.7 ps placed, no overflow
 and -55.3 ps at global route), and finds the tree's cause: the end strips'
 ungated registers, most of the port stages' spare entries among them, are
 clocked 70 to 100 ps after the gated registers beside them
-(`make top-clock-report`). Its detailed route was started and had not ended
-when the record was written. Every open item stands in `signoff/pending`.
+(`make top-clock-report`). Its detailed route ended the first iteration with 60,541
+violations, two thirds on M2 and M3, and had not ended when the record was
+written. Every open item stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
