@@ -148,7 +148,9 @@ though global route now has no overflow (the third run's spine was 27 um
 narrower). Two thirds of them are on M2 and M3 (end-of-line keep-out
 17,940 and shorts 5,501 on M2; spacing 3,876 on M3), which points at pin
 access and local density in the logic channels rather than at the spine's
-global capacity. The router does not write the first iteration's markers
+global capacity. The second iteration read 45,389 violations at 30%, after 37 minutes,
+and stops with the session before it ends, so this run leaves no routed
+database. The router does not write the first iteration's markers
 (the flow reports them every fifth iteration), so where they lie was not
 read in this run; the next run writes them after the first iteration
 (``-drc_report_iter_step 1``) and is judged on that map before it goes on. The route had not ended when this
