@@ -90,7 +90,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 
 # The tree is balanced to the tile's clock latency in its Liberty views.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_trunk.tcl \
-		$(TOP_FLOW)/clock_trunk_leaves.tcl \
+		$(TOP_FLOW)/clock_trunk_leaves.tcl $(TOP_FLOW)/clock_delays.tcl $(TOP_FLOW)/clock_spine.tcl $(TOP_FLOW)/clock_spine_balance.tcl \
 		$(TOP_FLOW)/hold_census.tcl $(TOP_FLOW)/gate_split.tcl $(RBT_ROOT)/flow/clock_balance.tcl \
 		$(RBT_ROOT)/flow/clock_gates.tcl \
 		$(TOP_TILE_VIEWS)/rbt_tile_slow.lib $(TOP_TILE_VIEWS)/rbt_tile_fast.lib

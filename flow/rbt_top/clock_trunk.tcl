@@ -103,6 +103,12 @@ if { $longest - $shortest > $tolerance_um } {
 set ::rbt_trunk_insts {}
 set ::rbt_trunk_nets {}
 set source [[$block findBTerm clk] getNet]
+# With the register spine (clock_spine.tcl), the root hangs on the output of
+# its buffer at the clock pin instead.
+set spine_input [$block findInst clock_spine_input]
+if { $spine_input ne "NULL" } {
+  set source [[$spine_input findITerm Y] getNet]
+}
 set root_net [trunk_buffer tile_clock_root $source [trunk_point $spine_x $centre_y]]
 foreach { half half_y half_bands } [list north $north_y {0 1} south $south_y {2 3}] {
   set half_net [trunk_buffer tile_clock_$half $root_net [trunk_point $spine_x $half_y]]
@@ -125,13 +131,20 @@ utl::info FLW 982 [format "clock trunk: %d buffers to %d tile pins, %.1f um of b
 # WIDE SPACING ON M6 AND M7
 # Twice the minimum spacing keeps neighbours' coupling off the trunk. The
 # kit's width table allows no width between 32 and 160 nm on these layers,
-# so the width stays at the minimum.
+# so the width stays at the minimum. The rule goes on the root's and the
+# halves' nets, which run the spine's length. On the band nets, which end at
+# the tile pins among the tiles' signal pins, global route could not hold
+# it: in the seventh run it spent four rounds of extra iterations, 52
+# minutes, each ending by dropping the rule on one band net (GRT-0273,
+# runs/rbt_top_seventh_run.rst).
 set rule [$block findNonDefaultRule tile_clock_trunk]
 if { $rule eq "NULL" } {
   create_ndr -name tile_clock_trunk -spacing {M6 0.064 M7 0.064}
 }
 foreach net $::rbt_trunk_nets {
-  assign_ndr -ndr tile_clock_trunk -net [$net getName]
+  if { ![string match tile_clock_band* [$net getName]] } {
+    assign_ndr -ndr tile_clock_trunk -net [$net getName]
+  }
 }
 
 # TRUNK BALANCE

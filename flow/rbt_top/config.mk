@@ -101,6 +101,14 @@ export RBT_SETUP_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 export RBT_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
+# The registers' clock runs from a buffer at the pin through a designed trunk
+# along the spine to eight bands, each with a tap for its ungated registers
+# and one for its clock gates (clock_spine.tcl, clock_spine_balance.tcl).
+# Before repair, the tree builder's own H-tree left every register 537.4 to
+# 699.0 ps at SS, and with its root delay chain removed 429.2 to 609.4 ps;
+# the spine, 528.5 to 632.2 ps, with 3,317 hold endpoints below zero against
+# 6,695 (runs/rbt_top_eighth_run.rst).
+export RBT_CLOCK_SPINE_BANDS = 8
 # Stock clustering grouped clock gates up to 307 um across and buffered the
 # tree every 46 um, and the ungated registers arrived at 602.6 ps. With
 # macro clusters of 40 um and 100 um between buffers they arrive at 531.4 ps,
@@ -114,6 +122,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_m
 export RBT_GATE_SPLIT_UM = 40
 export RBT_GATE_SPLIT_MIN = 8
 export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
+# SRAM clock pins join an ungated leaf within this reach whose registers
+# arrive nearest the registers' mean (eco.tcl).
+export RBT_SRAM_CLOCK_REACH_UM = 60
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -36,3 +36,8 @@ utl::info FLW 971 "cts: [llength $::rbt_tile_clocks] tile and [llength $::rbt_sr
 if { [info exists ::env(RBT_GATE_SPLIT_UM)] && $::env(RBT_GATE_SPLIT_UM) > 0 } {
   source $::env(RBT_ROOT)/flow/rbt_top/gate_split.tcl
 }
+
+# The register tree's own trunk along the spine (clock_spine.tcl)
+if { [info exists ::env(RBT_CLOCK_SPINE_BANDS)] && $::env(RBT_CLOCK_SPINE_BANDS) > 0 } {
+  source $::env(RBT_ROOT)/flow/rbt_top/clock_spine.tcl
+}

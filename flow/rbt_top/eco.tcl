@@ -1,26 +1,74 @@
 # SRAM CLOCKS
-# Each SRAM clock pin joins the clock net of the nearest ungated register, so
-# that the bank is clocked from the register tree, slightly early for its read.
-set block [ord::get_db_block]
-set registers {}
-foreach name $::rbt_free_registers {
-  lappend registers [[$block findInst $name] findITerm CLK]
-}
-foreach name $::rbt_sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set best -1
-  foreach clock_pin $registers {
-    lassign [$clock_pin getAvgXY] found register_x register_y
-    set distance [expr { abs($register_x - $x) + abs($register_y - $y) }]
-    if { $best < 0 || $distance < $best } {
-      set best $distance
-      set nearest $clock_pin
-    }
+# Each SRAM clock pin joins the leaf net of ungated registers, within
+# RBT_SRAM_CLOCK_REACH_UM of it, whose registers' mean arrival at SS is
+# nearest to the mean of all registers, so that the bank is clocked with the
+# registers that write and read it. Hung on the nearest leaf, as before, a
+# bank of ray state sat on the late north-end leaf, 155 ps after the feeder's
+# gated registers that write it, and missed hold by 65.4 ps at FF
+# (runs/rbt_top_seventh_run.rst). With no leaf in reach, the nearest one.
+proc rbt_hang_sram_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { $::env(RBT_SRAM_CLOCK_REACH_UM) * $dbu }]
+  set free [dict create]
+  foreach name $::rbt_free_registers {
+    dict set free $name 1
   }
-  $pin connect [$nearest getNet]
-  utl::info FLW 972 "cts: $name clocked from [[$nearest getNet] getName]"
+  # Leaf nets of ungated registers: arrival sum, count and the pins' places
+  set leaves [dict create]
+  set all_sum 0.0
+  set all_count 0
+  dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set arrival [expr { [dict get $corners slow] * 1e12 }]
+    set all_sum [expr { $all_sum + $arrival }]
+    incr all_count
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![dict exists $free [[$iterm getInst] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend leaves $net [list $arrival $x $y]
+  }
+  set target [expr { $all_sum / $all_count }]
+  foreach name $::rbt_sram_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_miss -1
+    set nearest ""
+    set nearest_distance -1
+    dict for { net sinks } $leaves {
+      set sum 0.0
+      set distance -1
+      foreach sink $sinks {
+        lassign $sink arrival sink_x sink_y
+        set sum [expr { $sum + $arrival }]
+        set d [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+        if { $distance < 0 || $d < $distance } {
+          set distance $d
+        }
+      }
+      set mean [expr { $sum / [llength $sinks] }]
+      if { $nearest_distance < 0 || $distance < $nearest_distance } {
+        set nearest_distance $distance
+        set nearest [list $net $mean]
+      }
+      if { $distance <= $reach && ($best_miss < 0 || abs($mean - $target) < $best_miss) } {
+        set best_miss [expr { abs($mean - $target) }]
+        set best [list $net $mean $distance]
+      }
+    }
+    if { $best eq "" } {
+      lassign $nearest net mean
+      set distance $nearest_distance
+    } else {
+      lassign $best net mean distance
+    }
+    $pin connect $net
+    utl::info FLW 972 [format "cts: %s clocked from %s, its registers at %.1f ps (all registers %.1f ps), %.1f um away" \
+      $name [$net getName] $mean $target [expr { $distance / double($dbu) }]]
+  }
 }
 
 # TIMING REPAIR ON THE TREE
@@ -28,10 +76,18 @@ foreach name $::rbt_sram_clocks {
 # again before setup and hold repair.
 set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
+if { [env_var_equals RBT_CLOCK_DELAYS_OFF 1] } {
+  source $::env(RBT_ROOT)/flow/rbt_top/clock_delays.tcl
+}
+if { [info exists ::env(RBT_CLOCK_SPINE_BANDS)] && $::env(RBT_CLOCK_SPINE_BANDS) > 0 } {
+  source $::env(RBT_ROOT)/flow/rbt_top/clock_spine_balance.tcl
+}
 if { [env_var_equals RBT_GATE_TAPS 1] } {
   source $::env(RBT_ROOT)/flow/rbt_top/gate_taps.tcl
 }
 source $::env(RBT_ROOT)/flow/clock_balance.tcl
+estimate_parasitics -placement
+rbt_hang_sram_clocks
 source $::env(RBT_ROOT)/flow/rbt_top/clock_trunk.tcl
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,180 @@
+rbt_top: eighth run, the register clock spine
+=============================================
+
+This run takes the seventh run's finding (the tree builder's root delay
+chain and the H-tree's end strips) into the tree. It builds the top from an
+empty ``build/`` to placement with the flow of commit 4318a46, then tries
+three trees on that placement and takes one of them through timing repair
+and global route. Figures are the flow's own at SS (hold at FF) with
+placement parasitics, unless a sign-off check is named. The top reads the
+tile views committed under ``views/``; the tile was rebuilt beside it (see
+the last section).
+
+Placement
+---------
+
+``make top-place NUM_CORES=8`` from an empty ``build/`` gave the seventh
+run's figures again: -9.66 ps WNS and -175.41 ps TNS after detailed
+placement. It took 35 minutes from synthesis, with the tile's flow running
+beside it.
+
+Trees
+-----
+
+Each trial copies ``3_place`` into a variant folder and runs the flow's
+tree step (``do-cts``); trials c1 to c3 stop after the tree
+(``RBT_CTS_TRIAL=1``), before timing repair. Register and tile figures are
+the lines of ``flow/rbt_top/clock_trunk.tcl`` (FLW-0984), the hold and
+setup figures those of ``flow/rbt_top/hold_census.tcl`` before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Registers (ps)
+     - Tile pins (ps)
+     - Every flop (ps)
+     - Hold endpoints below 0
+     - Setup endpoints below 0
+   * - seventh run
+     - tree builder's H-tree, its root delay chain (5 of 68 delay buffers)
+     - 537.4 to 699.0, mean 604.1
+     - 346.3 to 346.8
+     - 537.4 to 699.0
+     - not counted
+     - not counted
+   * - c1
+     - the same with the tree builder's 51 delay buffers taken out
+       (``flow/rbt_top/clock_delays.tcl``, ``RBT_CLOCK_DELAYS_OFF=1``)
+     - 429.2 to 609.4, mean 504.8
+     - 259.1 to 259.6
+     - 429.2 to 609.4
+     - 6,695 (port to register -156.3 ps, register to register -122.1,
+       register to SRAM -111.9)
+     - 154 (worst -123.4)
+   * - c2
+     - c1 with ``-balance_levels``
+     - the same lines as c1
+     -
+     -
+     -
+     -
+   * - c3
+     - register clock spine (``flow/rbt_top/clock_spine.tcl``), eight bands
+     - 528.5 to 632.2, mean 561.1
+     - 315.5 to 316.1
+     - 528.5 to 632.2
+     - 3,317 (register to SRAM -126.8 ps, register to register -79.9,
+       port to register -76.1)
+     - 182 (worst -100.8, into a clock gate)
+   * - c4
+     - c3 with a trunk buffer at the clock pin
+       (``RBT_CLOCK_SPINE_INPUT_BUFFER=1``)
+     - 593.4 to 684.0, mean 638.5
+     - 380.5 to 381.1
+     - 593.4 to 684.0
+     - 3,529 (register to SRAM -86.0 ps, register to register -82.6,
+       port to register -61.1)
+     - 203
+
+Removing the delay chain (c1) moves every ungated register 100 ps earlier,
+but the gated branches then need 522 delay buffers to meet them, and the
+spread (180 ps) is wider than before. ``make top-clock-report`` on c1's
+tree::
+
+    all           25459 registers  429.2 to  609.4 ps, mean  504.8
+    root          12285 registers  429.2 to  587.6 ps, mean  490.9
+      north end    1126 registers  527.8 to  587.6 ps, mean  566.4
+      tile rows   10962 registers  429.2 to  587.0 ps, mean  482.6
+    gated         13174 registers  479.3 to  609.4 ps, mean  517.8
+
+The spread lies inside the H-tree: the tile rows' ungated registers alone
+span 158 ps. So the register tree gets a designed trunk, as the tiles have
+one. ``flow/rbt_top/clock_spine.tcl`` (before the tree builder, from
+``cts.tcl``) takes every sink off the clock port's net, builds a
+one-dimensional H of BUFx24 along the spine's centre line (x = 154.6 um):
+a root at the middle of the sinks' height, two and four branch points and
+eight band nodes, 325.4 um of wire from the root to each band node; each
+band node drives one tap for the band's ungated registers and one for its
+clock gates. The tree builder then builds only below the 16 taps and behind
+the 395 clock gates (``-clk_nets``). After the tree,
+``flow/rbt_top/clock_spine_balance.tcl`` measures the registers behind
+each tap with signoff's arrival procedure and puts BUFx2 delay cells in
+front of each tap that is early of the latest one; ``clock_balance.tcl``
+then brings single early gates up to the ungated registers, as before.
+
+c3's taps before balance (ps)::
+
+    band           0      1      2      3      4      5      6      7
+    registers    480.7  482.9  507.5  506.0  514.4  488.0  469.6  480.2
+    clock gates  532.2  542.7  547.4  515.5  541.3  532.3  520.9  525.5
+
+and ``make top-clock-report`` on c3's tree::
+
+    all           25459 registers  523.1 to  626.8 ps, mean  555.7
+    root          12285 registers  523.1 to  599.2 ps, mean  554.6
+      north end    1126 registers  540.0 to  599.2 ps, mean  562.9
+      tile rows   10962 registers  523.1 to  583.1 ps, mean  553.5
+      south end     197 registers  557.2 to  568.2 ps, mean  564.7
+    gated         13174 registers  525.1 to  626.8 ps, mean  556.7
+    u_ray_port      531 registers  545.2 to  599.2 ps, mean  572.7
+    u_tmax_port      83 registers  557.8 to  597.2 ps, mean  578.0
+    u_fill_port     259 registers  536.6 to  590.6 ps, mean  573.2
+
+The spread falls from 162 ps to 104 ps and the end strips now arrive with
+the tile rows, but every flop still lies up to 37 ps past the 595 ps limit:
+the gated taps arrive 30 to 60 ps after the register taps, and the
+balance waits for the latest. The clock port's assumed driver (BUFx4 in the
+SDC) drives the 155 um of wire from the west pin alone; c4 put a trunk
+buffer at the pin. The register taps came only 6.6 ps earlier, and the
+gated tap of band 4 came out at 620.9 ps against 541.3, which moved every
+register 60 ps later. The pin buffer is therefore off in the committed flow
+(``RBT_CLOCK_SPINE_INPUT_BUFFER``), whose tree is c3's.
+
+The SRAM clock pins now join the ungated leaf within 60 um whose registers
+arrive nearest the registers' mean (``flow/rbt_top/eco.tcl``,
+``RBT_SRAM_CLOCK_REACH_UM``), rather than the nearest leaf; in c3 the 18
+banks hang on leaves at 429.8 to 487.8 ps against a mean of 470.3 ps before
+balance.
+
+What is open in the tree: the gated branches' own depth below their taps
+(30 to 60 ps after the register taps), which sets the whole block's
+insertion; the balance's target is the latest tap, so one late tap (c4's
+band 4) moves the block; the tile pins follow the registers' window, so the
+tiles' flops (c3: 544.2 to 607.2 ps) also pass 595 ps.
+
+Timing repair on c4's tree
+--------------------------
+
+c4 ran the whole tree step (12 minutes on 8 threads) and went on to global
+route. The tree step's repair, against the seventh run's::
+
+                              seventh run     c4
+    before repair, setup        not kept      -100.79 ps
+    before repair, hold         not kept       -85.96 ps
+    after repair, setup          -56.84 ps      -2.24 ps (TNS -5.32 ps)
+    after repair, hold           -65.42 ps      +4.49 ps
+    hold buffers                 not kept      2,854
+    setup endpoints below 0      not kept          5
+
+The five setup endpoints left are a ray-state SRAM input (-2.2 ps), one
+register and three clock gates (-1.1 ps).
+
+The tile, rebuilt
+-----------------
+
+The tile was rebuilt from an empty ``build/`` beside the top's placement
+(``make tile-eco NUM_CORES=8``, then ``make tile-views`` and
+``make views-rbt_tile``): detailed route ended with 0 violations, and the
+ECO variant's final report reads 6.29 ps of setup slack, as in the tile's
+record. Its three Liberty views are byte for byte those committed under
+``views/rbt_tile/`` (first line aside); the raw abstract LEF differs from
+the committed one only in the implant layers (LVTN, LVTP) that
+``scripts/views_stamp.py`` leaves out. One whole
+``signoff run signoff/rbt_tile.toml -j 6`` (own ``--out``, not recorded)
+on that rebuild::
+
+    PASS  rebuilt      4 of 4 items passed
+    ...
+    SIGNOFF PASS rbt_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
