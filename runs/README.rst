@@ -367,3 +367,15 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_seventh_run.rst
+   * - eighth run ``c4``, register clock spine with a pin buffer (commit 42ecfba and
+       ``RBT_CLOCK_SPINE_INPUT_BUFFER=1``)
+     - rbt_top
+     - global route, with repair
+     - -35.75
+     - -631.71
+     - 1 hold violation, worst -0.11
+     - 0 at 24.62%
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_eighth_run.rst

@@ -161,6 +161,43 @@ route. The tree step's repair, against the seventh run's::
 The five setup endpoints left are a ray-state SRAM input (-2.2 ps), one
 register and three clock gates (-1.1 ps).
 
+The committed flow's own tree (c3's, no pin buffer) was run through the
+tree step as c5 (6 threads): its tree lines repeat c3's exactly, and after
+repair it reads -16.33 ps setup (TNS -73.08 ps, 13 endpoints below zero)
+and -4.33 ps hold (4 endpoints), with 12 hold buffers inserted for 4,213
+hold endpoints found. c5 was stopped at the start of global route to leave
+the machine to c4's detailed route.
+
+Global route (c4)
+-----------------
+
+Global route with its repair took 31 minutes on 8 threads (the seventh
+run's, 94), with one round of extra iterations and no GRT-0273: the
+trunk's spacing rule now stays off the band nets
+(``flow/rbt_top/clock_trunk.tcl``). From ``5_global_route.rpt``::
+
+                                  seventh run        c4
+    overflow                      0 at 24.95%        0 at 24.62%
+    worst setup slack             -55.31 ps          -35.75 ps
+    setup TNS                     -1,706.15 ps       -631.71 ps
+    setup violations              140                45
+    hold violations               54                 1
+    slew violations               56                 19
+    capacitance violations        0                  0
+    hold buffers in the repair    33                 1,465
+
+The worst setup path runs from ``tmax_data[34]`` to the tmax port's
+output register ``u_tmax_port/out_data[34]`` (clocked at 577.5 ps through
+the band 7 gate tap and a balance buffer); the one hold violation is
+-0.11 ps, ``u_ray_port/out_data[164]`` to
+``u_feeder/u_recip/fraction[0][4]``. The hold repair's 1,465 buffers
+(against 33) are not read yet.
+
+.. image:: rbt_top_eighth_run_grt.png
+
+The picture is c4's global-route database drawn by
+``flow/rbt_top/image.tcl``, without the power grid.
+
 The tile, rebuilt
 -----------------
 

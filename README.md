@@ -31,7 +31,16 @@ ungated registers, most of the port stages' spare entries among them, are
 clocked 70 to 100 ps after the gated registers beside them
 (`make top-clock-report`). Its detailed route ended the first iteration with 60,541
 violations, two thirds on M2 and M3, and had not ended when the record was
-written. Every open item stands in `signoff/pending`.
+written. The eighth run (runs/rbt_top_eighth_run.rst) gives the registers
+a designed clock trunk along the spine (`flow/rbt_top/clock_spine.tcl`):
+every register at 528.5 to 632.2 ps before repair, against 537.4 to 699.0,
+with the end strips now arriving with the tile rows, and after the tree's
+repair -2.2 ps setup and +4.5 ps hold (trial c4), against -56.8 and -65.4;
+c4's global route has no overflow and reads -35.8 ps, 45 setup and 1 hold
+violation (the seventh run: -55.3 ps, 140 and 54) in 31 minutes instead of 94.
+Its flops still pass the 595 ps insertion limit by up to 37 ps. It rebuilt
+the tile from a clean build too: the same views, and SIGNOFF PASS again.
+Every open item stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -52,8 +61,8 @@ run's placement.
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
-| Top slack after the tree and its repair, flow timing | >= 0 | -5.7 ps setup, -7.0 ps hold at SS; registers at 606.1 ps (`split6`, the flow of commit da1a31d) | runs/rbt_top_fifth_run.rst |
-| Top global-route overflow | 0 before detailed routing | 0 (`s1`, sixth run's first trial; 236 in the fifth run) | runs/rbt_top_sixth_run.rst |
+| Top slack after the tree and its repair, flow timing | >= 0 | -2.24 ps setup, +4.49 ps hold, 5 setup endpoints below zero (c4, register clock spine with a pin buffer) | runs/rbt_top_eighth_run.rst |
+| Top global-route overflow | 0 before detailed routing | 0 at 24.62% (c4, eighth run; 236 in the fifth run) | runs/rbt_top_eighth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
 | Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
