@@ -223,11 +223,19 @@ clock pins and the top's registers.
 - The tile pins get a trunk of their own, an H from a root in the lane
   channel with equal wire (293.3 um) and four equal buffer stages to every
   pin, on M6 and M7 with double spacing.
+- The top's registers get a trunk too: a one-dimensional H of BUFx24 along
+  the spine's centre line to eight bands of equal height, with equal wire
+  from its root to each band node, and a tap in each band for its ungated
+  registers and one for its clock gates. The tree builder builds only below
+  the taps, and the taps are balanced to one another by measured arrival.
+  The tree builder's own H-tree over the whole die had clocked the end
+  strips 70 to 100 ps late.
 - Skew is at most 80 ps within a tile and 100 ps across the block.
 - The top's registers are balanced to the tile pin latency plus the tile's own
   insertion, so that registers on both sides of a tile port see one clock.
-- SRAM clock pins are taken off the macro tree and hung on the register tree.
-  They may run early for the bank read.
+- SRAM clock pins are taken off the macro tree and hung on the register
+  tree, on an ungated leaf within 60 um whose registers arrive nearest the
+  registers' mean.
 - A clock gate whose registers spread over more than 40 um of height is
   copied, before the tree is built, for each further strip of at least eight
   of its registers, so that no gated branch needs a long subtree of its own.
