@@ -77,6 +77,15 @@ setup figures those of ``flow/rbt_top/hold_census.tcl`` before repair.
      - 3,529 (register to SRAM -86.0 ps, register to register -82.6,
        port to register -61.1)
      - 203
+   * - c6
+     - c3 with each gate tap on its band node's input, one buffer ahead of
+       the register tap (``RBT_CLOCK_SPINE_GATES_EARLY=1``)
+     - 509.6 to 611.2, mean 540.2
+     - 297.3 to 297.9
+     - 509.6 to 611.2
+     - 3,265 (register to SRAM -94.4 ps, register to register -72.1,
+       port to register -67.7)
+     - 171 (worst -100.8, into a clock gate)
 
 Removing the delay chain (c1) moves every ungated register 100 ps earlier,
 but the gated branches then need 522 delay buffers to meet them, and the
@@ -130,7 +139,36 @@ SDC) drives the 155 um of wire from the west pin alone; c4 put a trunk
 buffer at the pin. The register taps came only 6.6 ps earlier, and the
 gated tap of band 4 came out at 620.9 ps against 541.3, which moved every
 register 60 ps later. The pin buffer is therefore off in the committed flow
-(``RBT_CLOCK_SPINE_INPUT_BUFFER``), whose tree is c3's.
+(``RBT_CLOCK_SPINE_INPUT_BUFFER``).
+
+c6 (run after c4, on 2 threads beside c4's detailed route) hangs each
+band's gate tap on the band node's input instead of its output, one
+BUFx24 ahead of the register tap. The gated taps come 21 ps earlier
+(494.3 to 526.3 ps before balance), the balance needs 20 buffers instead
+of 31, and every register moves about 20 ps earlier.
+``make top-clock-report`` on c6's tree::
+
+    all           25459 registers  504.2 to  605.8 ps, mean  534.8
+    root          12285 registers  504.4 to  567.3 ps, mean  533.8
+      north end    1126 registers  504.5 to  563.7 ps, mean  527.2
+      tile rows   10962 registers  504.4 to  567.3 ps, mean  534.5
+      south end     197 registers  521.8 to  532.8 ps, mean  529.3
+    gated         13174 registers  504.2 to  605.8 ps, mean  535.7
+      north end    1082 registers  517.3 to  604.4 ps, mean  537.8
+      tile rows   11487 registers  504.2 to  605.8 ps, mean  535.5
+      south end     605 registers  516.8 to  567.7 ps, mean  535.5
+    u_ray_port      531 registers  509.7 to  563.7 ps, mean  542.3
+    u_leaf_port     131 registers  510.0 to  561.6 ps, mean  514.8
+    u_tmax_port      83 registers  534.2 to  561.7 ps, mean  548.2
+    u_fill_port     259 registers  520.3 to  567.8 ps, mean  544.1
+    u_miss_port      67 registers  530.7 to  532.2 ps, mean  531.6
+
+The ungated registers now span 63 ps and the port stages at most 54 ps;
+what passes 595 ps is a tail of gated branches that arrive later than the
+ungated registers (up to 605.8 ps), which the balance, adding delay only,
+cannot bring in, and the tiles' flops behind pins at 297.3 to 297.9 ps
+(526.0 to 588.5 ps). c6's tree is the committed flow's; it has been run to
+the tree only, not through repair or global route.
 
 The SRAM clock pins now join the ungated leaf within 60 um whose registers
 arrive nearest the registers' mean (``flow/rbt_top/eco.tcl``,
@@ -138,11 +176,10 @@ arrive nearest the registers' mean (``flow/rbt_top/eco.tcl``,
 banks hang on leaves at 429.8 to 487.8 ps against a mean of 470.3 ps before
 balance.
 
-What is open in the tree: the gated branches' own depth below their taps
-(30 to 60 ps after the register taps), which sets the whole block's
-insertion; the balance's target is the latest tap, so one late tap (c4's
-band 4) moves the block; the tile pins follow the registers' window, so the
-tiles' flops (c3: 544.2 to 607.2 ps) also pass 595 ps.
+What is open in the tree: single gated branches later than the ungated
+registers (c6: up to 605.8 ps), which a later step must move to an earlier
+point of the spine rather than delay the rest; the balance's target is the
+latest tap, so one late tap (c4's band 4) moves the block.
 
 Timing repair on c4's tree
 --------------------------
@@ -161,7 +198,7 @@ route. The tree step's repair, against the seventh run's::
 The five setup endpoints left are a ray-state SRAM input (-2.2 ps), one
 register and three clock gates (-1.1 ps).
 
-The committed flow's own tree (c3's, no pin buffer) was run through the
+c3's tree (no pin buffer) was run through the whole
 tree step as c5 (6 threads): its tree lines repeat c3's exactly, and after
 repair it reads -16.33 ps setup (TNS -73.08 ps, 13 endpoints below zero)
 and -4.33 ps hold (4 endpoints), with 12 hold buffers inserted for 4,213

@@ -125,7 +125,15 @@ foreach node $nodes {
   lassign $node net band
   set y [expr { $low + ($band + 0.5) * $height }]
   set register_net [spine_buffer clock_spine_regs$band $net $spine_x $y]
-  set gate_net [spine_buffer clock_spine_gates$band $net $spine_x $y]
+  # With RBT_CLOCK_SPINE_GATES_EARLY = 1 the gate tap hangs on the band
+  # node's input, one buffer ahead of the register tap, since the gated
+  # branches arrive 30 to 60 ps after the registers' (c3,
+  # runs/rbt_top_eighth_run.rst).
+  set gate_input $net
+  if { [env_var_equals RBT_CLOCK_SPINE_GATES_EARLY 1] } {
+    set gate_input [[[$block findInst clock_spine_band$band] findITerm A] getNet]
+  }
+  set gate_net [spine_buffer clock_spine_gates$band $gate_input $spine_x $y]
   lappend ::rbt_spine_register_taps clock_spine_regs$band
   lappend ::rbt_spine_gate_taps clock_spine_gates$band
   dict set tap_nets $band [list $register_net $gate_net]

@@ -107,8 +107,10 @@ export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
 # Before repair, the tree builder's own H-tree left every register 537.4 to
 # 699.0 ps at SS, and with its root delay chain removed 429.2 to 609.4 ps;
 # the spine, 528.5 to 632.2 ps, with 3,317 hold endpoints below zero against
-# 6,695 (runs/rbt_top_eighth_run.rst).
+# 6,695, and with each gate tap one buffer ahead of its band's register tap,
+# 509.6 to 611.2 ps and 3,265 (runs/rbt_top_eighth_run.rst).
 export RBT_CLOCK_SPINE_BANDS = 8
+export RBT_CLOCK_SPINE_GATES_EARLY = 1
 # Stock clustering grouped clock gates up to 307 um across and buffered the
 # tree every 46 um, and the ungated registers arrived at 602.6 ps. With
 # macro clusters of 40 um and 100 um between buffers they arrive at 531.4 ps,

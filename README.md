@@ -33,12 +33,13 @@ clocked 70 to 100 ps after the gated registers beside them
 violations, two thirds on M2 and M3, and had not ended when the record was
 written. The eighth run (runs/rbt_top_eighth_run.rst) gives the registers
 a designed clock trunk along the spine (`flow/rbt_top/clock_spine.tcl`):
-every register at 528.5 to 632.2 ps before repair, against 537.4 to 699.0,
-with the end strips now arriving with the tile rows, and after the tree's
+every register at 509.6 to 611.2 ps before repair in the committed flow
+(trial c6), against 537.4 to 699.0, with the end strips now arriving with
+the tile rows, and after the tree's
 repair -2.2 ps setup and +4.5 ps hold (trial c4), against -56.8 and -65.4;
 c4's global route has no overflow and reads -35.8 ps, 45 setup and 1 hold
 violation (the seventh run: -55.3 ps, 140 and 54) in 31 minutes instead of 94.
-Its flops still pass the 595 ps insertion limit by up to 37 ps. It rebuilt
+A tail of gated branches still passes the 595 ps insertion limit, by up to 16 ps. It rebuilt
 the tile from a clean build too: the same views, and SIGNOFF PASS again.
 Every open item stands in `signoff/pending`.
 
