@@ -167,8 +167,8 @@ The ungated registers now span 63 ps and the port stages at most 54 ps;
 what passes 595 ps is a tail of gated branches that arrive later than the
 ungated registers (up to 605.8 ps), which the balance, adding delay only,
 cannot bring in, and the tiles' flops behind pins at 297.3 to 297.9 ps
-(526.0 to 588.5 ps). c6's tree is the committed flow's; it has been run to
-the tree only, not through repair or global route.
+(526.0 to 588.5 ps). c6's tree is the committed flow's; it was run through
+repair as c7 (below), not through global route.
 
 The SRAM clock pins now join the ungated leaf within 60 um whose registers
 arrive nearest the registers' mean (``flow/rbt_top/eco.tcl``,
@@ -204,6 +204,13 @@ repair it reads -16.33 ps setup (TNS -73.08 ps, 13 endpoints below zero)
 and -4.33 ps hold (4 endpoints), with 12 hold buffers inserted for 4,213
 hold endpoints found. c5 was stopped at the start of global route to leave
 the machine to c4's detailed route.
+
+c6's tree, the committed flow's, was then run through the whole tree step
+as c7 (2 threads, beside c4's detailed route): the tree lines repeat c6's,
+and after repair it reads -10.41 ps setup (TNS -10.93 ps, 2 endpoints
+below zero, the worst a port path) and -4.53 ps hold (1 endpoint), with 31
+hold buffers inserted for 4,235 endpoints below the 6 ps hold margin and
+RSZ-0064 (not all within the margin). c7 has not been through global route.
 
 Global route (c4)
 -----------------

@@ -36,7 +36,8 @@ a designed clock trunk along the spine (`flow/rbt_top/clock_spine.tcl`):
 every register at 509.6 to 611.2 ps before repair in the committed flow
 (trial c6), against 537.4 to 699.0, with the end strips now arriving with
 the tile rows, and after the tree's
-repair -2.2 ps setup and +4.5 ps hold (trial c4), against -56.8 and -65.4;
+repair -10.4 ps setup and -4.5 ps hold (c7; c4, with a pin buffer, -2.2
+and +4.5), against -56.8 and -65.4;
 c4's global route has no overflow and reads -35.8 ps, 45 setup and 1 hold
 violation (the seventh run: -55.3 ps, 140 and 54) in 31 minutes instead of 94.
 A tail of gated branches still passes the 595 ps insertion limit, by up to 16 ps. It rebuilt
@@ -62,7 +63,7 @@ run's placement.
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
-| Top slack after the tree and its repair, flow timing | >= 0 | -2.24 ps setup, +4.49 ps hold, 5 setup endpoints below zero (c4, register clock spine with a pin buffer) | runs/rbt_top_eighth_run.rst |
+| Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 24.62% (c4, eighth run; 236 in the fifth run) | runs/rbt_top_eighth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
