@@ -259,3 +259,30 @@ on that rebuild::
     PASS  rebuilt      4 of 4 items passed
     ...
     SIGNOFF PASS rbt_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+Detailed route (c4)
+-------------------
+
+Detailed routing started from c4's global route at 15:02 on 14 threads,
+with ``-drc_report_iter_step 1`` so that the markers are written after each
+iteration. Its first iteration, as the router reported it::
+
+    [INFO DRT-0199]   Number of violations = 58542.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      2      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    601      0    989      0     77      0     34      0
+    EOL                  0   3175      0    766      0    264      0     57      0      8      0      1
+    Metal Spacing       87   1356      0   3476      0    754      0    536      0     27      0      4
+    Recheck             55   7892      0   4924      0   1557      0    429      0     38      0      2
+    Short                0   5498    277   2011     60    519    161   1007     12    172      0     48
+    eolKeepOut           0  17496      0   2555      0   1232      0    356      0     24      0      3
+    [INFO DRT-0267] cpu time = 08:25:59, elapsed time = 00:41:28, memory = 43622.82 (MB), peak = 47480.82 (MB)
+
+So the count after the first iteration (58,542) stays near the third and
+seventh runs' (60,869 and 60,541) with a different tree, fewer hold
+buffers in the spine and no trunk rule on the band nets, and the same
+classes lead (end-of-line keep-out and shorts on M2, spacing on M3). The
+router peaked at 47.5 GB with the machine's 48 GB and swap in use, c6 and
+c7 running beside it. The router wrote no marker file after the first
+iteration despite ``-drc_report_iter_step 1``; the first file comes after
+the second.
