@@ -283,6 +283,5 @@ seventh runs' (60,869 and 60,541) with a different tree, fewer hold
 buffers in the spine and no trunk rule on the band nets, and the same
 classes lead (end-of-line keep-out and shorts on M2, spacing on M3). The
 router peaked at 47.5 GB with the machine's 48 GB and swap in use, c6 and
-c7 running beside it. The router wrote no marker file after the first
-iteration despite ``-drc_report_iter_step 1``; the first file comes after
-the second.
+c7 running beside it. No marker file had been written when the second
+iteration started, despite ``-drc_report_iter_step 1``.
