@@ -120,7 +120,8 @@ Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Python 3.11 with pytest, and rumur for
 `make model`. `build/` holds every result and is made from committed files.
 The top's detailed route held up to about 54 GB in the third run and 40 to
-45 GB by 80% of the seventh run's first iteration, so a machine with 48 GB of
+45 GB by 80% of the seventh run's first iteration (47.5 GB at its peak in
+the eighth run's, on 14 threads), so a machine with 48 GB of
 memory needs swap for `make top-final` and `make signoff`, and the tile's
 route must not run beside it.
 
