@@ -73,19 +73,24 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 
 # The last setup misses are mended on the routed database by a scripted ECO
 # of its own variant, which writes the final report, netlist, SPEF and GDS
-# again. Its 6_final files are the tile's hand-off.
+# again. Its 6_final files are the level's hand-off. ECO_STAGE takes the
+# routed results folder, the ECO's folder and the ORFS command of its variant.
+ECO_SCRIPTS = $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RBT_ROOT)/flow/eco_load.tcl
+define ECO_STAGE
+	rm -rf $(2) && mkdir -p $(2)
+	for suffix in odb sdc spef; do cp $(1)/6_final.$$$$suffix $(2)/6_0_routed.$$$$suffix; done
+	cp $(1)/1_2_yosys.v $(1)/5_route.sdc $(1)/clock_period.txt $(2)/
+	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=10
+	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
+		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
+	$(3) do-6_final.sdc do-6_report
+	$(3) do-gds
+endef
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
-$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco_final.tcl $(TILE_FLOW)/eco_apply.tcl $(TILE_FLOW)/eco_load.tcl
-	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
-	for suffix in odb sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_ECO_RESULTS)/6_0_routed.$$suffix; done
-	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/5_route.sdc $(TILE_RESULTS)/clock_period.txt $(TILE_ECO_RESULTS)/
-	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=10
-	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
-		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
-	$(TILE_ECO_ORFS) do-6_final.sdc do-6_report
-	$(TILE_ECO_ORFS) do-gds
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS))
 
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_RESULTS)/6_final.odb

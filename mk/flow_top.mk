@@ -3,6 +3,7 @@ TOP_WORK = $(RBT_ROOT)/build/rbt_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rbt_top/$(FLOW_VARIANT)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/eco
 TOP_FLOW = $(RBT_ROOT)/flow/rbt_top
 TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_RTL) 2>/dev/null)
 
@@ -51,7 +52,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	fi
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
-.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
 	top-check top-check-floorplan top-image top-route-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
@@ -63,6 +64,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
 
 # The tile is a black box in synthesis, so the netlist needs no tile views,
 # and CI can hold it to the top's SDC on its own.
@@ -97,15 +99,25 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_F
 	$(TOP_ORFS) do-cts
 
 # Timing and congestion are judged at global route, before detailed routing.
+# Its thread count is pinned to the run that made the committed figures.
+TOP_GRT_CORES ?= 4
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/global_route.tcl
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_GRT_CORES) do-5_1_grt
 
+# The detailed router's result depends on its thread count, which is pinned.
+TOP_ROUTE_CORES ?= 14
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLOW)/final.tcl
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) gds
+
+# The top's last setup misses are mended on its routed database by the same
+# scripted ECO as the tile's (mk/flow.mk), in its own variant.
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco)
 
 # CHECKS
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb

@@ -136,6 +136,12 @@ export FASTROUTE_TCL = $(RBT_LEVEL)/fastroute.tcl
 # to an hour of extra global-route iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(RBT_LEVEL)/global_route.tcl
+# Global route alone keeps more of M2 and M3 back and less of M4 to M7, so
+# that the detailed router has room for pin access on M2 and M3: the eighth
+# run's first detailed-route iteration left two thirds of its violations
+# there. On the same tree this cut the global demand on M2 by 38% and on M3
+# by 28%, with no overflow (runs/rbt_top_ninth_run.rst).
+export RBT_GRT_ADJUSTMENTS = M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # The kit has no antenna rules, and the repair's own global route loses the
 # routing of a congested design (EST-0005 right after it).
 export SKIP_ANTENNA_REPAIR = 1

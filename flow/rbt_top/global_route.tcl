@@ -11,3 +11,18 @@ if { [info commands ::rbt_global_route] eq "" } {
     ::rbt_global_route {*}$args
   }
 }
+
+# ROUTING RESOURCES FOR THE ROUTE ITSELF
+# RBT_GRT_ADJUSTMENTS lists layer and adjustment pairs that replace the
+# floorplan's values for global routing only, so that the placement, which
+# read the floorplan's values, stays as it is.
+if { [info exists ::env(RBT_GRT_ADJUSTMENTS)] && $::env(RBT_GRT_ADJUSTMENTS) ne "" } {
+  set pairs $::env(RBT_GRT_ADJUSTMENTS)
+  if { [llength $pairs] % 2 != 0 } {
+    error "RBT_GRT_ADJUSTMENTS: layer and adjustment pairs expected, got '$pairs'"
+  }
+  foreach { layer adjustment } $pairs {
+    puts "global route: layer $layer adjustment $adjustment"
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -1,7 +1,7 @@
-# SWAPS ON THE ROUTED TILE
+# SWAPS ON A ROUTED LEVEL
 # A twin differs from its cell only in the threshold-voltage implant layers,
 # with the same pins, so the routing stays as it is.
-source $::env(RBT_ROOT)/flow/rbt_tile/eco_load.tcl
+source $::env(RBT_ROOT)/flow/eco_load.tcl
 
 set block [ord::get_db_block]
 set list [open $::env(RESULTS_DIR)/6_0_swaps.txt]

@@ -1,7 +1,7 @@
-# SETUP ECO ON THE ROUTED TILE
+# SETUP ECO ON A ROUTED LEVEL
 # The last setup misses are mended by swapping cells for their SLVT twins,
 # none of them on a path that then misses hold. This session chooses them.
-source $::env(RBT_ROOT)/flow/rbt_tile/eco_load.tcl
+source $::env(RBT_ROOT)/flow/eco_load.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -107,7 +107,7 @@ Other targets:
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
-| `make tile-eco` | the scripted timing ECO on the routed tile; its `eco` results are the hand-off |
+| `make tile-eco`, `make top-eco` | the scripted timing ECO on each level's routed database (flow/eco_final.tcl, flow/eco_apply.tcl); its `eco` results are the hand-off |
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
