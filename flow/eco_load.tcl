@@ -6,4 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(RBT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
+# RBT_ECO_SPEF names other parasitics, such as the routed database's for its
+# copy with swapped cells, whose wires are the same.
+if { [info exists ::env(RBT_ECO_SPEF)] } {
+  read_spef $::env(RESULTS_DIR)/$::env(RBT_ECO_SPEF)
+} else {
+  read_spef $::env(RESULTS_DIR)/[file rootname $::env(RBT_ECO_ODB)].spef
+}

@@ -6,6 +6,36 @@
 # bank of ray state sat on the late north-end leaf, 155 ps after the feeder's
 # gated registers that write it, and missed hold by 65.4 ps at FF
 # (runs/rbt_top_seventh_run.rst). With no leaf in reach, the nearest one.
+# With RBT_SRAM_CLOCK_BUFFER=1 the pin gets a copy of the leaf's buffer at
+# the pin, fed from the leaf buffer's own input, so that the leaf's wire does
+# not run out to the pin. Hung on the leaf itself, the stack SRAM of lane 2
+# saw 68 ps of wire and 156.5 ps of slew at its clock pin and missed hold by
+# 30.55 ps at global route (runs/rbt_top_ninth_run.rst).
+set ::rbt_sram_clock_count 0
+proc rbt_sram_clock_buffer { pin leaf name } {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    utl::error FLW 975 "cts: leaf net [$leaf getName] has no driver for [[$pin getInst] getName]"
+  }
+  set input [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  lassign [$pin getAvgXY] found x y
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
 proc rbt_hang_sram_clocks {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -64,6 +94,9 @@ proc rbt_hang_sram_clocks {} {
       set distance $nearest_distance
     } else {
       lassign $best net mean distance
+    }
+    if { [env_var_equals RBT_SRAM_CLOCK_BUFFER 1] } {
+      set net [rbt_sram_clock_buffer $pin $net clock_sram_[incr ::rbt_sram_clock_count]]
     }
     $pin connect $net
     utl::info FLW 972 [format "cts: %s clocked from %s, its registers at %.1f ps (all registers %.1f ps), %.1f um away" \

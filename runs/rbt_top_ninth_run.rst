@@ -1,0 +1,111 @@
+rbt_top: ninth run, global-route layer adjustments and a detailed route
+=====================================================================
+
+This run takes the committed tree of the eighth run (``c7``: the register
+clock spine with gate taps one buffer earlier, after timing repair) through
+global route three ways, and the best of them into detailed routing. It
+starts from the eighth run's placement (``make top-place NUM_CORES=8``,
+-9.66 ps WNS) and tree step, so the flow is that of commit 8a081cd up to the
+tree, and that of commit 2231b1d from global route on. Figures are the
+flow's own at SS (hold at FF) with global-route parasitics unless a
+sign-off check is named. The top reads the tile views committed under
+``views/``.
+
+Global route
+------------
+
+The eighth run's detailed route left two thirds of its first-iteration
+violations on M2 and M3 (end-of-line keep-out, shorts, spacing), where the
+global route had put 22.5% and 38.5% of their tracks to use, against 14.4% on
+M7. Global route now takes its own layer adjustments
+(``RBT_GRT_ADJUSTMENTS`` in ``flow/rbt_top/global_route.tcl``, before the
+route, after placement has read the floorplan's values), so that more of M2
+and M3 stays free for pin access and the long spine nets climb to M4 to M7.
+Three trials on the same tree, each on four threads, side by side (about 36
+minutes each, 7 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Adjustments
+     - M2 demand
+     - M3 demand
+     - M5 / M7 usage
+     - Overflow
+     - Wire (um)
+     - WNS / TNS (ps)
+     - Setup / hold / slew violations
+   * - ``c8``
+     - M2, M3 0.25; M4 to M7 0.20 (the floorplan's)
+     - 613,415 (22.3%)
+     - 1,385,677 (38.3%)
+     - 33.0% / 14.6%
+     - 0
+     - 2,653,892
+     - -21.66 / -29.35
+     - 3 / 1 / 25
+   * - ``c9``
+     - M2 0.5, M3 0.4, M4 to M7 0.2
+     - 472,066 (25.9%)
+     - 1,108,787 (40.0%)
+     - 37.2% / 21.6%
+     - 0
+     - 2,675,895
+     - -13.81 / -22.12
+     - 4 / 6 / 20
+   * - ``c10``
+     - M2 0.6, M3 0.45, M4 to M7 0.15
+     - 379,878 (28.0%)
+     - 1,003,661 (40.6%)
+     - 37.9% / 20.2%
+     - 0
+     - 2,685,563
+     - -16.63 / -24.43
+     - 2 / 4 / 37
+
+Usage is against the tracks that each adjustment leaves, so it rises while
+the demand falls. ``c10`` cut the global demand on M2 by 38% and on M3 by
+28% against ``c8`` for 1.2% more wire, with no overflow and timing as close,
+and is the committed setting; it went on to detailed routing.
+
+``c10``'s worst setup path runs from ``u_treelet/fill_data[186]`` to the
+node buffer's bank 1 SRAM (``wd_in[58]``) through a chain of placement
+buffers (BUFx2 and BUFx3 at about 100 ps of slew), and the SRAM's clock pin
+hangs at the end of a leaf net with 51 ps of wire delay and 131 ps of slew.
+Its worst hold miss, -30.55 ps at FF at the stack SRAM of lane 2
+(``u_trav/lane[2].u_stack/u_high``, ``wd_in[59]``, RSZ-0064), has the same
+cause: that SRAM's clock pin joined a leaf of band 3 (118.8 fF, 68 ps of
+wire, 156.5 ps of slew at the pin) while its data come from registers of
+band 2. ``flow/rbt_top/eco.tcl`` chooses the leaf by the distance from the
+SRAM's pin to the leaf's nearest register, not to its driver, so the leaf's
+wire reaches far to the pin.
+
+Detailed route
+--------------
+
+``c10``'s global route went into the flow's detailed route
+(``do-5_2_route``, at most 20 iterations as committed) on 14 threads, with
+``RBT_GRT_ADJUSTMENTS`` as in ``c10``. The machine has 47 GB of memory and
+48 GB of swap that no committed file makes. Violations after each
+iteration, from the router's own lines (DRT-0199):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+     - Memory (GB)
+     - Largest classes
+   * - eighth run ``c4``, 0
+     - 58,542
+     - 41
+     - 47.5 peak
+     - M2 end-of-line keep-out 17,496, M2 recheck 7,892, M2 shorts 5,498
+   * - 0
+     - 45,543
+     - 34
+     - 47.0 peak, 13.7 in swap
+     - M2 end-of-line keep-out 12,354, M2 recheck 7,747, M3 recheck 4,739,
+       M2 shorts 2,460, M3 spacing 1,840, V4 cut spacing 1,543
