@@ -115,9 +115,10 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLO
 	$(TOP_ORFS) gds
 
 # The top's last setup misses are mended on its routed database by the same
-# scripted ECO as the tile's (mk/flow.mk), in its own variant.
+# scripted ECO as the tile's (mk/flow.mk), in its own variant, and its hold
+# misses below 5 ps by delay buffers routed in place (flow/eco_hold.tcl).
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
-	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco)
+	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco,RBT_ECO_HOLD_TARGET=5 NUM_CORES=$(TOP_ROUTE_CORES))
 
 # CHECKS
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb
