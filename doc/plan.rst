@@ -296,6 +296,11 @@ fill logic at the south end.
 Top signals route up to M7, and M8 and M9 carry power only. The power grid is
 fed at points on the M9 straps at a 40 um bump pitch.
 
+Global route at the top keeps 60% of M2 and 45% of M3 back and 15% of M4 to
+M7, where placement reads 25% and 20%, so that the detailed router keeps room
+on M2 and M3 for pin access and the spine's long nets climb to M5 and M7
+(runs/rbt_top_ninth_run.rst).
+
 Power and IR drop
 -----------------
 

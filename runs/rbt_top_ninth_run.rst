@@ -109,3 +109,41 @@ iteration, from the router's own lines (DRT-0199):
      - 47.0 peak, 13.7 in swap
      - M2 end-of-line keep-out 12,354, M2 recheck 7,747, M3 recheck 4,739,
        M2 shorts 2,460, M3 spacing 1,840, V4 cut spacing 1,543
+   * - 1
+     - 5,089
+     - 48
+     - 47.4 peak, up to 23 in swap
+     - M2 end-of-line keep-out 1,731, M2 recheck 650, M3 spacing 550
+   * - 2
+     - 3,140
+     - 26
+     - 42.0
+     -
+   * - 3
+     - 67
+     - 14
+     - 41.8
+     - M2 end-of-line keep-out 21, M3 spacing 14
+   * - 4, 5 (guides tiles)
+     - 14
+     - 3
+     - 40.9
+     - recheck 9, M2 end-of-line keep-out 3
+   * - 6 (stubborn tiles)
+     - 0
+     - 4
+     - 40.9
+     -
+
+The route ended with **no violations** after seven iterations, in 2 h 8 min
+on 14 threads (2 h 13 min for the step with loading and writing), with a
+peak of 47.4 GB as the router counts it and 48.6 GB as the step's log does:
+the machine's memory and about 23 GB of swap. The third run took four
+iterations to 383 violations; this one had 5,089 after its second iteration
+where the third run had 10,025. Wire: 2,383,477 um, 1.67 million vias.
+
+The router's memory still climbs from 8.4 GB after its data preparation to
+17 GB at 10% of the first iteration (with no violations found yet) and to
+about 40 GB by 20%, and stays there at every later iteration, so the
+growth does not follow the count of violations. Its cause in the router is
+not found; the route needs swap on a 48 GB machine.
