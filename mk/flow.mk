@@ -80,7 +80,7 @@ ECO_SCRIPTS = $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RB
 	$(RBT_ROOT)/flow/eco_hold.tcl
 define ECO_STAGE
 	rm -rf $(2) && mkdir -p $(2)
-	for suffix in odb sdc spef; do cp $(1)/6_final.$$$$suffix $(2)/6_0_routed.$$$$suffix; done
+	for suffix in odb sdc spef; do cp $(1)/6_final.$$suffix $(2)/6_0_routed.$$suffix; done
 	cp $(1)/1_2_yosys.v $(1)/5_route.sdc $(1)/clock_period.txt $(2)/
 	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=10
