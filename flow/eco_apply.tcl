@@ -6,9 +6,20 @@ source $::env(RBT_ROOT)/flow/eco_load.tcl
 set block [ord::get_db_block]
 set list [open $::env(RESULTS_DIR)/6_0_swaps.txt]
 set count 0
+# Names keep their escaped brackets, so a line is split as text, not as a
+# Tcl list, which would take the escapes away.
 foreach line [split [string trim [read $list]] \n] {
-  lassign $line name master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  if { $line eq "" } {
+    continue
+  }
+  if { ![regexp {^(\S+)\s+(\S+)$} $line -> name master] } {
+    utl::error FLW 996 "eco: unreadable line in the swap list: $line"
+  }
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 997 "eco: no instance $name in the routed database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
   incr count
 }
 close $list
