@@ -147,3 +147,36 @@ The router's memory still climbs from 8.4 GB after its data preparation to
 about 40 GB by 20%, and stays there at every later iteration, so the
 growth does not follow the count of violations. Its cause in the router is
 not found; the route needs swap on a 48 GB machine.
+
+Final report and ECO
+--------------------
+
+The flow's fill, final report and GDS on the routed database (``c10``,
+``do-5_3_fillcell`` to ``gds``), with its own extracted parasitics at SS
+(setup) and FF (hold): setup -43.49 ps WNS and -978.53 ps TNS over 87
+endpoints, hold -43.62 ps over 210, 219 pins over the flow's slew limit
+(the worst the crossbar's drivers, ``u_xbar/_10942_`` at 506.6 ps against
+320), none over capacitance or fanout. The worst setup path is the one that
+global route showed (``u_treelet/fill_data[186]`` to the node buffer's bank 1
+SRAM), and the worst hold miss the lane 2 stack SRAM's (``wd_in[58]``). The
+flow's static drop analysis reads 1.00% on VDD with its own sources. Fifteen
+lines of the flow's SPEF name the nets of one cloned clock gate
+(``clone_1_u_raystate/_1601_``) that its own reader does not find, so that
+gate's nets go without parasitics in the flow's report.
+
+The ECO stage (``make top-eco``: ``flow/eco_final.tcl``,
+``flow/eco_apply.tcl``, ``flow/eco_hold.tcl``) then ran on that database:
+
+- Setup: 83 cells swapped for their SLVT twins in one round, none of them
+  on a hold path below 10 ps; the flow's setup WNS went from -43.49 ps to
+  +5.12 ps and TNS to 0 with the routed parasitics. The first attempt
+  stopped in ``eco_apply.tcl``, which read the swap list as a Tcl list and
+  lost the escaped brackets of names such as
+  ``u_raystate/port\[1\].u_sram/hold50955``; the list is now read as text.
+- Hold: 558 endpoints below 5 ps at FF (-43.62 ps, -1,274.5 ps TNS). The
+  resizer added about 500 delay buffers and brought TNS to -107.97 ps, but
+  could not repair the lane 2 stack SRAM's ``wd_in[58]`` and ``wd_in[59]``
+  (-39.02 ps, RSZ-0064), whose clock pin is late for the reason given under
+  global route. 506 new cells were legalised with every other cell locked
+  (at most 3.0 um of movement), and 1,012 nets whose pins changed were
+  routed again.
