@@ -9,40 +9,25 @@ feeder, four traversal lanes with their stacks, the treelet manager and the
 eight-bank node buffer with its crossbar, in 18 SRAMs. The target is 1.0 GHz
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![rbt_top after detailed routing, 282.258 x 746.28 um, with the eight tiles as abstracts](runs/rbt_top_route.png)
+![rbt_top after detailed routing in the ninth run, 309.3 x 746.3 um, with the eight tiles as abstracts](runs/rbt_top_ninth_run_route.png)
 
 **Status: not signed off.** The tile is routed to GDS at full size and its
-whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top is
-routed only from its third run, of the frozen RTL, with 383 routing
-violations left, and fails timing, its clock tree targets and several
-layout checks there (runs/rbt_top_route.rst, runs/rbt_top_signoff.rst). The
-sixth run (runs/rbt_top_sixth_run.rst) widens the spine to 137.08 um, after
-which its first global-route trial has no overflow (the fifth run had 236),
-runs each scan chain through its tile as the RTL connects it, places the
-port stages at their pins, gives the tiles a balanced clock trunk (tile pins
-at 287 ps in the flow's estimate), strengthens the power grid (1.01% drop
-on the third run's database with the new grid, against 2.20%) and keeps
-every RTL register through synthesis (the RTL check on the synthesized top
-passes). That top has not been detail-routed. The seventh run
-(runs/rbt_top_seventh_run.rst) rebuilds it from a clean build with the
-committed flow, repeats the sixth run's `s5` (-9.7 ps placed, no overflow
-and -55.3 ps at global route), and finds the tree's cause: the end strips'
-ungated registers, most of the port stages' spare entries among them, are
-clocked 70 to 100 ps after the gated registers beside them
-(`make top-clock-report`). Its detailed route ended the first iteration with 60,541
-violations, two thirds on M2 and M3, and had not ended when the record was
-written. The eighth run (runs/rbt_top_eighth_run.rst) gives the registers
-a designed clock trunk along the spine (`flow/rbt_top/clock_spine.tcl`):
-every register at 509.6 to 611.2 ps before repair in the committed flow
-(trial c6), against 537.4 to 699.0, with the end strips now arriving with
-the tile rows, and after the tree's
-repair -10.4 ps setup and -4.5 ps hold (c7; c4, with a pin buffer, -2.2
-and +4.5), against -56.8 and -65.4;
-c4's global route has no overflow and reads -35.8 ps, 45 setup and 1 hold
-violation (the seventh run: -55.3 ps, 140 and 54) in 31 minutes instead of 94.
-A tail of gated branches still passes the 595 ps insertion limit, by up to 16 ps. It rebuilt
-the tile from a clean build too: the same views, and SIGNOFF PASS again.
-Every open item stands in `signoff/pending`.
+whole sign-off run gives SIGNOFF PASS (runs/rbt_tile_final.rst). The top's
+ninth run (runs/rbt_top_ninth_run.rst) is its first detailed route to end
+with no violations: the committed register clock spine of the eighth run
+(runs/rbt_top_eighth_run.rst), and a global route that keeps more of M2 and
+M3 back (no overflow; the first detailed-route iteration at 45,543
+violations against 58,542), routed clean in seven iterations and 2 h 8 min
+on 14 threads. The router's memory peaked at 47.4 GB, so a 48 GB machine
+needs swap for it. The flow's final report reads -43.49 ps setup and
+-43.62 ps hold; the scripted ECO stage (`make top-eco`) swaps 83 cells to
+SLVT for setup (+5.12 ps in the flow's view) and adds about 500 hold
+buffers, routed in place, but cannot repair the lane 2 stack SRAM's write
+data inputs (-39.02 ps at FF), whose clock pin sits at the end of a long
+leaf wire. The clock tree still misses its insertion and skew limits by a
+few picoseconds in the flow's estimate before repair (every flop at 509.6
+to 611.2 ps against at most 595 ps, a spread of 101.6 ps against 100 ps). Every open item, with the run that
+measured it, stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -64,7 +49,7 @@ run's placement.
 | Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
-| Top global-route overflow | 0 before detailed routing | 0 at 24.62% (c4, eighth run; 236 in the fifth run) | runs/rbt_top_eighth_run.rst |
+| Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
 | Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
@@ -76,7 +61,8 @@ run's placement.
 | Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD in the routed third run; 1.01% and 0.95% with the new grid rebuilt on that database | runs/rbt_top_signoff.rst, runs/rbt_top_sixth_run.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
 | Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
-| Routing violations, top | 0 | 383 after four detailed-route iterations, routed third run | runs/rbt_top_route.rst |
+| Routing violations, top | 0 | 0 after seven detailed-route iterations (`c10`, ninth run; 383 in the third run) | runs/rbt_top_ninth_run.rst |
+| Top slack, flow's final report on the routed top | >= 0 | -43.49 ps setup at SS, -43.62 ps hold at FF before the ECO; +5.12 ps setup and -39.02 ps hold after its setup and hold rounds (flow view) | runs/rbt_top_ninth_run.rst |
 
 Coverage is 100% of lines and branches in the tile and passes at the top
 (both in CI). The tile's mutants pass with one survivor; the top's pass in CI
@@ -119,11 +105,12 @@ Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
 Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Python 3.11 with pytest, and rumur for
 `make model`. `build/` holds every result and is made from committed files.
-The top's detailed route held up to about 54 GB in the third run and 40 to
-45 GB by 80% of the seventh run's first iteration (47.5 GB at its peak in
-the eighth run's, on 14 threads), so a machine with 48 GB of
-memory needs swap for `make top-final` and `make signoff`, and the tile's
-route must not run beside it.
+The top's detailed route held up to about 54 GB in the third run and 47.4
+GB at its peak in the ninth run (14 threads, `TOP_ROUTE_CORES`; its global
+route runs on 4, `TOP_GRT_CORES`, the thread counts that made the recorded
+figures), so a machine with 48 GB of memory needs swap for `make top-final`,
+`make top-eco` and `make signoff`, and the tile's route must not run beside
+it.
 
 ## Documents
 
