@@ -179,4 +179,9 @@ The ECO stage (``make top-eco``: ``flow/eco_final.tcl``,
   (-39.02 ps, RSZ-0064), whose clock pin is late for the reason given under
   global route. 506 new cells were legalised with every other cell locked
   (at most 3.0 um of movement), and 1,012 nets whose pins changed were
-  routed again.
+  routed again (the script found no wire left on them to remove). The
+  router swept the whole block again: its first iteration ended with 3,436
+  violations after 26 minutes with swap in use, and it was stopped in its
+  second (2,919 at 40%), so that the machine could run the sign-off command
+  on the routed database before the ECO. The ECO's database is therefore not
+  finished, and its figures above are the flow's own.
