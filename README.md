@@ -22,9 +22,10 @@ on 14 threads. The router's memory peaked at 47.4 GB, so a 48 GB machine
 needs swap for it. The flow's final report reads -43.49 ps setup and
 -43.62 ps hold; the scripted ECO stage (`make top-eco`) swaps 83 cells to
 SLVT for setup (+5.12 ps in the flow's view) and adds about 500 hold
-buffers, routed in place, but cannot repair the lane 2 stack SRAM's write
-data inputs (-39.02 ps at FF), whose clock pin sits at the end of a long
-leaf wire. The clock tree still misses its insertion and skew limits by a
+buffers, but cannot repair the lane 2 stack SRAM's write data inputs
+(-39.02 ps at FF), whose clock pin sits at the end of a long leaf wire; the
+hold buffers' route was stopped in its second iteration, so the ECO's
+database is not finished. The clock tree still misses its insertion and skew limits by a
 few picoseconds in the flow's estimate before repair (every flop at 509.6
 to 611.2 ps against at most 595 ps, a spread of 101.6 ps against 100 ps). Every open item, with the run that
 measured it, stands in `signoff/pending`.
