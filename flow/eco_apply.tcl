@@ -28,5 +28,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Cells that a level's flow added by script join the supplies here too.
+global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/$::env(RBT_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -244,3 +244,8 @@ foreach inst $::rbt_trunk_insts {
 foreach net $::rbt_trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
+
+# The trunk's buffers join the supplies now: the flow connects the supply
+# pins of its own cells only, and the routed ninth run's grid check found
+# the trunk's 18 supply pins on no net.
+global_connect
