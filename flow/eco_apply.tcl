@@ -28,7 +28,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Cells that a level's flow added by script join the supplies here too.
+# Cells that a level's flow added by script join the supplies here too;
+# global_connect skips cells marked dont_touch, so the mark is lifted for it.
+set touched {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend touched $inst
+  }
+}
 global_connect
+foreach inst $touched {
+  $inst setDoNotTouch 1
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/$::env(RBT_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -238,14 +238,13 @@ utl::info FLW 984 [format "clock trunk: %d delay buffers; tile pins %.1f to %.1f
   (mean %.1f), every flop %.1f to %.1f ps at SS" $count $pin_min $pin_max $register_min $register_max $register_mean $low $high]
 
 # Repair must not buffer or resize the trunk.
+# The trunk's buffers join the supplies before they are marked, since
+# global_connect skips cells marked dont_touch: the routed ninth run's grid
+# check found their 18 supply pins on no net.
+global_connect
 foreach inst $::rbt_trunk_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
 foreach net $::rbt_trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
-
-# The trunk's buffers join the supplies now: the flow connects the supply
-# pins of its own cells only, and the routed ninth run's grid check found
-# the trunk's 18 supply pins on no net.
-global_connect
