@@ -185,3 +185,76 @@ The ECO stage (``make top-eco``: ``flow/eco_final.tcl``,
   second (2,919 at 40%), so that the machine could run the sign-off command
   on the routed database before the ECO. The ECO's database is therefore not
   finished, and its figures above are the flow's own.
+
+Sign-off run on the routed top
+------------------------------
+
+``signoff run signoff/rbt_top.toml -D variant=c10 -j 8`` on the routed
+database before the ECO (``c10/6_final.odb`` and its GDS), with its own
+``--out``, not recorded in ``runs/signoff.csv``. Verdicts as the command
+printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, bench, coverage, placement, crossings, gatesim, power,
+       parasitics, corners, mutants, exceptions, constrained, sdc
+     - PASS
+     -
+   * - size, structure, equiv, rtl, lvs
+     - every item passes
+     - the only failing item was "nothing fails under the pending row":
+       the rows were taken out of ``signoff/pending``
+   * - grid
+     - FAIL
+     - 18 supply pins on no net: the nine buffers of the tiles' clock trunk,
+       which ``global_connect`` skips because they are marked dont_touch
+       (ODB-0383)
+   * - ir
+     - OPEN
+     - could not count the current of those nine buffers
+   * - electrical
+     - OPEN
+     - 219 pins over the slew limit at SS, the worst the crossbar's drivers
+       (``u_xbar/_10942_/Y`` 506.6 ps against 320); 3 at TT, 5 at FF; none
+       over capacitance
+   * - slack
+     - OPEN
+     - setup -43.5 ps at SS (105 of 56,794 endpoints,
+       ``u_treelet/fill_data[186]`` to the node buffer's bank 1 SRAM); hold
+       -42.7 ps at FF (154 endpoints, the lane 2 stack SRAM's write data),
+       -9.5 ps at TT and -6.7 ps at SS on one scan path
+       (``u_treelet/count[195]`` to ``count[196]``)
+   * - clocks
+     - OPEN
+     - clock slew 155.95 ps at TT against 60 at
+       ``u_nodebuf/pair[0].pointer[1]`` (45 of 25,459 clock pins over); the
+       port register skew passes
+   * - macros
+     - FAIL
+     - the tile's LEF differs from the one the layout was made with in four
+       obstructions, on the implant layers LVTN, LVTP, SLVTN and SLVTP: this
+       run read the committed copy of the tile's abstract (``views/``), whose
+       generator drops layers that the technology LEF lacks, where ``make``
+       reads the flow's own (``build/rbt_tile/views``)
+
+The same database with its supplies connected (``global_connect`` with the
+dont_touch marks lifted, as the ECO's swap session now does; variant
+``c10g``, ``--only grid,ir``): grid passes (7 of 7), and the static drop is
+0.91% on VDD and 0.87% on VSS against 1.5%, both at the lane 2 stack SRAM,
+with the 597 bump points of ``power.sources``. The third run read 2.16%.
+
+SRAM clock buffers (trial ``c11``)
+----------------------------------
+
+The tree step with ``RBT_SRAM_CLOCK_BUFFER=1`` (each SRAM clock pin gets a
+copy of its leaf's buffer at the pin, fed from that buffer's input), stopped
+before repair (``RBT_CTS_TRIAL=1``) on the same placement: the register
+arrivals and tile pins are unchanged (509.6 to 611.2 ps, 297.3 to 297.9 ps),
+and the hold census before repair at FF has 1,220 register-to-SRAM endpoints
+below zero, the worst at -58.1 ps, where the committed flow (``c6``) had
+1,476 and -94.4 ps. It is not yet in the committed settings: it has not been
+through repair, global or detailed route.
