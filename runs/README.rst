@@ -379,3 +379,36 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_eighth_run.rst
+   * - ninth run ``c10``, global-route layer adjustments (commit 2231b1d)
+     - rbt_top
+     - global route, with repair
+     - -16.63
+     - -24.43
+     - 4 hold violations, worst -30.55
+     - 0 at 27.90%
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_ninth_run.rst
+   * - ninth run ``c10``
+     - rbt_top
+     - detailed route and the flow's final report
+     - -43.49
+     - -978.53
+     - 210 hold violations, worst -43.62
+     - 0 (0 routing violations after seven iterations)
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_ninth_run.rst
+   * - ninth run ``c10``
+     - rbt_top
+     - whole sign-off run before the ECO
+     - -43.5
+     - not recorded
+     - 154 endpoints at FF, worst -42.7
+     - 0
+     - see the record
+     - not recorded
+     - not recorded
+     - rbt_top_ninth_run.rst
