@@ -47,7 +47,7 @@ run's placement.
 | Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
-| Top setup / hold slack, 1.0 GHz | >= 0 | -674.4 ps at SS / -125.7 ps at FF, whole sign-off run on the routed third run | runs/rbt_top_signoff.rst |
+| Top setup / hold slack, 1.0 GHz | >= 0 | -43.5 ps at SS / -42.7 ps at FF, whole sign-off run on the routed ninth run before its ECO (the third run: -674.4 / -125.7) | runs/rbt_top_ninth_run.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
@@ -59,7 +59,7 @@ run's placement.
 | Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
 | Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
 | Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
-| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 2.16% on VSS, 1.66% on VDD in the routed third run; 1.01% and 0.95% with the new grid rebuilt on that database | runs/rbt_top_signoff.rst, runs/rbt_top_sixth_run.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 0.91% on VDD, 0.87% on VSS, routed ninth run with its supplies connected (`--only grid,ir`) | runs/rbt_top_ninth_run.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
 | Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
 | Routing violations, top | 0 | 0 after seven detailed-route iterations (`c10`, ninth run; 383 in the third run) | runs/rbt_top_ninth_run.rst |
