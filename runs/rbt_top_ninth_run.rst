@@ -192,7 +192,8 @@ Sign-off run on the routed top
 ``signoff run signoff/rbt_top.toml -D variant=c10 -j 8`` on the routed
 database before the ECO (``c10/6_final.odb`` and its GDS), with its own
 ``--out``, not recorded in ``runs/signoff.csv``. Verdicts as the command
-printed them:
+printed them (drc, levels, goals, faults and record had not reported when
+this table was written):
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ printed them:
        parasitics, corners, mutants, exceptions, constrained, sdc
      - PASS
      -
-   * - size, structure, equiv, rtl, lvs
+   * - size, structure, equiv, rtl, lvs, routing
      - every item passes
      - the only failing item was "nothing fails under the pending row":
        the rows were taken out of ``signoff/pending``
