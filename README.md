@@ -27,7 +27,11 @@ buffers, but cannot repair the lane 2 stack SRAM's write data inputs
 hold buffers' route was stopped in its second iteration, so the ECO's
 database is not finished. The clock tree still misses its insertion and skew limits by a
 few picoseconds in the flow's estimate before repair (every flop at 509.6
-to 611.2 ps against at most 595 ps, a spread of 101.6 ps against 100 ps). Every open item, with the run that
+to 611.2 ps against at most 595 ps, a spread of 101.6 ps against 100 ps). A whole sign-off run on the routed
+top before its ECO passes size, structure, equivalence, the RTL check, LVS
+and routing, and misses slack (-43.5 ps setup, -42.7 ps hold), clock slew at
+TT and signal slew at the crossbar; with its supplies connected, IR drop is
+0.91% (runs/rbt_top_ninth_run.rst). Every open item, with the run that
 measured it, stands in `signoff/pending`.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
