@@ -192,8 +192,7 @@ Sign-off run on the routed top
 ``signoff run signoff/rbt_top.toml -D variant=c10 -j 8`` on the routed
 database before the ECO (``c10/6_final.odb`` and its GDS), with its own
 ``--out``, not recorded in ``runs/signoff.csv``. Verdicts as the command
-printed them (drc, levels, goals, faults and record had not reported when
-this table was written):
+printed them. The run took 72 minutes, ``SIGNOFF FAIL``:
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +204,23 @@ this table was written):
        parasitics, corners, mutants, exceptions, constrained, sdc
      - PASS
      -
-   * - size, structure, equiv, rtl, lvs, routing
+   * - levels, goals
+     - PASS
+     -
+   * - size, structure, equiv, rtl, lvs, routing, drc
      - every item passes
      - the only failing item was "nothing fails under the pending row":
-       the rows were taken out of ``signoff/pending``
+       the rows were taken out of ``signoff/pending``. The deck ran on 465
+       of the die's 2,325 windows, as the command draws them, and its
+       444,876 markers lie in 17 rules that stock blocks break too
+   * - record
+     - FAIL
+     - the figures moved from the third run's (setup -43.5 ps against
+       -674.4, power 411.05 mW against 187.31, synthesized cells 125,250
+       against 120,280); a recording run follows
+   * - faults
+     - N/A
+     - no fault is listed for this run
    * - grid
      - FAIL
      - 18 supply pins on no net: the nine buffers of the tiles' clock trunk,
