@@ -12,8 +12,17 @@ notes give what a neighbour or the chip's floorplan needs beyond them.
 
 The tile's views are the hand-off views. They come from the tile's
 signed-off database, the ECO variant of its whole sign-off run (*rbt_tile:
-route, ECO and the whole sign-off run*). The top has not been routed with
-the present RTL and flow, so its views are not final. Its part of the build
+route, ECO and the whole sign-off run*). The top is routed with the present RTL
+and flow in its ninth run (*rbt_top: ninth run, global-route layer
+adjustments and a detailed route*), but not signed off and without its
+finished ECO, so its views are not final. ``make views-rbt_top`` with
+``VIEWS_ODB_rbt_top`` naming that run's routed database (before its ECO)
+built every file, and ``make views-check-rbt_top`` passed on its abstract
+(557 signal pins on their stated edges and layers, the supplies on M9).
+Its Liberty models were not read against flat timing: their clock-tree path
+figures at the clock pin look inconsistent (at SS the minimum, 423.4 ps,
+lies above the maximum, 340.9 ps, and at FF the maximum is 463.3 ps), and
+they are not committed. Its part of the build
 was tried on the tree of ``run7`` (commit ce104e1, *rbt_top: fifth run,
 placement within the margin*), with parasitics estimated from placement, and
 top figures below that come from this trial say so. The whole of the top's
