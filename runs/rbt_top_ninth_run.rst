@@ -271,3 +271,17 @@ and the hold census before repair at FF has 1,220 register-to-SRAM endpoints
 below zero, the worst at -58.1 ps, where the committed flow (``c6``) had
 1,476 and -94.4 ps. It is not yet in the committed settings: it has not been
 through repair, global or detailed route.
+
+Recording run
+-------------
+
+``signoff run signoff/rbt_top.toml -D variant=c10g -j 12 --record`` on the
+routed database with its supplies connected (``c10g``: ``c10/6_final.odb``
+after ``global_connect`` with the dont_touch marks lifted, the same GDS),
+72 minutes: ``SIGNOFF FAIL``, 25 checks passed (grid and ir among them: 0.91%
+on VDD), failed: macros (the tile LEF's four implant-layer obstructions, as
+above); open: slack, clocks, electrical, with the figures of the first run.
+It wrote the top's 16 figures to ``runs/signoff.csv``: setup -43.494 ps, hold
+-42.663 ps, 411.045 mW, 125,254 synthesized cells, 113,806 timed endpoints,
+2,383,480 um of wire, die 230,793 um2. This database is the ninth run's before
+its ECO, not the hand-off of a ``make signoff``.
