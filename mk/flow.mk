@@ -75,9 +75,9 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # of its own variant, which writes the final report, netlist, SPEF and GDS
 # again. Its 6_final files are the level's hand-off. ECO_STAGE takes the
 # routed results folder, the ECO's folder and the ORFS command of its variant;
-# a fourth argument, the hold ECO's settings, adds flow/eco_hold.tcl.
+# a fourth argument, the repair ECO's settings, adds flow/eco_repair.tcl.
 ECO_SCRIPTS = $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RBT_ROOT)/flow/eco_load.tcl \
-	$(RBT_ROOT)/flow/eco_hold.tcl
+	$(RBT_ROOT)/flow/eco_repair.tcl
 define ECO_STAGE
 	rm -rf $(2) && mkdir -p $(2)
 	for suffix in odb sdc spef; do cp $(1)/6_final.$$suffix $(2)/6_0_routed.$$suffix; done
@@ -86,7 +86,7 @@ define ECO_STAGE
 		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc RBT_ECO_SETUP_MARGIN=5 RBT_ECO_HOLD_MARGIN=10
 	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
 		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
-	$(if $(4),$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold \
+	$(if $(4),$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_repair \
 		RBT_ECO_ODB=6_1_fill.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_SPEF=6_0_routed.spef $(4))
 	$(3) do-6_final.sdc do-6_report
 	$(3) do-gds

@@ -115,10 +115,16 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLO
 	$(TOP_ORFS) gds
 
 # The top's last setup misses are mended on its routed database by the same
-# scripted ECO as the tile's (mk/flow.mk), in its own variant, and its hold
-# misses below 5 ps by delay buffers routed in place (flow/eco_hold.tcl).
+# scripted ECO as the tile's (mk/flow.mk), in its own variant; then
+# (flow/eco_repair.tcl) clock pins over 50 ps of slew at SS get buffers of
+# their own (TT, the sign-off corner of the 60 ps clock slew limit, reads
+# lower than SS on every pin of the ninth run), slew is repaired with a 10%
+# margin, and hold misses below 5 ps get delay buffers, all routed in place.
+TOP_ECO_REPAIR = RBT_ECO_HOLD_TARGET=5 RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+	RBT_ECO_CLOCK_SKIP_MASTER=rbt_tile RBT_ECO_SLEW_MARGIN=10 RBT_ECO_SETUP_MARGIN=3 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+	NUM_CORES=$(TOP_ROUTE_CORES)
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
-	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco,RBT_ECO_HOLD_TARGET=5 NUM_CORES=$(TOP_ROUTE_CORES))
+	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco,$(TOP_ECO_REPAIR))
 
 # CHECKS
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb

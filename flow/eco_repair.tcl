@@ -1,0 +1,272 @@
+# REPAIR ECO ON A ROUTED LEVEL
+# Runs after eco_apply.tcl on its database with the routed parasitics, in
+# four steps, each optional: clock pins over RBT_ECO_CLOCK_SLEW ps of slew
+# at SS get a buffer of their own (RBT_ECO_CLOCK_BUFFER) beside them;
+# RBT_ECO_SLEW_MARGIN runs the resizer's slew repair with that margin (%);
+# setup misses that these leave are repaired to RBT_ECO_SETUP_MARGIN ps;
+# hold misses below RBT_ECO_HOLD_TARGET at FF get delay buffers from the
+# resizer, and the endpoints that it leaves get delay cells of their own at
+# the pin. Only the new and resized cells move, and only the nets whose
+# pins changed lose their wires and are routed again. With nothing to do the
+# database stays as it is.
+source $::env(RBT_ROOT)/flow/eco_load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc rbt_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+set target [rbt_env RBT_ECO_HOLD_TARGET ""]
+set clock_slew [rbt_env RBT_ECO_CLOCK_SLEW ""]
+set slew_margin [rbt_env RBT_ECO_SLEW_MARGIN ""]
+
+# Register and SRAM clock pins over the slew limit, grouped by their net.
+# Hardened blocks' clock pins hang on the trunk and are left to it.
+proc rbt_clock_pins_over { limit } {
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] eq $::env(RBT_ECO_CLOCK_SKIP_MASTER) } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isDoNotTouch] } {
+      utl::warn FLW 942 "eco clock: [get_full_name $pin] ($slew ps) is on a net held as it is"
+      continue
+    }
+    dict lappend over [$net getName] [list $pin $slew [[$inst getMaster] isBlock]]
+  }
+  return $over
+}
+
+set misses 0
+set clock_over [dict create]
+if { $clock_slew ne "" } {
+  set clock_over [rbt_clock_pins_over $clock_slew]
+  set count 0
+  dict for { name pins } $clock_over {
+    incr count [llength $pins]
+  }
+  utl::info FLW 943 "eco clock: $count clock pins on [dict size $clock_over] nets over $clock_slew ps of slew"
+  incr misses $count
+}
+if { $slew_margin ne "" } {
+  incr misses [sta::max_slew_violation_count]
+  utl::info FLW 944 "eco slew: [sta::max_slew_violation_count] pins over their slew limit"
+}
+if { $target ne "" } {
+  set hold_misses [llength [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 \
+    -endpoint_path_count 1]]
+  utl::info FLW 940 "eco hold: $hold_misses endpoints below $target ps of hold slack"
+  incr misses $hold_misses
+}
+report_worst_slack -max
+report_worst_slack -min
+if { $misses == 0 } {
+  exit
+}
+
+# Each net's pins and each cell's master before the repair.
+proc rbt_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [rbt_net_pins $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# CLOCK PINS
+# An SRAM's clock pin (25 fF) at the end of a leaf wire, and registers far
+# out on a long leaf, see the slew of the whole wire. Each SRAM pin gets a
+# buffer at the pin, and each leaf's other pins over the limit one buffer at
+# their centre, fed from the leaf where it ends, so that nothing above the
+# leaf changes.
+set index 0
+dict for { name pins } $clock_over {
+  set groups {}
+  set registers {}
+  foreach entry $pins {
+    lassign $entry pin slew macro
+    if { $macro } {
+      lappend groups [list $pin]
+    } else {
+      lappend registers $pin
+    }
+  }
+  if { [llength $registers] > 0 } {
+    lappend groups $registers
+  }
+  set net [get_nets -of_objects [lindex $pins 0 0]]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / double([llength $group]) / $dbu }]
+    set y [expr { $sum_y / double([llength $group]) / $dbu }]
+    # insert_buffer appends a number to both names and returns the buffer.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(RBT_ECO_CLOCK_BUFFER) -net $net \
+      -load_pins $group -location [list $x $y] -buffer_name eco_clock_buffer_$index \
+      -net_name eco_clock_net_$index]]
+    if { $buffer eq "NULL" } {
+      utl::error FLW 950 "eco clock: no buffer for [llength $group] pins of $name"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    utl::info FLW 945 [format "eco clock: %s at (%.1f, %.1f) um for %d pins of %s" \
+      [$buffer getName] $x $y [llength $group] $name]
+    incr index
+  }
+}
+if { $index > 0 } {
+  set_propagated_clock [all_clocks]
+  set over [rbt_clock_pins_over $clock_slew]
+  utl::info FLW 946 "eco clock: $index buffers; [dict size $over] nets still over $clock_slew ps in this\
+    session's estimate"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary
+}
+
+# SLEW
+if { $slew_margin ne "" } {
+  repair_design -slew_margin $slew_margin -verbose
+  utl::info FLW 947 "eco slew: [sta::max_slew_violation_count] pins over their slew limit after repair"
+}
+
+# SETUP
+# The clock buffers move SRAM and register clocks by a few picoseconds, and
+# the slew repair adds stages, so setup is repaired before hold, keeping the
+# hold buffers that are already there.
+if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 } {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary
+  repair_timing -setup -setup_margin $::env(RBT_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+}
+
+# HOLD
+# The resizer leaves some endpoints (RSZ-0064), such as an SRAM's write
+# data at the end of a late clock wire: each gets delay cells
+# (RBT_ECO_DELAY_CELL) at its pin while setup there keeps its margin.
+if { $target ne "" } {
+  repair_timing -hold -hold_margin $target -setup_margin 0 -skip_gate_cloning -verbose
+  set delay_cell $::env(RBT_ECO_DELAY_CELL)
+  set added 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    set left 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set setup [get_property $pin slack_max]
+      if { $setup < 2 * $target } {
+        utl::warn FLW 948 [format "eco hold: %s at %.2f ps of hold, %.2f ps of setup left, no delay added" \
+          [get_full_name $pin] [get_property $path slack] $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name eco_hold_delay_$added -net_name eco_hold_net_$added
+      incr added
+      incr left
+    }
+    if { $left == 0 } {
+      break
+    }
+  }
+  utl::info FLW 949 "eco hold: $added delay cells at endpoints the resizer left"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Only new and resized cells move: the others are locked while the placer
+# legalises.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, and every net of a resized cell, lose their wires.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [rbt_net_pins $net] } {
+    lappend changed $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [lsearch -exact $changed $net] < 0 } {
+        lappend changed $net
+      }
+    }
+  }
+}
+set destroyed 0
+foreach net $changed {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 941 "eco repair: [llength $changed] nets changed, $destroyed wires removed"
+global_route -end_incremental
+
+# The same router settings as the flow's detailed route.
+set args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -droute_end_iter \
+  $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne "" } {
+  lappend args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne "" } {
+  lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$args
+if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
