@@ -242,6 +242,67 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A new or resized cell can take the access points of its neighbours' pins,
+# and the router then stops on an untouched net (DRT-1231, on the scan
+# enable of a register beside the ninth run's hold buffers, in the second
+# iteration). Every net of a cell within 0.1 um of one loses its wires too.
+set margin [expr { round(0.1 * $dbu) }]
+set bin [expr { 2 * $dbu }]
+set widest 0
+set cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set widest [expr { max($widest, [$box xMax] - [$box xMin]) }]
+  dict lappend cells [expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }] $inst
+}
+set seen [dict create]
+foreach net $changed {
+  dict set seen [$net getName] 1
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  set keys {}
+  for { set column [expr { ($x0 - $widest) / $bin }] } { $column <= $x1 / $bin } { incr column } {
+    for { set row [expr { ($y0 - $bin) / $bin }] } { $row <= $y1 / $bin } { incr row } {
+      if { [dict exists $cells $column,$row] } {
+        lappend keys $column,$row
+      }
+    }
+  }
+  foreach key $keys {
+    foreach other [dict get $cells $key] {
+      set near [$other getBBox]
+      if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]] } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        lappend changed $net
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 951 "eco repair: $neighbours nets of neighbouring cells added"
+
 set destroyed 0
 foreach net $changed {
   set wire [$net getWire]
