@@ -19,10 +19,10 @@ finished ECO, so its views are not final. ``make views-rbt_top`` with
 ``VIEWS_ODB_rbt_top`` naming that run's routed database (before its ECO)
 built every file, and ``make views-check-rbt_top`` passed on its abstract
 (557 signal pins on their stated edges and layers, the supplies on M9).
-Its Liberty models were not read against flat timing: their clock-tree path
-figures at the clock pin look inconsistent (at SS the minimum, 423.4 ps,
-lies above the maximum, 340.9 ps, and at FF the maximum is 463.3 ps), and
-they are not committed. Its part of the build
+Its Liberty models were not read against flat timing and are not
+committed. Their clock pin's latest figure at SS and TT first held only the
+arrival at tile 4's clock pin, without the tile's own tree, and is now
+written again by the views script (see Clock). Its part of the build
 was tried on the tree of ``run7`` (commit ce104e1, *rbt_top: fifth run,
 placement within the margin*), with parasitics estimated from placement, and
 top figures below that come from this trial say so. The whole of the top's
@@ -208,6 +208,16 @@ Clock
 level's registers, for the rising and the falling edge apart. Every register
 is clocked on the rising edge, so the table gives the rising figures. The
 falling ones reach 312.6 ps in the tile at SS.
+
+At the top the latest sinks are the tiles' registers. ``write_timing_model``
+chooses such a sink by its latency through the tile's own tree, but writes
+only the arrival at the tile's clock pin (340.9 ps at SS on the routed
+ninth run, for 632.1 ps). The views script therefore writes both figures
+again from ``report_clock_latency`` with the tiles' internal latency,
+without derates like the rest of the model. On the routed ninth run the
+top's clock pin then reads 423.4 to 632.1 ps at SS, 298.6 to 463.3 ps at FF
+and 344.4 to 522.9 ps at TT (*rbt_top: repair ECO on the ninth run*). These
+come from the database before its ECO and are not final.
 
 .. list-table::
    :header-rows: 1

@@ -217,6 +217,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Twice the router stopped with DRT-1231 on the scan enable pin of a
+# register that the stage did not touch. New cells keep one site free on
+# each side, so that they take no neighbour's access points.
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] } {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -243,10 +251,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A new or resized cell can take the access points of its neighbours' pins,
-# and the router then stops on an untouched net (DRT-1231, on the scan
-# enable of a register beside the ninth run's hold buffers, in the second
-# iteration). Every net of a cell within 0.1 um of one loses its wires too.
+# Every net of a cell within 0.1 um of a new or resized one loses its wires
+# too, so that the router reaches its pins afresh.
 set margin [expr { round(0.1 * $dbu) }]
 set bin [expr { 2 * $dbu }]
 set widest 0
@@ -323,6 +329,7 @@ if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) n
 if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne "" } {
   lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
+write_db $::env(RESULTS_DIR)/6_0_repaired.odb
 detailed_route {*}$args
 if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
   filler_placement $::env(FILL_CELLS)

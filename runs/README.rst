@@ -412,3 +412,14 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_ninth_run.rst
+   * - ninth run ``c10``, repair ECO (``flow/eco_repair.tcl``)
+     - rbt_top
+     - ECO repairs before their re-route, the stage's own estimate
+     - +3.28
+     - 0.00
+     - 0 below 5 ps, worst +5.04
+     - not run
+     - two re-routes stopped with DRT-1231 in their third iteration
+     - not recorded
+     - not recorded
+     - rbt_top_eco_run.rst

@@ -20,14 +20,19 @@ M3 back (no overflow; the first detailed-route iteration at 45,543
 violations against 58,542), routed clean in seven iterations and 2 h 8 min
 on 14 threads. The router's memory peaked at 47.4 GB, so a 48 GB machine
 needs swap for it. The flow's final report reads -43.49 ps setup and
--43.62 ps hold; the scripted ECO stage (`make top-eco`) swaps 83 cells to
-SLVT for setup (+5.12 ps in the flow's view) and adds about 500 hold
-buffers, but cannot repair the lane 2 stack SRAM's write data inputs
-(-39.02 ps at FF), whose clock pin sits at the end of a long leaf wire; the
-hold buffers' route was stopped in its second iteration, so the ECO's
-database is not finished. The clock tree still misses its insertion and skew limits by a
-few picoseconds in the flow's estimate before repair (every flop at 509.6
-to 611.2 ps against at most 595 ps, a spread of 101.6 ps against 100 ps). A whole sign-off run on the routed
+-43.62 ps hold. The scripted ECO stage (`make top-eco`) swaps 83 cells to
+SLVT for setup, then (flow/eco_repair.tcl) gives the 113 clock pins over
+50 ps of slew at SS a buffer of their own, repairs signal slew, setup and
+hold, and routes the changed nets again. In its own estimate before that
+route it reads +3.28 ps setup and +5.04 ps hold, with 27 slew pins left.
+Two of its re-routes stopped with DRT-1231 on one untouched register's
+scan enable pin (runs/rbt_top_eco_run.rst); a third, with new cells kept a
+site apart from their neighbours, is not recorded here, so the ECO's
+database is not finished and `make signoff` has not been run end to end.
+The clock tree misses its insertion and skew limits once the tiles' own
+trees are counted: on the routed ninth run at SS, without derate, the
+registers start at 423.4 ps and tile 4's flops arrive at 632.1 ps, against
+595 ps and a spread of 100 ps (runs/rbt_top_eco_run.rst). A whole sign-off run on the routed
 top before its ECO passes size, structure, equivalence, the RTL check, LVS
 and routing, and misses slack (-43.5 ps setup, -42.7 ps hold), clock slew at
 TT and signal slew at the crossbar; with its supplies connected, IR drop is
@@ -57,8 +62,8 @@ run's placement.
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
-| Insertion delay to any flop, block | <= 595 ps | 586.4 to 756.4 ps at SS, routed third run (`make check-clock-tree`) | runs/rbt_top_route.rst |
-| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 170.0 ps at SS, routed third run | runs/rbt_top_route.rst |
+| Insertion delay to any flop, block | <= 595 ps | 423.4 to 632.1 ps at SS without derate, routed ninth run, views session (586.4 to 756.4 ps in the routed third run, `make check-clock-tree`) | runs/rbt_top_eco_run.rst |
+| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 208.7 ps at SS, routed ninth run, views session (170.0 ps in the routed third run) | runs/rbt_top_eco_run.rst |
 | SLVT share, each level | <= 35% | 13.0% tile, 15.5% top (`make check-slvt`) | runs/rbt_top_signoff.rst |
 | Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
 | Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
@@ -67,7 +72,7 @@ run's placement.
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
 | Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
 | Routing violations, top | 0 | 0 after seven detailed-route iterations (`c10`, ninth run; 383 in the third run) | runs/rbt_top_ninth_run.rst |
-| Top slack, flow's final report on the routed top | >= 0 | -43.49 ps setup at SS, -43.62 ps hold at FF before the ECO; +5.12 ps setup and -39.02 ps hold after its setup and hold rounds (flow view) | runs/rbt_top_ninth_run.rst |
+| Top slack, flow's final report on the routed top | >= 0 | -43.49 ps setup at SS, -43.62 ps hold at FF before the ECO; +3.28 ps setup and +5.04 ps hold after the ECO's swaps and repairs, before their re-route (the stage's estimate) | runs/rbt_top_eco_run.rst |
 
 Coverage is 100% of lines and branches in the tile and passes at the top
 (both in CI). The tile's mutants pass with one survivor; the top's pass in CI
