@@ -419,7 +419,7 @@ that of 339921d.
      - 0.00
      - 0 below 5 ps, worst +5.04
      - not run
-     - two re-routes stopped with DRT-1231 in their third iteration
+     - three re-routes stopped with DRT-1231 in their third iteration
      - not recorded
      - not recorded
      - rbt_top_eco_run.rst

@@ -122,16 +122,20 @@ stopped at the start of the router's third iteration, on the same pin:
      - DRT-1231 in iteration 2, same pin
    * - 3
      - 4,347 (2,976 of neighbours), new cells padded by one site each side
-     - see below
-     -
-     -
+     - 13,159
+     - 2,555
+     - DRT-1231 in iteration 2, same pin
 
-That register is not one that the stage changed, and the second attempt
-removed the wires of every net near a new cell, which points to a
-neighbour's shapes rather than an old wire as what takes the pin's access. The third attempt
-keeps one site free on each side of every new cell. The router's memory
-stayed at 44 to 46 GB in every attempt, with up to 24 GB in swap on the
-48 GB machine, and each iteration over the whole die took 25 to 45 minutes.
+That register is not one that the stage changed. The second attempt
+removed the wires of every net near a new cell, and the third kept one site
+free on each side of every new cell, and neither moved the error, so a
+neighbour's new shapes are not its cause either. The ninth run's own route
+went through all seven iterations with the same register in place. The
+cause is not found, and the ECO's database is not finished. The stage now
+writes its database before the route (``eco/6_0_repaired.odb``). The
+router's memory stayed at 44 to 46 GB in every attempt, with up to 26 GB in
+swap on the 48 GB machine, and each iteration over the whole die took 25 to
+50 minutes.
 
 Top views: clock-tree path figures
 ----------------------------------

@@ -25,10 +25,11 @@ SLVT for setup, then (flow/eco_repair.tcl) gives the 113 clock pins over
 50 ps of slew at SS a buffer of their own, repairs signal slew, setup and
 hold, and routes the changed nets again. In its own estimate before that
 route it reads +3.28 ps setup and +5.04 ps hold, with 27 slew pins left.
-Two of its re-routes stopped with DRT-1231 on one untouched register's
-scan enable pin (runs/rbt_top_eco_run.rst); a third, with new cells kept a
-site apart from their neighbours, is not recorded here, so the ECO's
-database is not finished and `make signoff` has not been run end to end.
+All three of its re-routes stopped at the start of the router's third
+iteration with DRT-1231 on one untouched register's scan enable pin, the
+last with new cells kept a site apart from their neighbours
+(runs/rbt_top_eco_run.rst), so the ECO's database is not finished and
+`make signoff` has not been run end to end.
 The clock tree misses its insertion and skew limits once the tiles' own
 trees are counted: on the routed ninth run at SS, without derate, the
 registers start at 423.4 ps and tile 4's flops arrive at 632.1 ps, against
