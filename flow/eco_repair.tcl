@@ -6,9 +6,10 @@
 # setup misses that these leave are repaired to RBT_ECO_SETUP_MARGIN ps;
 # hold misses below RBT_ECO_HOLD_TARGET at FF get delay buffers from the
 # resizer, and the endpoints that it leaves get delay cells of their own at
-# the pin. Only the new and resized cells move, and only the nets whose
-# pins changed lose their wires and are routed again. With nothing to do the
-# database stays as it is.
+# the pin. Only the new and resized cells move. The nets whose pins changed,
+# and the nets of their neighbours, lose their wires; flow/eco_route.tcl then
+# routes them again, or the whole die (RBT_ECO_ROUTE=all). With nothing to
+# do the database stays as it is.
 source $::env(RBT_ROOT)/flow/eco_load.tcl
 
 set block [ord::get_db_block]
@@ -320,21 +321,5 @@ foreach net $changed {
 utl::info FLW 941 "eco repair: [llength $changed] nets changed, $destroyed wires removed"
 global_route -end_incremental
 
-# The same router settings as the flow's detailed route.
-set args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -droute_end_iter \
-  $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if { [info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne "" } {
-  lappend args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if { [info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne "" } {
-  lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
 write_db $::env(RESULTS_DIR)/6_0_repaired.odb
-detailed_route {*}$args
-if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(RBT_ROOT)/flow/eco_route.tcl

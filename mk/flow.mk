@@ -77,7 +77,7 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # routed results folder, the ECO's folder and the ORFS command of its variant;
 # a fourth argument, the repair ECO's settings, adds flow/eco_repair.tcl.
 ECO_SCRIPTS = $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RBT_ROOT)/flow/eco_load.tcl \
-	$(RBT_ROOT)/flow/eco_repair.tcl
+	$(RBT_ROOT)/flow/eco_repair.tcl $(RBT_ROOT)/flow/eco_route.tcl
 define ECO_STAGE
 	rm -rf $(2) && mkdir -p $(2)
 	for suffix in odb sdc spef; do cp $(1)/6_final.$$suffix $(2)/6_0_routed.$$suffix; done
