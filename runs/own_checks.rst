@@ -162,6 +162,21 @@ Each check was run on inputs broken on purpose, in a scratch folder:
      - ``rbt_tile: SLVT share 13.0%, above 12%``, FAIL
    * - SLVT, tile database cut to 1 MB
      - ``openroad could not read .../truncated.odb``, FAIL
+   * - floorplan and scan targets (``make check-floorplan-final``), the
+       routed top's ECO database with the ``SI`` pin of
+       ``band[0].u_band/accepted[10]`` disconnected
+     - ``scan:chains: 8 chains of [138, 3181, ...] flops``, ``chain 0 forks
+       or stops after 138 (0 next)``, ``scan:complete: 3043 scan flops on no
+       chain``, ``scan:balance``, ``check_floorplan rbt_top: 3 failed``
+
+The floorplan check's chain tracer first read the routed top's ECO
+database as eight chains of no flops: it stepped only through scan flops'
+``SI`` pins, buffers and the tiles, and the register that stands behind
+each ``scan_in`` pin since commit c3514bc is a plain flop. It now steps
+through a plain flop's ``D`` pin before a chain's first scan flop, without
+counting it. On that database both levels then pass: the tile's two chains
+of 4,407 flops and the top's eight of 3,181 or 3,182 (25,451 scan flops,
+none off a chain); the cut stitch above makes it fail.
 
 Tool limits
 -----------

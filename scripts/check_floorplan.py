@@ -45,6 +45,7 @@ TARGETS = {
 }
 
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
+PLAIN = re.compile(r"^(DFF|DHL|DLL)")
 
 
 class Report:
@@ -249,7 +250,7 @@ def check_scan(report, block, target):
     flops = {inst.getName(): inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("SDF")}
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]
+             if PLAIN.match(inst.getMaster().getName())]
     inputs = sorted((port for port in block.getBTerms() if match(port.getName(), "scan_in")),
                     key=lambda port: int(re.search(r"\[(\d+)\]", port.getName()).group(1)))
     report.check(len(flops) > 0, "scan:flops", f"{len(flops)} scan flops, {len(plain)} others {plain[:5]}")
@@ -262,6 +263,8 @@ def check_scan(report, block, target):
             steps = [load for load in driven_loads(net)
                      if (load[0] == "port" and match(load[1].getName(), "scan_out"))
                      or (load[0] == "pin" and load[1].getMTerm().getName() == "SI")
+                     or (load[0] == "pin" and length == 0 and load[1].getMTerm().getName() == "D"
+                         and PLAIN.match(load[1].getInst().getMaster().getName()))
                      or (load[0] == "pin" and tile_master
                          and load[1].getInst().getMaster().getName() == tile_master
                          and match(load[1].getMTerm().getName(), "scan_in"))]
@@ -281,6 +284,13 @@ def check_scan(report, block, target):
                 broken.append(f"chain {chain} meets {inst.getName()} twice")
                 break
             visited.add(inst.getName())
+            if step.getMTerm().getName() == "D":
+                # a plain register before the chain's first scan flop, the
+                # stage behind each scan_in pin: it shifts with the chain and
+                # is not counted
+                output = inst.findITerm("QN") or inst.findITerm("Q")
+                net = output.getNet() if output is not None else None
+                continue
             length += 1
             net = inst.findITerm("QN").getNet()
         if ending != f"scan_out[{chain}]":
