@@ -62,7 +62,19 @@ if { ![design_is_routed] } {
 if { [info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne "" } {
   filler_placement $::env(FILL_CELLS)
 }
+# global_connect skips cells marked dont_touch, such as the tiles' clock
+# drivers that the flow adds by script, so the mark is lifted for it.
+set touched {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend touched $inst
+  }
+}
 global_connect
+foreach inst $touched {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

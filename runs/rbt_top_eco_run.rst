@@ -131,11 +131,114 @@ removed the wires of every net near a new cell, and the third kept one site
 free on each side of every new cell, and neither moved the error, so a
 neighbour's new shapes are not its cause either. The ninth run's own route
 went through all seven iterations with the same register in place. The
-cause is not found, and the ECO's database is not finished. The stage now
-writes its database before the route (``eco/6_0_repaired.odb``). The
 router's memory stayed at 44 to 46 GB in every attempt, with up to 26 GB in
 swap on the 48 GB machine, and each iteration over the whole die took 25 to
 50 minutes.
+
+What we read on the repaired database (``eco/6_0_repaired.odb``): the
+register (``SDFHx1``, at 163.512, 468.180 um, not moved) has no new cell
+beside it, its scan enable net keeps its wires, and the pin's shapes are the
+cell's own M1 and M2. The router's third iteration lays its 7-gcell workers
+from gcell -5, so one worker edge lies at gcell 289, x = 164.730 um, which
+cuts through the pin's right-hand via (164.718 to 164.736 um). In the first
+two iterations no worker edge crosses the pin. That fits an error that comes
+only when a worker whose edge cuts the pin routes that net again, which
+happens in the ECO's routes and did not in the ninth run's; we have not
+proven it, as the router's source is not on the machine.
+
+Whole-die route
+---------------
+
+Routing the changed nets alone gains no time either: each of its
+iterations covers the whole die and took as long as the flow's own. The
+route therefore moves to ``flow/eco_route.tcl``, which the repair script
+sources after it writes its database; with ``RBT_ECO_ROUTE=all``, set for
+the top in ``mk/flow_top.mk``, every signal net loses its wires and the
+whole die is routed again from the global route's guides, which the
+repaired database holds for every net. The script stops if a net of two or
+more pins has no guides. It can also be run on its own on
+``6_0_repaired.odb``, which is how this route was made (14 threads, the
+flow's router settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+     - The ninth run's route
+   * - 0
+     - 45,850
+     - 38 min 44 s
+     - 45,543
+   * - 1
+     - 5,169
+     - 60 min 54 s
+     - 5,089
+   * - 2
+     - 3,126
+     - 26 min 49 s
+     - 3,140
+   * - 3
+     - 62
+     - 14 min 2 s
+     - 67
+   * - 4 (guides tiles)
+     - 0
+     - 54 s
+     - 14, and 0 after two more
+
+The route ended with no violations after 2 h 21 min (the ninth run's took
+2 h 8 min), 2,383,716 um of wire and 1,640,752 vias, and the third
+iteration went through where the three routes of the changed nets had
+stopped. Its memory peaked at 47.8 GB, and up to 12.0 GB of it was in swap
+(sampled every two minutes); the second iteration, at 61 minutes against
+48, is the one that swapping slowed.
+
+The first sign-off run on this database found 18 supply pins on no net,
+those of the tiles' clock drivers (``tile_clock_root`` and the others that
+the trunk script marks dont_touch), so that the IR check could not count
+their current. The swapped database that this ECO started from had been
+written before the swap session lifted those marks for ``global_connect``
+(commit 49d2aa0), and the route script's own ``global_connect`` skipped the
+marked cells too. ``flow/eco_route.tcl`` now lifts the marks for it as the
+swap session does; the routed database was connected the same way (0 supply
+pins left on no net) before its final report, with its wires unchanged.
+
+Router memory
+-------------
+
+We sampled the router's memory map every two minutes during this route
+(``/proc/PID/smaps``). Of 43 to 47 GB resident in the iterations, the main
+heap held 4.3 to 6.9 GB and glibc's per-thread arenas (64 MB heaps, 440 to
+510 of them) 25 to 31 GB, so nearly all of it was allocated in the worker
+threads. Two short trials on the tile's global-route database (iterations 0
+and 1 of its detailed route, beside the flow's own route of the same
+database on 8 threads) tested the two likely causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Memory at 10 / 20 / 30% of iteration 0 (GB)
+     - Note
+   * - the flow's route, 8 threads
+     - 6.3 / 10.6 / 12.6
+     - 17.2 GB peak in iteration 0
+   * - 8 threads, ``MALLOC_ARENA_MAX=2``
+     - 5.7 / 9.9 / 11.7
+     - pin access several times slower; stopped at 30%
+   * - 4 threads
+     - 4.8 / 9.0 / 11.2
+     - 12.4 GB at 60%; stopped at 70%
+
+At the same point of the iteration, two arenas take 7 to 9% off and half
+the threads 11 to 24%; in every trial the memory grows with the share of
+the die that the iteration has routed, much more than with the thread
+count or the allocator's arenas. The
+cause is inside the router and not found; ``make signoff`` on a 48 GB
+machine still needs swap for the top's route (the ECO's route above needed
+12 GB of it).
 
 Top views: clock-tree path figures
 ----------------------------------
