@@ -12,23 +12,19 @@ notes give what a neighbour or the chip's floorplan needs beyond them.
 
 The tile's views are the hand-off views. They come from the tile's
 signed-off database, the ECO variant of its whole sign-off run (*rbt_tile:
-route, ECO and the whole sign-off run*). The top is routed with the present RTL
-and flow in its ninth run (*rbt_top: ninth run, global-route layer
-adjustments and a detailed route*), but not signed off and without its
-finished ECO, so its views are not final. ``make views-rbt_top`` with
-``VIEWS_ODB_rbt_top`` naming that run's routed database (before its ECO)
-built every file, and ``make views-check-rbt_top`` passed on its abstract
-(557 signal pins on their stated edges and layers, the supplies on M9).
-Its Liberty models were not read against flat timing and are not
-committed. Their clock pin's latest figure at SS and TT first held only the
-arrival at tile 4's clock pin, without the tile's own tree, and is now
-written again by the views script (see Clock). Its part of the build
-was tried on the tree of ``run7`` (commit ce104e1, *rbt_top: fifth run,
-placement within the margin*), with parasitics estimated from placement, and
-top figures below that come from this trial say so. The whole of the top's
-part, GDS and SPEF included, also ran on the routed third run, which is of
-the frozen RTL (*rbt_top: first whole sign-off run*), in 12 minutes, so it
-is ready for a routed top.
+route, ECO and the whole sign-off run*). The top's views come from its ECO
+database (*rbt_top: repair ECO on the ninth run*): the ninth run's routed
+top with the ECO stage's swaps and repairs and the whole die routed again.
+The top is not signed off (its setup, hold, signal slew and clock-tree
+figures miss, as ``signoff/pending`` lists), so its views are the best
+routed ones and not final. ``make views-rbt_top`` built every file from that
+database, ``make views-check-rbt_top`` passed on its abstract (557 signal
+pins on their stated edges and layers, the supplies on M9), and its LEF and
+Liberty are committed in ``views/rbt_top``, where the whole sign-off run's
+``rebuilt`` check compares them with the built ones. Its Liberty models
+have not been read against flat timing of the routed top with the routed
+tile; the project's flat timing check on the same database reads worse
+figures than the block-level timing (see Port timing).
 
 Views
 -----
@@ -215,9 +211,12 @@ only the arrival at the tile's clock pin (340.9 ps at SS on the routed
 ninth run, for 632.1 ps). The views script therefore writes both figures
 again from ``report_clock_latency`` with the tiles' internal latency,
 without derates like the rest of the model. On the routed ninth run the
-top's clock pin then reads 423.4 to 632.1 ps at SS, 298.6 to 463.3 ps at FF
-and 344.4 to 522.9 ps at TT (*rbt_top: repair ECO on the ninth run*). These
-come from the database before its ECO and are not final.
+top's clock pin then read 423.4 to 632.1 ps at SS, 298.6 to 463.3 ps at FF
+and 344.4 to 522.9 ps at TT; on the ECO database, whose views are
+committed, it reads 427.9 to 637.8 ps at SS, 301.8 to 465.3 ps at FF and
+348.0 to 528.1 ps at TT (*rbt_top: repair ECO on the ninth run*). The latest
+figure is above the specification's 595 ps, and the spread above its
+100 ps; both stay open.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +229,16 @@ come from the database before its ECO and are not final.
      - 228.7 to 291.1
      - 144.8 to 200.8
      - 176.5 to 233.1
+   * - top, ECO database (routed, not signed off)
+     - 427.9 to 637.8
+     - 301.8 to 465.3
+     - 348.0 to 528.1
    * - top, trial on ``run7``, estimated parasitics
      - 619.3 to 846.8
      - 436.1 to 656.2
      - 503.0 to 724.9
 
-The tile's clock pin loads 9.8 fF at SS. The top's figures come from
-estimated parasitics and are not final. The specification allows 595 ps from
+The tile's clock pin loads 9.8 fF at SS. The specification allows 595 ps from
 the top's clock pin to any flop and 350 ps inside a tile. The flow's own
 reading of ``run7`` after its tree, with the tile's views as given, put the
 top's registers at 606.1 ps (*rbt_top: fifth run, placement within the
@@ -302,6 +304,19 @@ its outputs change 428 to 587 ps after it at 5 fF (``res_refs`` latest).
 At FF the hold is up to 131 ps and the outputs take 250 to 340 ps. The hold
 figures are large because the tile's own tree delays its capture registers,
 and the top's hold repair works against them through the model.
+
+On the top's ECO database the project's flat timing check, with the routed
+tile under all eight instances, reads -87.4 ps of setup at SS on the node
+fill and tmax input ports (261 endpoints, ``make check-flat-timing``) and
+-17.3 ps of hold at FF from the scheduler's tmax registers into tile 4. The
+flat session counts the port budgets from the register nearest the mean
+arrival over every register, the tiles' flops included, and takes a flop
+inside tile 2 (642.4 ps at SS); the whole sign-off run counts them from the
+top's registers (a leaf queue register of lane 3) and times the tiles
+through their Liberty view, and reads the figures that ``signoff/pending``
+gives. The worst flat path also passes three hold buffers and an input buffer
+that is a delay cell (343 ps together), which the hold repair put on the
+input for its 0 ps hold budget.
 
 Reset
 -----
