@@ -1,0 +1,36 @@
+Release runs
+============
+
+``signoff run signoff/LEVEL.toml --release`` applies the release bars:
+nothing may be open, and the recorded figures must agree with
+``runs/signoff.csv``. This record gives each level's verdict and the commit
+that it ran on.
+
+rbt_tile
+--------
+
+Run on commit 2841474 (signoff 1.6d, ``-j 4``), on the tile's ECO database
+of its whole sign-off run (*rbt_tile: route, ECO and the whole sign-off
+run*) and the committed views in ``views/rbt_tile``:
+
+::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS rbt_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The tile passes the release bars.
+
+rbt_top
+-------
+
+Not run with ``--release``. The top's whole sign-off run on its ECO
+database (*rbt_top: repair ECO on the ninth run*) leaves slack and signal
+slew open, as ``signoff/pending`` lists, and the release bars allow nothing
+open, so the release run cannot pass until those items close. The project's
+own clock-tree and flat timing checks also fail on that database. The top
+is not released, and no ``v1.0`` tag is cut.
