@@ -423,3 +423,25 @@ that of 339921d.
      - not recorded
      - not recorded
      - rbt_top_eco_run.rst
+   * - ninth run ``c10``, repair ECO with the whole die routed again
+     - rbt_top
+     - detailed route and the flow's final report
+     - -10.40
+     - -19.03
+     - 16 hold violations, worst -8.42
+     - 0 (0 routing violations after five iterations)
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_eco_run.rst
+   * - ninth run ``c10``, repair ECO with the whole die routed again
+     - rbt_top
+     - whole sign-off run (commit c7ff027)
+     - -10.4
+     - -19.0
+     - 8 endpoints at FF, worst -8.0
+     - 0
+     - passes (465 windows)
+     - 143,462
+     - not recorded
+     - rbt_top_eco_run.rst

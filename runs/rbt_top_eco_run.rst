@@ -191,9 +191,10 @@ flow's router settings):
 The route ended with no violations after 2 h 21 min (the ninth run's took
 2 h 8 min), 2,383,716 um of wire and 1,640,752 vias, and the third
 iteration went through where the three routes of the changed nets had
-stopped. Its memory peaked at 47.8 GB, and up to 12.0 GB of it was in swap
-(sampled every two minutes); the second iteration, at 61 minutes against
-48, is the one that swapping slowed.
+stopped. Its memory peaked at 47.8 GB; up to 12.0 GB of the router's own memory
+was in swap (sampled every two minutes), and the machine's swap held up to
+18.4 GB (``vmstat``). The second iteration, at 61 minutes against 48, is
+the one that swapping slowed.
 
 The first sign-off run on this database found 18 supply pins on no net,
 those of the tiles' clock drivers (``tile_clock_root`` and the others that
@@ -204,6 +205,84 @@ written before the swap session lifted those marks for ``global_connect``
 marked cells too. ``flow/eco_route.tcl`` now lifts the marks for it as the
 swap session does; the routed database was connected the same way (0 supply
 pins left on no net) before its final report, with its wires unchanged.
+
+The flow's final report on the routed ECO database (``eco/6_finish.rpt``)
+reads -10.40 ps setup at SS (4 endpoints, TNS -19.03 ps), 16 hold
+violations (worst -8.42 ps at FF), 39 pins over the slew limit and none over
+capacitance or fanout.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rbt_top.toml -j 8 --record`` on the ECO database,
+commit c7ff027, with the committed top views under ``[[rebuilt]]``. The
+tile's LEF that it read from ``build/rbt_tile/views`` was the committed one
+(``views/rbt_tile/rbt_tile.lef``), which the ninth run was built with; the
+tile's flow writes the same abstract there with obstructions on the four
+threshold-voltage implant layers as well, which a first run on the ninth
+run's database reported as the only differences in ``macros``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, design, bench, size, structure, coverage, crossings,
+       placement, equiv, rtl, gatesim, grid, power, parasitics, corners,
+       exceptions, constrained, sdc, ir, macros, lvs
+     - pass (rebuilt 4 of 4; IR drop 0.91% on VDD and 0.87% on VSS; power
+       411.3 mW with the tiles' own runs)
+   * - slack
+     - open: setup -10.4 ps at SS, 4 of 56,794 endpoints
+       (``u_sched/first_macro`` to ``u_xbar/node_offset[328]``); hold
+       -8.0 ps at FF in both modes, 8 endpoints (``u_treelet/tag[50]`` to
+       the scan input of ``hidden_tag[21]``, whose clock pin the ECO gave a
+       buffer; the lane 2 stack SRAM's write data at -7.0 ps)
+   * - electrical
+     - open: 39 pins over the slew limit at SS (``u_xbar/_10892_/Y``,
+       366.0 ps against 320), 3 at TT and 3 at FF; none over capacitance
+   * - clocks
+     - every item passes (clock slew, port register skew, the rest); the
+       check fails only because its pending row was still listed, and the
+       row is removed
+   * - drc, routing, levels, goals
+     - pass (DRC on 465 of the die's 2,325 windows, with 444,989 markers in
+       the 17 rules that stock blocks break too, which the check does not
+       judge)
+   * - verdict
+     - ``SIGNOFF FAIL rbt_top (not signed off): 27 passed; failed: clocks;
+       open: slack, electrical``
+
+The setup and hold figures moved from the ECO's estimate (+3.28 and
++5.04 ps, on the ninth run's parasitics) because the whole die was routed
+again. The clock pins' buffers closed clock slew: 0 register clock pins over
+60 ps at TT, against 45 on the ninth run.
+
+Own checks on the ECO database
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-slvt``
+     - pass: tile 13.0%, top 13.6% (19,468 of 143,462 cells)
+   * - ``make check-floorplan-final``
+     - pass at both levels; the top's eight chains trace whole (3,181 or
+       3,182 scan flops each, 25,451 in all)
+   * - ``make check-scan-top``
+     - pass: all eight chains shift through in 11,996 or 11,997 cycles
+   * - ``make check-clock-tree``
+     - fail: top 471.9 to 683.5 ps at SS (tile 4's flops latest), spread
+       211.6 ps, against 595 and 100 ps; tile 259.6 to 303.3 ps, spread
+       43.8 ps
+   * - ``make check-flat-timing``
+     - fail: setup WNS -87.4 ps at SS (261 endpoints, the fill and tmax
+       input ports, with a flop inside tile 2 at 642.4 ps as the budgets'
+       reference register), hold WNS -17.3 ps at FF (120 endpoints,
+       ``u_sched/tile_tmax_valid[4]`` into tile 4); 95,989 registers timed
+       in each session, none without a clock edge or parasitics
 
 Router memory
 -------------

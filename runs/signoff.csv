@@ -16,15 +16,15 @@ rbt_top,bench_node_tests_per_kcycle,4000
 rbt_top,bench_random_node_tests_per_kcycle,2642
 rbt_top,bench_workload_window_end_ns,9586
 rbt_top,bench_workload_window_start_ns,2917
-rbt_top,cell_area_um2,21889.4
+rbt_top,cell_area_um2,21946.3
 rbt_top,core_area_um2,228518
 rbt_top,die_area_um2,230793
 rbt_top,excepted_endpoints,0
 rbt_top,exceptions,2
-rbt_top,hold_slack_ns,-0.042663
+rbt_top,hold_slack_ns,-0.007993
 rbt_top,period_ns,1
-rbt_top,power_mw,411.045
-rbt_top,setup_slack_ns,-0.043494
+rbt_top,power_mw,411.312
+rbt_top,setup_slack_ns,-0.010401
 rbt_top,synth_cells,125254
 rbt_top,timed_endpoints,113806
-rbt_top,wire_length_um,2.38348e+06
+rbt_top,wire_length_um,2.38372e+06
