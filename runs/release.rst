@@ -29,8 +29,11 @@ rbt_top
 -------
 
 Not run with ``--release``. The top's whole sign-off run on its ECO
-database (*rbt_top: repair ECO on the ninth run*) leaves slack and signal
-slew open, as ``signoff/pending`` lists, and the release bars allow nothing
-open, so the release run cannot pass until those items close. The project's
+database (*rbt_top: repair ECO on the ninth run*, commit c7ff027) ends
+``27 passed; failed: clocks; open: slack, electrical``: setup -10.4 ps at SS
+and hold -8.0 ps at FF, and 39 pins over the slew limit at SS, as
+``signoff/pending`` lists (clocks failed only on its stale pending row, now
+removed). The release bars allow nothing open, so the release run cannot
+pass until slack and slew close. The project's
 own clock-tree and flat timing checks also fail on that database. The top
 is not released, and no ``v1.0`` tag is cut.

@@ -68,7 +68,7 @@ run's placement.
 | Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
 | Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 0.91% on VDD, 0.87% on VSS, whole sign-off run on the ECO database | runs/rbt_top_eco_run.rst |
 | Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
-| Top power, workload | recorded | 413.6 mW with the eight tiles' own runs, routed third run; SRAMs at 4 mW each (an estimate) | runs/rbt_top_signoff.rst |
+| Top power, workload | recorded | 411.3 mW with the eight tiles' own runs, whole sign-off run on the ECO database; SRAMs at 4 mW each (an estimate) | runs/rbt_top_eco_run.rst |
 | Routing violations, top | 0 | 0 after five iterations of the ECO's whole-die route (0 after seven in the ninth run; 383 in the third run) | runs/rbt_top_eco_run.rst |
 | Top slack, flow's final report on the routed top | >= 0 | -10.40 ps setup at SS, -8.42 ps hold at FF after the ECO and its whole-die route (+3.28 and +5.04 ps in the stage's estimate before the route; -43.49 and -43.62 ps before the ECO) | runs/rbt_top_eco_run.rst |
 
