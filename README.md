@@ -35,7 +35,9 @@ tree (tile 4's flops at 683.5 ps against 595, a spread of 211.6 ps against
 tmax input ports, -17.3 ps hold into tile 4). The router's memory peaks at
 47.8 GB, so a 48 GB machine needs swap for the top's route. Every open
 item, with the run that measured it, stands in `signoff/pending`; the top
-is not released and no v1.0 tag is cut.
+is not released and no v1.0 tag is cut. The top's databases were built stage
+by stage from committed scripts; `make signoff` has not yet been run end to
+end from a clean checkout.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
