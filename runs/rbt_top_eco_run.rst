@@ -5,8 +5,11 @@ The ninth run (``c10``, rbt_top_ninth_run.rst) is the top's first clean
 detailed route. Its whole sign-off run left three classes open: setup and
 hold (-43.5 ps at SS, -42.7 ps at FF), clock slew at TT (155.95 ps against
 60 ps on 45 register clock pins) and signal slew at SS (219 pins, the
-crossbar's drivers). This run finishes the ECO stage on that database and
-closes what a routed database can still close.
+crossbar's drivers). This run finishes the ECO stage on that database:
+its repairs, then the whole die routed again, since routing the changed
+nets alone stopped three times with DRT-1231. Its whole sign-off run closes
+clock slew and leaves setup (-10.4 ps), hold (-8.0 ps) and signal slew
+(39 pins) open, with every other check passing.
 
 Cause
 -----
@@ -352,6 +355,10 @@ from ``report_clock_latency`` with the internal latency. On the ninth run
 the slow view then reads 423.39 to 632.07 ps and the typical view 344.35 to
 522.86 ps; the fast view and the tile's three views are unchanged byte for
 byte (``make views-rbt_tile`` against ``views/rbt_tile``).
+
+On the ECO database the same views read 427.9 to 637.8 ps at SS, 301.8 to
+465.3 ps at FF and 348.0 to 528.1 ps at TT; these are the committed views in
+``views/rbt_top``.
 
 The same figures show the block's insertion at SS on the routed ninth run:
 tile 4's registers at 632.1 ps without derate, against the specification's
