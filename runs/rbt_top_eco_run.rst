@@ -247,7 +247,8 @@ run's database reported as the only differences in ``macros``:
    * - clocks
      - every item passes (clock slew, port register skew, the rest); the
        check fails only because its pending row was still listed, and the
-       row is removed
+       row is removed. ``--only clocks`` on the same database after that
+       (commit 0311252): ``PASS clocks 10 of 10 items passed``
    * - drc, routing, levels, goals
      - pass (DRC on 465 of the die's 2,325 windows, with 444,989 markers in
        the 17 rules that stock blocks break too, which the check does not
