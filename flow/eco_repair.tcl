@@ -23,6 +23,33 @@ proc rbt_env { name default } {
 set target [rbt_env RBT_ECO_HOLD_TARGET ""]
 set clock_slew [rbt_env RBT_ECO_CLOCK_SLEW ""]
 set slew_margin [rbt_env RBT_ECO_SLEW_MARGIN ""]
+set max_wire [rbt_env RBT_ECO_MAX_WIRE ""]
+set block_uncertainty [rbt_env RBT_ECO_BLOCK_HOLD_UNCERTAINTY ""]
+
+# HARDENED BLOCKS' HOLD
+# RBT_ECO_BLOCK_HOLD_UNCERTAINTY (ps) replaces the clock's hold uncertainty
+# at the clock pins of hardened blocks in this session only, so that the
+# hold repair below leaves that much more margin at the blocks' inputs than
+# their timing views ask for. The written SDC is not changed.
+if { $block_uncertainty ne "" } {
+  set block_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] } {
+      lappend block_clock_pins $pin
+    }
+  }
+  if { [llength $block_clock_pins] == 0 } {
+    utl::error FLW 956 "eco hold: RBT_ECO_BLOCK_HOLD_UNCERTAINTY is set and no hardened block has a clock pin"
+  }
+  set before_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1]]
+  set_clock_uncertainty -hold $block_uncertainty $block_clock_pins
+  set after_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1]]
+  utl::info FLW 957 "eco hold: $block_uncertainty ps of hold uncertainty at [llength $block_clock_pins] block clock\
+    pins; hold misses $before_count before, $after_count after"
+}
 
 # Register and SRAM clock pins over the slew limit, grouped by their net.
 # Hardened blocks' clock pins hang on the trunk and are left to it.
@@ -158,7 +185,14 @@ if { $index > 0 } {
 
 # SLEW
 if { $slew_margin ne "" } {
-  repair_design -slew_margin $slew_margin -verbose
+  # The resizer sizes wires from the estimated resistance per micron, which
+  # reads lower than the extracted wires of the routed crossbar; an explicit
+  # longest wire (RBT_ECO_MAX_WIRE, um) splits the longest nets as well.
+  set design_args [list -slew_margin $slew_margin -verbose]
+  if { $max_wire ne "" } {
+    lappend design_args -max_wire_length $max_wire
+  }
+  repair_design {*}$design_args
   utl::info FLW 947 "eco slew: [sta::max_slew_violation_count] pins over their slew limit after repair"
 }
 

@@ -4,6 +4,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rbt_top/$(FLOW_VARIANT)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/eco
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/rbt_top/eco2
 TOP_FLOW = $(RBT_ROOT)/flow/rbt_top
 TOP_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_top --rtl $(RBT_RTL) 2>/dev/null)
 
@@ -52,7 +53,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	fi
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
-.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco \
+.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 \
 	top-check top-check-floorplan top-image top-route-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
@@ -65,6 +66,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.odb
 
 # The tile is a black box in synthesis, so the netlist needs no tile views,
 # and CI can hold it to the top's SDC on its own.
@@ -126,6 +128,22 @@ TOP_ECO_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=5 RBT_ECO_CLOCK_SLEW=50 R
 	NUM_CORES=$(TOP_ROUTE_CORES)
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco,$(TOP_ECO_REPAIR))
+
+# A second round on the routed ECO database, whose clock buffers now have
+# routed wires: the first round's estimate saw those new clock nets without
+# wires, and its whole-die route moved setup and hold by 10 to 13 ps at the
+# endpoints behind them (runs/rbt_top_eco_run.rst). This round adds no clock
+# buffers; it repairs slew with a wider margin and splits wires over 200 um
+# (the extracted crossbar wires read higher than the resizer's estimate),
+# repairs setup to 10 ps and hold to 8 ps, and gives the tiles' inputs 15 ps
+# more hold margin than their timing view asks for, since flat timing with
+# the routed tile read them 7 to 20 ps worse than the view did (the same
+# path: +2.37 ps against -17.30 ps).
+TOP_ECO2_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=8 RBT_ECO_BLOCK_HOLD_UNCERTAINTY=25 \
+	RBT_ECO_SLEW_MARGIN=25 RBT_ECO_MAX_WIRE=200 RBT_ECO_SETUP_MARGIN=10 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+	NUM_CORES=$(TOP_ROUTE_CORES)
+$(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	$(call ECO_STAGE,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco2,$(TOP_ECO2_REPAIR))
 
 # CHECKS
 top-check: $(TOP_RESULTS)/3_3_place_gp.odb
