@@ -117,6 +117,11 @@ def session(script, expected, setup, mode, corner, folder, timeout):
         raise CheckError(f"{mode} {corner}: the session ended early (log {reports / 'sta.log'})")
     warnings = [line for line in output.splitlines() if re.match(r"^Warning\b", line)]
     figures = {"seconds": time.time() - start, "reports": reports, "warnings": warnings}
+    reference = re.findall(r"^reference_pin (\S+)$", output, re.M)
+    if len(reference) != 1:
+        raise CheckError(f"{mode} {corner}: the session named {len(reference)} port budget references "
+                         f"(log {reports / 'sta.log'})")
+    figures["reference"] = reference[0]
     for name, value in found.items():
         try:
             figures[name] = float(value)
@@ -260,6 +265,8 @@ def main():
             count = violators(figures["reports"] / f"{check}_violators.txt")
             lines.append(f"{label} worst {check}: {worst_path(figures['reports'] / f'{check}_path.txt')}, "
                          f"{count}{' or more' if count >= VIOLATORS_LISTED else ''} failing endpoints")
+        lines.append(f"{label} port budgets from {figures['reference']}, nearest the mean clock arrival "
+                     f"{figures['reference_mean_ps']:.1f} ps of {figures['reference_registers']:.0f} top registers")
         lines.append(f"{label} unannotated drivers with loads: {figures['unannotated_drivers']:.0f}, "
                      f"registers without a clock edge: {figures['untimed_registers']:.0f}")
     lines.append("")
