@@ -3,7 +3,7 @@
 # four steps, each optional: clock pins over RBT_ECO_CLOCK_SLEW ps of slew
 # at SS get a buffer of their own (RBT_ECO_CLOCK_BUFFER) beside them;
 # RBT_ECO_SLEW_MARGIN runs the resizer's slew repair with that margin (%);
-# setup misses that these leave are repaired to RBT_ECO_SETUP_MARGIN ps;
+# setup paths that these leave below RBT_ECO_SETUP_MARGIN ps are repaired;
 # hold misses below RBT_ECO_HOLD_TARGET at FF get delay buffers from the
 # resizer, and the endpoints that it leaves get delay cells of their own at
 # the pin. Only the new and resized cells move. The nets whose pins changed,
@@ -24,31 +24,39 @@ set target [rbt_env RBT_ECO_HOLD_TARGET ""]
 set clock_slew [rbt_env RBT_ECO_CLOCK_SLEW ""]
 set slew_margin [rbt_env RBT_ECO_SLEW_MARGIN ""]
 set max_wire [rbt_env RBT_ECO_MAX_WIRE ""]
-set block_uncertainty [rbt_env RBT_ECO_BLOCK_HOLD_UNCERTAINTY ""]
+set block_hold [rbt_env RBT_ECO_BLOCK_HOLD_UNCERTAINTY ""]
+set block_setup [rbt_env RBT_ECO_BLOCK_SETUP_UNCERTAINTY ""]
 
-# HARDENED BLOCKS' HOLD
-# RBT_ECO_BLOCK_HOLD_UNCERTAINTY (ps) replaces the clock's hold uncertainty
-# at the clock pins of hardened blocks in this session only, so that the
-# hold repair below leaves that much more margin at the blocks' inputs than
-# their timing views ask for. The written SDC is not changed.
-if { $block_uncertainty ne "" } {
+# HARDENED BLOCKS' MARGINS
+# RBT_ECO_BLOCK_HOLD_UNCERTAINTY and RBT_ECO_BLOCK_SETUP_UNCERTAINTY (ps)
+# replace the clock's uncertainty at the clock pins of the hardened blocks
+# named by RBT_ECO_BLOCK_MASTER, in this session only, so that the repairs
+# below leave that much more margin at the blocks' inputs than their timing
+# views ask for. The written SDC is not changed.
+if { $block_hold ne "" || $block_setup ne "" } {
   set block_clock_pins {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] } {
+    if { $iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq $::env(RBT_ECO_BLOCK_MASTER) } {
       lappend block_clock_pins $pin
     }
   }
   if { [llength $block_clock_pins] == 0 } {
-    utl::error FLW 956 "eco hold: RBT_ECO_BLOCK_HOLD_UNCERTAINTY is set and no hardened block has a clock pin"
+    utl::error FLW 956 "eco: no clock pin of a $::env(RBT_ECO_BLOCK_MASTER) instance for its margins"
   }
-  set before_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
-    -endpoint_path_count 1]]
-  set_clock_uncertainty -hold $block_uncertainty $block_clock_pins
-  set after_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
-    -endpoint_path_count 1]]
-  utl::info FLW 957 "eco hold: $block_uncertainty ps of hold uncertainty at [llength $block_clock_pins] block clock\
-    pins; hold misses $before_count before, $after_count after"
+  foreach { side value } [list hold $block_hold setup $block_setup] {
+    if { $value eq "" } {
+      continue
+    }
+    set path_delay [expr { $side eq "hold" ? "min" : "max" }]
+    set before_count [llength [find_timing_paths -path_delay $path_delay -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1]]
+    set_clock_uncertainty -$side $value $block_clock_pins
+    set after_count [llength [find_timing_paths -path_delay $path_delay -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1]]
+    utl::info FLW 957 "eco $side: $value ps of uncertainty at [llength $block_clock_pins] block clock pins;\
+      $side misses $before_count before, $after_count after"
+  }
 }
 
 # Register and SRAM clock pins over the slew limit, grouped by their net.
@@ -200,7 +208,7 @@ if { $slew_margin ne "" } {
 # The clock buffers move SRAM and register clocks by a few picoseconds, and
 # the slew repair adds stages, so setup is repaired before hold, keeping the
 # hold buffers that are already there.
-if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 } {
+if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(RBT_ECO_SETUP_MARGIN) } {
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary
   repair_timing -setup -setup_margin $::env(RBT_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
 }

@@ -133,14 +133,17 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 # routed wires: the first round's estimate saw those new clock nets without
 # wires, and its whole-die route moved setup and hold by 10 to 13 ps at the
 # endpoints behind them (runs/rbt_top_eco_run.rst). This round adds no clock
-# buffers; it repairs slew with a wider margin and splits wires over 200 um
-# (the extracted crossbar wires read higher than the resizer's estimate),
-# repairs setup to 10 ps and hold to 8 ps, and gives the tiles' inputs 15 ps
-# more hold margin than their timing view asks for, since flat timing with
-# the routed tile read them 7 to 20 ps worse than the view did (the same
-# path: +2.37 ps against -17.30 ps).
-TOP_ECO2_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=8 RBT_ECO_BLOCK_HOLD_UNCERTAINTY=25 \
-	RBT_ECO_SLEW_MARGIN=25 RBT_ECO_MAX_WIRE=200 RBT_ECO_SETUP_MARGIN=10 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+# buffers. It repairs slew with a wider margin and splits wires over 200 um,
+# because the extracted crossbar wires read higher than the resizer's
+# estimate, and repairs setup to 10 ps and hold to 8 ps. The tiles' inputs
+# get 15 ps more hold margin and 50 ps more setup margin than their timing
+# view asks for, because flat timing with the routed tile read them up to
+# 20 ps worse for hold (+2.37 against -17.30 ps on one path) and 47 ps worse
+# for setup (+10.56 against -36.76 ps) where a long wire reaches a tile pin
+# with a slow slew that the view's arcs do not see.
+TOP_ECO2_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=8 RBT_ECO_BLOCK_MASTER=rbt_tile \
+	RBT_ECO_BLOCK_HOLD_UNCERTAINTY=25 RBT_ECO_BLOCK_SETUP_UNCERTAINTY=80 RBT_ECO_SLEW_MARGIN=25 \
+	RBT_ECO_MAX_WIRE=200 RBT_ECO_SETUP_MARGIN=10 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
 	NUM_CORES=$(TOP_ROUTE_CORES)
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco2,$(TOP_ECO2_REPAIR))
