@@ -28,3 +28,13 @@ check-clock-tree:
 # SLVT SHARE
 check-slvt:
 	cd $(OWN_CHECKS_ROOT) && python3 scripts/check_slvt.py --tile $(SLVT_TILE) --top $(SLVT_TOP) --build build/checks/slvt
+
+# VIEWS AGAINST FLAT TIMING
+VIEWS_FLAT_SLOW ?= views/rbt_top/rbt_top_slow.lib
+VIEWS_FLAT_FAST ?= views/rbt_top/rbt_top_fast.lib
+VIEWS_FLAT_BUILD ?= build/checks/views_flat
+
+.PHONY: check-views-flat
+check-views-flat:
+	cd $(OWN_CHECKS_ROOT) && python3 scripts/compare_views_flat.py $(FLAT_INPUTS) --slow-view $(VIEWS_FLAT_SLOW) \
+		--fast-view $(VIEWS_FLAT_FAST) --build $(VIEWS_FLAT_BUILD)

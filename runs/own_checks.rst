@@ -23,6 +23,11 @@ with PASS or FAIL, and exits non-zero when it fails or cannot run.
    * - ``make check-slvt``
      - SLVT cells at most 35% of the standard cells at each level
      - ``SLVT_TILE``, ``SLVT_TOP``
+   * - ``make check-views-flat``
+     - the top's slow and fast Liberty views against flat timing with the
+       routed tile: clock tree paths, and each interface's worst setup,
+       hold and clock-to-output arc, within 1% of the view's figure
+     - the four above, ``VIEWS_FLAT_SLOW``, ``VIEWS_FLAT_FAST``
 
 The inputs default to ``6_final.v``, ``6_final.spef`` and ``6_final.odb``
 under each level's ``base`` results (``FINAL_TILE``, ``FINAL_TOP``).
@@ -158,6 +163,10 @@ Each check was run on inputs broken on purpose, in a scratch folder:
      - ``missing or empty``, ``check-clock-tree: FAIL at slow: nothing measured``
    * - SLVT, tile netlist with 14,000 LVT cells swapped to SLVT
      - ``rbt_tile: SLVT share 36.7%, above 35%``, FAIL
+   * - views against flat timing, the fast view's ``fill_data[119]`` hold
+       fall arc raised by 5% (262.46 to 275.59 ps)
+     - ``func fast: fill hold view 275.59 ps, flat 262.46 ps``,
+       ``check-views-flat: FAIL 8 of 44 figures outside 1% of the view``
    * - SLVT, limit set to 12%
      - ``rbt_tile: SLVT share 13.0%, above 12%``, FAIL
    * - SLVT, tile database cut to 1 MB
@@ -194,20 +203,28 @@ Tool limits
   tile 534 dummy loads of the tree builder, 8 unused input ports and 2 tie
   cells, and 4,304 such drivers flat. The checks count only drivers with a
   load.
-- The flat session counts the SDC's port budgets from the mean arrival over
-  every register, tile flops included. The sign-off command times the top
-  with the tile's Liberty view and counts the top's registers only, so the
-  reference register can differ between the two.
+- The flat session counted the SDC's port budgets from the mean arrival
+  over every register, tile flops included, while the sign-off command
+  times the top with the tile's Liberty view and counts the top's
+  registers only. On the routed ECO database that put the reference on a
+  tile flop at 642.4 ps and failed the fill and tmax inputs by up to
+  87.4 ps. The SDC now asks the flat session for its reference
+  (``::rbt_flat_reference`` in ``scripts/timing_session.tcl``), which
+  applies the same rule to the registers outside the tiles and the SRAMs:
+  25,459 registers, mean 511.6 ps at SS and 348.7 ps at FF, and the input
+  ports then pass. The report names the reference of each session.
 
 Not checked
 -----------
 
-No figure above is from a routed top. Flat timing, the block's insertion and
-spread and the top's SLVT share must be run again on
-``build/rbt_top/results/asap7/rbt_top/base/6_final.*``, and until then the
-three targets fail on the missing files. How much worse hold inside a tile
-reads flat than alone has not been measured, since the placed top's clock
-arrives 30 to 50 ns late at the tiles.
+How much a tile's inputs read worse flat than through the tile's Liberty
+view was measured on a few paths of the routed ECO database only: hold 7 to
+20 ps worse (``u_tile4/tmax_valid``: +2.37 ps with the view, -17.30 ps
+flat), setup 44 to 85 ps worse where a long wire reaches a tile pin with a
+slow slew (``u_tile7/node_ctx[34]``: +10.56 ps against -36.76 ps, 120.8 ps
+of slew at the pin). The view's arcs are scalar, written without a driver
+at the tile's inputs, so the slew-dependent delay of the tile's input hold
+buffers is not in them.
 
-The routed top's figures from the same checks are in rbt_top_signoff.rst
-and rbt_top_route.rst.
+The routed top's figures from the same checks are in rbt_top_eco_run.rst
+and rbt_top_eco2_run.rst.
