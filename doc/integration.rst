@@ -21,10 +21,9 @@ routed ones and not final. ``make views-rbt_top`` built every file from that
 database, ``make views-check-rbt_top`` passed on its abstract (557 signal
 pins on their stated edges and layers, the supplies on M9), and its LEF and
 Liberty are committed in ``views/rbt_top``, where the whole sign-off run's
-``rebuilt`` check compares them with the built ones. Its Liberty models
-have not been read against flat timing of the routed top with the routed
-tile; the project's flat timing check on the same database reads worse
-figures than the block-level timing (see Port timing).
+``rebuilt`` check compares them with the built ones. ``make
+check-views-flat`` reads its Liberty models against flat timing of the
+routed top with the routed tile (see Views against flat timing).
 
 Views
 -----
@@ -306,17 +305,54 @@ figures are large because the tile's own tree delays its capture registers,
 and the top's hold repair works against them through the model.
 
 On the top's ECO database the project's flat timing check, with the routed
-tile under all eight instances, reads -87.4 ps of setup at SS on the node
-fill and tmax input ports (261 endpoints, ``make check-flat-timing``) and
--17.3 ps of hold at FF from the scheduler's tmax registers into tile 4. The
-flat session counts the port budgets from the register nearest the mean
-arrival over every register, the tiles' flops included, and takes a flop
-inside tile 2 (642.4 ps at SS); the whole sign-off run counts them from the
-top's registers (a leaf queue register of lane 3) and times the tiles
-through their Liberty view, and reads the figures that ``signoff/pending``
-gives. The worst flat path also passes three hold buffers and an input buffer
-that is a delay cell (343 ps together), which the hold repair put on the
-input for its 0 ps hold budget.
+tile under all eight instances, reads -36.8 ps of setup at SS on the node
+context inputs of tiles 6 and 7 (8 of 12 failing endpoints) and -17.3 ps of
+hold at FF from the scheduler's tmax registers into tile 4 (119
+endpoints). The same paths read +10.56 ps and +2.37 ps through the tile's
+Liberty view. The view is written with an ideal edge at the tile's clock
+pin and no driver at its inputs, and its arcs are scalar. At the top, tile
+4's clock pin sees a 145 ps edge at SS (tiles 0 to 7: 69 to 145 ps), which
+delays the tile's own tree by about 28 ps, and a long crossbar wire reaches
+``u_tile7/node_ctx[34]`` with 120.8 ps of slew, which slows the tile's
+input hold buffer (155.5 ps for its HB4xp67). A neighbour that reads the
+tile's view should leave that margin until the views carry the slews.
+
+Views against flat timing
+-------------------------
+
+``make check-views-flat`` times the top flat with the routed tile, in the
+conditions of ``write_timing_model`` (no derates, no uncertainty, no port
+drivers, every input at the clock edge), and compares the clock tree paths
+and each interface's worst arcs with the slow and fast views. On the ECO
+database every setup and hold arc agrees to 0.01 ps. Three figures do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS view / flat (ps)
+     - FF view / flat (ps)
+     - cause
+   * - ``max_clock_tree_path``, rise
+     - 637.84 / 665.65
+     - 465.32 / 480.53
+     - the tile's internal 291.14 ps is measured with an ideal edge at its
+       clock pin; tile 4's pin sees 145 ps of slew at SS, and the tile alone
+       with a 148.5 ps edge reads 319.45 ps
+   * - ``ray`` clock-to-output
+     - 639.67 / 650.37
+     - 414.81 / 420.22
+     - the output table is indexed by the whole net's capacitance, so read
+       at the SDC's 5 fF it leaves out the top's own wire to the pin
+       (1.48 fF on an HB3xp67 for ``ray_ready``, 12.1 ps)
+   * - ``leaf`` clock-to-output
+     - 744.99 / 752.63
+     - 488.31 / 492.51
+     - as above
+
+Read at each net's own capacitance the views agree with flat timing within
+0.8 ps on every interface's worst output. The largest single port is
+``scan_out[4]`` (33 fF of wire on a BUFx6f, 34.5 ps at SS).
 
 Reset
 -----
