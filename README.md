@@ -103,13 +103,13 @@ Other targets:
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
-| `make tile-eco`, `make top-eco` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; on the top flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); its `eco` results are the hand-off |
+| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; on the top flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); the tile's `eco` results and the top's second round, `eco2`, are the hand-off |
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
 | `make top-clock-report` | the register arrivals of the top's built tree at SS, by clock source, region and port stage (`TOP_CLOCK_ODB`, default `4_0_tree.odb`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` whole on each, the own checks, and a summary (outside CI; passes only on SIGNOFF PASS) |
-| `make check-flat-timing`, `make check-clock-tree`, `make check-slvt`, `make check-floorplan-final` | own checks on the final databases (runs/own_checks.rst) |
+| `make check-flat-timing`, `make check-clock-tree`, `make check-slvt`, `make check-floorplan-final`, `make check-views-flat` | own checks on the final databases and the top's views (runs/own_checks.rst) |
 
 Required tools: `signoff` (the project's sign-off command), Verilator, Icarus
 Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
@@ -121,7 +121,7 @@ the machine's swap held up to 18.4 GB (14 threads, `TOP_ROUTE_CORES`; its
 global route runs on 4, `TOP_GRT_CORES`, the thread counts that made the
 recorded figures), so a machine with 48 GB of memory needs 24 GB of swap or
 more for `make top-final`,
-`make top-eco` and `make signoff`, and the tile's route must not run beside
+`make top-eco`, `make top-eco2` and `make signoff`, and the tile's route must not run beside
 it. Neither fewer allocator arenas nor half the threads brought that memory
 down by more than a quarter in trials on the tile (runs/rbt_top_eco_run.rst).
 
