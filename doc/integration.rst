@@ -31,7 +31,7 @@ Views
 ``make views`` writes each level's views from its database as it stands,
 and never runs the flow. The tile's database is
 ``build/rbt_tile/results/asap7/rbt_tile/eco/6_final.odb`` and the top's is
-``build/rbt_top/results/asap7/rbt_top/eco2/6_final.odb``. Another one can be
+``build/rbt_top/results/asap7/rbt_top/eco/6_final.odb``. Another one can be
 named with ``VIEWS_ODB_rbt_tile`` or ``VIEWS_ODB_rbt_top``. Every file lands
 in ``build/views/LEVEL``, and the sessions run one at a time on three
 threads.

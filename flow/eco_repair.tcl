@@ -200,7 +200,26 @@ if { $slew_margin ne "" } {
   if { $max_wire ne "" } {
     lappend design_args -max_wire_length $max_wire
   }
+
+  # The resizer took HB1xp67 delay cells and BUFx2 as repeaters on the
+  # longest wires, which the extracted wires then left at up to 674 ps of
+  # slew. RBT_ECO_DESIGN_DONT_USE keeps such cells out of this repair only;
+  # the hold repair below still uses the delay cells.
+  set held {}
+  foreach pattern [rbt_env RBT_ECO_DESIGN_DONT_USE ""] {
+    set cells [get_lib_cells -quiet $pattern]
+    if { [llength $cells] == 0 } {
+      utl::error FLW 958 "eco slew: no library cell matches $pattern"
+    }
+    lappend held {*}$cells
+  }
+  if { [llength $held] > 0 } {
+    set_dont_use $held
+  }
   repair_design {*}$design_args
+  if { [llength $held] > 0 } {
+    unset_dont_use $held
+  }
   utl::info FLW 947 "eco slew: [sta::max_slew_violation_count] pins over their slew limit after repair"
 }
 

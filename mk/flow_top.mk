@@ -53,7 +53,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	fi
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
-.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 \
+.PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-eco2-image \
 	top-check top-check-floorplan top-image top-route-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
@@ -143,7 +143,8 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 # with a slow slew that the view's arcs do not see.
 TOP_ECO2_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=8 RBT_ECO_BLOCK_MASTER=rbt_tile \
 	RBT_ECO_BLOCK_HOLD_UNCERTAINTY=25 RBT_ECO_BLOCK_SETUP_UNCERTAINTY=80 RBT_ECO_SLEW_MARGIN=25 \
-	RBT_ECO_MAX_WIRE=200 RBT_ECO_SETUP_MARGIN=10 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+	RBT_ECO_MAX_WIRE=200 RBT_ECO_DESIGN_DONT_USE='*/HB* */BUFx2_* */BUFx3_*' RBT_ECO_SETUP_MARGIN=10 \
+	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
 	NUM_CORES=$(TOP_ROUTE_CORES)
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco2,$(TOP_ECO2_REPAIR))
@@ -166,6 +167,10 @@ top-image: $(TOP_RESULTS)/3_place.odb
 
 top-route-image: $(TOP_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_route.png \
+		RBT_IMAGE_DENSITY=false RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=route_image run
+
+top-eco2-image: $(TOP_ECO2_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) FLOW_VARIANT=eco2 RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_top_eco2_route.png \
 		RBT_IMAGE_DENSITY=false RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=route_image run
 
 top-clean:

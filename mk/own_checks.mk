@@ -2,7 +2,7 @@ OWN_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # Each level's routed results. The checks fail while a file is missing.
 FINAL_TILE ?= build/rbt_tile/results/asap7/rbt_tile/eco
-FINAL_TOP ?= build/rbt_top/results/asap7/rbt_top/eco2
+FINAL_TOP ?= build/rbt_top/results/asap7/rbt_top/eco
 FLAT_TILE_NETLIST ?= $(FINAL_TILE)/6_final.v
 FLAT_TILE_SPEF ?= $(FINAL_TILE)/6_final.spef
 FLAT_TOP_NETLIST ?= $(FINAL_TOP)/6_final.v

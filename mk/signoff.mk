@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 
 # The scan checks read the final databases.
 signoff: export CHECKS_TILE_ODB = build/rbt_tile/results/asap7/rbt_tile/eco/6_final.odb
-signoff: export CHECKS_TOP_ODB = build/rbt_top/results/asap7/rbt_top/eco2/6_final.odb
+signoff: export CHECKS_TOP_ODB = build/rbt_top/results/asap7/rbt_top/eco/6_final.odb
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@rm -f $(SIGNOFF_LOG)/results
@@ -51,7 +51,7 @@ signoff-build-tile:
 
 signoff-build-top:
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-eco2
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory views-rbt_top
 
 # The step passes only on SIGNOFF PASS. OPEN (every miss listed in
@@ -67,8 +67,8 @@ signoff-top:
 	@tail -n 1 $(SIGNOFF_LOG)/rbt_top.log | grep -q "SIGNOFF PASS"
 
 # FLOORPLAN TARGETS ON THE FINAL DATABASES
-check-floorplan-final: $(TILE_ECO_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.odb
+check-floorplan-final: $(TILE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
 	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_tile \
 		--config $(TILE_FLOW)/config.mk --odb $(TILE_ECO_RESULTS)/6_final.odb --synth $(TILE_RESULTS)/1_synth.odb
 	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_top \
-		--config $(TOP_FLOW)/config.mk --odb $(TOP_ECO2_RESULTS)/6_final.odb
+		--config $(TOP_FLOW)/config.mk --odb $(TOP_ECO_RESULTS)/6_final.odb

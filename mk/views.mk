@@ -10,7 +10,7 @@ VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEWS_LEVELS = rbt_tile rbt_top
 
 VIEWS_ODB_rbt_tile ?= $(TILE_ECO_RESULTS)/6_final.odb
-VIEWS_ODB_rbt_top ?= $(TOP_ECO2_RESULTS)/6_final.odb
+VIEWS_ODB_rbt_top ?= $(TOP_ECO_RESULTS)/6_final.odb
 VIEWS_CONFIG_rbt_tile = $(TILE_FLOW)/config.mk
 VIEWS_CONFIG_rbt_top = $(TOP_FLOW)/config.mk
 VIEWS_SETTINGS_rbt_tile =

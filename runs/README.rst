@@ -445,3 +445,25 @@ that of 339921d.
      - 143,462
      - not recorded
      - rbt_top_eco_run.rst
+   * - second ECO round ``eco2`` (``make top-eco2``)
+     - rbt_top
+     - ECO repairs before their re-route, the stage's own estimate
+     - +10.16
+     - 0.00
+     - 0 below 8 ps, worst +8.00
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_eco2_run.rst
+   * - second ECO round ``eco2``, the whole die routed again
+     - rbt_top
+     - detailed route and the flow's final report
+     - -232.63
+     - -1871.97
+     - 0 hold violations, worst +5.43
+     - 0 (0 routing violations after nine iterations)
+     - not run
+     - not recorded
+     - not recorded
+     - rbt_top_eco2_run.rst

@@ -35,7 +35,11 @@ tree (tile 4's flops at 683.5 ps against 595, a spread of 211.6 ps against
 tmax input ports, -17.3 ps hold into tile 4). The router's memory peaks at
 47.8 GB, so a 48 GB machine needs swap for the top's route. Every open
 item, with the run that measured it, stands in `signoff/pending`; the top
-is not released and no v1.0 tag is cut. The top's databases were built stage
+is not released and no v1.0 tag is cut. A second ECO round on that
+database (`make top-eco2`, runs/rbt_top_eco2_run.rst) routed clean and met
+hold, but its slew repair took delay cells as repeaters on the longest
+wires (-232.63 ps of setup in the flow's final report), so the hand-off
+stays on the first round; the repeater choice is fixed and not yet routed. The top's databases were built stage
 by stage from committed scripts; `make signoff` has not yet been run end to
 end from a clean checkout.
 
@@ -103,7 +107,7 @@ Other targets:
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
-| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; on the top flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); the tile's `eco` results and the top's second round, `eco2`, are the hand-off |
+| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; on the top flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); their `eco` results are the hand-off; `make top-eco2` is a second round on the top's, not yet a usable database (runs/rbt_top_eco2_run.rst) |
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
