@@ -95,11 +95,37 @@ variant, and stopped at the start of its route. Its repeaters are 561
 above (589 buffers, setup +10.16 ps, hold +8.00 ps in its estimate). Whether
 they hold once routed has not been run, since the route takes three hours.
 
+Flat timing
+-----------
+
+``check-flat-timing`` on ``eco2`` with the routed tile (the first round's
+figures from the same check in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold failing endpoints
+   * - func SS
+     - -232.6, 43 endpoints (-36.8)
+     - +18.0 (+7.9)
+     - 0
+   * - func FF
+     - +166.5 (+202.8)
+     - -0.0 (-17.3)
+     - 4 (119)
+
+The tiles' inputs no longer miss hold. The four endpoints left read
+0.00 ps, each ``g_box[0].u_slab/positive_2[1]`` to ``positive_3[1]``
+inside a tile, the path on which the tile's own sign-off run reads 0.0 ps
+of hold at FF. The setup misses are the repeaters' paths above.
+
 Not checked
 -----------
 
-No sign-off run, views or own checks on ``eco2`` except the flat timing
-check (below). The clock-tree and flat-timing causes that the round's tile
+No sign-off run, views or other own checks on ``eco2``. The clock-tree and flat-timing causes that the round's tile
 margins work around are the tile view's: the view is written with an ideal
 clock edge at the tile's pin and no input driver, while tile 4's pin sees
 145 ps of slew at SS.
