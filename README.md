@@ -31,8 +31,12 @@ Clock slew, port skew, IR drop, DRC, LVS and routing pass, and the committed
 top views pass `rebuilt`. The project's own checks pass for SLVT share, floorplan and
 scan targets, and scan shift on the routed top, and fail for the clock
 tree (tile 4's flops at 683.5 ps against 595, a spread of 211.6 ps against
-100) and flat timing with the routed tile (-87.4 ps setup on the fill and
-tmax input ports, -17.3 ps hold into tile 4). The router's memory peaks at
+100) and flat timing with the routed tile (-36.8 ps setup into tile 7's
+context inputs, -17.3 ps hold into tile 4, with the port budgets counted
+from the top's own registers as in sign-off). The top's Liberty views agree
+with flat timing on every setup and hold arc, and miss by up to 33.8 ps on
+the clock tree path and 10.7 ps on output arcs (`make check-views-flat`,
+doc/integration.rst). The router's memory peaks at
 47.8 GB, so a 48 GB machine needs swap for the top's route. Every open
 item, with the run that measured it, stands in `signoff/pending`; the top
 is not released and no v1.0 tag is cut. A second ECO round on that
