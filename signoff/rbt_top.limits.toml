@@ -91,6 +91,15 @@ min = 4000
 [[goal]]
 figure = "bench_random_node_tests_per_kcycle"
 
+# Node loop: at most 6 cycles from a result to the same ray's next node at a
+# tile without contention, so 16 + 6 cycles a visit. The bench prints
+# node_visit_cycles as the longest mean visit of one ray alone, every treelet
+# resident, over runs of at least eight consecutive visits on the descend
+# path, on the pop path and at stack depth 8.
+[[goal]]
+figure = "bench_max_node_visit_cycles"
+max = 22
+
 # Outline: two tile columns of 84.996 x 153.36 um, channels of at most 12 um
 # and a spine of at most 140 um.
 [[goal]]
