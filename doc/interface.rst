@@ -99,8 +99,8 @@ Top-level ports
      - Treelet request accepted
 
 Ready outputs come from registers. Each input interface lands in registers
-behind its pins, with a two-entry skid buffer behind its registered ready, so a
-neighbour can keep sending for one cycle after ready falls. The two output
+behind its pins, with a two-entry skid buffer behind its registered ready. A
+beat is taken only in a cycle in which valid and ready are both high. The two output
 interfaces (leaf and miss) are driven from registers that load when the
 neighbour's ready is high or the register is empty, so ``*_valid`` and
 ``*_data`` change only after a transfer or while ``*_valid`` is low. Once
@@ -379,7 +379,7 @@ Every ray starts with an empty stack, whatever the slot's previous ray left
 there, including a ray that ended with the overflow status. A ray's done
 message follows its last leaf request. Each ray's leaf requests
 leave in the order of its node results. Messages of different rays can be in
-any order.
+any order. The delay from a node's result to its leaf request is not fixed.
 
 A ray that waits on a treelet miss keeps its next node without taking a stack
 entry of its own, so a miss never changes a ray's messages and never causes an
@@ -434,13 +434,18 @@ tmax port
 An update for a ray whose first node has not yet been granted its start
 waits at the head of the port, and so do the words behind it, until that start
 is granted, because the tile holds no context for the ray before then.
-``tmax_ready`` falls once the port's two registers are full. An acknowledge,
+``tmax_ready`` falls once the port's two registers are full. The waiting
+update holds one of the two registers, so one more word is taken behind it.
+An acknowledge,
 or an update for a slot that is not in flight, is taken as soon as it reaches
 the head of the port. An update sets the
 ray's tmax to the smaller of the held value and the new one
-(a negative value is taken as +0). It is seen by every node test whose first
-beat reaches the tile after the update is written, and a node already in the
-tile may still use the older value. One node test uses one tmax value for all
+(a negative value is taken as +0). NaN counts as above infinity, so a held
+NaN is replaced by any update and a NaN update changes nothing. An update
+taken at edge e, with no word ahead of it and its ray already started, is on
+the tile's pins in the next cycle, and every node whose beat 0 reaches the
+tile one cycle after that, or later, uses it. A node already in the tile may
+still use the older value. One node test uses one tmax value for all
 four children. An update for a slot that is not in flight
 is dropped. An update that arrives before the block has taken its ray's
 packet from the input buffer is therefore dropped, and one that arrives after

@@ -136,7 +136,8 @@ A node visit takes 16 cycles in the tile and at most 6 cycles from the result
 at the tile port to the same ray's next first beat, on the descend path and on
 the pop path. That is 22 cycles a visit, and a tile needs 11 rays in flight to
 start a node every second cycle. It has 16, which leaves room for rays that
-wait on a miss or on the leaf port.
+wait on a miss or on the leaf port. At ``BOXES_PER_CYCLE`` = 1 the next beat 0
+comes 8 cycles after the result on both paths, 24 cycles a visit.
 
 Area
 ~~~~
