@@ -30,14 +30,19 @@ module rbt_top #(
 );
 
   logic reset_n;
+  logic port_reset_n;
 
   rbt_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (reset_n)
+    .clk             (clk),
+    .rst_n_in        (rst_n),
+    .rst_n_out       (reset_n),
+    .rst_n_early_out (port_reset_n)
   );
 
   // PORT STAGES
+  // The port stages take the early reset and clear one edge ahead of the logic
+  // behind them, so their ready and valid outputs are already low at the first
+  // edge of the internal reset.
   logic         ray_in_valid;
   logic         ray_in_ready;
   logic [263:0] ray_in_data;
@@ -56,7 +61,7 @@ module rbt_top #(
 
   rbt_skid_buffer #(.WIDTH(264)) u_ray_port (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (port_reset_n),
     .in_valid  (ray_valid),
     .in_ready  (ray_ready),
     .in_data   (ray_data),
@@ -67,7 +72,7 @@ module rbt_top #(
 
   rbt_skid_buffer #(.WIDTH(40)) u_tmax_port (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (port_reset_n),
     .in_valid  (tmax_valid),
     .in_ready  (tmax_ready),
     .in_data   (tmax_data),
@@ -78,7 +83,7 @@ module rbt_top #(
 
   rbt_skid_buffer #(.WIDTH(128)) u_fill_port (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (port_reset_n),
     .in_valid  (fill_valid),
     .in_ready  (fill_ready),
     .in_data   (fill_data),
@@ -89,7 +94,7 @@ module rbt_top #(
 
   rbt_skid_buffer #(.WIDTH(64)) u_leaf_port (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (port_reset_n),
     .in_valid  (leaf_out_valid),
     .in_ready  (leaf_out_ready),
     .in_data   (leaf_out_data),
@@ -100,7 +105,7 @@ module rbt_top #(
 
   rbt_skid_buffer #(.WIDTH(32)) u_miss_port (
     .clk       (clk),
-    .rst_n     (reset_n),
+    .rst_n     (port_reset_n),
     .in_valid  (miss_out_valid),
     .in_ready  (miss_out_ready),
     .in_data   (miss_out_data),
