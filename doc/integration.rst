@@ -358,25 +358,35 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous, and it is timed as an ordinary
-input with the control budget. The top registers it twice, so the internal
-reset acts two cycles after the pin, and each tile's ``rst_n`` is the top's
-synchronized reset. While the internal reset is asserted every ready and
-every valid output is low. Ready rises no later than the third cycle after
-``rst_n`` is first sampled high, and a transfer offered in the first cycle
-that ready is high is taken.
+input with the control budget. The top registers it twice in
+``rbt_reset_sync``, and each tile's ``rst_n`` is the top's synchronized
+reset. The five port stages take a third register of the wrapper, which
+falls with the first stage and rises with the second, so they are cleared
+one edge ahead of the logic behind them and leave reset at the same edge.
 
-A neighbour must follow two rules around a reset (*Krazel-RBT interface*,
-Reset), because beats and responses carry no tag that would let the block
-tell a stale one.
+With ``rst_n`` first sampled low at edge j of ``clk`` and first sampled high
+again at edge k, the block behaves as follows (*Krazel-RBT interface*,
+Reset).
 
-- When ``rst_n`` is asserted, the L1 cancels every treelet request it still
-  owes and sends no beat for it afterwards. The primitive tester discards
-  every leaf request and done message that it holds and sends no update or
-  acknowledge for them.
-- A transfer on any port from the cycle ``rst_n`` falls until the internal
-  reset takes effect, two cycles later, is void. The dispatch unit sends
-  such a ray again after reset, and the L1 and the primitive tester discard
-  such requests.
+- Transfers at edges j and j+1 are void.
+- Every ready and every valid output is low at each edge from j+2 to k+2.
+- ``ray_ready``, ``tmax_ready`` and ``fill_ready`` are high at edge k+3, and
+  a transfer offered there is taken.
+
+A neighbour must follow three rules around a reset, because beats and
+responses carry no tag that would let the block tell a stale one.
+
+- The L1 cancels every treelet request that it took at or before edge j+1
+  and sends no beat for it after that edge.
+- The primitive tester discards every leaf request and done message that it
+  took at or before edge j+1 and sends no update or acknowledge for them
+  after that edge.
+- The dispatch unit sends a ray taken at edge j or j+1 again after reset.
+
+The three reset registers are scan flops. In a capture cycle the port
+stages take their reset from the loaded value of the early register and the
+rest of the logic from that of the second stage, so a pattern can reset
+them apart. The stitch never ends a chain with one of these registers.
 
 Scan
 ----

@@ -104,7 +104,8 @@ neighbour can keep sending for one cycle after ready falls. The two output
 interfaces (leaf and miss) are driven from registers that load when the
 neighbour's ready is high or the register is empty, so ``*_valid`` and
 ``*_data`` change only after a transfer or while ``*_valid`` is low. Once
-``*_valid`` is high it stays high, with the same data, until the transfer.
+``*_valid`` is high it stays high, with the same data, until the transfer
+or a reset.
 
 Number formats
 --------------
@@ -483,26 +484,35 @@ meet on one slot.
 Reset
 -----
 
-``rst_n`` is registered twice inside the block, and the internal reset acts
-two cycles after the pin. Reset clears every ray slot, the configuration, the
-treelet tags, the stacks' depths, the leaf queues and the miss queue. While
-the internal reset is asserted every ready output and every valid output is
-low, so no port accepts a transfer while the logic behind it is in reset.
-Ready outputs rise no later than the third cycle after ``rst_n`` is first
-sampled high, and a transfer offered in the first cycle that ready is high is
-accepted.
+``rst_n`` is registered twice inside the block. The port stages take a copy
+of the reset that is asserted one edge ahead of the internal reset of the
+logic behind them and released at the same edge. Reset clears every ray slot,
+the configuration, the treelet tags, the stacks' depths, the leaf queues and
+the miss queue.
 
-The neighbours must follow two rules, because the block cannot tell a stale
-response.
+The edges below are rising edges of ``clk``. Edge j is the first at which
+``rst_n`` is sampled low, and edge k the first at which it is sampled high
+again, so k is j+1 for a pulse of one cycle.
 
-- When ``rst_n`` is asserted, the L1 cancels every treelet request still owed
-  and sends no beat for it afterwards, and the primitive tester discards every
-  leaf request and done message that it holds and sends no update or
-  acknowledge for them.
-- Every transfer on any port from the cycle ``rst_n`` falls until the
-  internal reset has taken effect (two cycles later) is void. The dispatch
-  unit sends such a ray again after reset, and the L1 and the primitive
-  tester discard such requests.
+- The port stages are cleared at edge j+1 and the rest of the block at edge
+  j+2. A transfer at edge j or j+1 still takes place at the pins, but the
+  block drops what it took and forgets what it sent, so such a transfer is
+  void.
+- Every ready output and every valid output is low at each edge from j+2 to
+  k+2, so no port accepts a transfer while the logic behind it is in reset.
+- ``ray_ready``, ``tmax_ready`` and ``fill_ready`` are high at edge k+3, and
+  a transfer offered at that edge is accepted. ``leaf_valid`` and
+  ``miss_valid`` stay low until the block has a message to send.
+
+The neighbours must follow three rules, because the block cannot tell a
+stale response.
+
+- The L1 cancels every treelet request that it took at or before edge j+1
+  and sends no beat for it after that edge.
+- The primitive tester discards every leaf request and done message that it
+  took at or before edge j+1 and sends no update or acknowledge for them
+  after that edge.
+- The dispatch unit sends a ray taken at edge j or j+1 again after reset.
 
 Tile ports
 ----------
