@@ -335,9 +335,17 @@ rounded to the 15-bit fraction of the distance format: a near product toward
 minus infinity, a far product toward plus infinity. The sign is the sign of d
 times the sign of r. A zero d gives key 0.
 
-For a zero reciprocal every product is key 0. For an infinite reciprocal the
-product is infinity with the sign of d times the sign of r, and a zero d gives
-minus infinity as a near product and plus infinity as a far product.
+A zero reciprocal stands for any value from 0 to 2^-127 with its sign. Its
+near products are key 0. A far product whose sign is positive is taken at
+2^-127 (e = 1, m = 0) and rounded as above, and a negative or zero one is
+key 0. For an infinite reciprocal the product is infinity with the sign of d
+times the sign of r, and a zero d gives minus infinity as a near product and
+plus infinity as a far product.
+
+The reciprocal itself may be off from 1/d by 2^-13 of its value, which is up
+to 8 steps of a product's key. So every product key then moves 8 steps further
+in the conservative direction, a near key down and a far key up, saturating at
+plus and minus (2^25 - 1).
 
 Widening and the slab test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

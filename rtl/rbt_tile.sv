@@ -145,6 +145,7 @@ module rbt_tile #(
 
   // CONTEXT
   logic [95:0] context_offset;
+  logic [62:0] issue_reciprocal;
   logic [62:0] context_reciprocal;
   logic [2:0]  context_widening;
   logic [24:0] context_tmin;
@@ -165,12 +166,22 @@ module rbt_tile #(
     .key   (issue_tmax)
   );
 
+  // A zero reciprocal is stored with a zero mantissa, since its far products are taken at 2^-127
+  always_comb begin
+    issue_reciprocal = input_context[62:0];
+    for (int axis = 0; axis < 3; axis++) begin
+      if (input_context[21 * axis + 12 +: 8] == 8'h00) begin
+        issue_reciprocal[21 * axis +: 12] = 12'd0;
+      end
+    end
+  end
+
   rbt_tile_context u_context (
     .clk              (clk),
     .rst_n            (rst_n),
     .issue_write      (issue_write),
     .issue_slot       (input_slot),
-    .issue_reciprocal (input_context[62:0]),
+    .issue_reciprocal (issue_reciprocal),
     .issue_tmin       (issue_tmin),
     .issue_tmax       (issue_tmax),
     .issue_widening   (input_context[127:125]),
@@ -368,7 +379,9 @@ module rbt_tile #(
 
     if (active[8]) begin
       for (int axis = 0; axis < 3; axis++) begin
-        exponent_base_8[axis] <= {2'b00, reciprocal_7[21 * axis + 12 +: 8]}
+        logic [7:0] exponent;
+        exponent = reciprocal_7[21 * axis + 12 +: 8];
+        exponent_base_8[axis] <= {2'b00, exponent[7:1], exponent[0] || exponent == 8'h00}
                                + 10'(signed'(scale_pipe[tap(1, 8)][8 * axis +: 8]))
                                + 10'd396;
       end

@@ -31,7 +31,7 @@ module rbt_tile_slab (
   input  logic [24:0] tmax,
   output logic        hit,                      // before the empty-child mask
   output logic        beyond_tmin,              // entry above the tmin key
-  output logic [24:0] entry_base                // largest near key less widening, at least 0
+  output logic [24:0] entry_base                // largest near key less 8 + widening, at least 0
 );
 
   localparam logic [24:0] INFINITY = {25{1'b1}};
@@ -187,15 +187,18 @@ module rbt_tile_slab (
 
   // KEY STAGE
   // Only positive near keys can raise the entry above tmin, and a negative far key
-  // is below every entry, so negative products reduce to a flag.
+  // is below every entry, so negative products reduce to a flag. Every key moves
+  // eight steps outward besides the widening, for the rounding of the reciprocal.
+  // A zero reciprocal stands for 0 to 2^-127, so its far key is the product at
+  // 2^-127 when that is positive and 0 otherwise.
   logic [24:0] near_key [3];
   logic [24:0] far_key [3];
   logic [2:0]  far_negative;
-  logic [24:0] widening_wide;
+  logic [24:0] outward_steps;
   logic [24:0] near_widened [3];
   logic [24:0] entry_next;
 
-  assign widening_wide = {22'd0, widening};
+  assign outward_steps = {21'd0, 1'b1, widening};
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
@@ -206,18 +209,16 @@ module rbt_tile_slab (
       end else begin
         near_key[axis] = code_3[axis];
       end
-      near_widened[axis] = (near_key[axis] > widening_wide) ? near_key[axis] - widening_wide : 25'd0;
+      near_widened[axis] = (near_key[axis] > outward_steps) ? near_key[axis] - outward_steps : 25'd0;
 
       far_negative[axis] = 1'b0;
-      if (reciprocal_zero[axis]) begin
-        far_key[axis] = widening_wide;
-      end else if (reciprocal_infinite[axis]) begin
+      if (reciprocal_infinite[axis]) begin
         far_key[axis]      = INFINITY;
         far_negative[axis] = !positive_3[axis + 3] && !distance_zero_3[axis + 3];
-      end else if (distance_zero_3[axis + 3]) begin
-        far_key[axis] = widening_wide;
+      end else if (distance_zero_3[axis + 3] || (reciprocal_zero[axis] && !positive_3[axis + 3])) begin
+        far_key[axis] = outward_steps;
       end else begin
-        far_key[axis]      = code_3[axis + 3] + {24'd0, sticky_3[axis + 3]} + widening_wide;
+        far_key[axis]      = code_3[axis + 3] + {24'd0, sticky_3[axis + 3]} + outward_steps;
         far_negative[axis] = !positive_3[axis + 3];
       end
     end

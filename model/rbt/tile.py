@@ -9,6 +9,7 @@ KIND_UNUSED = 3
 
 ALIGN_LIMIT = 1 << 20
 PLANE_BOUND = 2
+RECIPROCAL_STEPS = 8
 ORDER_BY_INDEX = 0xE4
 
 
@@ -140,9 +141,12 @@ def plane_distances(low, high, position, recip):
 
 def product_key(distance, recip, scale, is_far):
     sign, exponent, mantissa = fp.recip_fields(recip)
-    if exponent == fp.RECIP_ZERO_EXP:
-        return 0
     negative = (distance < 0) != bool(sign)
+    if exponent == fp.RECIP_ZERO_EXP:
+        # 1/d lies in [0, 2^-127], so only a positive far product is taken, at 2^-127
+        if not is_far or negative or distance == 0:
+            return 0
+        exponent, mantissa = 1, 0
     if exponent == fp.RECIP_INF_EXP:
         if distance == 0:
             return fp.KEY_INF if is_far else -fp.KEY_INF
@@ -223,9 +227,9 @@ def node_test(node_bits, parent_offset, context):
             near_distance, far_distance = plane_distances(planes[axis], planes[axis + 3],
                                                           position[axis], recip)
             near = widen(product_key(near_distance, recip, node.scale[axis], False),
-                         context.widening, False)
+                         RECIPROCAL_STEPS + context.widening, False)
             far = widen(product_key(far_distance, recip, node.scale[axis], True),
-                        context.widening, True)
+                        RECIPROCAL_STEPS + context.widening, True)
             entry = max(entry, near)
             leave = min(leave, far)
         entries.append(entry)

@@ -124,9 +124,11 @@ def test_product_rounding_carries_into_exponent():
 
 
 def test_product_zero_and_infinite_reciprocals():
+    # a zero reciprocal stands for 0 to 2^-127, so a positive far product is 5 * 2^-127 * 2^3 / 256
     zero = (1 << 20) | 0xABC
     assert tile.product_key(5, zero, 0, False) == 0
-    assert tile.product_key(-5, zero, 3, True) == 0
+    assert tile.product_key(-5, zero, 3, True) == (382 << 15) | 0x2000
+    assert tile.product_key(5, zero, 3, True) == 0
     infinite = RECIP_INF | 0x123
     assert tile.product_key(0, infinite, 0, False) == -fp.KEY_INF
     assert tile.product_key(0, infinite, 0, True) == fp.KEY_INF
@@ -146,13 +148,14 @@ def test_widening_saturates():
 # NODE TESTS
 
 def test_unit_box_along_x():
-    # box [1, 2] on x from origin 0 with direction +1: entry 1 - 2/256, exit 2 + 2/256
+    # box [1, 2] on x from origin 0 with direction +1: entry 1 - 2/256, exit 2 + 2/256, each
+    # moved eight steps outward
     bits = box_node([(4, 0, 0, 8, 4, 4)], scale=(-2, -2, -2))
     context = Context(recip=[RECIP_ONE, RECIP_INF, RECIP_INF])
     result = node_test(bits, origin(0.0, 0.5, 0.5), context)
     assert result.hit == 0b0001
-    assert result.entries[0] == (511 << 15) | 0x7F80
-    assert result.exits[0] == (513 << 15) | 0x20
+    assert result.entries[0] == (511 << 15) | 0x7F78
+    assert result.exits[0] == (513 << 15) | 0x28
     assert result.order == 0xE4
     assert result.offset == origin(0.0, 0.5, 0.5)
 
@@ -179,14 +182,14 @@ def test_tmin_equal_tmax_grazes():
 
 
 def test_widening_turns_a_near_miss_into_a_hit():
-    # entry on x at 1 - 2^-9 and tmax one ulp (2^-16) below it
+    # entry on x at 1 - 2^-9 less eight ulps (2^-16 each) and tmax one ulp below it
     bits = box_node([(4, 0, 0, 8, 4, 4)], scale=(-2, -2, -2))
-    context = Context(recip=[RECIP_ONE, RECIP_INF, RECIP_INF], tmax=f32(1 - 2.0 ** -9 - 2.0 ** -16))
+    context = Context(recip=[RECIP_ONE, RECIP_INF, RECIP_INF], tmax=f32(1 - 2.0 ** -9 - 9 * 2.0 ** -16))
     start = origin(0.0, 0.5, 0.5)
     assert node_test(bits, start, context).hit == 0
     context.widening = 1
     assert node_test(bits, start, context).hit == 1
-    context.tmax = f32(1 - 2.0 ** -9 - 7 * 2.0 ** -16)
+    context.tmax = f32(1 - 2.0 ** -9 - 15 * 2.0 ** -16)
     context.widening = 6
     assert node_test(bits, start, context).hit == 0
     context.widening = 7
@@ -199,18 +202,18 @@ def test_zero_direction_outside_the_slab():
     assert node_test(bits, origin(-1.0, 0.5, 0.5), context).hit == 1
     assert node_test(bits, origin(-1.0, 1.5, 0.5), context).hit == 0
     assert node_test(bits, origin(-1.0, -0.5, 0.5), context).hit == 0
-    # with every direction zero and an infinite tmax, entry and exit are both +inf
+    # with every direction zero and an infinite tmax, the entry is +inf less eight steps and the exit +inf
     context = Context(recip=[RECIP_INF] * 3, tmax=fp.F32_INF)
     result = node_test(bits, origin(0.5, -0.5, 0.5), context)
-    assert result.entries[0] == result.exits[0] == fp.KEY_INF and result.hit == 1
+    assert result.entries[0] == fp.KEY_INF - 8 and result.exits[0] == fp.KEY_INF and result.hit == 1
     assert node_test(bits, origin(0.5, 1.5, 0.5), context).hit == 0
 
 
-def test_zero_reciprocal_gives_zero_keys():
+def test_zero_reciprocal_gives_zero_products():
     bits = box_node([(0, 0, 0, 4, 4, 4)], scale=(-2, -2, -2))
     context = Context(recip=[0, 0, 0], tmin=0, tmax=f32(5.0))
     result = node_test(bits, origin(100.0, 100.0, 100.0), context)
-    assert result.entries[0] == 0 and result.exits[0] == 0 and result.hit == 1
+    assert result.entries[0] == 0 and result.exits[0] == 8 and result.hit == 1
     context.tmin = f32(1.0)
     assert node_test(bits, origin(100.0, 100.0, 100.0), context).hit == 0
 
@@ -265,12 +268,13 @@ def test_rebase_rounds_and_returns_the_offset():
 
 def test_far_plane_worked_case():
     # origin x = 10 - 2^-10 units with the high x plane at 10 and direction 2^-10, true exit t = 1.
-    # floor moves the origin back to 2559/256, df = 2560 - 2559 + 2 = 3 and the far key is 12.
+    # floor moves the origin back to 2559/256, df = 2560 - 2559 + 2 = 3 and the far key is 12
+    # and eight steps.
     bits = box_node([(0, 0, 0, 10, 4, 4)])
     context = Context(recip=[recip_of(2.0 ** -10), RECIP_INF, RECIP_INF], tmin=f32(1.0))
     result = node_test(bits, origin(10 - 2.0 ** -10, 1.0, 1.0), context)
     assert tile.align(f32(10 - 2.0 ** -10), 0) == (2559, False)
-    assert result.exits[0] == 515 << 15 | 1 << 14
+    assert result.exits[0] == (515 << 15 | 1 << 14) + 8
     assert result.hit == 1
 
 
@@ -293,7 +297,7 @@ def test_far_plane_negative_direction_worked_case():
     context = Context(recip=[recip_of(-(2.0 ** -10)), RECIP_INF, RECIP_INF], tmin=f32(1.0))
     result = node_test(bits, origin(10 + 2.0 ** -10, 1.0, 1.0), context)
     assert tile.align(f32(10 + 2.0 ** -10), 0) == (2560, False)
-    assert result.exits[0] == 515 << 15
+    assert result.exits[0] == (515 << 15) + 8
     assert result.hit == 1
 
 
