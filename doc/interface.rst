@@ -288,6 +288,21 @@ For each axis, the node's offset is the parent offset minus the node's corner:
 a denormal result is flushed to +0. The node's offset is returned with the
 result.
 
+A rounding error is handed down to every node below, so the tile keeps, for
+each ray and axis, a bound B on the error of the ray's offsets. A first issue
+sets B to zero. Each result adds half an ulp of the exact difference when the
+subtraction rounds, which is 2^(E - 151) for a difference with biased exponent
+E, and the sum rounds up to the next value that B can hold. B is a 12-bit code
+with an exponent b in [11:4] and a fraction f in [3:0]. It is zero for b = 0,
+(1 + f/16) * 2^(b - 151) for b from 1 to 254, and unbounded for b = 255, which
+a sum of 2^104 or more gives.
+
+Every node test takes the ray's B as the error of its parent offset, whether
+the offset comes from the context or from ``node_offset``. An offset loaded
+from ``node_offset`` is one that the tile returned for the same ray, and B
+never falls, so B covers it as well. B therefore grows with every node the
+ray visits, not only with the node's ancestors.
+
 Align
 ~~~~~
 
@@ -303,14 +318,22 @@ real hit.
 Plane distances
 ~~~~~~~~~~~~~~~
 
-The rebase and the align step can each move the origin by a fraction of the
-fixed-point unit, so every plane distance is taken two units farther in the
+In units of 2^-8 of the node frame, the node's offset lies in [n, n + 1). The
+exact origin differs from it by the node's own rebase error, at most 1/16 of a
+unit because an offset inside the align range is below 2^(12 + scale), and by
+the error inherited from the parent offset, at most B * 2^(8 - scale) units.
+The margin U covers the latter. U is 0 for a zero B and otherwise 2^j, with
+``j = max(0, b + (f != 0) - 143 - scale)``, which is B * 2^(8 - scale) rounded
+up to a power of two. A U of 2^14 or more, or an unbounded B, saturates the
+axis as in the align step.
+
+Every plane distance is therefore taken 2 + U units farther in the
 conservative direction before the multiply. With the plane value p on the
 axis, and s the reciprocal's sign (+1 or -1):
 
 - near plane: the low plane if the reciprocal is positive, else the high one,
-  with ``dn = 256 * p - n - 2 * s``;
-- far plane: the other one, with ``df = 256 * p - n + 2 * s``.
+  with ``dn = 256 * p - n - (2 + U) * s``;
+- far plane: the other one, with ``df = 256 * p - n + (2 + U) * s``.
 
 Both are integers in units of 2^-8 of the node frame, and fit in 22 bits
 signed.

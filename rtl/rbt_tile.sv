@@ -36,6 +36,57 @@ module rbt_tile #(
     return (cycle - 1 - first) / GROUPS;
   endfunction
 
+  // Bound plus 2^(exponent - 151), rounded up once
+  function automatic logic [11:0] bound_sum(input logic [11:0] bound, input logic [7:0] exponent);
+    logic       bound_larger;
+    logic [7:0] distance;
+    logic [4:0] larger_term;
+    logic [4:0] smaller_term;
+    logic [4:0] aligned;
+    logic       sticky;
+    logic [5:0] total;
+    logic [4:0] fraction;
+    logic [8:0] sum_exponent;
+
+    if (bound[11:4] == 8'h00) begin
+      return {exponent, 4'd0};
+    end
+    if (bound[11:4] == 8'hff) begin
+      return bound;
+    end
+
+    bound_larger = bound[11:4] >= exponent;
+    distance     = bound_larger ? bound[11:4] - exponent : exponent - bound[11:4];
+    larger_term  = bound_larger ? {1'b1, bound[3:0]} : 5'b10000;
+    smaller_term = bound_larger ? 5'b10000 : {1'b1, bound[3:0]};
+    sum_exponent = {1'b0, bound_larger ? bound[11:4] : exponent};
+
+    if (distance > 8'd4) begin
+      aligned = 5'd0;
+      sticky  = 1'b1;
+    end else begin
+      aligned = smaller_term >> distance[2:0];
+      sticky  = (smaller_term & ~(5'h1f << distance[2:0])) != 5'd0;
+    end
+    total = {1'b0, larger_term} + {1'b0, aligned};
+
+    // fraction[4] is a carry into the next power of two
+    if (total[5]) begin
+      fraction     = {1'b0, total[4:1]} + {4'd0, total[0] | sticky};
+      sum_exponent = sum_exponent + 9'd1;
+    end else begin
+      fraction = {1'b0, total[3:0]} + {4'd0, sticky};
+    end
+    if (fraction[4]) begin
+      sum_exponent = sum_exponent + 9'd1;
+    end
+
+    if (sum_exponent >= 9'd255) begin
+      return {8'hff, 4'd0};
+    end
+    return {sum_exponent[7:0], fraction[3:0]};
+  endfunction
+
   // Scan chains are stitched by the flow
   assign scan_out = 2'b00;
 
@@ -145,7 +196,9 @@ module rbt_tile #(
 
   // CONTEXT
   logic [95:0] context_offset;
+  logic [35:0] context_bound;
   logic [62:0] issue_reciprocal;
+  logic [35:0] result_bound;
   logic [62:0] context_reciprocal;
   logic [2:0]  context_widening;
   logic [24:0] context_tmin;
@@ -189,11 +242,13 @@ module rbt_tile #(
     .result_write     (res_valid),
     .result_slot      (res_slot),
     .result_offset    (res_offset),
+    .result_bound     (result_bound),
     .update_valid     (update_valid),
     .update_slot      (update_slot),
     .update_value     (update_value),
     .offset_slot      (input_slot),
     .offset           (context_offset),
+    .bound            (context_bound),
     .reciprocal_slot  (slot_pipe[tap(1, 4)]),
     .reciprocal       (context_reciprocal),
     .widening_slot    (slot_pipe[tap(1, 9)]),
@@ -213,6 +268,57 @@ module rbt_tile #(
     end
   end
 
+  // OFFSET ERROR BOUND
+  // Every node takes the ray's bound, whether its offset comes from the context or
+  // from node_offset. A loaded offset is one that the tile returned for the ray
+  // earlier, and the ray's bound never falls, so it covers that offset too.
+  localparam int BOUND_COUNT  = tap(1, 5) + 1;
+  localparam int MARGIN_COUNT = tap(2, 5) + 1;
+
+  logic [35:0] bound_pipe [BOUND_COUNT];
+  logic [17:0] margin_pipe [MARGIN_COUNT];
+  logic [17:0] margin;
+  logic [35:0] bound_5;
+  logic [2:0]  margin_zero_5;
+  logic [2:0]  margin_saturated_5;
+  logic [3:0]  margin_shift_5 [3];
+
+  rbt_tile_delay #(.WIDTH(36), .FIRST(1), .COUNT(BOUND_COUNT), .STRIDE(GROUPS)) u_bound_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (input_first ? 36'd0 : context_bound),
+    .stage  (bound_pipe)
+  );
+
+  // The margin is the bound in 2^(scale - 8) units rounded up to 2^shift, and zero for a zero bound
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      logic [7:0]        exponent;
+      logic signed [9:0] shift;
+      exponent = bound_pipe[tap(1, 2)][12 * axis + 4 +: 8];
+      shift    = signed'({2'b00, exponent}) + signed'({9'd0, bound_pipe[tap(1, 2)][12 * axis +: 4] != 4'd0})
+               - 10'sd143 - 10'(signed'(scale_pipe[tap(1, 2)][8 * axis +: 8]));
+      margin[axis]     = exponent == 8'h00;
+      margin[3 + axis] = exponent == 8'hff || (exponent != 8'h00 && shift >= 10'sd14);
+      margin[6 + 4 * axis +: 4] = (shift > 10'sd0) ? shift[3:0] : 4'd0;
+    end
+  end
+
+  rbt_tile_delay #(.WIDTH(18), .FIRST(2), .COUNT(MARGIN_COUNT), .STRIDE(GROUPS)) u_margin_pipe (
+    .clk    (clk),
+    .active (active),
+    .value  (margin),
+    .stage  (margin_pipe)
+  );
+
+  assign bound_5            = bound_pipe[tap(1, 5)];
+  assign margin_zero_5      = margin_pipe[tap(2, 5)][2:0];
+  assign margin_saturated_5 = margin_pipe[tap(2, 5)][5:3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_margin
+    assign margin_shift_5[axis] = margin_pipe[tap(2, 5)][6 + 4 * axis +: 4];
+  end
+
   // RECIPROCALS
   logic [62:0] reciprocal_pipe [RECIPROCAL_COUNT];
   logic [62:0] reciprocal_4;
@@ -220,6 +326,9 @@ module rbt_tile #(
   logic [62:0] reciprocal_7;
   logic [62:0] reciprocal_8;
   logic [14:0] triple_5 [3];
+  logic [25:0] multiple_5 [3];
+  logic [14:0] near_step_5 [3];
+  logic [14:0] far_step_5 [3];
 
   rbt_tile_delay #(.WIDTH(63), .FIRST(4), .COUNT(RECIPROCAL_COUNT), .STRIDE(GROUPS)) u_reciprocal_pipe (
     .clk    (clk),
@@ -234,17 +343,27 @@ module rbt_tile #(
   assign reciprocal_7 = reciprocal_pipe[tap(4, 8)];
   assign reciprocal_8 = reciprocal_pipe[tap(4, 9)];
 
+  // The margin enters as U (4096 + m) in the products and as -+(2 + U) in the plane bases
   always_ff @(posedge clk) begin
     if (active[5]) begin
       for (int axis = 0; axis < 3; axis++) begin
-        triple_5[axis] <= {2'b01, reciprocal_4[21 * axis +: 12]}
-                        + {1'b0, 1'b1, reciprocal_4[21 * axis +: 12], 1'b0};
+        logic [14:0] step;
+        step = margin_zero_5[axis] ? 15'd2 : 15'd2 + (15'd1 << margin_shift_5[axis]);
+        triple_5[axis]    <= {2'b01, reciprocal_4[21 * axis +: 12]}
+                           + {1'b0, 1'b1, reciprocal_4[21 * axis +: 12], 1'b0};
+        multiple_5[axis]  <= margin_zero_5[axis] ? 26'd0
+                           : 26'({1'b1, reciprocal_4[21 * axis +: 12]}) << margin_shift_5[axis];
+        near_step_5[axis] <= reciprocal_4[21 * axis + 20] ? step : -step;
+        far_step_5[axis]  <= reciprocal_4[21 * axis + 20] ? -step : step;
       end
     end
   end
 
   // REBASE AND ALIGN
   logic [95:0]       node_offset_4;
+  logic [2:0]        rebase_inexact_4;
+  logic [7:0]        rebase_exponent_4 [3];
+  logic [35:0]       node_bound_5;
   logic [24:0]       significand [3];
   logic signed [9:0] align_shift [3];
   logic [2:0]        offset_negative_4;
@@ -255,11 +374,8 @@ module rbt_tile #(
   logic [2:0]        saturated;
   logic [21:0]       near_base [3];
   logic [21:0]       far_base [3];
-  logic [2:0]        reciprocal_negative_5;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    assign reciprocal_negative_5[axis] = reciprocal_5[21 * axis + 20];
-
     rbt_tile_rebase u_rebase (
       .clk         (clk),
       .load        (active[4:2]),
@@ -270,7 +386,9 @@ module rbt_tile #(
       .significand (significand[axis]),
       .align_shift (align_shift[axis]),
       .negative    (offset_negative_4[axis]),
-      .special     (special_4[axis])
+      .special     (special_4[axis]),
+      .inexact     (rebase_inexact_4[axis]),
+      .exponent    (rebase_exponent_4[axis])
     );
 
     rbt_tile_align u_align (
@@ -280,7 +398,9 @@ module rbt_tile #(
       .align_shift         (align_shift[axis]),
       .negative            (offset_negative_4[axis]),
       .special             (special_4[axis]),
-      .reciprocal_negative (reciprocal_negative_5[axis]),
+      .unbounded           (margin_saturated_5[axis]),
+      .near_step           (near_step_5[axis]),
+      .far_step            (far_step_5[axis]),
       .quotient            (quotient[axis]),
       .inexact             (inexact[axis]),
       .offset_negative     (offset_negative[axis]),
@@ -288,6 +408,17 @@ module rbt_tile #(
       .near_base           (near_base[axis]),
       .far_base            (far_base[axis])
     );
+  end
+
+  // The node's bound adds its own rebase error to the ray's and goes out with the node offset
+  always_ff @(posedge clk) begin
+    if (active[5]) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        node_bound_5[12 * axis +: 12] <= rebase_inexact_4[axis]
+                                       ? bound_sum(bound_5[12 * axis +: 12], rebase_exponent_4[axis])
+                                       : bound_5[12 * axis +: 12];
+      end
+    end
   end
 
   // ORIGIN PRODUCTS
@@ -310,15 +441,17 @@ module rbt_tile #(
   logic [36 * BOXES_PER_CYCLE - 1:0] group_planes;
   logic [12:0]  reciprocal_mantissa_6 [3];
   logic [2:0]   reciprocal_negative_6;
-  logic [14:0]  triple_6 [3];
+  logic [26:0]  single_6 [3];
+  logic [26:0]  double_6 [3];
+  logic [26:0]  triple_6 [3];
   logic [2:0]   extra_carry_6;
   logic [2:0]   offset_negative_6;
   logic [33:0]  origin_product_7 [3];
   logic [2:0]   offset_negative_7;
-  logic [16:0]  near_extra_7 [3];
-  logic [16:0]  far_extra_7 [3];
-  logic [16:0]  near_extra_negated_7 [3];
-  logic [16:0]  far_extra_negated_7 [3];
+  logic [27:0]  near_extra_7 [3];
+  logic [27:0]  far_extra_7 [3];
+  logic [27:0]  near_extra_negated_7 [3];
+  logic [27:0]  far_extra_negated_7 [3];
   logic [9:0]   exponent_base_8 [3];
   logic [2:0]   reciprocal_zero_9;
   logic [2:0]   reciprocal_infinite_9;
@@ -332,7 +465,9 @@ module rbt_tile #(
       for (int axis = 0; axis < 3; axis++) begin
         reciprocal_mantissa_6[axis] <= {1'b1, reciprocal_5[21 * axis +: 12]};
         reciprocal_negative_6[axis] <= reciprocal_5[21 * axis + 20];
-        triple_6[axis]              <= triple_5[axis];
+        single_6[axis]              <= 27'({1'b1, reciprocal_5[21 * axis +: 12]}) + 27'(multiple_5[axis]);
+        double_6[axis]              <= 27'({1'b1, reciprocal_5[21 * axis +: 12], 1'b0}) + 27'(multiple_5[axis]);
+        triple_6[axis]              <= 27'(triple_5[axis]) + 27'(multiple_5[axis]);
         extra_carry_6[axis]         <= offset_negative[axis] && inexact[axis];
       end
     end
@@ -349,19 +484,19 @@ module rbt_tile #(
     end
   end
 
-  // The plane step and the rounding of a negative n add (inexact -+ 2s)(4096 + m)
+  // The plane step and the rounding of a negative n add (inexact -+ (2 + U)s)(4096 + m)
   always_ff @(posedge clk) begin
     if (active[7]) begin
       offset_negative_7 <= offset_negative_6;
       for (int axis = 0; axis < 3; axis++) begin
-        logic [16:0] single;
-        logic [16:0] double;
-        logic [16:0] triple;
+        logic [27:0] single;
+        logic [27:0] double;
+        logic [27:0] triple;
         logic        carry;
         origin_product_7[axis] <= origin_product[axis];
-        single = {4'd0, reciprocal_mantissa_6[axis]};
-        double = {single[15:0], 1'b0};
-        triple = {2'd0, triple_6[axis]};
+        single = {1'b0, single_6[axis]};
+        double = {1'b0, double_6[axis]};
+        triple = {1'b0, triple_6[axis]};
         carry  = extra_carry_6[axis];
         if (reciprocal_negative_6[axis]) begin
           near_extra_7[axis]         <= carry ? triple : double;
@@ -481,12 +616,13 @@ module rbt_tile #(
   );
 
   // NODE OFFSET
-  logic [95:0] offset_pipe [OFFSET_COUNT];
+  // The bound is written a cycle after the offset and is still held when the line takes both
+  logic [131:0] offset_pipe [OFFSET_COUNT];
 
-  rbt_tile_delay #(.WIDTH(96), .FIRST(OFFSET_FIRST), .COUNT(OFFSET_COUNT), .STRIDE(GROUPS)) u_offset_pipe (
+  rbt_tile_delay #(.WIDTH(132), .FIRST(OFFSET_FIRST), .COUNT(OFFSET_COUNT), .STRIDE(GROUPS)) u_offset_pipe (
     .clk    (clk),
     .active (active),
-    .value  (node_offset_4),
+    .value  ({node_bound_5, node_offset_4}),
     .stage  (offset_pipe)
   );
 
@@ -517,7 +653,8 @@ module rbt_tile #(
     if (active[15]) begin
       res_slot             <= slot_pipe[tap(1, 15)];
       res_refs             <= refs_pipe[tap(1, 15)];
-      res_offset           <= offset_pipe[OFFSET_COUNT - 1];
+      res_offset           <= offset_pipe[OFFSET_COUNT - 1][95:0];
+      result_bound         <= offset_pipe[OFFSET_COUNT - 1][131:96];
       {res_hit, res_order} <= result_order;
     end
   end

@@ -6,13 +6,15 @@ module rbt_tile_align (
   input  logic signed [9:0] align_shift,
   input  logic              negative,
   input  logic              special,
-  input  logic              reciprocal_negative,  // with stage 2
+  input  logic              unbounded,            // with stage 1
+  input  logic [14:0]       near_step,            // -(2 + U)s, with stage 2
+  input  logic [14:0]       far_step,             // (2 + U)s, with stage 2
   output logic [21:0]       quotient,             // floor of the magnitude, stage 1
   output logic              inexact,              // stage 1
   output logic              offset_negative,      // stage 1
   output logic              saturated,            // stage 2
-  output logic [21:0]       near_base,            // -n - 2s, stage 2
-  output logic [21:0]       far_base              // -n + 2s, stage 2
+  output logic [21:0]       near_base,            // -n + near step, stage 2
+  output logic [21:0]       far_base              // -n + far step, stage 2
 );
 
   // STAGE 1: SHIFT
@@ -30,18 +32,15 @@ module rbt_tile_align (
       quotient        <= wide[53:32];
       inexact         <= |wide[31:0];
       offset_negative <= negative;
-      early_saturated <= special || shift_low;
+      early_saturated <= special || unbounded || shift_low;
     end
   end
 
   // STAGE 2: RANGE AND PLANE BASES
   // n is the quotient for a positive offset and -(quotient + inexact) for a negative one
-  logic              range_saturated;
-  logic [21:0]       base;
-  logic signed [3:0] plane_step;
-  logic signed [3:0] base_carry;
-  logic signed [3:0] near_add;
-  logic signed [3:0] far_add;
+  logic        range_saturated;
+  logic [21:0] base;
+  logic        base_carry;
 
   always_comb begin
     if (offset_negative) begin
@@ -52,16 +51,13 @@ module rbt_tile_align (
   end
 
   assign base       = offset_negative ? quotient : ~quotient;
-  assign plane_step = reciprocal_negative ? 4'sd2 : -4'sd2;
-  assign base_carry = offset_negative ? signed'({3'd0, inexact}) : 4'sd1;
-  assign near_add   = base_carry + plane_step;
-  assign far_add    = base_carry - plane_step;
+  assign base_carry = offset_negative ? inexact : 1'b1;
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
       saturated <= early_saturated || range_saturated;
-      near_base <= base + 22'(near_add);
-      far_base  <= base + 22'(far_add);
+      near_base <= base + 22'(signed'(near_step)) + {21'd0, base_carry};
+      far_base  <= base + 22'(signed'(far_step)) + {21'd0, base_carry};
     end
   end
 

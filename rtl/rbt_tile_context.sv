@@ -14,6 +14,7 @@ module rbt_tile_context (
   input  logic         result_write,
   input  logic [3:0]   result_slot,
   input  logic [95:0]  result_offset,
+  input  logic [35:0]  result_bound,
 
   input  logic         update_valid,      // registered tmax port
   input  logic [3:0]   update_slot,
@@ -21,6 +22,7 @@ module rbt_tile_context (
 
   input  logic [3:0]   offset_slot,
   output logic [95:0]  offset,
+  output logic [35:0]  bound,             // error bound of the offsets, per axis
   input  logic [3:0]   reciprocal_slot,
   output logic [62:0]  reciprocal,
   input  logic [3:0]   widening_slot,
@@ -31,6 +33,7 @@ module rbt_tile_context (
 );
 
   logic [95:0] offset_entry     [16];
+  logic [35:0] bound_entry      [16];
   logic [62:0] reciprocal_entry [16];
   logic [24:0] tmin_entry       [16];
   logic [24:0] tmax_entry       [16];
@@ -40,12 +43,14 @@ module rbt_tile_context (
   // Written as AND-OR over decoded slots, which maps to far fewer cells than an indexed read
   always_comb begin
     offset     = '0;
+    bound      = '0;
     reciprocal = '0;
     widening   = '0;
     tmin       = '0;
     tmax       = '0;
     for (int entry = 0; entry < 16; entry++) begin
       offset     = offset | (offset_entry[entry] & {96{offset_slot == 4'(entry)}});
+      bound      = bound | (bound_entry[entry] & {36{offset_slot == 4'(entry)}});
       reciprocal = reciprocal | (reciprocal_entry[entry] & {63{reciprocal_slot == 4'(entry)}});
       widening   = widening | (widening_entry[entry] & {3{widening_slot == 4'(entry)}});
       tmin       = tmin | (tmin_entry[entry] & {25{limit_slot == 4'(entry)}});
@@ -97,6 +102,7 @@ module rbt_tile_context (
   logic        offset_write;
   logic [3:0]  offset_write_slot;
   logic [95:0] offset_write_data;
+  logic [35:0] bound_write_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,6 +115,7 @@ module rbt_tile_context (
   assign offset_write      = issue_write || result_write || result_deferred;
   assign offset_write_slot = issue_write ? issue_slot : result_slot;
   assign offset_write_data = issue_write ? issue_offset : result_offset;
+  assign bound_write_data  = issue_write ? 36'd0 : result_bound;
 
   // ENTRY WRITES
   always_ff @(posedge clk) begin
@@ -128,6 +135,7 @@ module rbt_tile_context (
 
       if (offset_write && offset_write_slot == 4'(entry)) begin
         offset_entry[entry] <= offset_write_data;
+        bound_entry[entry]  <= bound_write_data;
       end
     end
   end

@@ -9,7 +9,9 @@ module rbt_tile_rebase (
   output logic [24:0]       significand,  // rounded, 2^24 after a carry
   output logic signed [9:0] align_shift,  // 142 + scale - exponent
   output logic              negative,
-  output logic              special       // infinity or NaN
+  output logic              special,      // infinity or NaN
+  output logic              inexact,      // the rounding dropped bits
+  output logic [7:0]        exponent      // before rounding, meaningful when inexact
 );
 
   localparam logic [31:0] QUIET_NAN = 32'h7fc0_0000;
@@ -220,6 +222,7 @@ module rbt_tile_rebase (
   logic        round_sign;
   logic [24:0] rounded;
   logic [7:0]  packed_exponent;
+  logic        round_inexact;
 
   always_comb begin
     if (far_sum_2[27]) begin
@@ -254,6 +257,7 @@ module rbt_tile_rebase (
     end
   end
 
+  assign round_inexact   = (case_2 == CASE_NEAR) ? near_normal_2[0] : far_guard | far_sticky;
   assign rounded         = {1'b0, round_mantissa} + {24'd0, round_up};
   assign packed_exponent = round_exponent + {7'd0, rounded[24]};
 
@@ -261,12 +265,14 @@ module rbt_tile_rebase (
   logic [24:0] significand_next;
   logic [7:0]  exponent_next;
   logic        special_next;
+  logic        inexact_next;
 
   always_comb begin
     result_next      = 32'd0;
     significand_next = 25'd0;
     exponent_next    = 8'd0;
     special_next     = 1'b0;
+    inexact_next     = 1'b0;
     case (case_2)
       CASE_NAN: begin
         result_next  = QUIET_NAN;
@@ -291,6 +297,7 @@ module rbt_tile_rebase (
           result_next      = {round_sign, packed_exponent, rounded[24] ? 23'd0 : rounded[22:0]};
           significand_next = rounded;
           exponent_next    = round_exponent;
+          inexact_next     = round_inexact;
         end
       end
     endcase
@@ -303,6 +310,8 @@ module rbt_tile_rebase (
       align_shift <= 10'sd142 + 10'(signed'(scale)) - signed'({2'b00, exponent_next});
       negative    <= result_next[31];
       special     <= special_next;
+      inexact     <= inexact_next;
+      exponent    <= exponent_next;
     end
   end
 

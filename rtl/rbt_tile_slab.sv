@@ -13,10 +13,10 @@ module rbt_tile_slab (
   // product stage
   input  logic [33:0] origin_product [3],       // |n| rounded down, times 4096 + m
   input  logic [2:0]  offset_negative,
-  input  logic [16:0] near_extra [3],           // signed multiples of 4096 + m
-  input  logic [16:0] near_extra_negated [3],
-  input  logic [16:0] far_extra [3],
-  input  logic [16:0] far_extra_negated [3],
+  input  logic [27:0] near_extra [3],           // signed multiples of 4096 + m
+  input  logic [27:0] near_extra_negated [3],
+  input  logic [27:0] far_extra [3],
+  input  logic [27:0] far_extra_negated [3],
 
   // normalize stage
   input  logic [9:0]  exponent_base [3],
@@ -96,7 +96,7 @@ module rbt_tile_slab (
   end
 
   // PRODUCT STAGE
-  // |d| (4096 + m) = +-(256 p (4096 + m) - n (4096 + m) -+ 2s (4096 + m)), with the
+  // |d| (4096 + m) = +-(256 p (4096 + m) - n (4096 + m) -+ (2 + U) s (4096 + m)), with the
   // origin term taken from the per-axis product so that no child needs a wide multiplier.
   logic [34:0] term_plane [6];
   logic [34:0] term_origin [6];
@@ -107,7 +107,7 @@ module rbt_tile_slab (
     for (int plane = 0; plane < 6; plane++) begin
       logic        negate_plane;
       logic        negate_origin;
-      logic [16:0] extra;
+      logic [27:0] extra;
       negate_plane  = distance_negative_1[plane];
       negate_origin = distance_negative_1[plane] ^ ~offset_negative[plane % 3];
       if (plane < 3) begin

@@ -11,6 +11,9 @@ KEY_BIAS = 512
 RECIP_ZERO_EXP = 0
 RECIP_INF_EXP = 255
 
+BOUND_FRACTION_BITS = 4
+BOUND_UNBOUNDED = 255
+
 
 # FP32 FIELDS
 
@@ -135,6 +138,32 @@ def f32_exact(bits):
         return 0, 0
     value = mantissa | 0x800000
     return (-value if sign else value), exponent - 150
+
+
+# OFFSET ERROR BOUND
+
+def bound_add(code, exponent):
+    # code + 2^(exponent - 151), rounded up; exponent None adds nothing
+    bound_exp = code >> BOUND_FRACTION_BITS
+    if exponent is None or bound_exp == BOUND_UNBOUNDED:
+        return code
+    unit = 1 << BOUND_FRACTION_BITS
+    low = min(bound_exp, exponent)
+    total = unit << (exponent - low)
+    if bound_exp:
+        total += (unit | (code & (unit - 1))) << (bound_exp - low)
+
+    shift = total.bit_length() - BOUND_FRACTION_BITS - 1
+    kept = total >> shift
+    if total & ((1 << shift) - 1):
+        kept += 1
+    if kept == 2 * unit:
+        kept = unit
+        shift += 1
+    result_exp = low + shift
+    if result_exp >= BOUND_UNBOUNDED:
+        return BOUND_UNBOUNDED << BOUND_FRACTION_BITS
+    return (result_exp << BOUND_FRACTION_BITS) | (kept - unit)
 
 
 # RECIPROCAL

@@ -9,6 +9,7 @@ KIND_UNUSED = 3
 
 ALIGN_LIMIT = 1 << 20
 PLANE_BOUND = 2
+MARGIN_LIMIT = 14      # a margin of 2^14 units or more saturates the axis
 RECIPROCAL_STEPS = 8
 ORDER_BY_INDEX = 0xE4
 
@@ -76,6 +77,7 @@ class Context:
     tmin: int = 0       # FP32 without its sign
     tmax: int = fp.F32_INF
     widening: int = 0
+    bound: list = field(default_factory=lambda: [0, 0, 0])   # offset error bound, not in the word
 
     def encode(self):
         bits = 0
@@ -108,6 +110,37 @@ def rebase(offset, corner):
     return fp.f32_sub(offset, fp.f16_to_f32(corner))
 
 
+def rebase_error(offset, corner):
+    # biased exponent of the exact difference when the rebase rounds, else None
+    minuend = fp.f32_exact(offset)
+    subtrahend = fp.f32_exact(fp.f16_to_f32(corner))
+    if minuend is None or subtrahend is None:
+        return None
+    low = min(minuend[1], subtrahend[1])
+    difference = (minuend[0] << (minuend[1] - low)) - (subtrahend[0] << (subtrahend[1] - low))
+    if difference == 0:
+        return None
+    numerator, exponent = fp.f32_exact(rebase(offset, corner))
+    common = min(low, exponent)
+    if numerator << (exponent - common) == difference << (low - common):
+        return None
+    return abs(difference).bit_length() - 1 + low + 127
+
+
+def margin(bound, scale):
+    # (units of 2^(scale - 8) that cover the bound, rounded up to a power of two; saturated)
+    bound_exp = bound >> fp.BOUND_FRACTION_BITS
+    if bound_exp == 0:
+        return 0, False
+    if bound_exp == fp.BOUND_UNBOUNDED:
+        return 0, True
+    fraction = bound & ((1 << fp.BOUND_FRACTION_BITS) - 1)
+    shift = bound_exp + (1 if fraction else 0) - 143 - scale
+    if shift >= MARGIN_LIMIT:
+        return 0, True
+    return 1 << max(shift, 0), False
+
+
 def align(offset, scale):
     # (n, saturated)
     exact = fp.f32_exact(offset)
@@ -128,14 +161,14 @@ def align(offset, scale):
     return value, False
 
 
-def plane_distances(low, high, position, recip):
+def plane_distances(low, high, position, recip, extra=0):
     sign = (recip >> 20) & 1
     if sign:
         near, far, step = high, low, -1
     else:
         near, far, step = low, high, 1
-    near_distance = 256 * near - position - PLANE_BOUND * step
-    far_distance = 256 * far - position + PLANE_BOUND * step
+    near_distance = 256 * near - position - (PLANE_BOUND + extra) * step
+    far_distance = 256 * far - position + (PLANE_BOUND + extra) * step
     return near_distance, far_distance
 
 
@@ -190,6 +223,7 @@ class Result:
     saturated: bool = False
     entries: list = None
     exits: list = None
+    bound: list = None
 
 
 def node_test(node_bits, parent_offset, context):
@@ -203,14 +237,22 @@ def node_test(node_bits, parent_offset, context):
     # rebase and align
     offset = [rebase(parent_offset[axis], node.corner[axis]) for axis in range(3)]
     position = []
+    extra = []
     saturated = False
     for axis in range(3):
         value, clipped = align(offset[axis], node.scale[axis])
+        units, unbounded = margin(context.bound[axis], node.scale[axis])
         position.append(value)
-        saturated |= clipped
+        extra.append(units)
+        saturated |= clipped or unbounded
+
+    # The result's bound becomes the ray's, as in the tile's context
+    bound = [fp.bound_add(context.bound[axis], rebase_error(parent_offset[axis], node.corner[axis]))
+             for axis in range(3)]
+    context.bound = list(bound)
 
     if saturated:
-        return Result(nonempty, ORDER_BY_INDEX, refs, offset, True)
+        return Result(nonempty, ORDER_BY_INDEX, refs, offset, True, bound=bound)
 
     # slab test
     entry_floor = fp.tmin_key(context.tmin)
@@ -225,7 +267,7 @@ def node_test(node_bits, parent_offset, context):
         for axis in range(3):
             recip = context.recip[axis]
             near_distance, far_distance = plane_distances(planes[axis], planes[axis + 3],
-                                                          position[axis], recip)
+                                                          position[axis], recip, extra[axis])
             near = widen(product_key(near_distance, recip, node.scale[axis], False),
                          RECIPROCAL_STEPS + context.widening, False)
             far = widen(product_key(far_distance, recip, node.scale[axis], True),
@@ -237,7 +279,7 @@ def node_test(node_bits, parent_offset, context):
         if nonempty >> child & 1 and entry <= leave:
             hit |= 1 << child
 
-    return Result(hit, sort_order(hit, entries), refs, offset, False, entries, exits)
+    return Result(hit, sort_order(hit, entries), refs, offset, False, entries, exits, bound)
 
 
 # TILE PORTS
@@ -302,7 +344,8 @@ class TilePorts:
             assert self.contexts[slot] is not None, "slot %d has no context" % slot
             parent = list(offset) if (load_offset or first) else list(self.offsets[slot])
             context = self.contexts[slot]
-            snapshot = Context(list(context.recip), context.tmin, context.tmax, context.widening)
+            snapshot = Context(list(context.recip), context.tmin, context.tmax, context.widening,
+                               list(context.bound))
             self.flights.append(Flight(slot, cycle, beat0, parent, snapshot, [context.tmax]))
 
         if tmax is not None:
@@ -325,7 +368,8 @@ class TilePorts:
         bits = flight.beat0 | (flight.beat1 << 128)
         outcomes = []
         for value in flight.tmax_values:
-            context = Context(flight.context.recip, flight.context.tmin, value, flight.context.widening)
+            context = Context(flight.context.recip, flight.context.tmin, value, flight.context.widening,
+                              list(flight.context.bound))
             result = node_test(bits, flight.parent_offset, context)
             outcomes.append(result)
         first = outcomes[0]
@@ -335,6 +379,7 @@ class TilePorts:
             if pair != (first.hit, first.order) and pair not in alternatives:
                 alternatives.append(pair)
         self.offsets[flight.slot] = list(first.offset)
+        self.contexts[flight.slot].bound = list(first.bound)
         self.last_result[flight.slot] = flight.issue + LATENCY
         return Expected(flight.slot, first.hit, first.order, first.refs, first.offset, alternatives,
                         first.entries)

@@ -264,6 +264,39 @@ def test_rebase_rounds_and_returns_the_offset():
     assert result.offset == [f32(16777216.0), f32(-1.0), 0x80000000]
 
 
+# OFFSET ERROR BOUND
+
+def test_bound_sums_round_up():
+    assert fp.bound_add(0, 141) == 141 << 4
+    assert fp.bound_add(141 << 4, 141) == 142 << 4
+    assert fp.bound_add(141 << 4, 137) == (141 << 4) | 1
+    # a term below the bound's step still raises it by one step
+    assert fp.bound_add(141 << 4, 120) == (141 << 4) | 1
+    assert fp.bound_add((141 << 4) | 15, 137) == 142 << 4
+    assert fp.bound_add(141 << 4, None) == 141 << 4
+    assert fp.bound_add((254 << 4) | 15, 254) == 255 << 4
+    assert fp.bound_add(255 << 4, 1) == 255 << 4
+
+
+def test_margin_covers_the_bound_in_node_units():
+    # 2^-10 at scale -12 is 2^10 units of 2^-20
+    assert tile.margin(141 << 4, -12) == (1 << 10, False)
+    assert tile.margin((141 << 4) | 1, -12) == (1 << 11, False)
+    assert tile.margin(141 << 4, 20) == (1, False)
+    assert tile.margin(0, -12) == (0, False)
+    assert tile.margin(141 << 4, -15) == (1 << 13, False)
+    assert tile.margin(141 << 4, -16) == (0, True)
+    assert tile.margin(255 << 4, 0) == (0, True)
+
+
+def test_rebase_error_is_the_exponent_of_a_rounded_difference():
+    assert tile.rebase_error(0x46800007, 0x1CC6) == 141
+    assert tile.rebase_error(f32(16777218.0), f16(1.0)) == 151
+    assert tile.rebase_error(f32(3.0), f16(1.0)) is None
+    assert tile.rebase_error(f32(3.0), 0) is None
+    assert tile.rebase_error(fp.F32_INF, f16(1.0)) is None
+
+
 # WORKED CASES WHERE THE ALIGN STEP DROPS BITS
 
 def test_far_plane_worked_case():
