@@ -289,6 +289,21 @@ For each axis, the node's offset is the parent offset minus the node's corner:
 a denormal result is flushed to +0. The node's offset is returned with the
 result.
 
+A rounding error is handed down to every node below, so the tile keeps, for
+each ray and axis, a bound B on the error of the ray's offsets. A first issue
+sets B to zero. Each result adds half an ulp of the exact difference when the
+subtraction rounds, which is 2^(E - 151) for a difference with biased exponent
+E, and the sum rounds up to the next value that B can hold. B is a 12-bit code
+with an exponent b in [11:4] and a fraction f in [3:0]. It is zero for b = 0,
+(1 + f/16) * 2^(b - 151) for b from 1 to 254, and unbounded for b = 255, which
+a sum of 2^104 or more gives.
+
+Every node test takes the ray's B as the error of its parent offset, whether
+the offset comes from the context or from ``node_offset``. An offset loaded
+from ``node_offset`` is one that the tile returned for the same ray, and B
+never falls, so B covers it as well. B therefore grows with every node the
+ray visits, not only with the node's ancestors.
+
 Align
 ~~~~~
 
@@ -304,14 +319,22 @@ real hit.
 Plane distances
 ~~~~~~~~~~~~~~~
 
-The rebase and the align step can each move the origin by a fraction of the
-fixed-point unit, so every plane distance is taken two units farther in the
+In units of 2^-8 of the node frame, the node's offset lies in [n, n + 1). The
+exact origin differs from it by the node's own rebase error, at most 1/16 of a
+unit because an offset inside the align range is below 2^(12 + scale), and by
+the error inherited from the parent offset, at most B * 2^(8 - scale) units.
+The margin U covers the latter. U is 0 for a zero B and otherwise 2^j, with
+``j = max(0, b + (f != 0) - 143 - scale)``, which is B * 2^(8 - scale) rounded
+up to a power of two. A U of 2^14 or more, or an unbounded B, saturates the
+axis as in the align step.
+
+Every plane distance is therefore taken 2 + U units farther in the
 conservative direction before the multiply. With the plane value p on the
 axis, and s the reciprocal's sign (+1 or -1):
 
 - near plane: the low plane if the reciprocal is positive, else the high one,
-  with ``dn = 256 * p - n - 2 * s``;
-- far plane: the other one, with ``df = 256 * p - n + 2 * s``.
+  with ``dn = 256 * p - n - (2 + U) * s``;
+- far plane: the other one, with ``df = 256 * p - n + (2 + U) * s``.
 
 Both are integers in units of 2^-8 of the node frame, and fit in 22 bits
 signed.
@@ -336,9 +359,17 @@ rounded to the 15-bit fraction of the distance format: a near product toward
 minus infinity, a far product toward plus infinity. The sign is the sign of d
 times the sign of r. A zero d gives key 0.
 
-For a zero reciprocal every product is key 0. For an infinite reciprocal the
-product is infinity with the sign of d times the sign of r, and a zero d gives
-minus infinity as a near product and plus infinity as a far product.
+A zero reciprocal stands for any value from 0 to 2^-127 with its sign. Its
+near products are key 0. A far product whose sign is positive is taken at
+2^-127 (e = 1, m = 0) and rounded as above, and a negative or zero one is
+key 0. For an infinite reciprocal the product is infinity with the sign of d
+times the sign of r, and a zero d gives minus infinity as a near product and
+plus infinity as a far product.
+
+The reciprocal itself may be off from 1/d by 2^-13 of its value, which is up
+to 8 steps of a product's key. So every product key then moves 8 steps further
+in the conservative direction, a near key down and a far key up, saturating at
+plus and minus (2^25 - 1).
 
 Widening and the slab test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
