@@ -232,7 +232,8 @@ Ray context
 -----------
 
 The tile holds, for each of its sixteen rays, the ray's reciprocals, tmin,
-tmax, widening and current offset. The offset is the ray origin relative to
+tmax, widening, current offset and the offset's error bound (see Rebase).
+The offset is the ray origin relative to
 the lower corner of the node whose children are tested next, as three FP32
 values. At the root it is the ray origin.
 

@@ -104,7 +104,7 @@ Where the interface note leaves a choice, the model takes the reading below.
 - A tmax or tmin that is denormal reads as zero before it becomes a key.
 - Widening is a saturating integer step on the key, infinities included. The
   outcome is the same as holding infinities, because a finite key never
-  reaches within seven of infinity.
+  reaches within fifteen of infinity, the widening and the reciprocal margin together.
 - The reciprocal of a direction whose reciprocal rounds up to 2^-127 is
   2^-127 (e = 1), since the test against 2^-127 follows the rounding.
   Zero and infinite reciprocals have a zero mantissa. The tile ignores the

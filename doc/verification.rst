@@ -335,6 +335,74 @@ neighbouring slots. After them come:
 - a stack overflow in every slot, and then a ray in each slot whose root has no
   hit, which must end at once with an empty stack.
 
+Conservative slab test
+----------------------
+
+A child box that the ray crosses in exact arithmetic must be reported hit at
+every widening, 0 included. Exact here means the FP32 origin and direction
+and the FP16 corners read as exact values, denormals as zero, and the ray
+limited to [tmin, tmax]. A ray that only touches the box counts as crossing
+it. Two checks hold the tile and the model to this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cases
+     - Covers
+   * - Tile bench ``edge``, last two rays
+     - A coarse root near the world origin (corner x 0x1CC6, scales 9, -12
+       and 0) with one internal child over a fine node at x = 16384 (scales
+       -12, -12 and 0), and a ray along z whose exact x is 36.9 units,
+       inside a leaf box whose far x plane is 37. The fine node takes its
+       offset from the root's result. Then one node at widening 7 and a ray
+       that enters a leaf box through x = 40 and leaves it through z = 20,
+       5.5e-5 later at t = 4063.64. The vector generator stops unless the
+       model sends a leaf request for child 0 in both cases.
+     - Tile datapath (rebase error carried into a child, reciprocal rounding)
+   * - Model test ``test_conservative.py``
+     - Chains of one to five nodes and rays in five classes with fixed
+       seeds, each ray at widenings 0 to 7 (see below). Every node of a
+       chain takes the previous node's offset, as on a descend. For each
+       non-empty child the test finds the ray's exact interval in the box
+       with rational arithmetic and fails when the model reports a crossed
+       box missed. Each miss is confirmed by the entry point lying in the
+       box. The test prints the scenes, rays, crossings and misses of each
+       class.
+     - Tile datapath, Widening and the slab test
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Scenes
+   * - two-level
+     - The first case above, then 260 scenes of a coarse root over a fine
+       node up to 2^16 from the world origin, whose unit on most axes is
+       2^-4 to 2^6 times the FP32 ulp at its corner. Four rays each start in
+       or near the fine node, many with one or two zero direction components
+       and the origin next to a plane.
+   * - deep
+     - 200 chains of three to five levels, each level at a scale 2 to 6
+       below the one that would just span its parent's child box, under root
+       corners at 0, within 2^-4 of 0, or 2^8 to 2^15 away. Each chain has
+       four rays, most of them starting in the deepest node.
+   * - grazing
+     - The second case above, then 900 rays aimed at a face, edge or corner
+       of a leaf box from 2^3 to 2^13 units away, at scales -3 to 6, a third
+       of them under a coarse root. Most edge and corner rays enter on one
+       plane and leave on another, half use direction components whose
+       reciprocal is rounded by nearly the most in the unfavourable sense,
+       and about a third have tmax on the entry time or tmin on the exit
+       time, rounded to FP32 and moved by up to two ulps.
+   * - zero-direction
+     - 400 nodes, most under a coarse root, with two rays each that have one
+       or two zero, signed zero or denormal direction components and the
+       origin on a plane of the box or a few ulps from it.
+   * - random
+     - 400 nodes near the ray's origin with random scales, corners and
+       planes, and two rays each aimed into them.
+
 Throughput estimate
 -------------------
 
