@@ -54,7 +54,7 @@ $(PLACEHOLDER_VIEWS)/rbt_tile.lef: $(TILE_RTL) $(RBT_ROOT)/flow/rbt_tile/config.
 	test -s $(PLACEHOLDER_VIEWS)/rbt_tile_fast.lib -a -s $(PLACEHOLDER_VIEWS)/rbt_tile_slow.lib -a -s $@
 
 .PHONY: top-tile-placeholder top-early-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-eco2-image \
-	top-check top-check-floorplan top-image top-route-image top-clean
+	top-check top-check-floorplan top-check-floorplan-early top-image top-route-image top-clean
 
 top-tile-placeholder: $(PLACEHOLDER_VIEWS)/rbt_tile.lef
 top-early-netlist: $(TOP_RESULTS)/1_2_yosys.v
@@ -85,9 +85,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk
 	cp $(RBT_ROOT)/constraints/rbt_top.sdc $(TOP_RESULTS)/1_synth.sdc
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
-		$(TOP_FLOW)/port_registers.tcl $(TOP_FLOW)/port_release.tcl
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(TOP_RESULTS)/3_2_place_iop.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl \
+		$(TOP_FLOW)/port_registers.tcl
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_FLOW)/port_registers.tcl $(TOP_FLOW)/port_release.tcl
+	$(TOP_ORFS) do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -157,6 +160,12 @@ top-check: $(TOP_RESULTS)/3_3_place_gp.odb
 		RBT_CHECK_ODB=$< RBT_CHECK_STAGE=global
 
 top-check-floorplan: $(TOP_RESULTS)/3_3_place_gp.odb
+	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_top \
+		--config $(TOP_FLOW)/config.mk --odb $<
+
+# CI holds the top to the same targets once its pins are placed and its
+# chains stitched, ahead of the timing-driven global placement.
+top-check-floorplan-early: $(TOP_RESULTS)/3_2_place_iop.odb
 	FLOW_HOME=$(FLOW_HOME) $(RBT_ROOT)/scripts/check_floorplan.py --level rbt_top \
 		--config $(TOP_FLOW)/config.mk --odb $<
 

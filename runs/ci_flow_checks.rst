@@ -62,3 +62,43 @@ SDCs and databases were copies in a scratch folder, run with ``RBT_SDC`` and
 Not checked here: a macro at the top, which is judged by the same code once
 the top is placed, and channel widths and macro orientation, which the check
 holds only for ``--level rbt_top``.
+
+CI floorplan check on the top
+=============================
+
+``make top-check-floorplan-early`` holds the top to its floorplan and scan
+targets in CI: the tiles' order, orientation and channels, the SRAMs' pin
+edges, the port edges and layers, the clock pin, the routing and supply
+layers, and the eight chains. It runs on ``3_2_place_iop.odb``, the first
+database with the pins placed and the chains stitched, so CI stops ahead of
+the top's timing-driven global placement. The same script runs on the
+placed top in ``make signoff`` (``top-check-floorplan``).
+
+On this machine, on 8 threads, the top's stages took: Yosys 8:00,
+floorplan with scan swap, macros, taps and grid 4:34, global placement
+without the pins 3:11, pin placement 0:24, and the check 0:17. Every item
+passed on the commit that added the step::
+
+    PASS outline:placed_utilization: 19.2% of the free core, at most 75%
+    PASS pins:edges: 0 off their edge []
+    PASS layers:routing: flow routes M2 to M7, planned M2 to M7
+    PASS scan:chains: 8 chains of [3181, 3181, 3181, 3182, 3181, 3182, 3181, 3182] flops []
+    PASS top:tile_order: west column [0, 2, 4, 6], east column [1, 3, 5, 7] north to south
+    PASS top:channels: channels between tiles [5.42] um, at most 12.0
+    PASS top:sram_pin_edges: 18 SRAMs, pin edges without 3.1 um in front []
+    check_floorplan rbt_top: 0 failed
+
+Each fault below was planted once in a copy outside the build, the
+databases with OpenROAD's Python interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the 130 ``fill_*`` pins moved to the north edge
+     - ``FAIL pins:edges: 130 off their edge ['fill_data[0] on north, planned south', ...]``
+   * - ``u_tile2`` moved 8 um south, widening the channel above it
+     - ``FAIL top:channels: channels between tiles [-2.58, 5.42, 13.42] um, at most 12.0``
+   * - a copy of the top's flow settings with ``MAX_ROUTING_LAYER = M8``
+     - ``FAIL layers:routing: flow routes M2 to M8, planned M2 to M7``

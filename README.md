@@ -93,11 +93,15 @@ The test command, as CI runs it:
 
     make ci
 
-It runs the model's unit tests, the unit benches, the four-state reset check,
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow
-through global placement with its checks, `signoff run --early` on the tile's
-placed database and the top's synthesized netlist, and the floorplan and scan
-target check. It ends with a line `N passed, N failed`.
+It runs, in three lanes side by side, the model's unit tests, the unit
+benches, the four-state reset check and `signoff run --only
+lock,design,bench,coverage,mutants` on both levels; the tile's flow through
+global placement with its checks, `signoff run --early` on that database and
+the tile's floorplan and scan target check; and the top's synthesis,
+`signoff run --early` on its netlist, and the top's floorplan and scan target
+check on its database with pins placed and chains stitched
+(`make top-check-floorplan-early`). Each step's log is in `build/ci/`. It
+ends with a line `N passed, N failed`.
 
 Other targets:
 
