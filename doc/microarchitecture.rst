@@ -152,7 +152,9 @@ Each band keeps the phase of its 32 rays.
      - Holds a reference on a pending slot; woken when that fill ends.
    * - READY
      - Holds a reference on a valid slot. With the pop flag the offset must
-       be read from the stack, so the lane pops again before the start.
+       be read from the stack, so the lane pops again before the start. That
+       pop takes no new reference and is resolved on the slot the ray holds,
+       even while a hide shows the slot invalid in the lane's copy.
    * - ISSUED
      - Requested for a start, or in a lane pipeline, in the ray-state
        look-up or in a tile.

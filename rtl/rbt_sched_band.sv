@@ -463,7 +463,8 @@ module rbt_sched_band #(
                            || (phase[q] == POPWAIT && retry[q]));
   end
 
-  // A ready ray already holds its slot, so its pop takes no new reference.
+  // A ready ray already holds its slot, so its pop takes no new reference and
+  // is resolved on that slot, whatever the lane's copy shows of it.
   assign repop_hold = |(repop_hot & pop_ready);
 
   rbt_round_robin #(.WIDTH(32)) u_pop (

@@ -365,6 +365,7 @@ module rbt_trav_lane #(
   logic         op3_multi;
   logic         op3_hold;
   logic         op3_result;
+  logic [31:0]  op3_held;        // slot that a held look-up's ray holds
   logic [31:0]  op3_match;
 
   always_ff @(posedge clk) begin
@@ -384,6 +385,7 @@ module rbt_trav_lane #(
     op3_depth <= op2_depth;
     op3_multi <= op2_multi;
     op3_hold <= op2_hold;
+    op3_held <= op2_hold ? 32'd1 << ray_slot[op2_ray] : 32'd0;
     op3_result <= op2_result;
     op3_offset <= stack_rdata[95:0];
     op3_match_low <= match_low & ~rewritten;
@@ -410,15 +412,19 @@ module rbt_trav_lane #(
 
   assign lookup_valid = op3_valid && op3_kind != OP_DONE;
 
+  // A held look-up comes from a ready ray, whose reference keeps its slot
+  // from being replaced. It is resolved on that slot even while a hide that
+  // raced the reference shows the slot invalid in the copy. That hide ends
+  // with the slot shown again, since the reference reaches the counts first.
   always_comb begin
     lookup_slot = 5'd0;
     for (int s = 0; s < 32; s++) begin
-      copy_match[s] = (copy_valid[s] || copy_pending[s]) && op3_match[s];
+      copy_match[s] = (copy_valid[s] || copy_pending[s] || op3_held[s]) && op3_match[s];
       if (copy_match[s])
         lookup_slot = 5'(s);
     end
     lookup_hit = lookup_valid && |copy_match;
-    lookup_ready = lookup_valid && |(copy_match & copy_valid);
+    lookup_ready = lookup_valid && |(copy_match & (copy_valid | op3_held));
     lookup_parked = lookup_valid && |(copy_match & copy_pending);
   end
 
@@ -625,5 +631,6 @@ module rbt_trav_lane #(
   assert property (@(posedge clk) disable iff (!rst_n) !repop_take || repop_depth != 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !update_write || !park_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !op3_hold || lookup_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !op3_hold || copy_match == op3_held);
 
 endmodule
