@@ -45,6 +45,7 @@ module rbt_sched_band #(
   input  logic [4:0]       next_index,
   input  logic             next_pop,
   input  logic             next_deep,
+  input  logic             next_owner,
   input  logic             next_leaf,
   input  logic [31:0]      deep,
   input  logic             deep_busy,
@@ -222,7 +223,8 @@ module rbt_sched_band #(
     end
   end
 
-  assign fresh_here = next_valid && next_ray[0] == next_tile && !next_leaf && !(next_deep && busy_next);
+  assign fresh_here = next_valid && next_ray[0] == next_tile && !next_leaf
+                      && !(next_deep && busy_next && !next_owner);
 
   // LAUNCH CONTROL
   logic [7:0] even_hot;

@@ -367,6 +367,7 @@ module rbt_top #(
   logic [3:0][4:0]   next_index;
   logic [3:0]        next_pop;
   logic [3:0]        next_deep;
+  logic [3:0]        next_owner;
   logic [3:0]        next_leaf;
   logic [3:0]        grant_valid;
   logic [3:0][4:0]   grant_ray;
@@ -432,6 +433,7 @@ module rbt_top #(
       .next_index         (next_index[k]),
       .next_pop           (next_pop[k]),
       .next_deep          (next_deep[k]),
+      .next_owner         (next_owner[k]),
       .next_leaf          (next_leaf[k]),
       .deep               (deep[k]),
       .deep_busy          (deep_busy[k]),
@@ -504,6 +506,7 @@ module rbt_top #(
     .next_index     (next_index),
     .next_pop       (next_pop),
     .next_deep      (next_deep),
+    .next_owner     (next_owner),
     .next_leaf      (next_leaf),
     .grant_valid    (grant_valid),
     .grant_ray      (grant_ray),

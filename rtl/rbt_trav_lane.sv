@@ -61,6 +61,7 @@ module rbt_trav_lane #(
   output logic [4:0]       next_index,
   output logic             next_pop,
   output logic             next_deep,      // the candidate holds eight entries
+  output logic             next_owner,     // the candidate's last node was the lane's deep node
   output logic             next_leaf,      // the candidate has a leaf request queued
 
   // issue of one of the lane's rays, two cycles after its start
@@ -576,9 +577,19 @@ module rbt_trav_lane #(
   logic       deep_held;
   logic       park_valid;
   logic       deep_start;
+  logic       op3_owner;
 
   assign deep_start = grant_valid && grant_deep;
   assign deep_busy = deep_held || deep_start || start_deep;
+
+  // The deep node counts as outstanding until its ray's update, a cycle
+  // after the look-up of its result. A ready candidate from that look-up
+  // has no park to make, so the band lets it take the node's place.
+  always_ff @(posedge clk) begin
+    op3_owner <= op2_result && deep_held && op2_ray == deep_ray;
+  end
+
+  assign next_owner = op3_owner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
