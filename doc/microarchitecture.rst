@@ -79,6 +79,9 @@ A result is on a tile's ``res_*`` pins in cycle r. The lane takes it as
 follows, and without contention the ray's next beat 0 is on the tile's
 ``node_*`` pins in cycle r+6 on both the descend and the pop path. The loop
 cannot be shorter, because a tile starts only on cycles of its own parity.
+At ``BOXES_PER_CYCLE`` = 1 a tile starts every fourth cycle, so the lane
+holds each result two cycles before its result register, every step below
+comes two cycles later, and beat 0 is on the pins in cycle r+8.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +333,8 @@ Arbitration
    * - Stack port
      - The lane's result of the cycle, then a deferred pop offered by the
        band. A deferred pop that waits 32 cycles holds one start of each of
-       the lane's tiles, which frees the port 19 cycles later.
+       the lane's tiles, which frees the port 19 cycles later (21 at
+       ``BOXES_PER_CYCLE`` = 1).
    * - Ray-state port
      - First issue read, deep park write, look-up read, feeder record write.
    * - First issue
@@ -445,5 +449,6 @@ rework, and the cell count is from ``make top-place`` (variant loop6d).
      - 120,303, of which 25,013 flops
 
 At ``BOXES_PER_CYCLE`` = 1 the start cycles give 8 cycles from a result to the
-next beat 0. That setting was linted but not simulated, because no bench run
-uses it.
+next beat 0 on both paths. No run of the sign-off bench uses that setting.
+The top-level testbench built with it passes its twelve runs, with 2020 node
+tests per 1000 cycles in the workload scene and 1738 in the random scene.

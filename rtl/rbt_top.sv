@@ -476,7 +476,7 @@ module rbt_top #(
   logic [7:0][95:0]  res_offset;
   logic [3:0][95:0]  pop_offset;
 
-  rbt_trav u_trav (
+  rbt_trav #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE)) u_trav (
     .clk            (clk),
     .rst_n          (reset_n),
     .res_valid      (res_valid),

@@ -1,5 +1,7 @@
 // Traversal: four lanes, their stack banks and the buffer ahead of the leaf port.
-module rbt_trav (
+module rbt_trav #(
+  parameter int BOXES_PER_CYCLE = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -95,7 +97,7 @@ module rbt_trav (
       .rdata (stack_rdata)
     );
 
-    rbt_trav_lane #(.LANE(2'(k))) u_lane (
+    rbt_trav_lane #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE), .LANE(2'(k))) u_lane (
       .clk            (clk),
       .rst_n          (rst_n),
       .res_valid      (res_valid[2*k +: 2]),

@@ -1,5 +1,6 @@
 // Traversal lane: results of two tiles, stack bank, leaf queue and next-node look-up.
 module rbt_trav_lane #(
+  parameter int         BOXES_PER_CYCLE = 2,
   parameter logic [1:0] LANE = 2'd0
 ) (
   input  logic             clk,
@@ -118,22 +119,70 @@ module rbt_trav_lane #(
   logic [39:0] result_refs;
   logic [95:0] result_offset;
   logic        from_odd;
+  logic        arrival_valid;
+  logic [4:0]  arrival_ray;
+  logic [3:0]  arrival_hit;
+  logic [7:0]  arrival_order;
+  logic [39:0] arrival_refs;
+  logic [95:0] arrival_offset;
 
   assign from_odd = res_valid[1];
+
+  // At one box a cycle a tile starts every fourth cycle, and the look-up of
+  // a result would fall two cycles ahead of its tile's next start. The
+  // result waits two cycles here, so that the lane's candidate meets that
+  // start and a pop needs no second stack read.
+  if (BOXES_PER_CYCLE == 1) begin : late_result
+    logic [1:0]        late_valid;
+    logic [1:0][4:0]   late_ray;
+    logic [1:0][3:0]   late_hit;
+    logic [1:0][7:0]   late_order;
+    logic [1:0][39:0]  late_refs;
+    logic [1:0][95:0]  late_offset;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        late_valid <= '0;
+      else
+        late_valid <= {late_valid[0], |res_valid};
+    end
+
+    always_ff @(posedge clk) begin
+      late_ray <= {late_ray[0], res_slot[from_odd], from_odd};
+      late_hit <= {late_hit[0], res_hit[from_odd]};
+      late_order <= {late_order[0], res_order[from_odd]};
+      late_refs <= {late_refs[0], res_refs[from_odd]};
+      late_offset <= {late_offset[0], res_offset[from_odd]};
+    end
+
+    assign arrival_valid = late_valid[1];
+    assign arrival_ray = late_ray[1];
+    assign arrival_hit = late_hit[1];
+    assign arrival_order = late_order[1];
+    assign arrival_refs = late_refs[1];
+    assign arrival_offset = late_offset[1];
+  end else begin : prompt_result
+    assign arrival_valid = |res_valid;
+    assign arrival_ray = {res_slot[from_odd], from_odd};
+    assign arrival_hit = res_hit[from_odd];
+    assign arrival_order = res_order[from_odd];
+    assign arrival_refs = res_refs[from_odd];
+    assign arrival_offset = res_offset[from_odd];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_valid <= 1'b0;
     else
-      result_valid <= |res_valid;
+      result_valid <= arrival_valid;
   end
 
   always_ff @(posedge clk) begin
-    result_ray <= {res_slot[from_odd], from_odd};
-    result_hit <= res_hit[from_odd];
-    result_order <= res_order[from_odd];
-    result_refs <= res_refs[from_odd];
-    result_offset <= res_offset[from_odd];
+    result_ray <= arrival_ray;
+    result_hit <= arrival_hit;
+    result_order <= arrival_order;
+    result_refs <= arrival_refs;
+    result_offset <= arrival_offset;
   end
 
   // STAGE 1: DECODE AND STACK ACCESS
