@@ -372,6 +372,7 @@ module rbt_top #(
   logic [3:0][4:0]   next_index;
   logic [3:0]        next_pop;
   logic [3:0]        next_deep;
+  logic [3:0]        next_owner;
   logic [3:0]        next_leaf;
   logic [3:0]        grant_valid;
   logic [3:0][4:0]   grant_ray;
@@ -437,6 +438,7 @@ module rbt_top #(
       .next_index         (next_index[k]),
       .next_pop           (next_pop[k]),
       .next_deep          (next_deep[k]),
+      .next_owner         (next_owner[k]),
       .next_leaf          (next_leaf[k]),
       .deep               (deep[k]),
       .deep_busy          (deep_busy[k]),
@@ -479,7 +481,7 @@ module rbt_top #(
   logic [7:0][95:0]  res_offset;
   logic [3:0][95:0]  pop_offset;
 
-  rbt_trav u_trav (
+  rbt_trav #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE)) u_trav (
     .clk            (clk),
     .rst_n          (reset_n),
     .res_valid      (res_valid),
@@ -509,6 +511,7 @@ module rbt_top #(
     .next_index     (next_index),
     .next_pop       (next_pop),
     .next_deep      (next_deep),
+    .next_owner     (next_owner),
     .next_leaf      (next_leaf),
     .grant_valid    (grant_valid),
     .grant_ray      (grant_ray),

@@ -1,5 +1,7 @@
 // Traversal: four lanes, their stack banks and the buffer ahead of the leaf port.
-module rbt_trav (
+module rbt_trav #(
+  parameter int BOXES_PER_CYCLE = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -33,6 +35,7 @@ module rbt_trav (
   output logic [3:0][4:0]   next_index,
   output logic [3:0]        next_pop,
   output logic [3:0]        next_deep,
+  output logic [3:0]        next_owner,
   output logic [3:0]        next_leaf,
   input  logic [3:0]        grant_valid,
   input  logic [3:0][4:0]   grant_ray,
@@ -94,7 +97,7 @@ module rbt_trav (
       .rdata (stack_rdata)
     );
 
-    rbt_trav_lane #(.LANE(2'(k))) u_lane (
+    rbt_trav_lane #(.BOXES_PER_CYCLE(BOXES_PER_CYCLE), .LANE(2'(k))) u_lane (
       .clk            (clk),
       .rst_n          (rst_n),
       .res_valid      (res_valid[2*k +: 2]),
@@ -140,6 +143,7 @@ module rbt_trav (
       .next_index     (next_index[k]),
       .next_pop       (next_pop[k]),
       .next_deep      (next_deep[k]),
+      .next_owner     (next_owner[k]),
       .next_leaf      (next_leaf[k]),
       .grant_valid    (grant_valid[k]),
       .grant_ray      (grant_ray[k]),

@@ -1,5 +1,6 @@
 // Traversal lane: results of two tiles, stack bank, leaf queue and next-node look-up.
 module rbt_trav_lane #(
+  parameter int         BOXES_PER_CYCLE = 2,
   parameter logic [1:0] LANE = 2'd0
 ) (
   input  logic             clk,
@@ -61,6 +62,7 @@ module rbt_trav_lane #(
   output logic [4:0]       next_index,
   output logic             next_pop,
   output logic             next_deep,      // the candidate holds eight entries
+  output logic             next_owner,     // the candidate's last node was the lane's deep node
   output logic             next_leaf,      // the candidate has a leaf request queued
 
   // issue of one of the lane's rays, two cycles after its start
@@ -117,22 +119,70 @@ module rbt_trav_lane #(
   logic [39:0] result_refs;
   logic [95:0] result_offset;
   logic        from_odd;
+  logic        arrival_valid;
+  logic [4:0]  arrival_ray;
+  logic [3:0]  arrival_hit;
+  logic [7:0]  arrival_order;
+  logic [39:0] arrival_refs;
+  logic [95:0] arrival_offset;
 
   assign from_odd = res_valid[1];
+
+  // At one box a cycle a tile starts every fourth cycle, and the look-up of
+  // a result would fall two cycles ahead of its tile's next start. The
+  // result waits two cycles here, so that the lane's candidate meets that
+  // start and a pop needs no second stack read.
+  if (BOXES_PER_CYCLE == 1) begin : late_result
+    logic [1:0]        late_valid;
+    logic [1:0][4:0]   late_ray;
+    logic [1:0][3:0]   late_hit;
+    logic [1:0][7:0]   late_order;
+    logic [1:0][39:0]  late_refs;
+    logic [1:0][95:0]  late_offset;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        late_valid <= '0;
+      else
+        late_valid <= {late_valid[0], |res_valid};
+    end
+
+    always_ff @(posedge clk) begin
+      late_ray <= {late_ray[0], res_slot[from_odd], from_odd};
+      late_hit <= {late_hit[0], res_hit[from_odd]};
+      late_order <= {late_order[0], res_order[from_odd]};
+      late_refs <= {late_refs[0], res_refs[from_odd]};
+      late_offset <= {late_offset[0], res_offset[from_odd]};
+    end
+
+    assign arrival_valid = late_valid[1];
+    assign arrival_ray = late_ray[1];
+    assign arrival_hit = late_hit[1];
+    assign arrival_order = late_order[1];
+    assign arrival_refs = late_refs[1];
+    assign arrival_offset = late_offset[1];
+  end else begin : prompt_result
+    assign arrival_valid = |res_valid;
+    assign arrival_ray = {res_slot[from_odd], from_odd};
+    assign arrival_hit = res_hit[from_odd];
+    assign arrival_order = res_order[from_odd];
+    assign arrival_refs = res_refs[from_odd];
+    assign arrival_offset = res_offset[from_odd];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_valid <= 1'b0;
     else
-      result_valid <= |res_valid;
+      result_valid <= arrival_valid;
   end
 
   always_ff @(posedge clk) begin
-    result_ray <= {res_slot[from_odd], from_odd};
-    result_hit <= res_hit[from_odd];
-    result_order <= res_order[from_odd];
-    result_refs <= res_refs[from_odd];
-    result_offset <= res_offset[from_odd];
+    result_ray <= arrival_ray;
+    result_hit <= arrival_hit;
+    result_order <= arrival_order;
+    result_refs <= arrival_refs;
+    result_offset <= arrival_offset;
   end
 
   // STAGE 1: DECODE AND STACK ACCESS
@@ -365,6 +415,7 @@ module rbt_trav_lane #(
   logic         op3_multi;
   logic         op3_hold;
   logic         op3_result;
+  logic [31:0]  op3_held;        // slot that a held look-up's ray holds
   logic [31:0]  op3_match;
 
   always_ff @(posedge clk) begin
@@ -384,6 +435,7 @@ module rbt_trav_lane #(
     op3_depth <= op2_depth;
     op3_multi <= op2_multi;
     op3_hold <= op2_hold;
+    op3_held <= op2_hold ? 32'd1 << ray_slot[op2_ray] : 32'd0;
     op3_result <= op2_result;
     op3_offset <= stack_rdata[95:0];
     op3_match_low <= match_low & ~rewritten;
@@ -410,15 +462,19 @@ module rbt_trav_lane #(
 
   assign lookup_valid = op3_valid && op3_kind != OP_DONE;
 
+  // A held look-up comes from a ready ray, whose reference keeps its slot
+  // from being replaced. It is resolved on that slot even while a hide that
+  // raced the reference shows the slot invalid in the copy. That hide ends
+  // with the slot shown again, since the reference reaches the counts first.
   always_comb begin
     lookup_slot = 5'd0;
     for (int s = 0; s < 32; s++) begin
-      copy_match[s] = (copy_valid[s] || copy_pending[s]) && op3_match[s];
+      copy_match[s] = (copy_valid[s] || copy_pending[s] || op3_held[s]) && op3_match[s];
       if (copy_match[s])
         lookup_slot = 5'(s);
     end
     lookup_hit = lookup_valid && |copy_match;
-    lookup_ready = lookup_valid && |(copy_match & copy_valid);
+    lookup_ready = lookup_valid && |(copy_match & (copy_valid | op3_held));
     lookup_parked = lookup_valid && |(copy_match & copy_pending);
   end
 
@@ -570,9 +626,19 @@ module rbt_trav_lane #(
   logic       deep_held;
   logic       park_valid;
   logic       deep_start;
+  logic       op3_owner;
 
   assign deep_start = grant_valid && grant_deep;
   assign deep_busy = deep_held || deep_start || start_deep;
+
+  // The deep node counts as outstanding until its ray's update, a cycle
+  // after the look-up of its result. A ready candidate from that look-up
+  // has no park to make, so the band lets it take the node's place.
+  always_ff @(posedge clk) begin
+    op3_owner <= op2_result && deep_held && op2_ray == deep_ray;
+  end
+
+  assign next_owner = op3_owner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -625,5 +691,6 @@ module rbt_trav_lane #(
   assert property (@(posedge clk) disable iff (!rst_n) !repop_take || repop_depth != 4'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !update_write || !park_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !op3_hold || lookup_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !op3_hold || copy_match == op3_held);
 
 endmodule
