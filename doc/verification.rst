@@ -31,10 +31,10 @@ offered. Every input is held with the same data until its transfer.
        another ray started, for a beat of the fill in progress, or until no
        ray is in flight. In a pooled run it keeps a queue for each tile and
        gives each ray a free slot of that tile, the least used one, so that
-       the slots stay busy. A configuration packet with random ignored bits
-       goes in front of any ray that needs another root or widening than the
-       last one sent, and the dispatch stays on one tile while it can, to
-       keep these rare.
+       the slots stay busy, or the slot that the entry names. A
+       configuration packet with random ignored bits goes in front of any
+       ray that needs another root or widening than the last one sent, and
+       the dispatch stays on one tile while it can, to keep these rare.
    * - Primitive tester
      - Accepts leaf messages under the run's ``leaf_ready`` pattern, which
        can change in phases and can be held low for a set time from a ray's
@@ -50,12 +50,14 @@ offered. Every input is held with the same data until its transfer.
    * - Reset
      - Drives ``rst_n`` low for eight cycles at the start, and for four to
        twelve cycles at the run's reset triggers: a number of done messages,
-       a beat of a fill, a miss whose first beat is still owed, or a miss
-       request held by ``miss_ready``. At each assertion the tester and the
-       L1 drop every owed answer. Transfers in the cycle ``rst_n`` falls and
-       the two after it are void: the block's messages are ignored and the
-       bench's packets and updates are offered again. Each reset starts a new
-       epoch with its own rays and its own treelet contents.
+       a beat of a fill, a miss whose first beat is still owed, a miss
+       request held by ``miss_ready``, or an edge in traffic (see Resets in
+       traffic). At each assertion the tester and the L1 drop every owed
+       answer. Edge j is the first rising edge at which ``rst_n`` is sampled
+       low. Transfers at edges j and j+1 are void: the block's messages are
+       ignored and the bench's packets and updates are offered again. Each
+       reset starts a new epoch with its own rays and its own treelet
+       contents.
 
 A packet for a slot in flight may be taken into the block's input registers
 and wait there. The bench therefore starts each ray, in stream order, at the
@@ -74,11 +76,12 @@ Checks
      - ``leaf_valid`` and ``miss_valid`` that were high without a transfer
        stay high with the same data
    * - Reset (interface note, Reset)
-     - transfers in the cycle ``rst_n`` falls and the two after it are void
-       and offered again; from then until the first cycle after ``rst_n`` is
-       sampled high every ready and valid output is low, while the bench
-       offers a ray packet and a tmax update; all three ready outputs are
-       high by the third cycle after ``rst_n`` is sampled high
+     - with edge k the first at which ``rst_n`` is sampled high again, every
+       ready and valid output is low at each edge from j+2 to k+2, while the
+       bench offers a ray packet and a tmax update, and ``ray_ready``,
+       ``tmax_ready`` and ``fill_ready`` are high at edge k+3; after a reset
+       in traffic the ray packet and the tmax word on offer are taken at
+       edge k+3, and that ray sends a message before the next reset
    * - Leaf requests and done messages (Traversal, Leaf port)
      - every message bit-exact against the model in the ray's own order;
        no message for a slot that is not in flight, or after the ray's done
@@ -116,6 +119,13 @@ Checks
        while it waits, and sends its next message only after the treelet's
        last beat; the run fails when fewer such waits are seen than the
        scene sets (129 in ``overflow``, 16 in ``edge``)
+   * - Node visit time (plan, Latency)
+     - in ``overflow``, a timed ray's mean visit over every run of eight or
+       more consecutive visits between its leaf requests is at most 22
+       cycles (one cycle more over a run for the ray timed beside another),
+       with every treelet resident and no miss request while it runs; the
+       run fails when fewer timed rays finish than the scene sets (see Node
+       visit time)
    * - End of run
      - every ray finished and acknowledged, no valid output high; in
        ``workload`` and ``random`` every slot used, in ``backpressure`` every
@@ -216,12 +226,13 @@ word, miss request and fill.
        eight pops. Then every slot runs a ray that pushes eight times
        without a leaf hit and misses twice at depth 8, so it parks its next
        node in ray state twice and the 32 rays of each lane queue for the one
-       depth-8 node that the lane lets out at a time. Last, one ray alone
+       depth-8 node that the lane lets out at a time. Then one ray alone
        sends four leaf requests on its way to depth 8, parks on a treelet
        with a 300-cycle latency, and after the wake-up tests that treelet's
-       node and pops eight times. The cycle limit is 40,000 cycles. The run
-       takes 19,056, most of them on 256 treelet fills.
-     - Traversal; review case 6
+       node and pops eight times. Last, node visits are timed (see Node visit
+       time). The cycle limit is 40,000 cycles. The run takes 29,551, most
+       of them on 260 treelet fills.
+     - Traversal; plan, Latency; review case 6
    * - ``tmax``
      - Ordered stream with updates after the first, second or third leaf
        request, two updates in one ray, late updates and one in the cycle of
@@ -241,9 +252,10 @@ word, miss request and fill.
        at beat 20 of a fill, and with a second miss request held back and
        then taken in the reset window. Each epoch has different treelet
        contents, and the first ray after the first reset reuses the slot of a
-       ray whose update was dropped. During each reset the bench offers a ray
-       packet and a stray tmax update, which are taken in the first cycle
-       that ready is high.
+       ray whose update was dropped. Once the fourth epoch has finished, a
+       reset opens five resets in traffic (see below). During each reset
+       the bench offers a ray packet and a stray tmax update, which are taken
+       in the first cycle that ready is high.
      - Reset; review case 3; protocol M1, M2, M3
    * - ``fill_starve``
      - Chains at full rate in every bank pair, with four rays whose roots
@@ -334,6 +346,110 @@ neighbouring slots. After them come:
   slot's real acknowledge;
 - a stack overflow in every slot, and then a ray in each slot whose root has no
   hit, which must end at once with an empty stack.
+
+Resets in traffic
+~~~~~~~~~~~~~~~~~
+
+The last five resets of ``reset`` are asserted in traffic. Each has an
+epoch of its own, with a random scene of eight treelets that each take 30
+cycles to arrive and 60 rays sent 8 to 24 cycles apart, most of them with
+tmax updates that change nothing. A reset waits for a number of the epoch's
+leaf requests (4, 12, 6, 9 and 21) and is then asserted at the first edge j
+at which a ray packet transfers, a leaf message is on the port, a tmax word
+is on offer or was taken in the eight edges before, a treelet is owed or
+requested, and one more event of the reset's own takes place: a fill beat
+taken, a miss request held, or a fill owed with no beat offered. The
+dispatch offers its next ray at once when the other conditions hold. In
+two of the resets the tester holds the leaf message at edge j, so that
+``leaf_valid`` is still high at j+1. The lengths are 5, 9, 4, 12 and 7
+cycles.
+
+The run fails unless each of the five ready and valid outputs is high at
+edge j+1 of at least one of these resets, so that a port stage cleared one
+edge late shows at j+2. The first ray of each epoch is taken at edge k+3 and
+ends at its root, and the next reset waits until it has sent its done
+message.
+
+With the port stages on the second stage of the reset register, as before
+the early reset, ``reset`` fails at edge j+2 of all ten resets. In the five
+resets in traffic ``tmax_ready`` and ``fill_ready`` are high there, with
+``ray_ready`` in two and ``miss_valid`` in one ("reset 7, rst_n first
+sampled low at edge j = 2380: high at edge j+2: tmax_ready fill_ready
+miss_valid"). The present RTL passes all ten.
+
+Node visit time
+~~~~~~~~~~~~~~~
+
+The last phase of ``overflow`` times node visits at the ports. A timed ray
+runs with every treelet resident, with ``leaf_ready`` high, and alone unless
+its scene says otherwise, because each ray waits for the done messages of
+the rays before it. The bench stamps each of the timed ray's leaf requests
+with the number of node tests the ray has done, from the model, so the
+difference between two requests' counts is the number of visits between
+them. The delay from a node's result to its leaf request is not fixed, so a
+visit is judged as the mean over each run from a request to the first later
+request that lies eight or more visits on. The longest such mean of a ray
+alone is printed as ``FIGURE node_visit_cycles``, which sign-off reads as
+``bench_max_node_visit_cycles``. The run fails when a timed ray's mean
+exceeds 22 cycles, or the limit given with ``+visit_limit``.
+
+The phase walks three trees, each first by one ray that brings its
+treelets in and then by a timed ray in slots 18 (lane 1 ray 4), 1, 44 and
+127, one slot in each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Shape
+     - Visits timed
+   * - A
+     - Levels 0 to 7 each have two internal hits, the nearer one leading
+       down and the other to a node with one leaf hit, so the stack holds
+       eight entries at level 8. Levels 8 to 13 each have one internal hit
+       and one leaf hit, and level 14 a leaf hit only. Then eight pops.
+     - six descends at depth 8, the pop from the eighth entry and seven
+       pops below it
+   * - B
+     - Eight levels each push three nodes that each have one leaf hit. The
+       nearest child of the last level has a leaf hit only, and the ray then
+       pops 24 times.
+     - three pops from the eighth entry and 21 below it
+   * - C
+     - Twelve levels with one internal hit and one leaf hit, the last one a
+       leaf hit only, so the stack stays empty.
+     - eleven descends
+
+A false depth-8 flag on a ray changes nothing while the ray is alone. The
+flag enters only the ray's stage-A starts, which it then counts as the one
+depth-8 node that the lane lets out, and which wait for another depth-8
+node of the lane. Last in the phase, the ray of tree A is therefore timed
+once more in slot 19 (lane 1, tile 3) while slot 18 in the other tile of
+the lane runs 20 rays that end at the root of tree C. Those take first
+issues through stage A and send only done messages, so the two share no
+start cycle, bank read or stack access. A done message can delay a leaf
+request by one cycle at the port, so this ray may take one cycle more over
+a run, and it does not enter the figure.
+
+On the present RTL at ``BOXES_PER_CYCLE`` = 2, every timed ray's visits
+alternate between 20 and 24 cycles at the leaf port, on both paths and at
+every depth, and the figure reads 22.00. The ray in slot 19 reads 22.00 as
+well. With the depth-8 flag of lane 1 ray 4 held at 1 in a copy of the RTL,
+it reads 29.50, because every second descend at depth 8 takes 44 cycles.
+Before the lane mend that lets a depth-8 ray's own node return without
+holding its next start, the descends at depth 8 came 24 cycles apart and the
+pops from the eighth entry 28. Every timed ray of trees A and B failed then,
+and the figure read 24.50 (eight visits from the first leaf request in 196
+cycles).
+
+The bench can also be run at ``BOXES_PER_CYCLE`` = 1, where the plan gives
+24 cycles a visit. ``make top-bench-one-box`` builds it with a copy of
+``rtl/rbt_top.sv`` whose parameter default is 1 and runs ``overflow`` with
+``+visit_limit=24`` (``TOP_TB_ONE_BOX_RUNS`` names other runs). On the
+present RTL every lone timed ray takes 24 cycles a visit there, and the
+figure reads 24.00 (28.00 before the mend). The run still fails, because
+the ray in slot 19 reads 26.00: beside the first issues of slot 18, four of
+its pops take 28 cycles. The cause has not been found.
 
 Conservative slab test
 ----------------------
@@ -439,8 +555,11 @@ On the present RTL, the bench step of ``signoff run signoff/rbt_top.toml
      - 4000 (26,682 node tests in 6,669 cycles)
      - 2,917 to 9,586 ns
    * - ``random_node_tests_per_kcycle``
-     - 2642 (5,015 node tests in 1,898 cycles)
-     - cycles 923 to 2,821
+     - 2607 (5,061 node tests in 1,941 cycles)
+     - cycles 923 to 2,864
+   * - ``node_visit_cycles``
+     - 22.00
+     - timed rays alone in ``overflow`` (see Node visit time)
 
 Where the interface note leaves a bound open
 --------------------------------------------
@@ -472,8 +591,9 @@ The mutants check of ``signoff run signoff/rbt_top.toml --only mutants``
 draws the same mutants on every run while the RTL is unchanged. Before the
 bench additions below it caught 27 of 30 mutants over all modules and 15 of
 20 in control logic, with eight survivors. The last full run of the check,
-with four jobs on the present RTL and bench, caught 28 of 30 (93.3%, against
-a bar of 85%) and 17 of 20 in control logic (85%, against 70%). The table
+with four jobs, before the resets in traffic and the node visit phase were
+added, caught 28 of 30 (93.3%, against a bar of 85%) and 17 of 20 in control
+logic (85%, against 70%). The table
 gives each of the eight survivors, the run that now catches it, or the reason
 it stands.
 
@@ -499,8 +619,10 @@ it stands.
        distinct treelets since reset"
    * - ``rbt_trav_lane.sv`` line 549: the depth-8 flag of lane 1 ray 4
        (slot 18) stuck at 1
-     - later starts only (see below)
-     - stands
+     - the stage-A starts of slot 18 hold back the nodes of a depth-8 ray
+       in the same lane
+     - caught by ``overflow``: the ray timed in slot 19 beside slot 18
+       reads 29.50 cycles a visit against 22.00 (see Node visit time)
    * - ``rbt_sched_band.sv`` line 390: one term of band 3's deep flag for a
        stage-A start inverted
      - a depth-8 start of slot 118 or 119 is not counted, a second depth-8
@@ -520,16 +642,19 @@ it stands.
      - caught by ``races``: no transfer for 4,000 cycles with one slot in
        flight
 
-Each catch was first seen by running the check's mutant netlist under the
-new bench, and then in the full run of the check that gave the figures
-above.
+The catches in ``races`` and of line 390 were first seen by running the
+check's mutant netlist under the bench of that time, and then in the full run
+of the check that gave the figures above. The two catches in ``races`` come
+from its first phase and the treelet replacement check, and the catch of line
+390 from the lone ray at depth 8 in ``overflow`` (see Checks and Runs). The
+cycle limit of ``overflow`` was raised from 20,000 to 40,000 cycles for that
+ray.
 
-The two catches in ``races`` come from its first phase and the treelet
-replacement check, and the catch in ``overflow`` from its last phase (see
-Checks and Runs). The cycle limit of ``overflow`` was raised from 20,000 to
-40,000 cycles for that phase.
+The catch of line 549 was seen in a copy of the RTL with the flag held at 1,
+under the present bench. The check itself has not been run since the node
+visit phase was added.
 
-Why five mutants stand:
+Why four mutants stand:
 
 - ``rbt_tile_align.sv`` line 25. The mutant sets the shift distance to 31
   for every alignment shift above 30 instead of above 31. It differs from the
@@ -562,15 +687,6 @@ Why five mutants stand:
   POPWAIT, LOOKUP or PARKED, the update still sets the ray's other fields and
   retry flag as before, and the slot's next accept overwrites the entry with
   WRITE. The signal has no other load.
-- ``rbt_trav_lane.sv`` line 549. A ray that is falsely flagged at depth 8
-  only joins the starts that its lane lets out one at a time. Its stage-A
-  starts wait for a depth-8 node of the lane and hold the next one back, and
-  its lane candidates use the lane's own depth and are not affected. No
-  depth-8 node ever leaves earlier than in the original, so the park register
-  is never shared, and the messages are the same with some starts later.
-  Neither the interface note nor the plan bounds such a start. The one rate
-  that the plan sets, in the workload scene, involves no ray at depth 8, and
-  there the mutant reads 4000 like the original.
 - ``rbt_tile.sv`` line 504. The order register ahead of ``res_order`` loads a
   node's order at the end of the node's cycle 13 and keeps it until the next
   node's cycle 13. The crossbar drives beat 1 in the cycle after every beat
@@ -605,8 +721,9 @@ A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
 ``races``), or after 20 errors. In the bench step of ``signoff run
 signoff/rbt_top.toml --only lock,design,bench`` on the present RTL and bench,
-the twelve runs took 8.8 s together, 4.0 s of it in ``edge`` and 0.9 s in
-``overflow``, against the 40 s that the sign-off command allows.
+the twelve runs took 10.7 s of processor time together, 4.2 s of it in
+``edge``, 1.7 s in ``races``, 1.7 s in ``overflow`` and 0.5 s in ``reset``,
+against the 40 s that the sign-off command allows.
 ``python3 tests/gen_top_scenes.py`` rewrites every scene, and
 ``python3 tests/gen_top_scenes.py RUN`` one of them. ``make scenes-check``
 writes every scene into the build folder and fails when a committed

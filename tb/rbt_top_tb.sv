@@ -14,6 +14,7 @@ module rbt_top_tb;
   localparam int MAX_ERRORS = 20;
   localparam int MAX_CAND_RAY = 64;
   localparam int MAX_START = 16;
+  localparam int MAX_TIMED = 64;
 
   // HEADER WORDS
   localparam int H_MAGIC = 0;
@@ -39,7 +40,6 @@ module rbt_top_tb;
   localparam int H_RESET_TABLE = 20;
   localparam int H_STRAY_SLOT = 32;
   localparam int H_STRAY_VALUE = 33;
-  localparam int H_READY_RISE = 34;
   localparam int H_STALL = 35;
   localparam int H_MEASURED = 36;
   localparam int H_TILE_RAYS = 37;
@@ -47,6 +47,9 @@ module rbt_top_tb;
   localparam int H_BOUND_MIN = 39;
   localparam int H_BOUND_CYCLES = 40;
   localparam int H_DEEP_MIN = 41;
+  localparam int H_VISIT_LIMIT = 42;
+  localparam int H_VISIT_MIN = 43;
+  localparam int H_RESET_MORE = 44;
   localparam int H_LEAF_PHASES = 64;
   localparam int H_FILL_PHASES = 96;
   localparam logic [31:0] MAGIC = 32'h5242_5431;
@@ -253,18 +256,25 @@ module rbt_top_tb;
   longint reset_end = -1;
   int reset_length = 0;
   int reset_kind = 0;
-  bit ray_rose;
-  bit tmax_rose;
-  bit fill_rose;
+  int epoch_requests = 0;
+  longint last_tmax_cycle = -100;
 
-  // Transfers in the cycle rst_n falls and the two after it are void. Then, while the internal
-  // reset is asserted, every ready and valid output must be low.
+  // resets in traffic
+  bit traffic_reset = 1'b0;
+  int traffic_resets = 0;
+  logic [4:0] traffic_seen = '0;  // outputs high at edge j+1 of such a reset
+  int first_entry = -1;           // taken at edge k+3 and not heard from yet
+
+  // Edge j (reset_start) is the first at which rst_n is sampled low and edge k (reset_end) the
+  // first at which it is sampled high again. Transfers at edges j and j+1 are void, and every
+  // ready and valid output must be low from edge j+2 to k+2, so a transfer at j+2 is a fault
+  // that is also taken as void.
   function automatic bit void_window();
     return cycle >= reset_start && cycle <= reset_start + 2;
   endfunction
 
   function automatic bit quiet_window();
-    return cycle >= reset_start + 3 && (reset_end < 0 || cycle <= reset_end + 1);
+    return cycle >= reset_start + 2 && (reset_end < 0 || cycle <= reset_end + 2);
   endfunction
 
   function automatic bit reset_period();
@@ -375,6 +385,17 @@ module rbt_top_tb;
   longint ray_cycles = 0;
   longint slot_start_cycle [0:127];
   bit verbose = 1'b0;
+
+  // VISIT TIMES
+  int visit_limit;
+  int timed_slot = -1;
+  int timed_company = 0;           // rays allowed beside the timed ray
+  int timed_count = 0;
+  longint timed_cycle [0:MAX_TIMED-1];
+  int timed_mark [0:MAX_TIMED-1];  // node tests done at each leaf request
+  int timed_rays = 0;
+  longint visit_worst_cycles = 0;
+  int visit_worst_visits = 0;
 
   // PROGRESS
   longint last_progress = 0;
@@ -490,6 +511,7 @@ module rbt_top_tb;
     config_root = '0;
     config_widening = '0;
     epoch_dones = 0;
+    epoch_requests = 0;
     deadline_met = deadline_count;
     dispatch_locked = 1'b0;
     start_count = 0;
@@ -556,6 +578,13 @@ module rbt_top_tb;
     return 1'b0;
   endfunction
 
+  // row of a marker that is not sent, or -1
+  function automatic int marker(input int e, input int kind);
+    for (int u = e_upd_base(e); u < e_upd_base(e) + e_upd_count(e); u++)
+      if (int'(upd[u][47:40]) == kind) return u;
+    return -1;
+  endfunction
+
   // An acknowledge waits for the ray's updates. An early acknowledge goes only while its ray
   // runs and its done message is not on the port, so it can never free the slot. A stray word
   // waits until no ray packet for its slot is on offer.
@@ -616,6 +645,7 @@ module rbt_top_tb;
       return;
     end
     e = slot_entry[s];
+    if (e == first_entry) first_entry = -1;
     position = slot_position[s];
     alive = slot_alive[s];
     if (slot_lost[s]) begin
@@ -690,8 +720,10 @@ module rbt_top_tb;
         slot_mark_cycle[s] = cycle;
         break;
       end
+    if (s == timed_slot) time_visit(s, e, position, message[7]);
     if (!message[7]) begin
       requests++;
+      epoch_requests++;
       schedule_updates(s, 2, position + 1, 1'b1);
       schedule_updates(s, 5, position + 1, 1'b1);
       schedule_updates(s, 8, position + 1, 1'b1);
@@ -815,6 +847,13 @@ module rbt_top_tb;
           deep_open[s] = 1'b0;
         end
       end
+    if (marker(e, 10) >= 0) begin
+      if (timed_slot >= 0 && timed_slot != s && slot_state[timed_slot] == 1)
+        fail($sformatf("slot %0d starts a timed ray while slot %0d runs one", s, timed_slot));
+      timed_slot = s;
+      timed_company = int'(upd[marker(e, 10)][63:48]);
+      timed_count = 0;
+    end
     slot_uses[s]++;
     rays_accepted++;
     schedule_updates(s, 6, 0, 1'b0);
@@ -906,6 +945,7 @@ module rbt_top_tb;
         if (e_epoch(e) != epoch || dones < e_gap(e)) continue;
         free = 0;
         for (int j = 0; j < 16; j++) if (slot_free(t + 8 * j)) free++;
+        if (marker(e, 11) >= 0) free = slot_free(int'(upd[marker(e, 11)][38:32])) ? 1 : 0;
         if (free == 0) continue;
         if (e_root(e) == config_root && e_widening(e) == config_widening) free += 16;
         if (free > best_free) begin
@@ -924,6 +964,7 @@ module rbt_top_tb;
           s = best + 8 * ((slot_turn[best] + j) % 16);
           if (slot_free(s) && (pick < 0 || slot_uses[s] < slot_uses[pick])) pick = s;
         end
+        if (marker(e, 11) >= 0) pick = int'(upd[marker(e, 11)][38:32]);
         tile_turn = best;
         offer_entry(e, pick);
       end
@@ -992,12 +1033,18 @@ module rbt_top_tb;
   endfunction
 
   // RESET TRIGGER
+  // word 0 kind, 1 argument, 2 length; resets after the fourth continue in a second table
+  function automatic int reset_word(input int index, input int word);
+    if (index < 4) return int'(head[H_RESET_TABLE + 3 * index + word]);
+    return int'(head[H_RESET_MORE + 3 * (index - 4) + word]);
+  endfunction
+
   function automatic bit reset_due();
     int kind;
     int argument;
     if (resets_done >= resets_total || !rst_n) return 1'b0;
-    kind = int'(head[H_RESET_TABLE + 3 * resets_done]);
-    argument = int'(head[H_RESET_TABLE + 3 * resets_done + 1]);
+    kind = reset_word(resets_done, 0);
+    argument = reset_word(resets_done, 1);
     case (kind)
       1: return epoch_dones >= argument;
       2: return miss_count > 0 && fill_beat >= argument;
@@ -1031,6 +1078,7 @@ module rbt_top_tb;
       requested[i] = 0;
     end
     load_scene();
+    if (!$value$plusargs("visit_limit=%d", visit_limit)) visit_limit = int'(head[H_VISIT_LIMIT]);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1046,6 +1094,7 @@ module rbt_top_tb;
     drive_reset();
     check_outputs();
     drive_inputs();
+    reset_in_traffic();
     transfers();
     end_and_watchdog();
   end
@@ -1061,24 +1110,12 @@ module rbt_top_tb;
       return;
     end
     if (rst_n && reset_due()) begin
-      rst_n = 1'b0;
-      reset_length = int'(head[H_RESET_TABLE + 3 * resets_done + 2]);
-      reset_kind = int'(head[H_RESET_TABLE + 3 * resets_done]);
-      resets_done++;
-      epoch++;
-      reset_start = cycle;
-      reset_end = -1;
-      clear_neighbours();
-      $display("INFO cycle %0d: reset %0d asserted for %0d cycles, epoch %0d", cycle, resets_done,
-               reset_length, epoch);
+      assert_reset();
       return;
     end
     if (!rst_n && cycle - reset_start >= longint'(reset_length)) begin
       rst_n = 1'b1;
       reset_end = cycle;
-      ray_rose = 1'b0;
-      tmax_rose = 1'b0;
-      fill_rose = 1'b0;
       leaf_phase = 0;
       leaf_phase_start = cycle;
       fill_phase = 0;
@@ -1087,29 +1124,85 @@ module rbt_top_tb;
     end
   endtask
 
+  task automatic assert_reset();
+    rst_n = 1'b0;
+    reset_length = reset_word(resets_done, 2);
+    reset_kind = reset_word(resets_done, 0);
+    traffic_reset = reset_kind == 6;
+    resets_done++;
+    epoch++;
+    reset_start = cycle;
+    reset_end = -1;
+    clear_neighbours();
+    $display("INFO cycle %0d: reset %0d asserted for %0d cycles, epoch %0d", cycle, resets_done,
+             reset_length, epoch);
+  endtask
+
+  // A reset in traffic is asserted once the epoch has sent the given number of leaf requests, at
+  // the first edge at which a ray packet can transfer, a leaf message is offered, a tmax word is
+  // offered or was taken in the last eight edges, a treelet is owed or requested, and the event
+  // of argument bits [19:16] happens: 0 a fill beat taken, 1 a miss request held, 2 a fill owed
+  // with no beat offered. With bit 20 set the tester holds the leaf message at that edge. The
+  // reset is decided after the inputs of the edge are chosen, so the bench's offers are void.
+  task automatic reset_in_traffic();
+    logic [31:0] argument;
+    bit event_now;
+    bit tmax_busy;
+    if (resets_done >= resets_total || !rst_n || reset_word(resets_done, 0) != 6) return;
+
+    // the ray taken after the reset before must have been heard from
+    if (first_entry >= 0) return;
+    argument = reset_word(resets_done, 1);
+    if (epoch_requests < int'(argument[15:0])) return;
+    case (argument[19:16])
+      0: event_now = fill_valid && fill_ready;
+      1: event_now = miss_valid && !miss_ready;
+      default: event_now = miss_count > 0 && !fill_valid;
+    endcase
+    tmax_busy = tmax_valid || cycle <= last_tmax_cycle + 8;
+    if (!(ray_ready && leaf_valid && tmax_busy && (miss_count > 0 || miss_valid) && event_now)) return;
+
+    // the next ray of the stream is offered now rather than after its gap
+    if (!ray_offer) begin
+      dispatch_wait = 65536;
+      choose_dispatch();
+      ray_valid = ray_offer;
+    end
+    if (!ray_valid) return;
+    if (argument[20]) leaf_ready = 1'b0;
+    assert_reset();
+    traffic_resets++;
+    $display("INFO cycle %0d: reset in traffic, valid and ready of ray %0b%0b leaf %0b%0b tmax %0b%0b fill %0b%0b miss %0b%0b",
+             cycle, ray_valid, ray_ready, leaf_valid, leaf_ready, tmax_valid, tmax_ready, fill_valid, fill_ready,
+             miss_valid, miss_ready);
+  endtask
+
+  function automatic string outputs_high();
+    string high;
+    high = "";
+    if (ray_ready) high = {high, " ray_ready"};
+    if (tmax_ready) high = {high, " tmax_ready"};
+    if (fill_ready) high = {high, " fill_ready"};
+    if (leaf_valid) high = {high, " leaf_valid"};
+    if (miss_valid) high = {high, " miss_valid"};
+    return high;
+  endfunction
+
   // OUTPUT CHECKS
   task automatic check_outputs();
-    int rise;
-    if (quiet_window()) begin
-      if (ray_ready) fail("ray_ready high while in reset");
-      if (tmax_ready) fail("tmax_ready high while in reset");
-      if (fill_ready) fail("fill_ready high while in reset");
-      if (leaf_valid) fail("leaf_valid high while in reset");
-      if (miss_valid) fail("miss_valid high while in reset");
+    if (traffic_reset && cycle == reset_start + 1) begin
+      traffic_seen |= {ray_ready, tmax_ready, fill_ready, leaf_valid, miss_valid};
+      $display("INFO cycle %0d: high at edge j+1:%s", cycle, outputs_high());
     end
+    if (quiet_window() && outputs_high() != "")
+      fail($sformatf("reset %0d, rst_n first sampled low at edge j = %0d: high at edge j+%0d:%s",
+                     resets_done, reset_start, cycle - reset_start, outputs_high()));
 
     // ready outputs after reset
-    if (reset_end >= 0 && cycle > reset_end + 1) begin
-      rise = int'(head[H_READY_RISE]) != 0 ? int'(head[H_READY_RISE]) : 3;
-      if (ray_ready && !ray_rose) begin
-        ray_rose = 1'b1;
-        $display("INFO cycle %0d: ray_ready high %0d cycles after rst_n rose", cycle, cycle - reset_end);
-      end
-      if (tmax_ready) tmax_rose = 1'b1;
-      if (fill_ready) fill_rose = 1'b1;
-      if (cycle == reset_end + longint'(rise) + 1 && !(ray_rose && tmax_rose && fill_rose))
-        fail($sformatf("ready outputs not all high %0d cycles after rst_n rose (ray %0b tmax %0b fill %0b)",
-                       rise, ray_rose, tmax_rose, fill_rose));
+    if (reset_end >= 0 && cycle == reset_end + 3) begin
+      if (!(ray_ready && tmax_ready && fill_ready))
+        fail($sformatf("reset %0d: ready outputs not all high at edge k+3 (ray %0b tmax %0b fill %0b)",
+                       resets_done, ray_ready, tmax_ready, fill_ready));
     end
 
     // valid held with stable data until the transfer
@@ -1207,6 +1300,13 @@ module rbt_top_tb;
     bit discard;
     discard = void_window();
 
+    // a ray packet and a tmax word are taken at edge k+3 after a reset in traffic
+    if (traffic_reset && reset_end >= 0 && cycle == reset_end + 3) begin
+      if (ray_valid && ray_ready && dispatch_kind == 0) first_entry = dispatch_entry;
+      else fail($sformatf("reset %0d: no ray packet taken at edge k+3", resets_done));
+      if (!(tmax_valid && tmax_ready)) fail($sformatf("reset %0d: no tmax word taken at edge k+3", resets_done));
+    end
+
     // dispatch
     if (ray_valid && ray_ready && !discard) begin
       dispatch_transfer();
@@ -1217,6 +1317,7 @@ module rbt_top_tb;
     if (tmax_valid && tmax_ready && !discard) begin
       int s;
       last_progress = cycle;
+      last_tmax_cycle = cycle;
       s = pend_slot[tmax_item];
       if (verbose) $display("INFO cycle %0d: tmax word %010h", cycle, tmax_data);
       if (pend_kind[tmax_item] == 0) begin
@@ -1258,6 +1359,8 @@ module rbt_top_tb;
       int index;
       last_progress = cycle;
       misses++;
+      if (timed_slot >= 0)
+        fail($sformatf("miss request %08h while the timed ray of slot %0d runs", miss_data, timed_slot));
       if (verbose) $display("INFO cycle %0d: miss request %08h", cycle, miss_data);
       if (miss_data[31:27] != 0) fail($sformatf("miss request %08h has nonzero bits [31:27]", miss_data));
       index = find_tree(miss_data[26:0], epoch);
@@ -1304,7 +1407,7 @@ module rbt_top_tb;
         fail($sformatf("fill beat %0d of treelet %0d waited %0d cycles", fill_beat,
                        tree[miss_tree[miss_head]][26:0], fill_wait));
     end
-    if (fill_valid && fill_ready) begin
+    if (fill_valid && fill_ready && !discard) begin
       last_progress = cycle;
       fill_wait = 0;
       beats++;
@@ -1347,6 +1450,83 @@ module rbt_top_tb;
                        s, e, bound_cycle[s], tree[index][26:0], cycle));
         slot_lost[s] = 1'b1;
       end
+    end
+  endtask
+
+  // VISIT TIMING
+  // A timed ray runs with every treelet resident, alone or beside the number of rays its marker
+  // gives. Each of its leaf requests is stamped with the node tests done, so a run of requests
+  // spans a known number of visits. The delay from a node's result to its leaf request varies,
+  // so a visit is judged only as the mean over a run of at least eight. A ray beside it can
+  // delay a leaf request by one cycle at the port, which is allowed for each such ray. Only
+  // rays alone make the figure.
+  task automatic time_visit(input int s, input int e, input int position, input bit done);
+    int running;
+    running = 0;
+    for (int other = 0; other < 128; other++) if (other != s && slot_state[other] == 1) running++;
+    if (running > timed_company) fail($sformatf("slot %0d: the timed ray runs beside %0d other rays", s, running));
+    if (!done) begin
+      for (int c = 0; c < e_cand_count(e); c++)
+        if (slot_alive[s][c]) begin
+          if (timed_count < MAX_TIMED) begin
+            timed_cycle[timed_count] = cycle;
+            timed_mark[timed_count] = int'(mark[int'(cand[e_cand_base(e) + c][31:0]) + position]);
+            timed_count++;
+          end
+          break;
+        end
+      return;
+    end
+    judge_visits(s, e);
+    timed_slot = -1;
+    timed_rays++;
+  endtask
+
+  task automatic judge_visits(input int s, input int e);
+    longint worst_cycles;
+    int worst_visits;
+    int worst_first;
+    int worst_last;
+    int windows;
+    string steps;
+    worst_cycles = 0;
+    worst_visits = 1;
+    worst_first = 0;
+    worst_last = 0;
+    windows = 0;
+    steps = "";
+    for (int i = 1; i < timed_count; i++)
+      steps = {steps, $sformatf(" %0d/%0d", timed_cycle[i] - timed_cycle[i - 1],
+                                timed_mark[i] - timed_mark[i - 1])};
+    for (int i = 0; i < timed_count; i++) begin
+      int k;
+      k = i + 1;
+      while (k < timed_count && timed_mark[k] - timed_mark[i] < 8) k++;
+      if (k >= timed_count) break;
+      windows++;
+      if ((timed_cycle[k] - timed_cycle[i]) * longint'(worst_visits) >
+          worst_cycles * longint'(timed_mark[k] - timed_mark[i])) begin
+        worst_cycles = timed_cycle[k] - timed_cycle[i];
+        worst_visits = timed_mark[k] - timed_mark[i];
+        worst_first = i;
+        worst_last = k;
+      end
+    end
+    $display("INFO slot %0d entry %0d timed: cycles/visits between requests%s", s, e, steps);
+    if (windows == 0) begin
+      fail($sformatf("slot %0d entry %0d: the timed ray has no run of eight visits between leaf requests", s, e));
+      return;
+    end
+    $display("INFO slot %0d entry %0d: %0d runs of eight visits or more, longest mean %0.2f cycles (requests %0d to %0d)",
+             s, e, windows, real'(worst_cycles) / real'(worst_visits), worst_first, worst_last);
+    if (worst_cycles > longint'(visit_limit) * longint'(worst_visits) + longint'(timed_company))
+      fail($sformatf("slot %0d entry %0d: %0d visits from leaf request %0d to %0d took %0d cycles, a mean of %0.2f, limit %0d",
+                     s, e, worst_visits, worst_first, worst_last, worst_cycles,
+                     real'(worst_cycles) / real'(worst_visits), visit_limit));
+    if (timed_company == 0 &&
+        worst_cycles * longint'(visit_worst_visits) >= visit_worst_cycles * longint'(worst_visits)) begin
+      visit_worst_cycles = worst_cycles;
+      visit_worst_visits = worst_visits;
     end
   endtask
 
@@ -1420,6 +1600,21 @@ module rbt_top_tb;
       fail($sformatf("only %0d of at least %0d waits at depth 8 were seen", deep_waits, head[H_DEEP_MIN]));
     if (bounds_judged < int'(head[H_BOUND_MIN]))
       fail($sformatf("only %0d of at least %0d bound updates could be judged", bounds_judged, head[H_BOUND_MIN]));
+    if (traffic_resets != 0) begin
+      $display("INFO %0d resets in traffic, high at some edge j+1 (ray_ready tmax_ready fill_ready leaf_valid miss_valid): %05b",
+               traffic_resets, traffic_seen);
+      if (traffic_seen != '1)
+        fail($sformatf("an output was low at edge j+1 of every reset in traffic (%05b), so its clearing was not judged",
+                       traffic_seen));
+      if (first_entry >= 0)
+        fail($sformatf("entry %0d, taken at edge k+3 of the last reset, sent no message", first_entry));
+    end
+    if (int'(head[H_VISIT_LIMIT]) != 0) begin
+      if (timed_rays < int'(head[H_VISIT_MIN]))
+        fail($sformatf("only %0d of %0d timed rays finished", timed_rays, head[H_VISIT_MIN]));
+      if (visit_worst_visits != 0)
+        $display("FIGURE node_visit_cycles %0.2f", real'(visit_worst_cycles) / real'(visit_worst_visits));
+    end
     if (leaf_valid) fail("leaf_valid high after every ray has finished");
     if (miss_valid) fail("miss_valid high after every ray has finished");
     if (int'(head[H_MIN_USES]) != 0)

@@ -44,7 +44,6 @@ H_RESETS = 19
 H_RESET_TABLE = 20
 H_STRAY_SLOT = 32
 H_STRAY_VALUE = 33
-H_READY_RISE = 34
 H_STALL = 35
 H_MEASURED = 36
 H_TILE_RAYS = 37
@@ -52,6 +51,9 @@ H_FROM_START = 38
 H_BOUND_MIN = 39
 H_BOUND_CYCLES = 40
 H_DEEP_MIN = 41
+H_VISIT_LIMIT = 42
+H_VISIT_MIN = 43
+H_RESET_MORE = 44
 H_LEAF_PHASES = 64
 H_FILL_PHASES = 96
 MAGIC = 0x52425431
@@ -72,12 +74,15 @@ STRAY_UPDATE = 6
 STRAY_ACK = 7
 BOUND_UPDATE = 8
 DEEP_WAIT = 9          # not sent: the ray waits at depth 8 for this treelet
+VISIT_TIMED = 10       # not sent: the ray's visits are timed, beside at most `argument` other rays
+FIXED_SLOT = 11        # not sent: a pooled dispatch gives the ray this slot
 
 # reset triggers
 AFTER_DONES = 1
 IN_FILL = 2
 BEFORE_BEAT = 4
 MISS_HELD = 5
+IN_TRAFFIC = 6
 
 # dispatch triggers
 AFTER_START = 1
@@ -385,8 +390,11 @@ class Case:
         head[H_TL] = len(self.treelet_lists)
         head[H_MISS_MODE], head[H_MISS_LOW], head[H_MISS_HIGH] = self.miss
         head[H_RESETS] = len(self.resets)
+        if len(self.resets) > 10:
+            raise ValueError("%d resets, more than the header holds" % len(self.resets))
         for index, reset in enumerate(self.resets):
-            head[H_RESET_TABLE + 3 * index:H_RESET_TABLE + 3 * index + 3] = list(reset)
+            base = H_RESET_TABLE + 3 * index if index < 4 else H_RESET_MORE + 3 * (index - 4)
+            head[base:base + 3] = list(reset)
         for base, phases in ((H_LEAF_PHASES, self.leaf_phases), (H_FILL_PHASES, self.fill_phases)):
             for index, phase in enumerate(phases):
                 head[base + 4 * index:base + 4 * index + 4] = list(phase)
@@ -830,6 +838,94 @@ def parking_tree(memory, home, middle, targets):
     return root
 
 
+def visit_trees(memory, treelet):
+    """Three trees for timing node visits, each walked by a ray that sends a leaf request at every
+    node it times. Returns the roots with the shape of each walk."""
+    leaf = [(KIND_LEAF, 12, 16)]
+
+    # levels 0 to 7 push a node with one leaf hit, levels 8 to 13 descend at depth 8 with a leaf
+    # hit, level 14 is a leaf, then eight pops
+    deep = treelet << 5
+    for level in range(8):
+        address = deep + 2 * level
+        tube_node(memory, address, [0, 0, 0], [(KIND_INTERNAL, 5, 10), (KIND_INTERNAL, 20, 25)], address + 2)
+        tube_node(memory, address + 3, [0, 0, 0], leaf, 0xF0020000 | level)
+    for level in range(8, 15):
+        address = deep + 16 if level == 8 else deep + level + 9
+        if level < 14:
+            tube_node(memory, address, [0, 0, 0], [(KIND_INTERNAL, 5, 10), (KIND_LEAF, 30, 35)], deep + level + 10)
+        else:
+            tube_node(memory, address, [0, 0, 0], [(KIND_LEAF, 30, 35)], 0xF0020100)
+
+    # eight levels each push three nodes with one leaf hit, then a leaf and 24 pops; the last
+    # pushed node is node 0 of the next treelet
+    wide = (treelet + 1) << 5
+    base = wide + 1
+    for level in range(8):
+        address = wide if level == 0 else base - 4
+        children = [(KIND_INTERNAL, 5, 10), (KIND_INTERNAL, 15, 18), (KIND_INTERNAL, 21, 24),
+                    (KIND_INTERNAL, 27, 30)]
+        tube_node(memory, address, [0, 0, 0], children, base)
+        for child in range(1, 4):
+            tube_node(memory, base + child, [0, 0, 0], leaf, 0xF0021000 | level << 4 | child)
+        base += 4
+    tube_node(memory, base - 4, [0, 0, 0], leaf, 0xF0021100)
+
+    # a chain of twelve descends with an empty stack
+    flat = (treelet + 3) << 5
+    for level in range(12):
+        children = [(KIND_INTERNAL, 5, 10), (KIND_LEAF, 30, 35)] if level < 11 else [(KIND_LEAF, 30, 35)]
+        tube_node(memory, flat + level, [0, 0, 0], children, flat + level + 1 if level < 11 else 0xF0022000)
+
+    return [(deep, visit_shape(23, 15, descends=6, pops=1)), (wide, visit_shape(33, 25, pops=3)),
+            (flat, visit_shape(12, 12))]
+
+
+def visit_shape(node_tests, requests, descends=0, pops=0):
+    """Checks a timed walk: its node tests, its leaf requests, and how many descends and pops it
+    makes with eight entries on the stack."""
+    def check(trace):
+        sent = [message for message in trace.messages if isinstance(message, LeafRequest)]
+        full = [step.action for step in trace.steps if step.depth == 8]
+        if (trace.node_tests != node_tests or len(sent) != requests or trace.status
+                or full.count("descend") < descends or full.count("pop") != pops):
+            raise ValueError("timed ray took %d node tests, sent %d requests, at depth 8 %s"
+                             % (trace.node_tests, len(sent), full))
+    return check
+
+
+def visit_rays(case, memory, trees, slots):
+    """Each tree is first walked once to bring its treelets in, then by one ray in each of the
+    given slots. Every ray waits for the done message of the ray before it."""
+    rng = case.random
+    for root, shape in trees:
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 100.0, root, tile=slots[0] & 7, gap=case.rays, shape=shape)
+        for slot in slots:
+            origin, direction = short_ray(rng)
+            case.add_ray(memory, origin, direction, 0.0, 100.0, root, tile=slot & 7, gap=case.rays, shape=shape,
+                         updates=[Update(VISIT_TIMED), Update(FIXED_SLOT, slot=slot)])
+    case.head[H_VISIT_LIMIT] = 22
+    case.head[H_VISIT_MIN] += len(trees) * len(slots)
+
+
+def visit_beside_first_issues(case, memory, deep, short, slot, other):
+    """The ray of the first visit tree, timed in one tile of a lane while the other tile's slot
+    runs rays that end at their root. Those take first issues and send only done messages, so
+    the two share no start cycle, bank read or stack access, and a done message can delay a leaf
+    request by one cycle at the port. Both trees must be resident."""
+    rng = case.random
+    gap = case.rays
+    origin, direction = short_ray(rng)
+    case.add_ray(memory, origin, direction, 0.0, 100.0, deep[0], tile=other & 7, gap=gap, shape=deep[1],
+                 updates=[Update(VISIT_TIMED, argument=1), Update(FIXED_SLOT, slot=other)])
+    for _ in range(20):
+        origin, direction = short_ray(rng)
+        case.add_ray(memory, origin, direction, 0.0, 0.001, short, tile=slot & 7, gap=gap,
+                     updates=[Update(FIXED_SLOT, slot=slot)])
+    case.head[H_VISIT_MIN] += 1
+
+
 def build_overflow():
     case = Case("overflow", 606)
     rng = case.random
@@ -864,6 +960,7 @@ def build_overflow():
     lone_home, lone_target = 0x500, 0x501
     deep_tree(memory, lone_home << 5, [(lone_home << 5) + 2 * k for k in range(1, 9)], fresh=lone_target << 5,
               last="descend")
+    timed = visit_trees(memory, 0x600)
     case.add_memory(memory, latencies={30: 150, 31: 150, lone_target: 300})
 
     for index in range(48):
@@ -882,6 +979,11 @@ def build_overflow():
     origin, direction = short_ray(rng)
     case.add_ray(memory, origin, direction, 0.0, 100.0, lone_home << 5, tile=5, gap=case.rays,
                  shape=status(0), deep_wait=lone_target)
+
+    # node visits timed with every treelet resident, in slot 18 (lane 1 ray 4) and a slot of each
+    # other lane
+    visit_rays(case, memory, timed, [18, 1, 44, 127])
+    visit_beside_first_issues(case, memory, timed[0], timed[2][0], 18, 19)
     case.head[H_DEEP_MIN] = 8 * 4 * 4 + 1
     case.head[H_POOLED] = 1
     case.head[H_LIMIT] = 40000
@@ -1022,7 +1124,40 @@ def build_reset():
     case.miss = (ONE_MISS, 0, 0)
     case.head[H_STRAY_SLOT] = 0x100 | 22
     case.head[H_STRAY_VALUE] = f32(1e30)
+
+    # once the last epoch above has finished, a reset opens the epochs of the resets in traffic
+    case.resets.append((AFTER_DONES, 40, 8))
+    traffic_resets(case, 5)
     return case
+
+
+def traffic_resets(case, first_epoch):
+    """Resets asserted at an edge where a ray packet transfers while leaf, tmax, miss and fill
+    traffic is running, each after a number of the epoch's leaf requests and with one more port
+    event at that edge: a fill beat taken, a miss request held, or a fill owed with no beat
+    offered. In some, the tester holds the leaf message at that edge, so that leaf_valid is
+    still high at the next one."""
+    rng = case.random
+    fill_beat, miss_held, fill_wait, leaf_held = 0, 1, 2, 16
+    phases = [(4, fill_beat, 5), (12, miss_held | leaf_held, 9), (6, fill_wait, 4), (9, fill_beat | leaf_held, 12),
+              (21, miss_held, 7)]
+    slots = [slot for slot in range(128) if slot != case.head[H_STRAY_SLOT] & 0x7F]
+    for number in range(len(phases) + 1):
+        epoch = first_epoch + number
+        memory = random_scene(400, 1900 + epoch, 48, (1, 8), 0)
+        case.add_memory(memory, epoch=epoch, latency=30)
+
+        # the first ray, taken right after the reset, ends at the root, so that it is heard from
+        # before the next reset
+        for index, slot in enumerate(rng.sample(slots, 60)):
+            origin, direction = scene_ray(rng, 48)
+            updates = [Update(AFTER_MESSAGE, f32(1e30), argument=message, delay=rng.randint(0, 3))
+                       for message in (1, 2) if rng.random() < 0.6 and index]
+            case.add_ray(memory, origin, direction, 0.0, 1000.0 if index else 0.001, 0, slot=slot, epoch=epoch,
+                         updates=updates, gap=rng.randint(8, 24) if index else 0)
+        if number < len(phases):
+            requests, event, length = phases[number]
+            case.resets.append((IN_TRAFFIC, requests | event << 16, length))
 
 
 def build_fill_starve():
