@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=fill_starve",
       "+test=races",
-      "+test=edge"
+      "+test=edge",
+      "+test=pop_race"
     ]
   },
   "spec": "doc/interface.rst",
