@@ -395,7 +395,7 @@ and 7.
    * - P9
      - Hide of a valid slot for ``HIDE_CYCLES`` = 4, cut to 2
      - slot replaced while referenced
-     - none aimed at it
+     - ``pop_race``
    * - P10
      - Wake-up four cycles after the fill end, cut to three
      - parked ray waits on a pending slot or a wake-up on its way
@@ -503,8 +503,8 @@ that a slot is replaced while referenced. With a hide of three cycles the
 model passes (622,264 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
 margin. The failing lookup hits the slot in the cycle in which its lane copy
 applies the hide. ``thrash`` and ``races`` replace valid slots while other
-rays look up, but no bench run is aimed at that cycle, and the probe below
-found none that reaches it.
+rays look up, and the probe below found none of their lookups in that
+cycle. ``pop_race`` is aimed at it.
 
 **P10, early wake-up.** The last lookup that finds the slot pending is made
 in the cycle in which its lane copy applies the fill end, the second after
@@ -569,10 +569,10 @@ counted once, although every lane copy applies them.
      - 0
 
 The other six runs have no hide and no parked hit in the cycle of a fill
-end. So the cycle of P9 is reached by no run, and no lookup in any run hits
-a slot in the eight cycles before its hide reaches the lane copy. The cycle
-of P10 is reached three times, in runs that are not
-aimed at it, and each of those rays was woken (the runs end with every ray
+end. So the cycle of P9 is reached by none of these runs, and no lookup in
+them hits a slot in the eight cycles before its hide reaches the lane copy.
+The cycle of P10 is reached three times, in runs that are not aimed at it,
+and each of those rays was woken (the runs end with every ray
 finished). The P3 sweep in ``races`` never parks a lookup in a lane copy. Its
 second rays are new rays, and a new ray's root is resolved by the ray-state
 look-up in the treelet manager's own table.
@@ -762,6 +762,5 @@ Not checked
   candidate and victim registers free it two cycles later. A request served
   in between finds a victim in the model and none in the RTL, so its wait
   for the next retry is not checked at cycle level.
-- A bench run that reaches the cycle of P9. The probe found none. The cycle
-  of P10 is reached only by runs that are not aimed at it, and the ``races``
-  sweep reaches no lane copy at all.
+- A bench run aimed at the cycle of P10. It is reached only by runs that are
+  not aimed at it, and the ``races`` sweep reaches no lane copy at all.

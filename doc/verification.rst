@@ -270,6 +270,19 @@ word, miss request and fill.
        held leaf port, and a new ray after a stack overflow in every slot
        (see below).
      - Tile datapath, Leaf port, tmax port, Traversal
+   * - ``pop_race``
+     - 31 rays loop inside their own treelets while the attempts run, so a
+       miss can take only the one remaining slot. In each of 16 attempts a
+       ray in lane 0 pops into the treelet in that slot while its leaf
+       request waits behind the lane's busy queue head, and another ray's
+       miss makes the treelet manager hide the slot in the same cycle. The
+       leaf port is then released so that the deferred pop looks up while
+       the hide is in the lane copy. The popping ray's start steps through
+       all eight phases of the scheduler's turns, and the missing ray turns
+       over lanes 1 to 3. Last, 31 rays hold 31 new treelets and a 32nd
+       must be requested within 300 cycles, so a slot whose count does not
+       return to zero fails the run.
+     - Node address and treelets; protocol P9
 
 The edge run
 ~~~~~~~~~~~~
