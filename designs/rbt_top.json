@@ -65,8 +65,7 @@
       "+test=reset",
       "+test=fill_starve",
       "+test=races",
-      "+test=edge",
-      "+test=pop_race"
+      "+test=edge"
     ]
   },
   "spec": "doc/interface.rst",

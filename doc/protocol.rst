@@ -395,7 +395,7 @@ and 7.
    * - P9
      - Hide of a valid slot for ``HIDE_CYCLES`` = 4, cut to 2
      - slot replaced while referenced
-     - ``pop_race``
+     - ``races`` (last phase)
    * - P10
      - Wake-up four cycles after the fill end, cut to three
      - parked ray waits on a pending slot or a wake-up on its way
@@ -502,9 +502,9 @@ copy, is still on its way to the counts. The model stops at the assertion
 that a slot is replaced while referenced. With a hide of three cycles the
 model passes (622,264 states), so ``HIDE_CYCLES`` = 4 keeps one cycle of
 margin. The failing lookup hits the slot in the cycle in which its lane copy
-applies the hide. ``thrash`` and ``races`` replace valid slots while other
-rays look up, and the probe below found none of their lookups in that
-cycle. ``pop_race`` is aimed at it.
+applies the hide. ``thrash`` and the phases of ``races`` before its last
+replace valid slots while other rays look up, and the probe below found none
+of their lookups in that cycle. The last phase of ``races`` is aimed at it.
 
 **P10, early wake-up.** The last lookup that finds the slot pending is made
 in the cycle in which its lane copy applies the fill end, the second after
@@ -523,10 +523,11 @@ Bench reach of P9 and P10
 
 The bench sees only the ports, so we put a probe into an uncommitted copy of
 the RTL. In every lane it printed each lookup that hit the lane's tag copy
-(ready or parked), and each hide and fill end that the copy applied. All
-twelve bench runs passed with the probe (1 ns clock). The table counts the
-lookups that fall on the cycles of the two cases. A hide and a fill end are
-counted once, although every lane copy applies them.
+(ready or parked), and each hide and fill end that the copy applied. The
+table counts the lookups that fall on the cycles of the two cases, over every
+run and, in ``races``, over the phases before its last. All of these passed
+with the probe (1 ns clock). A hide and a fill end are counted once, although
+every lane copy applies them.
 
 .. list-table::
    :header-rows: 1

@@ -101,9 +101,12 @@ Checks
        slot
    * - Fill progress (Miss and fill ports)
      - in ``fill_starve``, no beat waits more than 40 cycles
-   * - Retry after a release (protocol note, D2)
+   * - Retry after a release (protocol note, D2), references dropped
+       (protocol note, Normal operation)
      - in ``races``, a ray on an absent treelet has its miss request sent
-       within 400 cycles while every other slot is held
+       within 400 cycles while every other slot is held, and at the end of
+       its last phase within 300 cycles while 31 slots are held, so the
+       count of the 32nd must have returned to zero
    * - Bound tmax updates (tmax port)
      - in ``edge``, an update accepted while the treelet of the ray's next
        node is absent, and at least the assumed write time (see below)
@@ -262,27 +265,25 @@ word, miss request and fill.
        pass through. Second lookups on a treelet from 8 cycles before to 3
        cycles after its last beat. Then twelve rounds with 31 slots held, a
        ray walking one treelet, and a ray on an absent treelet started at
-       offsets from 0 to 55 cycles after it.
-     - Node address and treelets; protocol M5, M6, P2, P3, P6, P8
+       offsets from 0 to 55 cycles after it. The last phase starts once the
+       block has drained. 31 rays loop inside their own treelets while 16
+       attempts run, so a miss can take only the one remaining slot. In
+       each attempt a ray in lane 0 pops into the treelet in that slot while
+       its leaf request waits behind the lane's busy queue head, and another
+       ray's miss makes the treelet manager hide the slot in the same cycle.
+       The leaf port is then released so that the deferred pop looks up
+       while the hide is in the lane copy. The popping ray's start steps
+       through all eight phases of the scheduler's turns, and the missing
+       ray turns over lanes 1 to 3. The phase ends with 31 rays holding 31
+       new treelets while a 32nd must be requested within 300 cycles, so a
+       slot whose count does not return to zero fails the run.
+     - Node address and treelets; protocol M5, M6, P2, P3, P6, P8, P9
    * - ``edge``
      - The tile's arithmetic edge cases on every tile, leaf queue data,
        bound and racing tmax updates, treelet replacement under pops and a
        held leaf port, and a new ray after a stack overflow in every slot
        (see below).
      - Tile datapath, Leaf port, tmax port, Traversal
-   * - ``pop_race``
-     - 31 rays loop inside their own treelets while the attempts run, so a
-       miss can take only the one remaining slot. In each of 16 attempts a
-       ray in lane 0 pops into the treelet in that slot while its leaf
-       request waits behind the lane's busy queue head, and another ray's
-       miss makes the treelet manager hide the slot in the same cycle. The
-       leaf port is then released so that the deferred pop looks up while
-       the hide is in the lane copy. The popping ray's start steps through
-       all eight phases of the scheduler's turns, and the missing ray turns
-       over lanes 1 to 3. Last, 31 rays hold 31 new treelets and a 32nd
-       must be requested within 300 cycles, so a slot whose count does not
-       return to zero fails the run.
-     - Node address and treelets; protocol P9
 
 The edge run
 ~~~~~~~~~~~~
@@ -549,9 +550,10 @@ Building and running
 A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
 ``races``), or after 20 errors. In the bench step of ``signoff run
-signoff/rbt_top.toml --only lock,design,bench`` on the present RTL and bench,
-the twelve runs took 8.8 s together, 4.0 s of it in ``edge`` and 0.9 s in
-``overflow``, against the 40 s that the sign-off command allows.
+signoff/rbt_top.toml --only lock,design,bench``, with every run going to its
+end, the twelve runs take about 15 s together, 5.8 s of it in ``edge`` and
+4.3 s in ``races`` (about 56,000 cycles, half of them in its last phase),
+against the 40 s that the sign-off command allows.
 ``python3 tests/gen_top_scenes.py`` rewrites every scene, and
 ``python3 tests/gen_top_scenes.py RUN`` one of them. ``make scenes-check``
 writes every scene into the build folder and fails when a committed

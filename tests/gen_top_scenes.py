@@ -1092,6 +1092,159 @@ def resident_set(memory):
     return numbers
 
 
+# POP RACE PHASE
+
+POP_RACE_ATTEMPTS = 16
+POP_RACE_SETTLE = 2600           # the holders' 32 fills
+POP_RACE_PERIOD = 600
+POP_RACE_LOAD = 150              # target's fill and its loader's node test
+POP_RACE_HOLDS = (73, 77)        # racing ray's start to the leaf port's release
+POP_RACE_LEAD = 27               # leaf port release ahead of the newcomer's start
+# The holders' loops end about 2,000 cycles after the last attempt. They send nothing meanwhile,
+# so that time must stay well under the run's limit of 4,000 cycles without a transfer.
+POP_RACE_LAPS = 550
+FINAL_LAPS = 150
+LOOP_STEP = Fraction(1, 16)
+LOOP_START = Fraction(60) + Fraction(17, 32)
+WHOLE = (0, 63)
+
+
+def slab_node(memory, address, children, base):
+    """A node in the world frame; children as (kind, (x_low, x_high), (z_low, z_high)) boxes with
+    y from 28 to 36."""
+    boxes = []
+    for kind, (x_low, x_high), (z_low, z_high) in children:
+        boxes.append((kind, [x_low, 28, z_low], [x_high, 36, z_high]))
+    boxes += [(KIND_EMPTY, None, None)] * (4 - len(boxes))
+    memory.put(address, make_node([0, 0, 0], [0, 0, 0], [0, 0, 0], boxes, base))
+
+
+def loop_node(memory, address, laps):
+    """A node that is its own internal child, with its corner LOOP_STEP further in x each time.
+    A ray that comes in at LOOP_START keeps the node's treelet for `laps` node tests and then
+    leaves through a leaf."""
+    low = int(LOOP_START - laps * LOOP_STEP)
+    node = Node(corner=[f16_exact(LOOP_STEP), 0, 0], scale=[0, 0, 0],
+                kinds=[KIND_INTERNAL, KIND_LEAF, KIND_EMPTY, KIND_EMPTY], base=address)
+    node.planes[0] = [low, 28, 5, 63, 36, 60]
+    node.planes[1] = [low - 1, 28, 5, low, 36, 60]
+    memory.put(address, node)
+
+
+def holder_fan(memory, home, first, count, laps):
+    """One root in `home` that leads a ray down 16-unit, 4-unit and 2-unit strips in x to one of
+    `count` gate nodes, in pairs at node 31 of an even treelet from `first` on and node 0 of the
+    next one. Each gate moves the ray to LOOP_START in x and hands it to a loop in node 20 of its
+    own treelet. Returns the root and each ray's x position."""
+    root = home << 5 | 3
+    slab_node(memory, root, [(KIND_INTERNAL, (16 * a, 16 * a + 15), (5, 60)) for a in range(4)], home << 5 | 4)
+    positions = []
+    pairs = (count + 1) // 2
+    for a in range(4):
+        strips = [b for b in range(4) if 4 * a + b < pairs]
+        slab_node(memory, home << 5 | (4 + a), [(KIND_INTERNAL, (16 * a + 4 * b, 16 * a + 4 * b + 3), (5, 60))
+                                                 for b in strips], home << 5 | (8 + 4 * a))
+    for pair in range(pairs):
+        a, b = divmod(pair, 4)
+        treelet = first + 2 * pair
+        sides = [c for c in range(2) if 2 * pair + c < count]
+        slab_node(memory, home << 5 | (8 + pair), [(KIND_INTERNAL, (16 * a + 4 * b + 2 * c, 16 * a + 4 * b + 2 * c + 1),
+                                                    (5, 60)) for c in sides], treelet << 5 | 31)
+        for c in sides:
+            number = treelet + c
+            strip = 16 * a + 4 * b + 2 * c
+            gate = make_node([0, 0, 0], [strip - 60, 0, 0], [0, 0, 0],
+                             [(KIND_INTERNAL, [strip - 60, 28, 5], [strip + 3, 36, 60])] + [(KIND_EMPTY, None, None)] * 3,
+                             number << 5 | 20)
+            memory.put((number << 5 | 31) if c == 0 else (number << 5), gate)
+            loop_node(memory, number << 5 | 20, laps)
+            positions.append(strip + LOOP_START - 60)
+    return root, positions
+
+
+def add_pop_race(case):
+    memory = Memory()
+    home = 0x700
+    target = home + 1
+
+    # racing ray: a root in `home` whose near child, node 31, has a leaf and nothing to descend
+    # to, so the ray pops the far child, node 0 of the target treelet
+    racer = home << 5 | 2
+    slab_node(memory, racer, [(KIND_INTERNAL, WHOLE, (5, 10)), (KIND_INTERNAL, WHOLE, (20, 25))], home << 5 | 31)
+    slab_node(memory, home << 5 | 31, [(KIND_LEAF, WHOLE, (12, 16))], 0xF00D0000)
+    slab_node(memory, target << 5, [(KIND_LEAF, WHOLE, (30, 35))], 0xF00D0001)
+
+    # holders, leaf port plugs, the target's loader and one newcomer on an absent treelet for
+    # each attempt
+    kept = home << 5 | 28
+    loop_node(memory, kept, POP_RACE_LAPS)
+    fan, positions = holder_fan(memory, home, 0x710, 30, POP_RACE_LAPS)
+    plug = home << 5 | 23
+    slab_node(memory, plug, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0002)
+    quiet = home << 5 | 30
+    slab_node(memory, quiet, [(KIND_LEAF, (50, 60), (10, 15))], 0xF00D0003)
+    loader = target << 5 | 1
+    slab_node(memory, loader, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0004)
+    newcomers = []
+    for index in range(POP_RACE_ATTEMPTS):
+        newcomers.append((0x740 + index) << 5)
+        slab_node(memory, newcomers[-1], [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0100 + index)
+
+    # closing phase
+    final_home = 0x7A0
+    final_kept = final_home << 5 | 28
+    loop_node(memory, final_kept, FINAL_LAPS)
+    final_fan, final_positions = holder_fan(memory, final_home, 0x780, 30, FINAL_LAPS)
+    last = (final_home + 1) << 5
+    slab_node(memory, last, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0005)
+    case.add_memory(memory)
+
+    # Lane 0 runs only the racing ray (tile 1) and the ray whose done message keeps the lane's
+    # leaf queue head busy (tile 0). Everything else runs in lanes 1 to 3.
+    lanes = [[slot for slot in range(128) if slot >> 1 & 3 == lane] for lane in range(4)]
+    plug_slots = [lanes[lane][turn] for turn in range(2) for lane in (1, 2, 3)]
+    others = [slot for slot in range(128) if slot >> 1 & 3 and slot not in plug_slots]
+    holder_slots = others[:31]
+    loader_slot = others[31]
+    spare = [[slot for slot in lanes[lane] if slot not in others[:32] + plug_slots] for lane in range(4)]
+
+    def ray(root, slot, x=32.0, **options):
+        case.add_ray(memory, [float(x), 32.0, -5.0], [0.0, 0.0, 1.0], 0.0, 100.0, root, slot=slot, **options)
+        return len(case.entries) - 1
+
+    # 31 rays loop in the holders' treelets, so the target's slot is the only one that a miss can
+    # take
+    anchor = ray(fan, holder_slots[0], x=positions[0], trigger=(IDLE, 0, 10))
+    for slot, x in zip(holder_slots[1:30], positions[1:]):
+        ray(fan, slot, x=x)
+    ray(kept, holder_slots[30], x=LOOP_START)
+
+    # Each attempt loads the target into the free slot and fills the leaf port from lanes 1 to 3,
+    # so the racing ray's pop takes its reference while its leaf request waits, and the newcomer's
+    # miss hides the target's slot in that cycle. The racing ray starts one cycle later, modulo 8,
+    # in each attempt to meet every phase of the scheduler's turns, and the newcomer's lane turns
+    # over lanes 1 to 3, which moves its look-up offer by a cycle. Each newcomer has a ray slot of
+    # its own. After a leaked reference the newcomers wait for a buffer slot until the holders
+    # finish, and a packet for one of their ray slots would hold up every packet behind it.
+    for index in range(POP_RACE_ATTEMPTS):
+        hold = POP_RACE_HOLDS[index // 8 % 2]
+        lane = 1 + index % 3
+        start = POP_RACE_SETTLE + POP_RACE_PERIOD * index + index % 8
+        ray(loader, loader_slot, trigger=(AFTER_START, anchor, start))
+        for number, slot in enumerate(plug_slots):
+            plugged = ray(plug, slot, leaf_hold=POP_RACE_LOAD + 40 if number == 0 else 0)
+        ray(quiet, 0, trigger=(AFTER_START, plugged, 40))
+        racing = ray(racer, 1, leaf_hold=hold, trigger=(AFTER_START, anchor, start + POP_RACE_LOAD))
+        ray(newcomers[index], spare[lane][index // 3], trigger=(AFTER_START, racing, hold - POP_RACE_LEAD))
+
+    # A reference that is never dropped pins its slot. 31 rays then hold 31 new treelets, and a
+    # 32nd must be requested within 300 cycles, which needs every other slot free.
+    for number, (slot, x) in enumerate(zip(holder_slots, final_positions)):
+        ray(final_fan, slot, x=x, trigger=(IDLE, 0, 10) if number == 0 else (0, 0, 0))
+    waiting = ray(final_kept, holder_slots[30], x=LOOP_START)
+    ray(last, loader_slot, trigger=(AFTER_START, waiting, POP_RACE_SETTLE), deadline=300)
+
+
 def build_races():
     case = Case("races", 1111)
     rng = case.random
@@ -1155,7 +1308,10 @@ def build_races():
             ray(root, slot, leaf_hold=700 if slot == 0 else 0, trigger=(IDLE, 0, 10) if slot == 0 else (0, 0, 0))
         walker = ray(walk_root, 31, tmax=40.0)
         ray(contenders[index], 32, trigger=(AFTER_START, walker, offset), deadline=400)
-    case.head[H_LIMIT] = 40000
+
+    # last, once the block has drained, a deferred pop against a hide of its slot (P9)
+    add_pop_race(case)
+    case.head[H_LIMIT] = 80000
     case.head[H_STALL] = 4000
     return case
 
@@ -2274,159 +2430,6 @@ def build_edge():
     return case
 
 
-# POP RACE RUN
-
-POP_RACE_ATTEMPTS = 16
-POP_RACE_SETTLE = 2600           # the holders' 32 fills
-POP_RACE_PERIOD = 600
-POP_RACE_LOAD = 150              # target's fill and its loader's node test
-POP_RACE_HOLDS = (73, 77)        # racing ray's start to the leaf port's release
-POP_RACE_LEAD = 27               # leaf port release ahead of the newcomer's start
-POP_RACE_LAPS = 600
-FINAL_LAPS = 150
-LOOP_STEP = Fraction(1, 16)
-LOOP_START = Fraction(60) + Fraction(17, 32)
-WHOLE = (0, 63)
-
-
-def slab_node(memory, address, children, base):
-    """A node in the world frame; children as (kind, (x_low, x_high), (z_low, z_high)) boxes with
-    y from 28 to 36."""
-    boxes = []
-    for kind, (x_low, x_high), (z_low, z_high) in children:
-        boxes.append((kind, [x_low, 28, z_low], [x_high, 36, z_high]))
-    boxes += [(KIND_EMPTY, None, None)] * (4 - len(boxes))
-    memory.put(address, make_node([0, 0, 0], [0, 0, 0], [0, 0, 0], boxes, base))
-
-
-def loop_node(memory, address, laps):
-    """A node that is its own internal child, with its corner LOOP_STEP further in x each time.
-    A ray that comes in at LOOP_START keeps the node's treelet for `laps` node tests and then
-    leaves through a leaf."""
-    low = int(LOOP_START - laps * LOOP_STEP)
-    node = Node(corner=[f16_exact(LOOP_STEP), 0, 0], scale=[0, 0, 0],
-                kinds=[KIND_INTERNAL, KIND_LEAF, KIND_EMPTY, KIND_EMPTY], base=address)
-    node.planes[0] = [low, 28, 5, 63, 36, 60]
-    node.planes[1] = [low - 1, 28, 5, low, 36, 60]
-    memory.put(address, node)
-
-
-def holder_fan(memory, home, first, count, laps):
-    """One root in `home` that leads a ray down 16-unit, 4-unit and 2-unit strips in x to one of
-    `count` gate nodes, in pairs at node 31 of an even treelet from `first` on and node 0 of the
-    next one. Each gate moves the ray to LOOP_START in x and hands it to a loop in node 20 of its
-    own treelet. Returns the root and each ray's x position."""
-    root = home << 5 | 3
-    slab_node(memory, root, [(KIND_INTERNAL, (16 * a, 16 * a + 15), (5, 60)) for a in range(4)], home << 5 | 4)
-    positions = []
-    pairs = (count + 1) // 2
-    for a in range(4):
-        strips = [b for b in range(4) if 4 * a + b < pairs]
-        slab_node(memory, home << 5 | (4 + a), [(KIND_INTERNAL, (16 * a + 4 * b, 16 * a + 4 * b + 3), (5, 60))
-                                                 for b in strips], home << 5 | (8 + 4 * a))
-    for pair in range(pairs):
-        a, b = divmod(pair, 4)
-        treelet = first + 2 * pair
-        sides = [c for c in range(2) if 2 * pair + c < count]
-        slab_node(memory, home << 5 | (8 + pair), [(KIND_INTERNAL, (16 * a + 4 * b + 2 * c, 16 * a + 4 * b + 2 * c + 1),
-                                                    (5, 60)) for c in sides], treelet << 5 | 31)
-        for c in sides:
-            number = treelet + c
-            strip = 16 * a + 4 * b + 2 * c
-            gate = make_node([0, 0, 0], [strip - 60, 0, 0], [0, 0, 0],
-                             [(KIND_INTERNAL, [strip - 60, 28, 5], [strip + 3, 36, 60])] + [(KIND_EMPTY, None, None)] * 3,
-                             number << 5 | 20)
-            memory.put((number << 5 | 31) if c == 0 else (number << 5), gate)
-            loop_node(memory, number << 5 | 20, laps)
-            positions.append(strip + LOOP_START - 60)
-    return root, positions
-
-
-def build_pop_race():
-    case = Case("pop_race", 1313)
-    memory = Memory()
-    home = 0x700
-    target = home + 1
-
-    # racing ray: a root in `home` whose near child, node 31, has a leaf and nothing to descend
-    # to, so the ray pops the far child, node 0 of the target treelet
-    racer = home << 5 | 2
-    slab_node(memory, racer, [(KIND_INTERNAL, WHOLE, (5, 10)), (KIND_INTERNAL, WHOLE, (20, 25))], home << 5 | 31)
-    slab_node(memory, home << 5 | 31, [(KIND_LEAF, WHOLE, (12, 16))], 0xF00D0000)
-    slab_node(memory, target << 5, [(KIND_LEAF, WHOLE, (30, 35))], 0xF00D0001)
-
-    # holders, leaf port plugs, the target's loader and one newcomer on an absent treelet for
-    # each attempt
-    kept = home << 5 | 28
-    loop_node(memory, kept, POP_RACE_LAPS)
-    fan, positions = holder_fan(memory, home, 0x710, 30, POP_RACE_LAPS)
-    plug = home << 5 | 23
-    slab_node(memory, plug, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0002)
-    quiet = home << 5 | 30
-    slab_node(memory, quiet, [(KIND_LEAF, (50, 60), (10, 15))], 0xF00D0003)
-    loader = target << 5 | 1
-    slab_node(memory, loader, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0004)
-    newcomers = []
-    for index in range(POP_RACE_ATTEMPTS):
-        newcomers.append((0x740 + index) << 5)
-        slab_node(memory, newcomers[-1], [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0100 + index)
-
-    # closing phase
-    final_home = 0x7A0
-    final_kept = final_home << 5 | 28
-    loop_node(memory, final_kept, FINAL_LAPS)
-    final_fan, final_positions = holder_fan(memory, final_home, 0x780, 30, FINAL_LAPS)
-    last = (final_home + 1) << 5
-    slab_node(memory, last, [(KIND_LEAF, WHOLE, (10, 15))], 0xF00D0005)
-    case.add_memory(memory)
-
-    # Lane 0 runs only the racing ray (tile 1) and the ray whose done message keeps the lane's
-    # leaf queue head busy (tile 0). Everything else runs in lanes 1 to 3.
-    lanes = [[slot for slot in range(128) if slot >> 1 & 3 == lane] for lane in range(4)]
-    plug_slots = [lanes[lane][turn] for turn in range(2) for lane in (1, 2, 3)]
-    others = [slot for slot in range(128) if slot >> 1 & 3 and slot not in plug_slots]
-    holder_slots = others[:31]
-    loader_slot = others[31]
-    spare = [[slot for slot in lanes[lane] if slot not in others[:32] + plug_slots] for lane in range(4)]
-
-    def ray(root, slot, x=32.0, **options):
-        case.add_ray(memory, [float(x), 32.0, -5.0], [0.0, 0.0, 1.0], 0.0, 100.0, root, slot=slot, **options)
-        return len(case.entries) - 1
-
-    # 31 rays loop in the holders' treelets, so the target's slot is the only one that a miss can
-    # take
-    anchor = ray(fan, holder_slots[0], x=positions[0])
-    for slot, x in zip(holder_slots[1:30], positions[1:]):
-        ray(fan, slot, x=x)
-    ray(kept, holder_slots[30], x=LOOP_START)
-
-    # Each attempt loads the target into the free slot and fills the leaf port from lanes 1 to 3,
-    # so the racing ray's pop takes its reference while its leaf request waits, and the newcomer's
-    # miss hides the target's slot in that cycle. The racing ray starts one cycle later, modulo 8,
-    # in each attempt to meet every phase of the scheduler's turns, and the newcomer's lane turns
-    # over lanes 1 to 3, which moves its look-up offer by a cycle.
-    for index in range(POP_RACE_ATTEMPTS):
-        hold = POP_RACE_HOLDS[index // 8 % 2]
-        lane = 1 + index % 3
-        start = POP_RACE_SETTLE + POP_RACE_PERIOD * index + index % 8
-        loading = ray(loader, loader_slot, trigger=(AFTER_START, anchor, start))
-        for number, slot in enumerate(plug_slots):
-            plugged = ray(plug, slot, leaf_hold=POP_RACE_LOAD + 40 if number == 0 else 0)
-        ray(quiet, 0, trigger=(AFTER_START, plugged, 40))
-        racing = ray(racer, 1, leaf_hold=hold, trigger=(AFTER_START, anchor, start + POP_RACE_LOAD))
-        ray(newcomers[index], spare[lane][index // 3 % 2], trigger=(AFTER_START, racing, hold - POP_RACE_LEAD))
-
-    # A reference that is never dropped pins its slot. 31 rays then hold 31 new treelets, and a
-    # 32nd must be requested within 300 cycles, which needs every other slot free.
-    for number, (slot, x) in enumerate(zip(holder_slots, final_positions)):
-        ray(final_fan, slot, x=x, trigger=(IDLE, 0, 10) if number == 0 else (0, 0, 0))
-    waiting = ray(final_kept, holder_slots[30], x=LOOP_START)
-    ray(last, loader_slot, trigger=(AFTER_START, waiting, POP_RACE_SETTLE), deadline=300)
-    case.head[H_LIMIT] = 60000
-    case.head[H_STALL] = 20000
-    return case
-
-
 BUILDERS = {
     "workload": build_workload,
     "random": build_random,
@@ -2440,7 +2443,6 @@ BUILDERS = {
     "fill_starve": build_fill_starve,
     "races": build_races,
     "edge": build_edge,
-    "pop_race": build_pop_race,
 }
 
 
