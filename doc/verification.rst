@@ -609,7 +609,11 @@ with four jobs, before the resets in traffic and the node visit phase were
 added, caught 28 of 30 (93.3%, against a bar of 85%) and 17 of 20 in control
 logic (85%, against 70%). The table
 gives each of the eight survivors, the run that now catches it, or the reason
-it stands.
+it stands. Its two rows in the tile's files come from the RTL before the
+conservative slab test, where line 25 of ``rbt_tile_align.sv`` held the shift
+clamp and line 504 of ``rbt_tile.sv`` the order register's enable. These are
+now lines 26 and 653. The top's check has not been run on the present tile, so
+which tile mutants it draws now is not known.
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +726,52 @@ Why four mutants stand:
   results and found no difference and no such cycle. With the probe's enable
   moved to ``active[13]`` it reported differences in every tile in
   ``distant``, so the probe can fail.
+
+The tile's own check, ``signoff run signoff/rbt_tile.toml --only mutants``,
+draws its mutants from the tile's files alone. On the present RTL it catches
+29 of 30 mutants over all modules (96.7%, against a bar of 85%), with two
+more proved equivalent, and 20 of 20 in control logic (100%, against 70%),
+with eight more proved equivalent. Two runs drew the same mutants and gave
+the same verdicts. None of them falls on the shift clamp. Of the three in
+``rbt_tile_align.sv``, ``edge`` catches the plane base sum on line 59,
+``stream`` catches the load enable on line 57, and the load enable on line 31
+is proved equivalent. Most catches come from ``stream`` and ``edge``, and two
+from ``random``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Effect at the ports
+     - Outcome
+   * - ``rbt_tile_delay.sv`` line 16: ``u_scale_pipe.stage[44]``, the output
+       of bit 4 of the z scale in ``scale_pipe[2]``, inverted
+     - none (see below)
+     - stands, equivalent
+
+The check numbers the bits of a delay line from its last register, so bit 44
+of the four 24-bit registers is bit 20 of ``scale_pipe[2]``. That register
+holds a node's scales in its cycles 6 and 7. The margin and the align shift
+take the scales from ``scale_pipe[0]`` and ``scale_pipe[1]``, and the only
+reader of ``scale_pipe[2]`` is ``scale_pipe[3]``, which copies it at the end
+of cycle 7 for ``exponent_base_8``. The mutant inverts the register's output,
+and the register holds through that output, so the stored bit flips in every
+cycle without a load. Two cycles after the load at the end of cycle 5 the
+output again shows the original bit, and that is the value ``scale_pipe[3]``
+takes. Only a second load at the end of cycle 6 could break this, and it
+needs beat 0 on the pins in two consecutive cycles, which the interface rules
+out by sending beat 1 in the cycle after beat 0.
+
+Three checks in an uncommitted copy support this. A SymbiYosys proof by
+k-induction compares ``scale_pipe[3]`` of the delay line with that of a copy
+whose ``stage[2]`` output is inverted, both fed by the tile's input registers
+and stage valids, in every cycle with ``active[8]`` set. It assumes reset in
+the first cycle and no beat 0 twice running, and passes. Without the second
+assumption it fails at step 9. The tile bench passes all three runs with the
+mutant planted as the check plants it, and fails all three when the bit is
+inverted for ``scale_pipe[3]`` alone (387, 364 and 859 mismatches in ``edge``,
+``random`` and ``stream``), so the bench does depend on the bit.
 
 Building and running
 --------------------
