@@ -20,8 +20,22 @@ have been made, each with the report that asked for it:
   ``scan_in[0]``, from the sixth run's first placement (``scan_in[1]`` to
   ``u_tile1/scan_in[0]``, -114.5 ps; rbt_top_sixth_run.rst).
 
+A fault report on that RTL then led to four mends, each with a test that
+failed before it:
+
+- 0ce8ee3: the port stages take an early reset, so every ready and valid
+  output is low from the first edge of the internal reset.
+- cf3089b, c83f60f: the tile's slab test covers the reciprocal's rounding and
+  the rebase error handed down from every ancestor, with a bound per ray in
+  the context.
+- f5bebe7: a deferred pop resolves on the slot its ray already holds, so no
+  treelet reference leaks when a hide raced it.
+- 505b71c, fee320c: 6 cycles from a result to the ray's next node at every
+  stack depth, 8 at one box a cycle.
+
 The routed top of the third run was built from commit 4e6d2f5, whose RTL is
-that of 339921d.
+that of 339921d. The tenth top run and the tile's second layout are the
+first built from the mended RTL.
 
 .. list-table::
    :header-rows: 1

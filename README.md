@@ -54,14 +54,24 @@ registers the lanes' stack read, from the third top run's placement report,
 commit 8070076 takes the treelet manager's look-up fan-out and the
 scheduler bands' tile select off two paths, from the fourth run's, and
 commit c3514bc adds a register behind each `scan_in` pin, from the sixth
-run's placement.
+run's placement. A fault report on the frozen RTL then led to four mends,
+each with a test that failed before it: the port stages take an early reset
+so that every ready and valid output is low from the first edge of the
+internal reset (0ce8ee3), the tile's slab test covers the reciprocal's
+rounding and the rebase error handed down from every ancestor (cf3089b,
+c83f60f), a deferred pop resolves on the slot its ray already holds, so no
+treelet reference leaks (f5bebe7), and a ray's next node starts 6 cycles
+after its result at every stack depth, 8 at one box a cycle (505b71c,
+fee320c). The layouts and figures below predate these mends unless a row
+says otherwise.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` (runs/rbt_top_loop6.rst) |
-| Node tests per 1000 cycles, random scene | recorded | 2642 | top bench `random` (runs/rbt_top_loop6.rst) |
+| Node tests per 1000 cycles, random scene | recorded | 2607 | top bench `random`, mended RTL (`signoff run --only lock,design,bench`) |
+| Node visit, one ray alone, every path and stack depth | <= 22 cycles | 22 (24 at one box a cycle, `make top-bench-one-box`) | top bench `overflow`, last phase |
 | Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
 | Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -10.4 ps at SS (4 endpoints) / -8.0 ps at FF (8 endpoints), whole sign-off run on the ECO database (the ninth run before its ECO: -43.5 / -42.7) | runs/rbt_top_eco_run.rst |
@@ -69,11 +79,11 @@ run's placement.
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
 | Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
-| Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | 286.5 to 287.0 ps, flow estimate before repair (`trunk_7`) | runs/rbt_top_sixth_run.rst |
+| Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | routed: `u_tile4/clk` at 340.9 ps at SS (views session of the routed ninth run), with 69 to 145 ps of clock slew at the eight pins on the ECO database; the eight arrivals on that database were not read | runs/rbt_top_eco_run.rst, doc/integration.rst |
 | Insertion delay to any flop, block | <= 595 ps | 471.9 to 683.5 ps at SS, `make check-clock-tree` on the ECO database (427.9 to 637.8 ps without derate in its views session) | runs/rbt_top_eco_run.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 211.6 ps at SS, `make check-clock-tree` on the ECO database | runs/rbt_top_eco_run.rst |
 | SLVT share, each level | <= 35% | 13.0% tile, 13.6% top (`make check-slvt` on the ECO databases) | runs/rbt_top_eco_run.rst |
-| Synthesized cells, tile | <= 78,000 | 57,568 | runs/rbt_tile_final.rst |
+| Synthesized cells, tile | <= 78,000 | 64,245 with the mended slab test (57,568 before) | runs/rbt_tile_second_layout.rst |
 | Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
 | Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
 | Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 0.91% on VDD, 0.87% on VSS, whole sign-off run on the ECO database | runs/rbt_top_eco_run.rst |
