@@ -602,18 +602,16 @@ Mutants
 -------
 
 The mutants check of ``signoff run signoff/rbt_top.toml --only mutants``
-draws the same mutants on every run while the RTL is unchanged. Before the
-bench additions below it caught 27 of 30 mutants over all modules and 15 of
-20 in control logic, with eight survivors. The last full run of the check,
-with four jobs, before the resets in traffic and the node visit phase were
-added, caught 28 of 30 (93.3%, against a bar of 85%) and 17 of 20 in control
-logic (85%, against 70%). The table
-gives each of the eight survivors, the run that now catches it, or the reason
-it stands. Its two rows in the tile's files come from the RTL before the
-conservative slab test, where line 25 of ``rbt_tile_align.sv`` held the shift
-clamp and line 504 of ``rbt_tile.sv`` the order register's enable. These are
-now lines 26 and 653. The top's check has not been run on the present tile, so
-which tile mutants it draws now is not known.
+draws the same mutants on every run while the RTL is unchanged. On the
+present RTL, with the conservative slab test, the early reset of the port
+stages, the held pop resolved on its own slot and the 6-cycle loop at every
+stack depth, it caught 25 of 30 mutants over all modules (83.3%, against a
+bar of 85%) and 17 of 20 in control logic (85%, against 70%), with eight
+survivors. The bound chains at the end of ``edge`` (see below) catch one of
+them. The last full run of the check, with four jobs and the scenes as
+committed, caught 26 of 30 (86.7%) and 17 of 20 (85%), and both items
+passed. The table gives each of the eight survivors, the run that now
+catches it, or the reason it stands.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +620,15 @@ which tile mutants it draws now is not known.
    * - Mutant
      - Effect at the ports
      - Outcome
-   * - ``rbt_tile_align.sv`` line 25: the shift clamp of tile 5's z axis
+   * - ``rbt_tile.sv`` line 62: in tile 7's bound sum on x, bit 0 of the
+       bound's exponent stuck at 1 where the bound is the larger term
+     - when the ray's bound is nonzero, with an even exponent no lower than
+       that of the new rebase error, the sum's exponent is one too high, so
+       the bound about doubles and every later node of the ray takes twice
+       the margin
+     - caught by ``edge``: "slot 31 entry 9291: message 0 is
+       000e4fb00000001f, expected 0009c9b00000001f"
+   * - ``rbt_tile_align.sv`` line 27: the shift clamp of tile 5's z axis
        compares with 30 instead of 31
      - none (see below)
      - stands, equivalent
@@ -630,51 +636,100 @@ which tile mutants it draws now is not known.
        against slot 66 with band 1's slot register
      - none (see below)
      - stands, equivalent
-   * - ``rbt_treelet.sv`` line 277: slot 22 never counts as an empty slot
-     - a resident treelet without references is replaced while slot 22 is
-       still empty, and is requested again
-     - caught by ``races``: "treelet 32 requested again after only 32
-       distinct treelets since reset"
-   * - ``rbt_trav_lane.sv`` line 549: the depth-8 flag of lane 1 ray 4
-       (slot 18) stuck at 1
-     - the stage-A starts of slot 18 hold back the nodes of a depth-8 ray
-       in the same lane
-     - caught by ``overflow``: the ray timed in slot 19 beside slot 18
-       reads 29.50 cycles a visit against 22.00 (see Node visit time)
-   * - ``rbt_sched_band.sv`` line 390: one term of band 3's deep flag for a
-       stage-A start inverted
-     - a depth-8 start of slot 118 or 119 is not counted, a second depth-8
-       ray of the lane parks over its park, and that ray never finishes
-     - caught by ``overflow``: cycle limit with slots 126 and 127 in flight
-   * - ``rbt_trav_lane.sv`` line 464: lane 1's done update stuck at 0
+   * - ``rbt_feeder.sv`` line 59: the head packet's valid stuck at 1 in the
+       feeder's start term
+     - none (see below)
+     - stands, equivalent, proved
+   * - ``rbt_sram_256x128.sv`` line 11: the chip enable of bank 6 stuck
+       at 1
      - none (see below)
      - stands, equivalent
-   * - ``rbt_tile.sv`` line 504: tile 4's ``res_order`` register loads
+   * - ``rbt_trav_lane.sv`` line 532: lane 1's done update stuck at 0
+     - none (see below)
+     - stands, equivalent
+   * - ``rbt_tile.sv`` line 653: tile 4's ``res_order`` register loads
        while ``active[15]`` is low and holds while it is high
      - none (see below)
      - stands, equivalent
-   * - ``rbt_trav_lane.sv`` line 298: lane 0's tag copy writes bit 23 of slot
-       13 at every allocation
-     - lane 0 misses a resident treelet in slot 13, and the manager answers
-       each request with a retry
-     - caught by ``races``: no transfer for 4,000 cycles with one slot in
-       flight
+   * - ``rbt_tile_context.sv`` line 83: tile 2's pending update slot loads
+       in every cycle, not only with an update
+     - none (see below)
+     - stands, equivalent, proved
 
-The catches in ``races`` and of line 390 were first seen by running the
-check's mutant netlist under the bench of that time, and then in the full run
-of the check that gave the figures above. The two catches in ``races`` come
-from its first phase and the treelet replacement check, and the catch of line
-390 from the lone ray at depth 8 in ``overflow`` (see Checks and Runs). The
-cycle limit of ``overflow`` was raised from 20,000 to 40,000 cycles for that
-ray.
+The check names one failing run for each caught mutant. In the run above
+the catches came from these runs. With four jobs a second run of the check
+can name another failing run, and four mutants that ``random`` caught in
+the run before were given to ``fill_starve`` and ``tmax`` in this one.
 
-The catch of line 549 was seen in a copy of the RTL with the flag held at 1,
-under the present bench. The check itself has not been run since the node
-visit phase was added.
+.. list-table::
+   :header-rows: 1
 
-Why four mutants stand:
+   * - Run
+     - All modules
+     - Control logic
+   * - ``config``
+     - 7
+     - 1
+   * - ``distant``
+     - 6
+     - 6
+   * - ``edge``
+     - 4
+     - 2
+   * - ``races``
+     - 2
+     - 2
+   * - ``thrash``
+     - 2
+     - 1
+   * - ``fill_starve``
+     - 1
+     - 2
+   * - ``overflow``
+     - 1
+     - 2
+   * - ``tmax``
+     - 1
+     - 1
+   * - ``backpressure``, ``random``
+     - 1 each
+     - 0
+   * - Total
+     - 26 of 30
+     - 17 of 20
 
-- ``rbt_tile_align.sv`` line 25. The mutant sets the shift distance to 31
+Survivors of earlier draws, on the RTL before the mends, led to the
+treelet replacement check and the first phase of ``races``, the lone ray at
+depth 8 in ``overflow`` and the timed ray in slot 19.
+
+The bound chains are the last phase of ``edge``. One ray goes through each
+of three chains on each axis, once on every tile. Each chain has two or
+three saturating parents. Their corners have bits below the last place of
+the ray's offset, so the rebases round and the ray's error bound B grows
+down the chain. In one chain a further corner cancels the upper bits of the
+offset, so that the next rounding adds an error far below the bound.
+The three chains cover the cases of the tile's bound sum: two errors of one
+binade whose sum carries into the next, a bound far above the new error,
+which adds a sticky bit only, and a new error above the bound. The ray's
+direction is zero on the chain's axis, so only its position and the margin
+U decide that axis. The node below the chain has scale -8 there, where U is
+256 units, and its children end just inside or just outside the margin on
+both sides. The generator stops unless the node's hit mask changes both
+for a bound one binade lower and for one a binade higher. The phase adds 72
+rays and 240 node tests, and the bench's twelve runs still take about 15 s
+of processor time.
+
+In an uncommitted copy of the RTL with bit 0 of tile 7's bound exponent
+held at 1 in that one multiplexer on x, as the check plants the mutant,
+``signoff run signoff/rbt_top.toml --only lock,design,bench`` fails in
+``edge`` on slots 31 and 55, the first two chains on x, with the message in
+the table. The third chain's bound has an odd exponent there. The copy
+passes ``edge`` without the phase, and the present RTL passes all twelve
+runs with it.
+
+Why seven mutants stand:
+
+- ``rbt_tile_align.sv`` line 27. The mutant sets the shift distance to 31
   for every alignment shift above 30 instead of above 31. It differs from the
   original only for a shift of exactly 31, where the original takes the low
   five bits of the shift, which are 31, and the mutant takes the clamp value
@@ -694,18 +749,48 @@ Why four mutants stand:
   holds ray 0 or 1 (slot 2 or 3). In the last two cases the ray's granted
   first issue has already cleared the flag, and a new ray in the slot cannot
   reach either path before its own first result, so the extra clear never
-  changes the flag. A probe in an uncommitted copy of the RTL printed every
-  cycle in which one band reported while another band's register held an
-  unstarted slot. Over the twelve runs as they were before these changes,
-  and apart from the first cycle of each run, before reset had acted, it
-  printed only slots 0 to 7.
-- ``rbt_trav_lane.sv`` line 464. With the done update lost, a finished
+  changes the flag. A probe in an uncommitted copy of the present RTL kept a
+  second slot table under the mutant's rule and compared it with the real
+  one in every cycle. Over the twelve runs band 0's report met slot 66 in
+  band 1's register four times, always after slot 66's own first issue, and
+  the tables never differed. Under the same rule for slot 2 the probe
+  reported 130 cycles with a difference in ``workload``.
+- ``rbt_feeder.sv`` line 59. The feeder starts a ray only with
+  ``head_checked`` set, which registers the head packet's valid without
+  ready. The ray port stage holds its output valid until the packet is
+  taken, so that valid is high whenever ``head_checked`` is, except in the
+  cycle after the early reset has cleared the port stage, when the feeder's
+  own reset is already low. Only in that cycle can the mutant start a ray,
+  and every register that the start term drives (the axis state, the entry
+  count and the reciprocal unit's first valid) is reset at the next edge. A
+  SymbiYosys proof by k-induction in an uncommitted copy, over the reset
+  register, the ray port stage and the feeder with the mutant's term beside
+  the original, shows the two terms equal in every cycle with the internal
+  reset high, from any power-up state after three cycles of reset on the
+  pin. Without that condition a bounded check fails at its eighth step, in
+  the cycle after the port stage was cleared.
+- ``rbt_sram_256x128.sv`` line 11. With its chip enable held high, bank 6
+  reads the addressed row in every cycle without an access, where the macro
+  leaves its output undefined. The write enable is a pin of its own, so no
+  write changes. Beat 0 of a node is taken from the even bank of its pair at
+  the edge after the read, and only for a band granted on that pair, which
+  needs a read of the bank in the cycle before. The launch registers also
+  load bank data for a band that lost the bank or met a fill block, but
+  ``node_valid`` is low then, and a tile loads nothing from its input
+  registers without its stage flags. The check sets such a mutant aside only
+  after an analysis that it does not try on a design this large. A probe in
+  an uncommitted copy of the RTL counted beat-0 loads from bank 6 over the
+  twelve runs. All 16,645 granted loads followed a cycle with the bank
+  enabled, and 17 loads without a grant followed an idle cycle. With the
+  enable compared in the wrong cycle, the probe reported 105 granted loads
+  after an idle cycle in ``workload``.
+- ``rbt_trav_lane.sv`` line 532. With the done update lost, a finished
   ray's table entry stays ISSUED instead of going to IDLE. No logic reads
   either state. Every reader of the table compares the phase with READY,
   POPWAIT, LOOKUP or PARKED, the update still sets the ray's other fields and
   retry flag as before, and the slot's next accept overwrites the entry with
   WRITE. The signal has no other load.
-- ``rbt_tile.sv`` line 504. The order register ahead of ``res_order`` loads a
+- ``rbt_tile.sv`` line 653. The order register ahead of ``res_order`` loads a
   node's order at the end of the node's cycle 13 and keeps it until the next
   node's cycle 13. The crossbar drives beat 1 in the cycle after every beat
   0, so beat 0 never reaches a tile in two consecutive cycles and the next
@@ -719,13 +804,22 @@ Why four mutants stand:
   valid flag set, and then takes tile 5's result whenever tile 5's
   ``res_valid`` is high. The next-node index and treelet that load from it in
   other cycles are used only by a descend, and without a result the next
-  operation is a pop. A probe in an uncommitted copy of the RTL kept a
-  second register with the mutant's enable in every tile, compared it with
-  ``res_hit`` and ``res_order`` at every result, and counted cycles in which
-  ``active[15]`` followed itself. Over the twelve runs it compared 73,078
-  results and found no difference and no such cycle. With the probe's enable
-  moved to ``active[13]`` it reported differences in every tile in
-  ``distant``, so the probe can fail.
+  operation is a pop. A probe in an uncommitted copy of the present RTL kept
+  a second register with the mutant's enable in every tile and compared it
+  with ``res_order`` at every result. Over the twelve runs it compared 98,336
+  results and found no difference. With the probe's enable moved to
+  ``active[13]`` it reported 8 differences in ``distant``.
+- ``rbt_tile_context.sv`` line 83. The mutant loads tile 2's pending update
+  slot in every cycle instead of only with an update. The slot is read only
+  by the held key's select and by the table write, and both act only with
+  ``pending_valid`` set, which is the update valid of the cycle before. In
+  that cycle the original loads the slot as well, so the two agree whenever
+  it is read. A SymbiYosys proof by k-induction in an uncommitted copy
+  compares the context module with a copy that carries the mutant, from a
+  common state in reset. The tmax table, the pending key and valid and the
+  tmax output are equal in every cycle, and the pending slots whenever
+  ``pending_valid`` is set. With equal pending slots asserted in every cycle
+  the proof fails.
 
 The tile's own check, ``signoff run signoff/rbt_tile.toml --only mutants``,
 draws its mutants from the tile's files alone. On the present RTL it catches

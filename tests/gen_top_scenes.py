@@ -2267,6 +2267,86 @@ def kinds_groups(rng):
     return groups
 
 
+# Origin, corners of the saturating parents and the tested node's corner. The bound sums carry
+# within one binade, take only a sticky bit after a corner that cancels the upper bits, and come
+# from a difference larger than the bound.
+BOUND_CHAINS = (
+    (32768 + Fraction(40, 256), (Fraction(1, 1024), Fraction(1, 1024)), 32768),
+    (32768 + Fraction(40, 256), (Fraction(1, 1024), 32704, Fraction(1, 1 << 14) + Fraction(1, 1 << 24)), 64),
+    (32768 - Fraction(8, 512), (Fraction(1, 2048), -Fraction(177, 1024)), 32768),
+)
+BOUND_SCALE = -8
+
+
+def bound_groups():
+    """A ray through each chain on each axis, with a zero direction there, so that only its
+    position and the margin decide that axis. The tested node's children lie just inside and
+    just outside the margin on both sides, so a bound one binade off either way changes the
+    hit mask."""
+    groups = []
+    for index, (origin_value, parent_corners, node_corner) in enumerate(BOUND_CHAINS):
+        for axis in range(3):
+            parents = []
+            for value in parent_corners:
+                corner = [0, 0, 0]
+                corner[axis] = f16_exact(value)
+                scale = [0, 0, 0]
+                scale[axis] = -128
+                parents.append(Node(corner=corner, scale=scale, kinds=[KIND_INTERNAL, 0, 0, 0]))
+            origin = [f32(30.5), f32(20.25), f32(41.75)]
+            origin[axis] = f32(float(origin_value))
+            directions = [0, 0, 0]
+            directions[(axis + 1) % 3] = f32(1.0)
+            job = Job(None, origin, directions=directions, parents=parents)
+
+            # the ray's bound as its parents leave it
+            context = job.context()
+            offset = list(origin)
+            for parent in parents:
+                offset = node_test(parent.encode(), offset, context).offset
+            bound = context.bound[axis]
+            if bound >> fp.BOUND_FRACTION_BITS < 2:
+                raise RuntimeError("bound chain %d leaves no bound on axis %d" % (index, axis))
+
+            corner = [0, 0, 0]
+            corner[axis] = f16_exact(node_corner)
+            scale = [0, 0, 0]
+            scale[axis] = BOUND_SCALE
+            node = Node(corner=corner, scale=scale, kinds=[KIND_LEAF] * 4, base=0xB0000000 | index << 4 | axis)
+
+            def result(code):
+                bounds = [0, 0, 0]
+                bounds[axis] = code
+                trial = Context(list(context.recip), context.tmin, context.tmax, context.widening, bounds)
+                return node_test(node.encode(), offset, trial).hit
+
+            # planes that the ray reaches only through the margin, or only through twice it
+            codes = (bound - (1 << fp.BOUND_FRACTION_BITS), bound, bound + (1 << fp.BOUND_FRACTION_BITS))
+            found = {}
+            for plane in range(64):
+                for side in ("high", "low"):
+                    planes = [0, 0, 0, 63, 63, 63]
+                    planes[axis + 3 if side == "high" else axis] = plane
+                    node.planes[0] = planes
+                    lower, held, higher = [result(code) & 1 for code in codes]
+                    if held and not lower:
+                        found.setdefault(("inner", side), planes)
+                    if higher and not held:
+                        found.setdefault(("outer", side), planes)
+            if ("outer", "high") not in found or ("outer", "low") not in found:
+                raise RuntimeError("bound chain %d has no plane outside the margin on axis %d" % (index, axis))
+            whole = [0, 0, 0, 63, 63, 63]
+            node.planes = [found.get(("inner", "high"), whole), found[("outer", "high")], found[("outer", "low")],
+                           found.get(("inner", "low"), whole)]
+
+            lower, held, higher = [result(code) for code in codes]
+            if lower == held or higher == held:
+                raise RuntimeError("bound chain %d on axis %d does not show a bound one binade off" % (index, axis))
+            job.node = node
+            groups.append(Group([job]))
+    return groups
+
+
 def edge_groups(rng):
     groups = []
     for make in (product_groups, aimed_groups, offset_groups, corner_groups, saturation_groups, shift_groups,
@@ -2554,6 +2634,14 @@ def build_edge():
     for slot in range(128):
         origin, direction = short_ray(rng)
         case.add_ray(memory, origin, direction, 0.0, 20.0, empty, slot=slot)
+
+    # Offset error bounds carried down chains of rounded rebases, on every tile. They come last and
+    # in a treelet of their own, so that the rays above keep their slots and nodes.
+    memory.next_address = 0x206 << 5
+    for group in bound_groups():
+        for tile in range(8):
+            for job in group.jobs:
+                ray(job, next_slot(tile))
 
     latencies = {treelet: 300 for treelet in bounded}
     latencies.update({treelet: 600 for treelet in slow_fills})
