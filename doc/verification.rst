@@ -879,7 +879,7 @@ A run passes when its last line is ``BENCH PASS``. It stops with ``BENCH
 FAIL`` at its cycle limit, after 3,000 cycles without any transfer (4,000 in
 ``races``), or after 20 errors. In the bench step of ``signoff run
 signoff/rbt_top.toml --only lock,design,bench``, with every run going to its
-end, the twelve runs take about 15 s together, 5.8 s of it in ``edge``,
+end, the twelve runs take about 15 s together, 4.9 s of it in ``edge``,
 4.3 s in ``races`` (about 56,000 cycles, half of them in its last phase),
 1.7 s in ``overflow`` and 0.5 s in ``reset``,
 against the 40 s that the sign-off command allows.

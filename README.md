@@ -93,9 +93,10 @@ says otherwise.
 | Top slack, flow's final report on the routed top | >= 0 | -10.40 ps setup at SS, -8.42 ps hold at FF after the ECO and its whole-die route (+3.28 and +5.04 ps in the stage's estimate before the route; -43.49 and -43.62 ps before the ECO) | runs/rbt_top_eco_run.rst |
 
 Coverage is 100% of lines and branches in the tile and passes at the top
-(both in CI). The tile's mutants pass with one survivor; the top's pass in CI
-(28 of 30) with five survivors, four of them equivalent and one unobservable
-at the ports within the specified bounds (doc/verification.rst).
+(both in CI). The tile's mutants pass with one survivor, proved equivalent
+(29 of 30); the top's pass (26 of 30 over all modules, 17 of 20 in control
+logic) with seven survivors, each shown to change nothing at the ports
+(doc/verification.rst).
 
 ## Using the repository
 
