@@ -21,7 +21,10 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_LOGS = $(TILE_WORK)/logs/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/rbt_tile/$(FLOW_VARIANT)
 TILE_FLOW = $(RBT_ROOT)/flow/rbt_tile
-TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
+# The tile's recorded layout was built on 6 threads, and a run repeats
+# exactly only at the same count.
+TILE_NUM_CORES ?= 6
+TILE_ORFS = $(ORFS) NUM_CORES=$(TILE_NUM_CORES) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
 RBT_RTL ?= $(RBT_ROOT)/rtl
 TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_RTL) 2>/dev/null)
 
@@ -51,7 +54,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOW)/config
 	$(TILE_ORFS) do-1_synth do-floorplan
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/pins.tcl \
-		$(RBT_ROOT)/flow/scan_stitch.tcl
+		$(RBT_ROOT)/flow/scan_stitch.tcl $(TILE_FLOW)/place_density.tcl
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb

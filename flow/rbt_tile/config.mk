@@ -31,9 +31,13 @@ export RBT_SCAN_BY_GATE = 1
 export PRE_IO_PLACEMENT_TCL = $(RBT_LEVEL)/pins.tcl
 # Packed at the stock density, the east half reached 95-100% once the tree
 # and its hold buffers were in, and global routing overflowed over the context
-# table. Cells are now spread evenly, with a site of room on either side.
+# table. Cells are now spread at the lowest density that fits, and the east
+# strip is held lower still, since the tree adds most of its cells there.
 export PLACE_DENSITY_LB_ADDON = 0.02
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(RBT_LEVEL)/place_density.tcl
+export RBT_EAST_STRIP_UM = 35
+export RBT_EAST_STRIP_DENSITY = 78
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(RBT_LEVEL)/cts.tcl
