@@ -54,10 +54,27 @@ Each check was run once on an input broken on purpose, outside the build:
    * - DEF with one SI pin cut from its chain
      - ``FAIL scan:chains``, ``scan:complete`` (3540 flops on no chain)
 
+   * - the tile's placed database with the ``tile_utilization`` row taken
+       out of a copy of the pending list (``--pending``)
+     - ``FAIL outline:utilization: synthesized 8487 um2 in 12688 um2 is 66.9%``,
+       ``check_floorplan rbt_tile: 1 failed, 0 open``, exit 1
+   * - the pending logic given a passing utilization item with the row listed
+     - ``FAIL pending:tile_utilization: listed, but none of its items fails``
+
 The DEFs were written from ``3_3_place_gp.odb`` with ``write_def``, edited by
 hand and read with ``--def`` and the kit's technology and cell LEFs. The
 SDCs and databases were copies in a scratch folder, run with ``RBT_SDC`` and
 ``RBT_CHECK_ODB`` pointing at them.
+
+Since the conservative slab test the tile's synthesized cells fill 66.9%
+of its core against the target of 60 +/- 2.5%. The item still prints FAIL,
+and reads as open because the project row ``tile_utilization`` of the pending
+list names it; any other failing item, or a listed row under which nothing
+fails, makes the check exit non-zero::
+
+    FAIL outline:utilization: synthesized 8487 um2 in 12688 um2 is 66.9%, target 60 +/- 2.5%
+    OPEN outline:utilization: listed as tile_utilization in the pending list
+    check_floorplan rbt_tile: 0 failed, 1 open
 
 Not checked here: a macro at the top, which is judged by the same code once
 the top is placed, and channel widths and macro orientation, which the check

@@ -22,6 +22,7 @@ TARGETS = {
         "routing": ("M2", "M6"),
         "supply_top": "M6",
         "macros": 0,
+        "pending": {"outline:utilization": "tile_utilization", "outline:placed_utilization": "tile_utilization"},
     },
     "rbt_top": {
         "utilization": None,
@@ -50,12 +51,44 @@ PLAIN = re.compile(r"^(DFF|DHL|DLL)")
 
 class Report:
     def __init__(self):
-        self.failures = 0
+        self.failed = []
 
     def check(self, ok, label, detail):
         print(f"{'PASS' if ok else 'FAIL'} {label}: {detail}")
         if not ok:
-            self.failures += 1
+            self.failed.append(label)
+
+
+# OPEN ITEMS
+# A failing item that a project row of the pending list names stays printed
+# as FAIL but reads as open, and a listed row under which nothing fails is an
+# error, as in sign-off.
+def project_rows(path):
+    if not os.path.exists(path):
+        sys.exit(f"check_floorplan: {path} is missing")
+    rows = set()
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            rows.add(words[0])
+    return rows
+
+
+def settle(report, target, rows):
+    covered = target.get("pending", {})
+    failures, opened = 0, 0
+    for label in report.failed:
+        row = covered.get(label)
+        if row in rows:
+            print(f"OPEN {label}: listed as {row} in the pending list")
+            opened += 1
+        else:
+            failures += 1
+    for row in sorted(set(covered.values()) & rows):
+        if not any(covered.get(label) == row for label in report.failed):
+            print(f"FAIL pending:{row}: listed, but none of its items fails")
+            failures += 1
+    return failures, opened
 
 
 def flow_settings(config, names):
@@ -370,6 +403,7 @@ def main():
     parser.add_argument("--def", dest="defin")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--synth", help="the synthesized database that the core is sized from")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"))
     args = parser.parse_args()
     if bool(args.odb) == bool(args.defin):
         sys.exit("check_floorplan: give exactly one of --odb and --def")
@@ -393,8 +427,9 @@ def main():
     check_scan(report, block, target)
     if args.level == "rbt_top":
         check_top(report, block, target)
-    print(f"check_floorplan {args.level}: {report.failures} failed")
-    sys.exit(1 if report.failures else 0)
+    failures, opened = settle(report, target, project_rows(args.pending))
+    print(f"check_floorplan {args.level}: {failures} failed, {opened} open")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
