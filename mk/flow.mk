@@ -24,7 +24,9 @@ TILE_FLOW = $(RBT_ROOT)/flow/rbt_tile
 # The tile's recorded layout was built on 6 threads, and a run repeats
 # exactly only at the same count.
 TILE_NUM_CORES ?= 6
-TILE_ORFS = $(ORFS) NUM_CORES=$(TILE_NUM_CORES) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
+# ORFS runs the steps named on one command line in parallel under make -j,
+# so its sub-makes are held to one job.
+TILE_ORFS = $(ORFS) -j1 NUM_CORES=$(TILE_NUM_CORES) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
 RBT_RTL ?= $(RBT_ROOT)/rtl
 TILE_RTL = $(shell $(PYTHON) $(RBT_ROOT)/scripts/rtl_files.py rbt_tile --rtl $(RBT_RTL) 2>/dev/null)
 
