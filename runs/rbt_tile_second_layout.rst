@@ -1,0 +1,111 @@
+rbt_tile: second layout, the conservative slab test
+===================================================
+
+The tile's RTL now carries the conservative slab test (commits cf3089b and
+c83f60f): an error bound per ray and axis in the context table, a margin
+in the plane distances, and eight more key steps outward for the
+reciprocal's rounding. This is the tile's first layout of that RTL, built
+from a clean build folder on this machine, 6 threads a stage.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Cell area (um2)
+     - Sequential share
+     - Utilization of the 12,688 um2 core
+   * - frozen RTL (first layout)
+     - 57,568
+     - 7,607
+     - not kept
+     - 60.0%
+   * - conservative slab test
+     - 64,245
+     - 8,462 (8,488 with the tie cells)
+     - 35.6%
+     - 66.7%
+
+The context table grows from 96 to 132 bits an entry, and the bound and
+margin add about 1,500 flops in all. The die stays at 84.996 x 153.36 um,
+within the locked goal of 13,100 um2, so the utilization target of 60 +/-
+2.5% is missed and listed (``tile_utilization`` in ``signoff/pending``).
+
+First placement: global routing did not converge
+------------------------------------------------
+
+The committed flow of the first layout (one site of padding on each side of
+every cell, density at the lowest that fits) placed the tile at 73% with
++5.6 ps of setup slack on ideal clocks. Its tree step left -37.6 ps of setup
+and -3.6 ps of hold after repair (1,076 hold buffers), and global routing ran
+30 extra iterations, dropped the spacing rule of one clock net
+(``GRT-0273``) and started 30 more. The run was stopped.
+
+Cell area in 10 um columns of the tree step's database, west to east,
+showed the cause: the east strip, where the context table, the rebase and
+the port registers sit behind the pins, was packed to 78 to 81% by
+placement, and the tree and its balance buffers took it to 89 to 94%,
+against 65 to 74% in the west. With padding, global placement saw 93% of
+the free area as cells, so it had no room to spread the east strip. The
+congestion reports put all but 3 of 30,216 units of overflow at x = 50 to
+90 um after 5 extra iterations, 93% of it vertical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on the same tree
+     - Result
+   * - global route with M3 at 0.2 and M4 to M6 at 0.1 (0.25 in the flow)
+     - 2,915 units of overflow after 10 extra iterations, 7,235 after 20;
+       stopped
+   * - placement without padding
+     - the east strip at 76 to 79% after placement, as with padding;
+       stopped before global route
+
+Fix
+---
+
+Placement now runs without padding, and a soft partial blockage over the
+east 35 um of the core holds global placement to a lower density there
+(``flow/rbt_tile/place_density.tcl``), so that the tree still fits. Two
+limits were run side by side from synthesis, each on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - East strip limit
+     - East / west after placement
+     - Setup / hold after the tree's repair (ps)
+     - Hold buffers
+     - Global route
+     - Setup / hold at global route (ps)
+   * - 72%
+     - 61-66% / 77-81%
+     - +1.42 / +4.09
+     - 1,458
+     - no overflow after 9 extra iterations
+     - not kept
+   * - 78% (committed)
+     - 64-69% / 75-78%
+     - +2.89 / +5.64
+     - 1,385
+     - no overflow after 3 extra iterations
+     - +0.02 / +5.34, 239 more hold buffers, no slew or capacitance
+       violations
+
+Global route at 78%::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              292917        142605           48.68%             0 /  0 /  0
+    M3              450400        275680           61.21%             0 /  0 /  0
+    M4              344068         60357           17.54%             0 /  0 /  0
+    M5              332212         77868           23.44%             0 /  0 /  0
+    M6              211048          1341            0.64%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 434412 um
+
+The tile holds 9,213 um2 of cells after placement (73% of the core), 9,878
+after the tree and 10,052 after global route (79%), against at most 75% in
+the floorplan check's target.

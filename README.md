@@ -11,41 +11,22 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
 ![rbt_top after the ECO's whole-die route, 309.3 x 746.3 um, with the eight tiles as abstracts](runs/rbt_top_eco_route.png)
 
-**Status: not signed off.** The tile is routed to GDS at full size; its
-whole sign-off run and its release run give SIGNOFF PASS
-(runs/rbt_tile_final.rst, runs/release.rst). The top is routed to GDS and
-not signed off. Its ninth run (runs/rbt_top_ninth_run.rst) was its first
-detailed route with no violations. The scripted ECO stage (`make top-eco`)
-then swaps 83 cells to SLVT, gives the 113 clock pins over 50 ps of slew at
-SS a buffer of their own, repairs slew, setup and hold, and, since three
-routes of the changed nets alone stopped with DRT-1231, routes the whole
-die again from the global route's guides: no violations after five
-iterations and 2 h 21 min on 14 threads (runs/rbt_top_eco_run.rst). The
-whole sign-off run on that database (commit c7ff027) leaves two checks
-open: slack (setup -10.4 ps at SS on 4 endpoints, hold -8.0 ps at FF on 8)
-and signal slew (39 pins at SS, 3 at TT and FF), since routing the whole die
-again moved the ECO's estimate of +3.28 ps and +5.04 ps. Every other check
-passes, with one exception of form: clocks, whose items all pass, failed
-only because its pending row was still listed, and the row is removed.
-Clock slew, port skew, IR drop, DRC, LVS and routing pass, and the committed
-top views pass `rebuilt`. The project's own checks pass for SLVT share, floorplan and
-scan targets, and scan shift on the routed top, and fail for the clock
-tree (tile 4's flops at 683.5 ps against 595, a spread of 211.6 ps against
-100) and flat timing with the routed tile (-36.8 ps setup into tile 7's
-context inputs, -17.3 ps hold into tile 4, with the port budgets counted
-from the top's own registers as in sign-off). The top's Liberty views agree
-with flat timing on every setup and hold arc, and miss by up to 33.8 ps on
-the clock tree path and 10.7 ps on output arcs (`make check-views-flat`,
-doc/integration.rst). The router's memory peaks at
-47.8 GB, so a 48 GB machine needs swap for the top's route. Every open
-item, with the run that measured it, stands in `signoff/pending`; the top
-is not released and no v1.0 tag is cut. A second ECO round on that
-database (`make top-eco2`, runs/rbt_top_eco2_run.rst) routed clean and met
-hold, but its slew repair took delay cells as repeaters on the longest
-wires (-232.63 ps of setup in the flow's final report), so the hand-off
-stays on the first round; the repeater choice is fixed and not yet routed. The top's databases were built stage
-by stage from committed scripts; `make signoff` has not yet been run end to
-end from a clean checkout.
+**Status: not signed off.** Four mends from a fault report changed the RTL
+of both levels (see the RTL freeze paragraph), so the earlier layouts and
+their sign-off runs no longer describe the design. The tile's second layout,
+of the mended RTL, needed a lower placement density in its east strip to
+route globally without overflow (runs/rbt_tile_second_layout.rst), and its
+utilization target of 60% is missed, since the die stays within its locked
+area. The top's tenth run takes the mended RTL to global route with no
+overflow, at -39.15 ps of setup in the flow's repair (runs/rbt_top_tenth_run.rst);
+its detailed route, ECO and sign-off run have not been started. Neither
+level has a whole sign-off run of the mended RTL, so neither is signed off,
+no release run was made and no v1.0 tag is cut. Every open item stands in
+`signoff/pending`. On the RTL before the mends, the tile passed its whole
+sign-off and release runs (runs/rbt_tile_final.rst, runs/release.rst), and
+the top's ECO database left setup (-10.4 ps), hold (-8.0 ps) and signal
+slew (39 pins) open with every other check passing (runs/rbt_top_eco_run.rst).
+`make signoff` has not yet been run end to end from a clean checkout.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
