@@ -481,3 +481,36 @@ first built from the mended RTL.
      - not recorded
      - not recorded
      - rbt_top_eco2_run.rst
+   * - second layout, first placement (padding, no strip limit)
+     - rbt_tile
+     - tree step and global route, mended RTL
+     - -37.6 after the tree's repair
+     - not recorded
+     - -3.6
+     - did not converge (30 extra iterations, then GRT-0273)
+     - not run
+     - 64,245 synthesized
+     - 9,209 placed, 73% of the core
+     - rbt_tile_second_layout.rst
+   * - second layout, east strip at 78%
+     - rbt_tile
+     - global route, mended RTL
+     - +0.02
+     - 0.00
+     - +5.34
+     - 0 after 3 extra iterations
+     - not run
+     - 64,245 synthesized
+     - 10,052, 79% of the core
+     - rbt_tile_second_layout.rst
+   * - tenth run
+     - rbt_top
+     - global route, mended RTL, the tile's committed views
+     - -39.15
+     - not recorded
+     - 1,316 endpoints before hold repair
+     - 0 at 27.45%
+     - not run
+     - 127,534 synthesized
+     - 147,573 placed, 65% of the free core
+     - rbt_top_tenth_run.rst
