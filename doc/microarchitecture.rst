@@ -390,7 +390,10 @@ The internal reset clears the ray tables, the slot table, the tags, counts,
 lane copies, victim, hide and miss queue, the fill entries, the leaf queues
 and done flags, the depths and consumed counts, the scheduler's pointers and
 cycle counts, and all valid bits. Data registers and SRAM contents are not
-reset.
+reset. The five port stages take an early copy of the reset from a third
+register in ``rbt_reset_sync``, which falls with the synchronizer's first
+stage and rises with its second, so their ready and valid registers clear one
+edge ahead of the logic behind them (edges in the interface note, Reset).
 
 Differences from the treelet protocol note
 ------------------------------------------
