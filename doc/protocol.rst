@@ -764,7 +764,7 @@ Not checked
   in between finds a victim in the model and none in the RTL, so its wait
   for the next retry is not checked at cycle level.
 - The deferred pop of a ready ray (the band's held look-up) in the pipeline
-  model, which resolves every pop afresh. The race of P9, a held look-up
+  model, which has no held look-up. The race of P9, a held look-up
   while a hide of the ray's slot is on its way to the lane copy, is checked
   only by the last phase of ``races`` and by the lane's assertions.
 - A bench run aimed at the cycle of P10. It is reached only by runs that are
