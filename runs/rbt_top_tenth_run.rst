@@ -78,7 +78,36 @@ after 6 extra iterations (2,648,705 um of wire)::
 The repair on the global route's parasitics found 168 setup endpoints
 (worst -73.4 ps, ``scan_in_stage[3]``) and left -39.15 ps at
 ``band[0].u_band/request_row[7]`` (``RSZ-0062``, not all repaired); it then
-found 1,316 hold endpoints.
+found 1,316 hold endpoints and inserted 28 hold buffers (``RSZ-0064``, not
+all within the margin). The step took 2 h 35 min, 23 minutes of it in pin
+access and 12 in the route. From ``5_global_route.rpt``, after the power
+recovery:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth run ``c10`` (RTL before the mends)
+     - Tenth run
+   * - worst setup slack / TNS
+     - -16.63 / -24.43 ps
+     - -48.73 / -351.36 ps
+   * - setup / hold / slew violations
+     - 2 / 4 / 37
+     - 13 / 6 / 50
+   * - capacitance violations
+     - not recorded
+     - 0
+
+The worst path runs inside the treelet manager, from
+``u_treelet/request_held[1]`` to ``u_treelet/want[0]``, and its launch
+clock reaches the register at 605.6 ps, beyond the 595 ps insertion limit:
+the register spine's band 4 subtree spends 152.7 ps between its first and
+second buffers (``clkbuf_0_clock_spine_regs4_net`` to
+``clkbuf_4_4__f_clock_spine_regs4_net``). The next worst runs in a scheduler
+band, ``band[0].u_band/ray_slot[154]`` to ``request_row[7]`` (-43.28 ps),
+the pick path that the depth-8 mend adds a registered term to. Neither was
+read further.
 
 Not run
 -------
