@@ -79,7 +79,7 @@ The repair on the global route's parasitics found 168 setup endpoints
 (worst -73.4 ps, ``scan_in_stage[3]``) and left -39.15 ps at
 ``band[0].u_band/request_row[7]`` (``RSZ-0062``, not all repaired); it then
 found 1,316 hold endpoints and inserted 28 hold buffers (``RSZ-0064``, not
-all within the margin). The step took 2 h 35 min, 23 minutes of it in pin
+all within the margin). The step took 2 h 16 min, 23 minutes of it in pin
 access and 12 in the route. From ``5_global_route.rpt``, after the power
 recovery:
 
