@@ -109,3 +109,19 @@ Global route at 78%::
 The tile holds 9,213 um2 of cells after placement (73% of the core), 9,878
 after the tree and 10,052 after global route (79%), against at most 75% in
 the floorplan check's target.
+
+Detailed route
+--------------
+
+Detailed routing of that database started from the global-route guides on
+6 threads, beside the top's global route and two CI runs. Violations after
+each iteration, from the router's own lines (``DRT-0199``)::
+
+    iteration 0    21,597   (about 50 minutes)
+    iteration 1     2,757   (about 57 minutes)
+    iteration 2     1,948   (about 60 minutes)
+
+The first layout's route had 19,917 after its first iteration. The route
+was still running when this record was written, so the tile's final
+report, ECO stage, views and whole sign-off run are not done, and no figure
+of the routed tile is given here.
