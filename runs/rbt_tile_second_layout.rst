@@ -118,8 +118,8 @@ Detailed routing of that database started from the global-route guides on
 each iteration, from the router's own lines (``DRT-0199``)::
 
     iteration 0    21,597   (about 50 minutes)
-    iteration 1     2,757   (about 57 minutes)
-    iteration 2     1,948   (about 60 minutes)
+    iteration 1     2,757   (about 65 minutes)
+    iteration 2     1,948   (about 57 minutes)
 
 The first layout's route had 19,917 after its first iteration. The route
 was still running when this record was written, so the tile's final
