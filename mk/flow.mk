@@ -24,6 +24,9 @@ TILE_FLOW = $(RBT_ROOT)/flow/rbt_tile
 # The tile's recorded layout was built on 6 threads, and a run repeats
 # exactly only at the same count.
 TILE_NUM_CORES ?= 6
+# Its detailed route, the longest step, runs on 12 threads, with nothing
+# beside it.
+TILE_ROUTE_CORES ?= 12
 # ORFS runs the steps named on one command line in parallel under make -j,
 # so its sub-makes are held to one job.
 TILE_ORFS = $(ORFS) -j1 NUM_CORES=$(TILE_NUM_CORES) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
@@ -70,7 +73,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) do-5_1_grt
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish

@@ -96,7 +96,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # The tree is balanced to the tile's clock latency in its Liberty views.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_trunk.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_recentre.tcl $(TOP_FLOW)/clock_trunk.tcl \
 		$(TOP_FLOW)/clock_trunk_leaves.tcl $(TOP_FLOW)/clock_delays.tcl $(TOP_FLOW)/clock_spine.tcl $(TOP_FLOW)/clock_spine_balance.tcl \
 		$(TOP_FLOW)/hold_census.tcl $(TOP_FLOW)/gate_split.tcl $(RBT_ROOT)/flow/clock_balance.tcl \
 		$(RBT_ROOT)/flow/clock_gates.tcl \

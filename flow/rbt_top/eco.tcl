@@ -104,6 +104,15 @@ proc rbt_hang_sram_clocks {} {
   }
 }
 
+# CLOCK BUFFER PLACES (clock_recentre.tcl), before any arrival is measured
+if { [info exists ::env(RBT_CLOCK_RECENTRE_UM)] && $::env(RBT_CLOCK_RECENTRE_UM) > 0 } {
+  source $::env(RBT_ROOT)/flow/rbt_top/clock_recentre.tcl
+  set pattern [expr { [info exists ::env(RBT_CLOCK_RECENTRE_PATTERN)] ? $::env(RBT_CLOCK_RECENTRE_PATTERN) : "clkbuf_*" }]
+  if { [rbt_clock_recentre $::env(RBT_CLOCK_RECENTRE_UM) $pattern] > 0 } {
+    detailed_placement
+  }
+}
+
 # TIMING REPAIR ON THE TREE
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again before setup and hold repair.
