@@ -46,6 +46,37 @@ if { $route_mode eq "all" } {
   utl::error FLW 954 "eco route: RBT_ECO_ROUTE is '$route_mode', expected 'changed' or 'all'"
 }
 
+# PINS WITHOUT ACCESS
+# A route of the changed nets alone can stop with DRT-1231 (a pin without
+# access point) on a net that the repair did not touch, since the router
+# takes that net's old wires as fixed. The ECO stage then runs this script
+# again on its own, from the repaired database, with the pins that the
+# router named in RBT_ECO_UNROUTE_PINS (a file, one pin a line), and the nets
+# of those pins lose their wires too.
+if { $route_mode eq "changed" && [info exists ::env(RBT_ECO_UNROUTE_PINS)] && $::env(RBT_ECO_UNROUTE_PINS) ne "" } {
+  set channel [open $::env(RBT_ECO_UNROUTE_PINS)]
+  set unrouted 0
+  foreach line [split [string trim [read $channel]] \n] {
+    if { $line eq "" } {
+      continue
+    }
+    if { ![regexp {^(.+)/([^/]+)$} $line -> inst_name pin_name] } {
+      utl::error FLW 923 "eco route: unreadable pin $line"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
+      utl::error FLW 924 "eco route: no pin $line in the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  close $channel
+  utl::info FLW 925 "eco route: $unrouted more nets lose their wires, from pins without access in an earlier route"
+}
+
 # The same router settings as the flow's detailed route.
 set args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -droute_end_iter \
   $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

@@ -77,7 +77,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
-	$(TILE_ORFS) gds
+	$(TILE_ORFS) do-gds
 
 # The last setup misses are mended on the routed database by a scripted ECO
 # of its own variant, which writes the final report, netlist, SPEF and GDS
@@ -95,14 +95,35 @@ define ECO_STAGE
 	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
 		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
 	$(if $(4),$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_repair \
-		RBT_ECO_ODB=6_1_fill.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_SPEF=6_0_routed.spef $(4))
+		RBT_ECO_ODB=6_1_fill.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_SPEF=6_0_routed.spef $(4) \
+		|| $(call ECO_ROUTE_AGAIN,$(2),$(3),$(4)))
 	$(3) do-6_final.sdc do-6_report
 	$(3) do-gds
 endef
+# A route that stopped on pins without access (DRT-1231) runs again on its
+# own from the repaired database, up to three times, and each time the nets
+# of every pin named so far lose their wires too (flow/eco_route.tcl).
+define ECO_ROUTE_AGAIN
+{ pins=$(1)/6_0_unroute_pins.txt; logs=$(subst /results/,/logs/,$(1)); rm -f $$pins; \
+	  for attempt in 1 2 3; do \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$logs/6_0_repair.log $$logs/6_0_route_*.log 2>/dev/null \
+	      | sort -u > $$pins.new; \
+	    test -s $$pins.new || exit 1; \
+	    mv $$pins.new $$pins; \
+	    $(2) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt \
+	      RBT_ECO_ODB=6_0_repaired.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_UNROUTE_PINS=$$pins $(3) && exit 0; \
+	  done; exit 1; }
+endef
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
+# The second layout's route left 45 scan enable pins over the 320 ps slew
+# limit at SS (up to 373 ps) and hold at -1.23 ps at FF in the flow's final
+# report, so the tile's ECO also repairs slew with a 10% margin and hold
+# below 5 ps, and routes the changed nets on the route's thread count.
+TILE_ECO_REPAIR = RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
+	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L NUM_CORES=$(TILE_ROUTE_CORES)
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(ECO_SCRIPTS)
-	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS))
+	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS),$(TILE_ECO_REPAIR))
 
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_RESULTS)/6_final.odb
@@ -128,8 +149,9 @@ tile-views: $(TILE_WORK)/results/asap7/rbt_tile/$(TILE_VIEW_VARIANT)/$(TILE_VIEW
 
 # The picture is drawn without a display.
 TILE_IMAGE_STAGE ?= 5_route
+TILE_IMAGE ?= $(RBT_ROOT)/runs/rbt_tile_route.png
 tile-image: $(TILE_RESULTS)/$(TILE_IMAGE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(RBT_ROOT)/runs/rbt_tile_route.png \
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) RBT_IMAGE_ODB=$< RBT_IMAGE=$(TILE_IMAGE) \
 		RUN_SCRIPT=$(TILE_FLOW)/image.tcl RUN_LOG_NAME_STEM=image run
 
 tile-check: $(TILE_RESULTS)/3_3_place_gp.odb

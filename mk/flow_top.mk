@@ -117,7 +117,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLOW)/final.tcl
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) gds
+	$(TOP_ORFS) do-gds
 
 # The top's last setup misses are mended on its routed database by the same
 # scripted ECO as the tile's (mk/flow.mk), in its own variant; then

@@ -35,7 +35,8 @@ failed before it:
 
 The routed top of the third run was built from commit 4e6d2f5, whose RTL is
 that of 339921d. The tenth top run and the tile's second layout are the
-first built from the mended RTL.
+first built from the mended RTL; the eleventh top run is the first placed
+against the second layout's pins.
 
 .. list-table::
    :header-rows: 1
@@ -514,3 +515,25 @@ first built from the mended RTL.
      - 127,534 synthesized
      - 147,573 placed, 65% of the free core
      - rbt_top_tenth_run.rst
+   * - second layout, east strip at 78%, routed
+     - rbt_tile
+     - detailed route and the flow's final report, mended RTL
+     - +3.38
+     - 0.00
+     - -1.23
+     - 0
+     - 0 routing violations after nine iterations; 45 slew violations
+     - 64,245 synthesized
+     - not recorded
+     - rbt_tile_second_layout.rst
+   * - eleventh run
+     - rbt_top
+     - tree step, mended RTL, the second tile layout's views of its global route
+     - -8.47 after the tree's repair
+     - -23.55
+     - -23.91
+     - not run to the end
+     - not run
+     - 127,534 synthesized
+     - not recorded
+     - rbt_top_eleventh_run.rst

@@ -113,15 +113,70 @@ the floorplan check's target.
 Detailed route
 --------------
 
-Detailed routing of that database started from the global-route guides on
-6 threads, beside the top's global route and two CI runs. Violations after
-each iteration, from the router's own lines (``DRT-0199``)::
+The first detailed route of that database, on 6 threads beside the top's
+global route and two CI runs, was stopped by the end of a working session in
+its fourth iteration, after 21,597, 2,757 and 1,948 violations (about 50, 65
+and 57 minutes). The route was then run again from the same global route on
+12 threads (``TILE_ROUTE_CORES``, ``make tile-route``), with the same counts
+after its first three iterations. Violations after each iteration, from the
+router's own lines (``DRT-0199``)::
 
-    iteration 0    21,597   (about 50 minutes)
-    iteration 1     2,757   (about 65 minutes)
-    iteration 2     1,948   (about 57 minutes)
+    iteration 0    21,597   24.6 min
+    iteration 1     2,757   36.7 min
+    iteration 2     1,948   29.3 min
+    iteration 3        35   19.2 min
+    iterations 4-6  5, 4, 4
+    iteration 7         7    7.0 min
+    iteration 8         0
 
-The first layout's route had 19,917 after its first iteration. The route
-was still running when this record was written, so the tile's final
-report, ECO stage, views and whole sign-off run are not done, and no figure
-of the routed tile is given here.
+The route ended with **no violations** after 1 h 59 min, 323,188 um of wire
+and 697,337 vias, at a peak of 22.5 GB. The first layout's route had 19,917
+after its first iteration. ``runs/rbt_tile_second_route.png`` shows the
+routed database (``make tile-image
+TILE_IMAGE=runs/rbt_tile_second_route.png``).
+
+The flow's final report on the routed tile (``6_finish.rpt``, SS for setup
+and FF for hold, placement and route parasitics as the flow extracts them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second layout, routed
+   * - worst setup slack, TNS
+     - +3.38 ps, 0
+   * - worst hold slack
+     - -1.23 ps
+   * - slew violations at SS
+     - 45, all scan enable pins of ``u_context/reciprocal_entry`` registers (up to 373.2 ps against 320)
+   * - capacitance violations
+     - 0
+
+ECO on the routed tile
+----------------------
+
+The tile's ECO stage (``make tile-eco``) now also repairs slew with a 10%
+margin and hold below 5 ps (``TILE_ECO_REPAIR`` in ``mk/flow.mk``). With the
+routed SPEF it read +3.38 ps setup and +1.42 ps hold, swapped one cell for
+setup (+5.57 ps after), put 2 buffers on the two scan enable nets (45 pins
+over the limit, 0 after) and 53 hold buffers (+5.00 ps after), and removed
+the wires of 675 nets. Its route of those nets stopped in its third
+iteration with ``DRT-1231`` (no access point) at
+``u_refs_pipe/stage[237]$_DFFE_PP_/SE``, a pin of a net that the repair had
+not touched, after 3,236 and 745 violations. The ECO stage now routes again
+from the repaired database when that happens, with the wires of every net
+that the router named so removed too, up to three times
+(``ECO_ROUTE_AGAIN`` in ``mk/flow.mk``, ``flow/eco_route.tcl``).
+
+Stages run twice
+----------------
+
+The tile's final stage asked ORFS for its ``gds`` target, whose file rules
+found the results of synthesis older than the clock period file and ran
+synthesis, floorplan, placement and the tree again on this database's
+folder before the run was stopped in global route. The routed database, its
+SPEF and the synthesized netlist that sign-off reads come from the first
+run of those stages; the second run's synthesized netlist is identical to
+the first (compared byte for byte), and its later stages were not compared.
+The final stage and the ECO stage now call ``do-gds``, which has no file
+rules.

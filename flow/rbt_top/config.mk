@@ -124,14 +124,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_m
 export RBT_GATE_SPLIT_UM = 40
 export RBT_GATE_SPLIT_MIN = 8
 export POST_CTS_TCL = $(RBT_LEVEL)/eco.tcl
-# Tree buffers that the legalizer left more than 20 um further from their
-# farthest load than the best free point go to that point before any arrival
-# is measured (clock_recentre.tcl). On the tenth run's placement, stopped
-# before repair (RBT_CTS_TRIAL = 1), 46 buffers moved, and the worst
-# register-to-register setup went from -42.3 to -9.9 ps, with 3,001 hold
-# endpoints below zero against 3,110; moving only the trees' root buffers (2)
-# gave -33.3 ps and 3,043 (runs/rbt_top_eleventh_run.rst).
-export RBT_CLOCK_RECENTRE_UM = 20
+# Tree buffers that the legalizer left more than RBT_CLOCK_RECENTRE_UM
+# further from their farthest load than the best free point can go to that
+# point before any arrival is measured (clock_recentre.tcl). Trials stopped
+# before repair (RBT_CTS_TRIAL = 1) disagree: on the tenth run's placement it
+# took the worst register-to-register setup from -42.3 to -9.9 ps, on the
+# eleventh run's from -28.3 to -38.1 ps with the latest register from 671.0
+# to 699.6 ps (runs/rbt_top_eleventh_run.rst), so it is off.
+export RBT_CLOCK_RECENTRE_UM = 0
 # SRAM clock pins join an ungated leaf within this reach whose registers
 # arrive nearest the registers' mean (eco.tcl).
 export RBT_SRAM_CLOCK_REACH_UM = 60

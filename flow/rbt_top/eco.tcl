@@ -105,12 +105,14 @@ proc rbt_hang_sram_clocks {} {
 }
 
 # CLOCK BUFFER PLACES (clock_recentre.tcl), before any arrival is measured
+set moved 0
 if { [info exists ::env(RBT_CLOCK_RECENTRE_UM)] && $::env(RBT_CLOCK_RECENTRE_UM) > 0 } {
   source $::env(RBT_ROOT)/flow/rbt_top/clock_recentre.tcl
   set pattern [expr { [info exists ::env(RBT_CLOCK_RECENTRE_PATTERN)] ? $::env(RBT_CLOCK_RECENTRE_PATTERN) : "clkbuf_*" }]
-  if { [rbt_clock_recentre $::env(RBT_CLOCK_RECENTRE_UM) $pattern] > 0 } {
-    detailed_placement
-  }
+  incr moved [rbt_clock_recentre $::env(RBT_CLOCK_RECENTRE_UM) $pattern]
+}
+if { $moved > 0 } {
+  detailed_placement
 }
 
 # TIMING REPAIR ON THE TREE

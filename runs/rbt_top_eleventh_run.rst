@@ -1,0 +1,167 @@
+rbt_top: eleventh run, the mended RTL with the second tile layout's pins
+========================================================================
+
+The tenth run's global route ended at -48.73 ps of setup and -43.28 ps of
+hold (runs/rbt_top_tenth_run.rst). This run reads the cause of both and
+takes the top again from its synthesized netlist with the views of the
+tile's second layout, whose pins the tile's placement moved.
+
+Why the top runs again from the netlist
+---------------------------------------
+
+The tile's pins are placed by its own flow (``flow/rbt_tile/pins.tcl`` fixes
+only their edge and layers), so the mended tile's placement put them at new
+places: 554 of its 558 pins differ between the views committed from the first
+layout, which the tenth run read, and the second layout's abstract. The
+tenth run's top was placed and routed against the old pins and cannot be
+routed to the new tile. This run reads the second layout's views written at
+its global route (``make tile-views TILE_VIEW_STAGE=5_1_grt
+TILE_VIEW_VARIANT=base``), whose pins are the routed tile's. Their clock
+latency is the placement estimate: 252.3 to 356.5 ps at SS (the first
+layout's routed views: 228.7 to 312.6 ps).
+
+The tenth run's worst paths
+---------------------------
+
+Read on the tenth run's ``5_1_grt.odb`` with the global route's parasitics
+(``estimate_parasitics -global_routing``), at SS for setup and FF for hold:
+
+- Setup, -48.73 ps: ``u_treelet/request_held[1]`` to ``u_treelet/want[0]``,
+  and nine more endpoints of ``want`` from the same register down to
+  -11.98 ps. The launch clock reaches the register at 605.6 ps; the data
+  path holds a 167.7 ps hold buffer at ``want[0]``.
+- Hold, -43.28 ps: ``band[0].u_band/ray_slot[154]`` (band 5 of the register
+  spine, clock at 301.0 ps) to ``band[0].u_band/request_row[7]`` (band 4,
+  475.4 ps), and in the treelet manager -34.06 and -28.18 ps.
+
+Both run through band 4's register tree. Its root buffer
+``clkbuf_0_clock_spine_regs4_net`` drives the 16 buffers of the next level,
+and the wire delay of that net reaches 121.2 ps at SS; on every other net of
+the clock trees it is 35.2 ps or less. The buffer stands at (113.4, 409.2)
+um, under bank 2 of the node buffer, 31 um west of its loads' centroid
+(144.7, 414.9) um, with its farthest load 85.9 um away: the tree builder's
+branch point falls on the SRAM column, and the legalizer moved the buffer
+to the nearest free site.
+
+The tenth run's further misses at global route, for the record: an SRAM
+write data input behind ``u_treelet/fill_data[168]`` (-21.32 ps), a leaf
+queue head (-4.32 ps) and the tmax port's input (-3.15 ps).
+
+Buffer places: clock_recentre.tcl
+---------------------------------
+
+``flow/rbt_top/clock_recentre.tcl``, sourced by the tree step before any
+arrival is measured when ``RBT_CLOCK_RECENTRE_UM`` is above zero, moves each
+tree buffer whose farthest load lies more than that many um further than
+from the best free point (the centre of its loads' box turned by 45
+degrees, moved out of any macro and its halo) to that point, and the
+legalizer places it. Two trials on the tenth run's placement, with the
+views that run read, stopped before repair (``RBT_CTS_TRIAL = 1``), against
+the tenth run's tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree before repair, flow timing (placement parasitics)
+     - Tenth run
+     - Roots only (``clkbuf_0_*``, 2 moved)
+     - Every tree buffer (46 moved)
+   * - registers at SS
+     - 518.2 to 610.7 ps
+     - 523.9 to 610.7 ps
+     - 518.8 to 616.1 ps
+   * - worst register-to-register setup
+     - -42.3 ps
+     - -33.3 ps
+     - -9.9 ps
+   * - hold endpoints below zero, worst register-to-register hold
+     - 3,110, -51.0 ps
+     - 3,043, -59.1 ps
+     - 3,001, -67.2 ps
+
+Run
+---
+
+``make top-place`` from the top's synthesized netlist (8 threads), beside
+the tile's detailed route, then the tree step with every tree buffer moved
+(``RBT_CLOCK_RECENTRE_UM = 20``, 58 moved). The placement's timing-driven
+pass ended at +15.9 ps. The tree step read::
+
+    clock trunk: 4 delay buffers; tile pins 336.5 to 337.1 ps, registers 564.0 to 699.6 ps (mean 589.5) at SS
+    before repair   setup -323.92 ps, hold -116.68 ps (3,540 endpoints below 0)
+    after repair    setup   -8.47 ps (TNS -23.55 ps), hold -23.91 ps (11 endpoints)
+
+The registers came 45 ps later than in the tenth run and spread over
+135.6 ps. The taps' balance had brought every tap up to band 4's gate tap,
+whose 238 registers arrived at 577.5 ps, where the other taps' came at
+461.3 to 537.0 ps. Global route was started on this tree and stopped after
+45 minutes, in its repair at -70.4 ps (TNS -7.9 ns), once the cause below
+was read.
+
+The tree builder moves clock gates
+----------------------------------
+
+``clock_spine.tcl`` hangs each clock gate on the gate tap of the band that
+holds it, before the tree is built. Read on the eleventh run's placement in
+a session of its own (``clock_tree_synthesis`` with the flow's arguments
+after ``cts.tcl``), the tree builder then moved all 404 clock gates and
+copied four (``clone_1_*``); 150 of them ended more than 20 um from their
+places, ``u_xbar/_18470_`` 198.8 um, from y = 440.4 to 593.7 um, and its
+copy ``clone_1_u_sched/_6527_`` stood at y = 680.7 um, both still on band
+4's gate tap. ``repair_clock_inverters``, which ORFS runs between the hook
+and the tree builder, moved none. With every gate FIRM the tree builder
+moved and copied none. The tenth run's tree step had moved 127 gates more
+than 20 um too.
+
+Four ways around it were tried on the eleventh run's placement, stopped
+before repair; none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Taps balanced to
+     - Registers at SS
+     - Worst register-to-register setup / hold
+   * - the committed flow (no buffer moved)
+     - 571.3 ps
+     - 550.3 to 671.0 ps
+     - -28.3 / -101.1 ps
+   * - every tree buffer moved (this run's tree)
+     - 577.5 ps
+     - 564.0 to 699.6 ps
+     - -38.1 / -116.7 ps
+   * - gates moved after the tree to the nearest gate leaf of their own band (95), buffers moved
+     - 621.2 ps
+     - 603.9 to 714.5 ps
+     - -19.5 / -96.5 ps
+   * - the same, buffers left
+     - 653.4 ps
+     - 624.8 to 730.2 ps
+     - -23.2 / -115.2 ps
+   * - gates FIRM through the tree builder, buffers moved
+     - 564.5 ps
+     - 550.3 to 907.7 ps
+     - -162.2 / -184.0 ps
+   * - the same, buffers left
+     - 555.8 ps
+     - 533.5 to 797.0 ps
+     - -75.7 / -260.6 ps
+   * - gates first moved to their registers' centre, then FIRM, buffers moved
+     - 540.6 ps
+     - 527.2 to 731.9 ps
+     - -154.9 / -198.4 ps
+
+Hung on another band's gate leaf after the tree, a gate lengthens that
+leaf's wire; held where the placer left them, the gates' own subtrees grow
+long. The committed flow keeps the tree builder's moves, and
+``RBT_CLOCK_RECENTRE_UM`` is 0: moving the buffers helped on the tenth
+run's placement and hurt on this one.
+
+Not run
+-------
+
+No global route of this run's placement finished, and nothing of it was
+detail-routed. The top's database for the mended RTL at the second tile
+layout's pins therefore stands at placement (``3_place.odb``), with the tree
+of the committed flow still to be built.

@@ -15,17 +15,21 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 of both levels (see the RTL freeze paragraph), so the earlier layouts and
 their sign-off runs no longer describe the design. The tile's second layout,
 of the mended RTL, needed a lower placement density in its east strip to
-route globally without overflow (runs/rbt_tile_second_layout.rst), and its
-utilization target of 60% is missed, since the die stays within its locked
-area. The top's tenth run takes the mended RTL to global route with no
-overflow, at -39.15 ps of setup in the flow's repair (runs/rbt_top_tenth_run.rst);
-its detailed route, ECO and sign-off run have not been started. Neither
-level has a whole sign-off run of the mended RTL, so neither is signed off,
-no release run was made and no v1.0 tag is cut. Every open item stands in
-`signoff/pending`. On the RTL before the mends, the tile passed its whole
-sign-off and release runs (runs/rbt_tile_final.rst, runs/release.rst), and
-the top's ECO database left setup (-10.4 ps), hold (-8.0 ps) and signal
-slew (39 pins) open with every other check passing (runs/rbt_top_eco_run.rst).
+route globally without overflow, and is detail-routed with no violations
+(+3.38 ps setup, -1.23 ps hold and 45 scan enable pins over the slew limit
+in the flow's final report); its ECO stage, views and whole sign-off run are
+not done (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
+missed, since the die stays within its locked area. The tile's placement
+moved its pins, so the top's earlier runs do not fit it: the eleventh top run
+is placed against the new pins, and its tree and global route are not
+finished (runs/rbt_top_eleventh_run.rst, which also reads the tenth run's
+worst paths). Neither level has a whole sign-off run of the mended RTL, so
+neither is signed off, no release run was made and no v1.0 tag is cut.
+Every open item stands in `signoff/pending`. On the RTL before the mends,
+the tile passed its whole sign-off and release runs (runs/rbt_tile_final.rst,
+runs/release.rst), and the top's ECO database left setup (-10.4 ps), hold
+(-8.0 ps) and signal slew (39 pins) open with every other check passing
+(runs/rbt_top_eco_run.rst).
 `make signoff` has not yet been run end to end from a clean checkout.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
