@@ -528,10 +528,10 @@ against the second layout's pins.
      - rbt_tile_second_layout.rst
    * - eleventh run
      - rbt_top
-     - tree step, mended RTL, the second tile layout's views of its global route
-     - -8.47 after the tree's repair
-     - -23.55
-     - -23.91
+     - tree step, committed flow, mended RTL, the second tile layout's views of its global route
+     - -6.25 after the tree's repair
+     - -12.18
+     - +4.35
      - not run to the end
      - not run
      - 127,534 synthesized

@@ -158,10 +158,23 @@ long. The committed flow keeps the tree builder's moves, and
 ``RBT_CLOCK_RECENTRE_UM`` is 0: moving the buffers helped on the tenth
 run's placement and hurt on this one.
 
+The committed flow's tree
+-------------------------
+
+The tree step was then run again on the same placement with the committed
+flow (``make top-grt``, buffers not moved)::
+
+    clock trunk: 3 delay buffers; tile pins 318.4 to 319.0 ps, registers 550.3 to 671.0 ps (mean 587.7) at SS
+    before repair   setup -333.74 ps, hold -122.53 ps (3,526 endpoints below 0)
+    after repair    setup   -6.25 ps (TNS -12.18 ps; 4 register-to-SRAM endpoints, 1 port input), hold +4.35 ps
+
+against -30.81 ps setup (TNS -349.75 ps) and -2.51 ps hold after the tenth
+run's tree repair. The latest registers lie 76 ps beyond the 595 ps
+insertion limit (``block_insertion`` in ``signoff/pending``).
+
 Not run
 -------
 
-No global route of this run's placement finished, and nothing of it was
-detail-routed. The top's database for the mended RTL at the second tile
-layout's pins therefore stands at placement (``3_place.odb``), with the tree
-of the committed flow still to be built.
+The global route of that tree had started when this record was written, and
+nothing of this run was detail-routed. No database of the top for the
+mended RTL at the second tile layout's pins has been routed.
