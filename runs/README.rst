@@ -528,11 +528,11 @@ against the second layout's pins.
      - rbt_tile_second_layout.rst
    * - eleventh run
      - rbt_top
-     - tree step, committed flow, mended RTL, the second tile layout's views of its global route
-     - -6.25 after the tree's repair
-     - -12.18
-     - +4.35
-     - not run to the end
+     - global route, committed flow, mended RTL, the second tile layout's views of its global route
+     - +1.49 (-6.25 after the tree's repair)
+     - 0.00
+     - 0 hold violations (+4.35 after the tree's repair)
+     - 0 after 4 extra iterations
      - not run
      - 127,534 synthesized
      - not recorded

@@ -172,9 +172,50 @@ against -30.81 ps setup (TNS -349.75 ps) and -2.51 ps hold after the tenth
 run's tree repair. The latest registers lie 76 ps beyond the 595 ps
 insertion limit (``block_insertion`` in ``signoff/pending``).
 
+Global route
+------------
+
+Global routing of that tree (``make top-grt``, 4 threads) converged with
+no overflow after 4 extra iterations, 2,627,800 um of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1358428        371380           27.34%             0 /  0 /  0
+    M3             2470705        973711           39.41%             0 /  0 /  0
+    M4             3085517        643755           20.86%             0 /  0 /  0
+    M5             3270723       1230633           37.63%             0 /  0 /  0
+    M6             2366254        402538           17.01%             0 /  0 /  0
+    M7             2358137        446857           18.95%             0 /  0 /  0
+
+The repair on the global route's parasitics found 90 setup endpoints and
+840 hold endpoints in its last round (``RSZ-0064``, not all hold checks
+within the margin). The step took 1 h 20 min (4,780 s), at a peak of
+6.9 GB. From ``5_global_route.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tenth run
+     - Eleventh run
+   * - worst setup slack / TNS
+     - -48.73 / -351.36 ps
+     - +1.49 / 0 ps
+   * - setup / hold / slew violations
+     - 13 / 6 / 50
+     - 0 / 0 / 126
+   * - capacitance violations
+     - 0
+     - 0
+
+The worst setup path runs from ``u_trav/lane[1].u_lane/result_valid`` into a
+clock gate of the lane's leaf queue (+1.49 ps); the worst hold path from the
+tmax port's input ``tmax_data[8]`` (+1.81 ps). The 126 slew violations were
+not read.
+
 Not run
 -------
 
-The global route of that tree had started when this record was written, and
-nothing of this run was detail-routed. No database of the top for the
-mended RTL at the second tile layout's pins has been routed.
+Nothing of this run was detail-routed: the top's detailed route takes about
+2 h 15 min and 48 GB, and the tile's ECO route held the machine. The
+database at global route (``5_1_grt.odb``) is the start for the detailed
+route; it is not a hand-off.

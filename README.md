@@ -21,10 +21,10 @@ in the flow's final report); its ECO stage, views and whole sign-off run are
 not done (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
 missed, since the die stays within its locked area. The tile's placement
 moved its pins, so the top's earlier runs do not fit it: the eleventh top run
-is placed against the new pins, its tree step ends at -6.25 ps setup and
-+4.35 ps hold after repair, and its global route is not finished
-(runs/rbt_top_eleventh_run.rst, which also reads the tenth run's worst
-paths). Neither level has a whole sign-off run of the mended RTL, so
+is placed against the new pins and globally routed with no overflow, at
++1.49 ps setup with no setup or hold violation and 126 slew violations in
+the flow's report; it is not detail-routed (runs/rbt_top_eleventh_run.rst,
+which also reads the tenth run's worst paths). Neither level has a whole sign-off run of the mended RTL, so
 neither is signed off, no release run was made and no v1.0 tag is cut.
 Every open item stands in `signoff/pending`. On the RTL before the mends,
 the tile passed its whole sign-off and release runs (runs/rbt_tile_final.rst,
