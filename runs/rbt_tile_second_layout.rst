@@ -166,7 +166,14 @@ iteration with ``DRT-1231`` (no access point) at
 not touched, after 3,236 and 745 violations. The ECO stage now routes again
 from the repaired database when that happens, with the wires of every net
 that the router named so removed too, up to three times
-(``ECO_ROUTE_AGAIN`` in ``mk/flow.mk``, ``flow/eco_route.tcl``).
+(``ECO_ROUTE_AGAIN`` in ``mk/flow.mk``, ``flow/eco_route.tcl``). Run by
+hand with the same commands on this ECO's repaired database, the first such
+route stopped the same way in its third iteration, after 3,265 and 757
+violations, at ``u_offset_pipe/stage[559]$_DFFE_PP_/SI``, another
+pin of a net that the repair had not touched; the second was running when
+this record was written. Unrouting the named pins' nets does not reach the
+cause, which was not read. The tile's ECO database, views and whole
+sign-off run of the mended RTL are not done.
 
 Stages run twice
 ----------------
