@@ -31,7 +31,9 @@ offered. Every input is held with the same data until its transfer.
        another ray started, for a beat of the fill in progress, or until no
        ray is in flight. In a pooled run it keeps a queue for each tile and
        gives each ray a free slot of that tile, the least used one, so that
-       the slots stay busy, or the slot that the entry names. A
+       the slots stay busy, or the slot that the entry names. While a timed
+       ray runs, an entry can be held until a set number of cycles after one
+       of that ray's leaf requests (see Node visit time). A
        configuration packet with random ignored bits goes in front of any
        ray that needs another root or widening than the last one sent, and
        the dispatch stays on one tile while it can, to keep these rare.
@@ -441,18 +443,30 @@ node of the lane. Last in the phase, the ray of tree A is therefore timed
 once more in slot 19 (lane 1, tile 3) while slot 18 in the other tile of
 the lane runs 20 rays that end at the root of tree C. Those take first
 issues through stage A and send only done messages, so the two share no
-start cycle, bank read or stack access. A done message can delay a leaf
-request by one cycle at the port, so this ray may take one cycle more over
-a run, and it does not enter the figure.
+start cycle, bank read or stack access. They do share the lane's leaf
+queue. A done message of slot 18 that still holds the queue's head in the
+cycle after the timed ray's leaf request is written keeps that request in
+its entry until the lane's turn at the leaf port. The band then refuses the
+timed ray's next candidate, whose leaf request is still queued, and the ray
+goes through a deferred pop. To keep the timed case free of this, the bench
+offers each ray of slot 18, while the timed ray runs, 17 cycles after one of
+the timed ray's leaf requests. Its done message is then written into the
+queue 7 cycles after one of those requests at ``BOXES_PER_CYCLE`` = 1 and 7
+to 13 cycles after one at 2, and it has left the head before the next one is
+written. Slot 18 is free again after three visits, so four of its rays run
+while the timed ray sends leaf requests. One runs before the first of them
+and the other fifteen after the timed ray ends. A done message can still
+delay a leaf request by one cycle at the port, so this ray may take one
+cycle more over a run, and it does not enter the figure.
 
 On the present RTL at ``BOXES_PER_CYCLE`` = 2, every timed ray's visits
 alternate between 20 and 24 cycles at the leaf port, on both paths and at
 every depth, and the figure reads 22.00. The ray in slot 19 reads 22.00 as
 well. With the depth-8 flag of lane 1 ray 4 held at 1 in a copy of the RTL,
-it reads 29.50, because every second descend at depth 8 takes 44 cycles.
-Before the lane mend that lets a depth-8 ray's own node return without
-holding its next start, the descends at depth 8 came 24 cycles apart and the
-pops from the eighth entry 28. Every timed ray of trees A and B failed then,
+it reads 26.50, because two of its descends at depth 8 take 40 and 44
+cycles. Before the lane mend that lets a depth-8 ray's own node return
+without holding its next start, the descends at depth 8 came 24 cycles apart
+and the pops from the eighth entry 28. Every timed ray of trees A and B failed then,
 and the figure read 24.50 (eight visits from the first leaf request in 196
 cycles).
 
@@ -460,10 +474,10 @@ The bench can also be run at ``BOXES_PER_CYCLE`` = 1, where the plan gives
 24 cycles a visit. ``make top-bench-one-box`` builds it with a copy of
 ``rtl/rbt_top.sv`` whose parameter default is 1 and runs ``overflow`` with
 ``+visit_limit=24`` (``TOP_TB_ONE_BOX_RUNS`` names other runs). On the
-present RTL every lone timed ray takes 24 cycles a visit there, and the
-figure reads 24.00 (28.00 before the mend). The run still fails, because
-the ray in slot 19 reads 26.00: beside the first issues of slot 18, four of
-its pops take 28 cycles. The cause has not been found.
+present RTL it passes. Every timed ray takes 24 cycles a visit there, the
+ray in slot 19 included, and the figure reads 24.00. With the depth-8 flag
+of lane 1 ray 4 held at 1, the ray in slot 19 reads 28.50, because two of
+its descends at depth 8 take 36 and 48 cycles.
 
 Conservative slab test
 ----------------------

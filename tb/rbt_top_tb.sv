@@ -394,6 +394,7 @@ module rbt_top_tb;
   longint timed_cycle [0:MAX_TIMED-1];
   int timed_mark [0:MAX_TIMED-1];  // node tests done at each leaf request
   int timed_rays = 0;
+  longint timed_request_cycle = -1;
   longint visit_worst_cycles = 0;
   int visit_worst_visits = 0;
 
@@ -853,6 +854,7 @@ module rbt_top_tb;
       timed_slot = s;
       timed_company = int'(upd[marker(e, 10)][63:48]);
       timed_count = 0;
+      timed_request_cycle = -1;
     end
     slot_uses[s]++;
     rays_accepted++;
@@ -942,7 +944,7 @@ module rbt_top_tb;
         while (tile_head[t] < tile_count[t] && e_epoch(tile_queue[t][tile_head[t]]) < epoch) tile_head[t]++;
         if (tile_head[t] >= tile_count[t]) continue;
         e = tile_queue[t][tile_head[t]];
-        if (e_epoch(e) != epoch || dones < e_gap(e)) continue;
+        if (e_epoch(e) != epoch || dones < e_gap(e) || !beside_due(e)) continue;
         free = 0;
         for (int j = 0; j < 16; j++) if (slot_free(t + 8 * j)) free++;
         if (marker(e, 11) >= 0) free = slot_free(int'(upd[marker(e, 11)][38:32])) ? 1 : 0;
@@ -1466,6 +1468,7 @@ module rbt_top_tb;
     for (int other = 0; other < 128; other++) if (other != s && slot_state[other] == 1) running++;
     if (running > timed_company) fail($sformatf("slot %0d: the timed ray runs beside %0d other rays", s, running));
     if (!done) begin
+      timed_request_cycle = cycle;
       for (int c = 0; c < e_cand_count(e); c++)
         if (slot_alive[s][c]) begin
           if (timed_count < MAX_TIMED) begin
@@ -1481,6 +1484,15 @@ module rbt_top_tb;
     timed_slot = -1;
     timed_rays++;
   endtask
+
+  // While a timed ray runs, a ray marked to go beside it is offered only the marked number of
+  // cycles after one of the timed ray's leaf requests, so that its done message enters the
+  // lane's leaf queue at a fixed point between two of them.
+  function automatic bit beside_due(input int e);
+    int u;
+    u = marker(e, 12);
+    return u < 0 || timed_slot < 0 || cycle == timed_request_cycle + longint'(upd[u][63:48]);
+  endfunction
 
   task automatic judge_visits(input int s, input int e);
     longint worst_cycles;

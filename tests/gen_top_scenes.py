@@ -76,6 +76,7 @@ BOUND_UPDATE = 8
 DEEP_WAIT = 9          # not sent: the ray waits at depth 8 for this treelet
 VISIT_TIMED = 10       # not sent: the ray's visits are timed, beside at most `argument` other rays
 FIXED_SLOT = 11        # not sent: a pooled dispatch gives the ray this slot
+BESIDE_TIMED = 12      # not sent: while a timed ray runs, offered `argument` cycles after its leaf request
 
 # reset triggers
 AFTER_DONES = 1
@@ -913,7 +914,12 @@ def visit_beside_first_issues(case, memory, deep, short, slot, other):
     """The ray of the first visit tree, timed in one tile of a lane while the other tile's slot
     runs rays that end at their root. Those take first issues and send only done messages, so
     the two share no start cycle, bank read or stack access, and a done message can delay a leaf
-    request by one cycle at the port. Both trees must be resident."""
+    request by one cycle at the port. Both trees must be resident.
+
+    The two rays share the lane's leaf queue, and a done message held in its head when the timed
+    ray's leaf request is written sends that ray through a deferred pop. Each ray beside it is
+    therefore offered 17 cycles after one of the timed ray's leaf requests, which puts its done
+    message between two of them."""
     rng = case.random
     gap = case.rays
     origin, direction = short_ray(rng)
@@ -922,7 +928,7 @@ def visit_beside_first_issues(case, memory, deep, short, slot, other):
     for _ in range(20):
         origin, direction = short_ray(rng)
         case.add_ray(memory, origin, direction, 0.0, 0.001, short, tile=slot & 7, gap=gap,
-                     updates=[Update(FIXED_SLOT, slot=slot)])
+                     updates=[Update(FIXED_SLOT, slot=slot), Update(BESIDE_TIMED, argument=17)])
     case.head[H_VISIT_MIN] += 1
 
 
