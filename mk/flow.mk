@@ -119,9 +119,11 @@ TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 # The second layout's route left 45 scan enable pins over the 320 ps slew
 # limit at SS (up to 373 ps) and hold at -1.23 ps at FF in the flow's final
 # report, so the tile's ECO also repairs slew with a 10% margin and hold
-# below 5 ps, and routes the changed nets on the route's thread count.
+# below 5 ps. As on the top, a route of the changed nets alone stopped on
+# pins without access (DRT-1231) three times, so the whole tile is routed
+# again from the guides, on the route's thread count.
 TILE_ECO_REPAIR = RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
-	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L NUM_CORES=$(TILE_ROUTE_CORES)
+	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L RBT_ECO_ROUTE=all NUM_CORES=$(TILE_ROUTE_CORES)
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS),$(TILE_ECO_REPAIR))
 

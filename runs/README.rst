@@ -526,6 +526,17 @@ against the second layout's pins.
      - 64,245 synthesized
      - not recorded
      - rbt_tile_second_layout.rst
+   * - second layout, ECO, whole tile routed again
+     - rbt_tile
+     - ECO stage (1 swap, 2 slew and 53 hold buffers), every signal net routed again from the guides, flow's final report
+     - +9.14
+     - 0.00
+     - -0.93 (1 endpoint, an input port path)
+     - 0
+     - 0 routing violations after seven iterations; 0 slew violations
+     - 64,245 synthesized
+     - 10,058 um2, 79%
+     - rbt_tile_second_layout.rst
    * - eleventh run
      - rbt_top
      - global route, committed flow, mended RTL, the second tile layout's views of its global route

@@ -160,20 +160,129 @@ margin and hold below 5 ps (``TILE_ECO_REPAIR`` in ``mk/flow.mk``). With the
 routed SPEF it read +3.38 ps setup and +1.42 ps hold, swapped one cell for
 setup (+5.57 ps after), put 2 buffers on the two scan enable nets (45 pins
 over the limit, 0 after) and 53 hold buffers (+5.00 ps after), and removed
-the wires of 675 nets. Its route of those nets stopped in its third
-iteration with ``DRT-1231`` (no access point) at
-``u_refs_pipe/stage[237]$_DFFE_PP_/SE``, a pin of a net that the repair had
-not touched, after 3,236 and 745 violations. The ECO stage now routes again
-from the repaired database when that happens, with the wires of every net
-that the router named so removed too, up to three times
-(``ECO_ROUTE_AGAIN`` in ``mk/flow.mk``, ``flow/eco_route.tcl``). Run by
-hand with the same commands on this ECO's repaired database, the first such
-route stopped the same way in its third iteration, after 3,265 and 757
-violations, at ``u_offset_pipe/stage[559]$_DFFE_PP_/SI``, another
-pin of a net that the repair had not touched; the second was running when
-this record was written. Unrouting the named pins' nets does not reach the
-cause, which was not read. The tile's ECO database, views and whole
-sign-off run of the mended RTL are not done.
+the wires of 675 nets.
+
+Its route of those nets alone stopped three times in the router's third
+iteration with ``DRT-1231`` (no access point) on a pin of a net that the
+repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_refs_pipe/stage\[237\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_offset_pipe/stage\[559\]$_DFFE_PP_/SI does not have access point
+
+The first stop came after 3,236 and 745 violations. The first route again
+from the repaired database, with the named pin's net unrouted too
+(``ECO_ROUTE_AGAIN``), came to 3,265 and 757 and stopped at the second pin.
+The second, with both nets unrouted, was stopped in its third iteration
+before it reached an error, and is not counted. The cause inside the router
+was not read. As on the top, the tile's ECO now routes every signal
+net again from the repaired database's guides (``RBT_ECO_ROUTE=all``). That
+step was run on its own from the repaired database that the first run had
+written (``flow/eco_route.tcl`` with the stage's settings, 12 threads),
+followed by the stage's final report and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 6
+   * - Violations
+     - 14,225
+     - 2,401
+     - 1,810
+     - 29
+     - 1, 1, 0
+
+It removed 65,439 wires and took 1 h 58 min (21.6 GB peak), against
+1 h 59 min for the flow's own route of the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - Routed tile (``base``)
+     - ECO database (``eco``)
+   * - Setup WNS at SS (ps)
+     - +3.38
+     - +9.14
+   * - Hold WNS at FF (ps)
+     - -1.23
+     - -0.93, 1 endpoint (``node_data[123]`` to ``input_data[123]``)
+   * - Slew, capacitance, fanout violations
+     - 45, 0, 0
+     - 0, 0, 0
+   * - Routing violations
+     - 0
+     - 0
+   * - Design area, utilization
+     - not recorded
+     - 10,058 um2, 79%
+
+Hold came out 5.9 ps below the repair's estimate, on an input port path that
+the flow times with its own input delays; sign-off times the tile's ports
+with the budgets of its configuration. The views written from the ECO
+database (``make tile-views``, one session a corner) give the tile's clock
+tree path as below, against the views written at the tile's global route
+that the eleventh top run was balanced to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path (ps)
+     - Global route views
+     - ECO database views
+   * - SS, max
+     - 335.4
+     - 294.8
+   * - SS, min
+     - 252.3
+     - 227.9
+   * - FF, max
+     - 241.7
+     - 194.9
+   * - FF, min
+     - 162.6
+     - 148.4
+
+The routed tile's flops are clocked about 40 ps earlier at SS than the top's
+tree assumed. The pins and the obstruction layers of the two abstracts are
+the same (both carry the implant layers as obstructions).
+
+Sign-off
+--------
+
+``signoff run signoff/rbt_tile.toml -j 3 --record`` on the ECO database,
+after ``make tile-views``, ``make views-rbt_tile`` and
+``make views-update-rbt_tile``, took 77 min beside the top's detailed route:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 3966 s
+           fail slew/func/TT: 71.099 ps (at most 60), single_6[0][75]$_DFFE_PP_/CLK; 28 of 10284 pins over
+           fail slew/shift/TT: 71.099 ps (at most 60), single_6[0][75]$_DFFE_PP_/CLK; 28 of 10284 pins over
+   PASS  mutants      2 of 2 items passed, 4627 s
+           note: survivor 8 (all): rtl/rbt_tile_delay.sv:16: u_scale_pipe.stage[44] inverted (Yosys's $dff, pin Q, bit 20 of 24)
+   SIGNOFF FAIL rbt_tile (not signed off): 27 passed; failed: clocks; not applicable: frozen, macros, antenna, levels, faults, record
+
+Every other group passed, with setup at +9.14 ps and hold at +3.16 ps
+(``runs/signoff.csv``). Of the 28 clock pins over the limit at TT, 26 are
+flops of the context table's reciprocal entries (60.1 to 70.0 ps), the
+densest part of the tile, which also held the 45 scan enable pins over
+the slew limit before the ECO. The other two, ``single_6[0][75]`` and
+``triple_6[0][75]``, hang on a leaf of clock gate ``_07357_`` whose
+buffer stands at (29, 48) um and whose eight other flops stand near
+y = 20 um, while these two stand at (18, 149) um, 112 um of Manhattan
+distance from the buffer. At SS 39 pins are over 60 ps, the worst at 75.0 ps. The
+tile's ECO stage repairs no clock slew (``RBT_ECO_CLOCK_SLEW`` is set only
+for the top), so the tree's buffers are those that the flow built. The
+fix that follows is the ECO's clock pin buffers on the tile too, which needs
+one more ECO run and is not made here. The item stands in
+``signoff/pending``.
 
 Stages run twice
 ----------------

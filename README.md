@@ -15,17 +15,21 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 of both levels (see the RTL freeze paragraph), so the earlier layouts and
 their sign-off runs no longer describe the design. The tile's second layout,
 of the mended RTL, needed a lower placement density in its east strip to
-route globally without overflow, and is detail-routed with no violations
-(+3.38 ps setup, -1.23 ps hold and 45 scan enable pins over the slew limit
-in the flow's final report); its ECO stage, views and whole sign-off run are
-not done (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
+route globally without overflow, and is detail-routed with no violations.
+Its ECO stage repairs setup, slew and hold and then routes the whole tile
+again (+9.14 ps setup, -0.93 ps hold on one input port path, no slew
+violations in the flow's final report). Its whole sign-off run on the ECO
+database passed every group but one, at +9.14 ps setup and +3.16 ps hold:
+28 register clock pins are over the 60 ps clock slew limit at TT (up to
+71.1 ps), which the tile's ECO does not yet repair
+(runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
 missed, since the die stays within its locked area. The tile's placement
 moved its pins, so the top's earlier runs do not fit it: the eleventh top run
 is placed against the new pins and globally routed with no overflow, at
 +1.49 ps setup with no setup or hold violation and 126 slew violations in
 the flow's report; it is not detail-routed (runs/rbt_top_eleventh_run.rst,
-which also reads the tenth run's worst paths). Neither level has a whole sign-off run of the mended RTL, so
-neither is signed off, no release run was made and no v1.0 tag is cut.
+which also reads the tenth run's worst paths). The top has no whole sign-off
+run of the mended RTL, so neither level is signed off, no release run was made and no v1.0 tag is cut.
 Every open item stands in `signoff/pending`. On the RTL before the mends,
 the tile passed its whole sign-off and release runs (runs/rbt_tile_final.rst,
 runs/release.rst), and the top's ECO database left setup (-10.4 ps), hold
@@ -58,13 +62,13 @@ says otherwise.
 | Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` (runs/rbt_top_loop6.rst) |
 | Node tests per 1000 cycles, random scene | recorded | 2607 | top bench `random`, mended RTL (`signoff run --only lock,design,bench`) |
 | Node visit, one ray alone, every path and stack depth | <= 22 cycles | 22 (24 at one box a cycle, `make top-bench-one-box`) | top bench `overflow`, last phase |
-| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run (runs/rbt_tile_final.rst) |
-| Tile setup / hold slack, 1.0 GHz | >= 0 | +6.3 ps at SS / 0.0 ps at FF, whole sign-off run on the routed tile | runs/rbt_tile_final.rst |
+| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run on the mended tile's ECO database (runs/rbt_tile_second_layout.rst) |
+| Tile setup / hold slack, 1.0 GHz | >= 0 | +9.14 ps at SS / +3.16 ps at FF, whole sign-off run on the mended tile's ECO database | runs/rbt_tile_second_layout.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -10.4 ps at SS (4 endpoints) / -8.0 ps at FF (8 endpoints), whole sign-off run on the ECO database (the ninth run before its ECO: -43.5 / -42.7) | runs/rbt_top_eco_run.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
-| Tile insertion delay | <= 350 ps | 228.7 to 291.1 ps at SS, rising edge (views of the routed tile) | runs/rbt_tile_final.rst |
+| Tile insertion delay | <= 350 ps | 227.9 to 294.8 ps at SS (views of the mended tile's ECO database) | runs/rbt_tile_second_layout.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | routed: `u_tile4/clk` at 340.9 ps at SS (views session of the routed ninth run), with 69 to 145 ps of clock slew at the eight pins on the ECO database; the eight arrivals on that database were not read | runs/rbt_top_eco_run.rst, doc/integration.rst |
 | Insertion delay to any flop, block | <= 595 ps | 471.9 to 683.5 ps at SS, `make check-clock-tree` on the ECO database (427.9 to 637.8 ps without derate in its views session) | runs/rbt_top_eco_run.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 211.6 ps at SS, `make check-clock-tree` on the ECO database | runs/rbt_top_eco_run.rst |
@@ -73,7 +77,7 @@ says otherwise.
 | Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
 | Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
 | Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 0.91% on VDD, 0.87% on VSS, whole sign-off run on the ECO database | runs/rbt_top_eco_run.rst |
-| Tile power, workload | recorded | 28.3 mW | runs/rbt_tile_final.rst |
+| Tile power, workload | recorded | 30.4 mW, whole sign-off run on the mended tile's ECO database | runs/rbt_tile_second_layout.rst |
 | Top power, workload | recorded | 411.3 mW with the eight tiles' own runs, whole sign-off run on the ECO database; SRAMs at 4 mW each (an estimate) | runs/rbt_top_eco_run.rst |
 | Routing violations, top | 0 | 0 after five iterations of the ECO's whole-die route (0 after seven in the ninth run; 383 in the third run) | runs/rbt_top_eco_run.rst |
 | Top slack, flow's final report on the routed top | >= 0 | -10.40 ps setup at SS, -8.42 ps hold at FF after the ECO and its whole-die route (+3.28 and +5.04 ps in the stage's estimate before the route; -43.49 and -43.62 ps before the ECO) | runs/rbt_top_eco_run.rst |
