@@ -7,11 +7,11 @@
 # RBT_ECO_ROUTE chooses what is routed again:
 #   changed (the default): only the nets whose wires the repair removed;
 #   all: every signal net loses its wires first and the whole die is routed
-#     from the guides. On the top, three routes of the changed nets alone
-#     each stopped in the router's third iteration with DRT-1231 (no access
-#     point) on the scan enable pin of one register that the repair did not
+#     from the guides. On the top and on the tile, routes of the changed
+#     nets alone stopped in the router's third iteration with DRT-1231 (no
+#     access point) on a scan pin of a register that the repair did not
 #     touch, while the flow's route of the whole die from the same placement
-#     had finished; so the top routes it all again.
+#     had finished; so both levels route it all again.
 if { [ord::get_db_block] eq "NULL" } {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)
@@ -44,37 +44,6 @@ if { $route_mode eq "all" } {
   utl::info FLW 953 "eco route: every signal net routed again, $removed wires removed"
 } elseif { $route_mode ne "changed" } {
   utl::error FLW 954 "eco route: RBT_ECO_ROUTE is '$route_mode', expected 'changed' or 'all'"
-}
-
-# PINS WITHOUT ACCESS
-# A route of the changed nets alone can stop with DRT-1231 (a pin without
-# access point) on a net that the repair did not touch, since the router
-# takes that net's old wires as fixed. The ECO stage then runs this script
-# again on its own, from the repaired database, with the pins that the
-# router named in RBT_ECO_UNROUTE_PINS (a file, one pin a line), and the nets
-# of those pins lose their wires too.
-if { $route_mode eq "changed" && [info exists ::env(RBT_ECO_UNROUTE_PINS)] && $::env(RBT_ECO_UNROUTE_PINS) ne "" } {
-  set channel [open $::env(RBT_ECO_UNROUTE_PINS)]
-  set unrouted 0
-  foreach line [split [string trim [read $channel]] \n] {
-    if { $line eq "" } {
-      continue
-    }
-    if { ![regexp {^(.+)/([^/]+)$} $line -> inst_name pin_name] } {
-      utl::error FLW 923 "eco route: unreadable pin $line"
-    }
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
-      utl::error FLW 924 "eco route: no pin $line in the database"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  close $channel
-  utl::info FLW 925 "eco route: $unrouted more nets lose their wires, from pins without access in an earlier route"
 }
 
 # The same router settings as the flow's detailed route.

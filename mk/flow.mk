@@ -95,24 +95,9 @@ define ECO_STAGE
 	$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_apply \
 		RBT_ECO_ODB=6_0_routed.odb RBT_ECO_SDC=6_0_routed.sdc
 	$(if $(4),$(3) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_repair \
-		RBT_ECO_ODB=6_1_fill.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_SPEF=6_0_routed.spef $(4) \
-		|| $(call ECO_ROUTE_AGAIN,$(2),$(3),$(4)))
+		RBT_ECO_ODB=6_1_fill.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_SPEF=6_0_routed.spef $(4))
 	$(3) do-6_final.sdc do-6_report
 	$(3) do-gds
-endef
-# A route that stopped on pins without access (DRT-1231) runs again on its
-# own from the repaired database, up to three times, and each time the nets
-# of every pin named so far lose their wires too (flow/eco_route.tcl).
-define ECO_ROUTE_AGAIN
-{ pins=$(1)/6_0_unroute_pins.txt; logs=$(subst /results/,/logs/,$(1)); rm -f $$pins; \
-	  for attempt in 1 2 3; do \
-	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$logs/6_0_repair.log $$logs/6_0_route_*.log 2>/dev/null \
-	      | sort -u > $$pins.new; \
-	    test -s $$pins.new || exit 1; \
-	    mv $$pins.new $$pins; \
-	    $(2) run RUN_SCRIPT=$(RBT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt \
-	      RBT_ECO_ODB=6_0_repaired.odb RBT_ECO_SDC=6_1_fill.sdc RBT_ECO_UNROUTE_PINS=$$pins $(3) && exit 0; \
-	  done; exit 1; }
 endef
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco

@@ -173,7 +173,7 @@ repair had not touched:
 
 The first stop came after 3,236 and 745 violations. The first route again
 from the repaired database, with the named pin's net unrouted too
-(``ECO_ROUTE_AGAIN``), came to 3,265 and 757 and stopped at the second pin.
+(``ECO_ROUTE_AGAIN`` in ``mk/flow.mk``, removed since), came to 3,265 and 757 and stopped at the second pin.
 The second, with both nets unrouted, was stopped in its third iteration
 before it reached an error, and is not counted. The cause inside the router
 was not read. As on the top, the tile's ECO now routes every signal
