@@ -278,7 +278,10 @@ the slew limit before the ECO. The other two, ``single_6[0][75]`` and
 buffer stands at (29, 48) um and whose eight other flops stand near
 y = 20 um, while these two stand at (18, 149) um, 112 um of Manhattan
 distance from the buffer. At SS 39 pins are over 60 ps, the worst at 75.0 ps. The
-tile's ECO stage repairs no clock slew (``RBT_ECO_CLOCK_SLEW`` is set only
+flow's routed database, before the ECO, reads the same at SS with its own
+SPEF (38 pins over 60 ps, worst 75.5 ps at the same pin, in an OpenROAD
+session of this machine), so the tree is the cause, not the ECO's route.
+The tile's ECO stage repairs no clock slew (``RBT_ECO_CLOCK_SLEW`` is set only
 for the top), so the tree's buffers are those that the flow built. The
 fix that follows is the ECO's clock pin buffers on the tile too, which needs
 one more ECO run and is not made here. The item stands in
