@@ -212,10 +212,42 @@ clock gate of the lane's leaf queue (+1.49 ps); the worst hold path from the
 tmax port's input ``tmax_data[8]`` (+1.81 ps). The 126 slew violations were
 not read.
 
+Detailed route
+--------------
+
+The global-route database went into the flow's detailed route
+(``do-5_2_route``, 14 threads as committed), beside the tile's whole
+sign-off run and then the project's CI, on a machine of 15 cores and 47 GB
+with 48 GB of swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+     - Memory (GB)
+   * - ninth run, 0
+     - 45,543
+     - 34
+     - 47.0 peak
+   * - 0
+     - 31,845
+     - 88
+     - 43.8 peak, up to 24 in swap
+   * - 1
+     - 23,701 at 60%, running
+     - 79 to 60%
+     - 43
+
+The first iteration left 30% fewer violations than the ninth run's, and
+ran 2.6 times as long, while the two other jobs shared the cores and up
+to 24 GB of the router's memory stood in swap. The route was still running when this record was
+written, so no routed database of this run is recorded, and the final
+report, ECO, views and sign-off run of the mended top are not done.
+
 Not run
 -------
 
-Nothing of this run was detail-routed: the top's detailed route takes about
-2 h 15 min and 48 GB, and the tile's ECO route held the machine. The
-database at global route (``5_1_grt.odb``) is the start for the detailed
-route; it is not a hand-off.
+The database at global route (``5_1_grt.odb``) is the start for the
+detailed route; it is not a hand-off.
