@@ -280,7 +280,15 @@ y = 20 um, while these two stand at (18, 149) um, 112 um of Manhattan
 distance from the buffer. At SS 39 pins are over 60 ps, the worst at 75.0 ps. The
 flow's routed database, before the ECO, reads the same at SS with its own
 SPEF (38 pins over 60 ps, worst 75.5 ps at the same pin, in an OpenROAD
-session of this machine), so the tree is the cause, not the ECO's route.
+session of this machine), so the tree is the cause, not the ECO's route. In the tree's database
+(``4_cts.odb``) the leaf buffers of both kinds stand far from their flops.
+``clkbuf_leaf_8__07357_`` stands at (29.0, 48.5) um, 29 um north of its
+eight flops near (30, 19.5) um, with the two flops at y = 149 um on the
+same leaf. ``clkbuf_3_6__f_u_context/_08955_``, which drives reciprocal
+entry flops at y = 21.7 to 32.8 um, stands at (52.9, 79.8) um. Each
+buffer has the tree builder's dummy load beside it. This is the same kind
+of distant leaf buffer that ``flow/rbt_top/clock_recentre.tcl`` moves on
+the top; it was not tried on the tile.
 The tile's ECO stage repairs no clock slew (``RBT_ECO_CLOCK_SLEW`` is set only
 for the top), so the tree's buffers are those that the flow built. The
 fix that follows is the ECO's clock pin buffers on the tile too, which needs
