@@ -235,16 +235,26 @@ with 48 GB of swap:
      - 31,845
      - 88
      - 43.8 peak, up to 24 in swap
+   * - ninth run, 1
+     - 5,089
+     - 48
+     - 47.4 peak
    * - 1
-     - 23,701 at 60%, running
-     - 79 to 60%
+     - 4,081
+     - 140
+     - 47.1 peak
+   * - 2
+     - 4,488 at 30%, stopped
+     - 27 to 30%
      - 43
 
-The first iteration left 30% fewer violations than the ninth run's, and
-ran 2.6 times as long, while the two other jobs shared the cores and up
-to 24 GB of the router's memory stood in swap. The route was still running when this record was
-written, so no routed database of this run is recorded, and the final
-report, ECO, views and sign-off run of the mended top are not done.
+The first two iterations left 30% and 20% fewer violations than the ninth
+run's, and ran 2.6 and 2.9 times as long, while other jobs shared the
+cores and up to 24 GB of the router's memory stood in swap. The route was
+stopped in its third iteration, for lack of time, so no routed database of
+this run exists, and the final report, ECO, views and sign-off run of the
+mended top are not done. The next detailed route should have the machine to
+itself.
 
 Not run
 -------
