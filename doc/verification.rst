@@ -464,11 +464,7 @@ alternate between 20 and 24 cycles at the leaf port, on both paths and at
 every depth, and the figure reads 22.00. The ray in slot 19 reads 22.00 as
 well. With the depth-8 flag of lane 1 ray 4 held at 1 in a copy of the RTL,
 it reads 26.50, because two of its descends at depth 8 take 40 and 44
-cycles. Before the lane mend that lets a depth-8 ray's own node return
-without holding its next start, the descends at depth 8 came 24 cycles apart
-and the pops from the eighth entry 28. Every timed ray of trees A and B failed then,
-and the figure read 24.50 (eight visits from the first leaf request in 196
-cycles).
+cycles.
 
 The bench can also be run at ``BOXES_PER_CYCLE`` = 1, where the plan gives
 24 cycles a visit. ``make top-bench-one-box`` builds it with a copy of
