@@ -250,11 +250,50 @@ with 48 GB of swap:
 
 The first two iterations left 30% and 20% fewer violations than the ninth
 run's, and ran 2.6 and 2.9 times as long, while other jobs shared the
-cores and up to 24 GB of the router's memory stood in swap. The route was
-stopped in its third iteration, for lack of time, so no routed database of
-this run exists, and the final report, ECO, views and sign-off run of the
-mended top are not done. The next detailed route should have the machine to
-itself.
+cores and up to 24 GB of the router's memory stood in swap. That route was
+stopped in its third iteration.
+
+Second detailed route
+~~~~~~~~~~~~~~~~~~~~~
+
+The same step was run again from the same ``5_1_grt.odb`` (14 threads, the
+flow's router settings) with no other job on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+     - Router CPU time (h)
+   * - 0
+     - 47,543 (ninth run 45,543)
+     - 110
+     - 22.2
+   * - 1
+     - 5,212 (ninth run 5,089)
+     - 155
+     - 30.7
+   * - 2
+     - 3,077 (ninth run 3,140)
+     - 76
+     - 14.9
+   * - 3
+     - 1,535 at 60% of the iteration, still running when this was written
+     - running
+     - running
+
+Its memory peaked at 47.8 GB, as in the ninth run, and the machine's swap
+held up to 24 GB. In iteration 1 the router's threads stood idle for
+minutes at a time while pages came back from swap, and the host took up to
+67% of the CPU time in single samples (``vmstat``); from 60% of iteration 1
+on, the kernel's compressed swap cache (zswap, lz4) was enabled, and the
+rest of that iteration ran about twice as fast. The first route's counts
+(31,845 and 4,081) differ from this route's although its input and thread
+count were the same; the cause was not read.
+
+This record was written while iteration 3 ran; no routed database of the
+mended top is on record yet.
 
 Not run
 -------
