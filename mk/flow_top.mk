@@ -195,3 +195,14 @@ top-clock-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals \
 		RBT_ODB=$(abspath $(TOP_CLOCK_ODB)) RBT_OUT=$(TOP_REPORTS)/clock_arrivals.txt > /dev/null
 	$(PYTHON) $(RBT_ROOT)/scripts/clock_arrivals.py $(TOP_REPORTS)/clock_arrivals.txt
+
+# TILE CLOCK PINS
+# Arrivals of clk at the eight tile clock pins of a routed database at SS
+# (flow/rbt_top/tile_clock_pins.tcl), by default the hand-off (ECO) database.
+TOP_PINS_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+.PHONY: top-tile-clock-pins
+top-tile-clock-pins:
+	@test -s $(TOP_PINS_ODB) || { echo "top-tile-clock-pins: $(TOP_PINS_ODB) is missing"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/tile_clock_pins.tcl RUN_LOG_NAME_STEM=tile_clock_pins \
+		RBT_ODB=$(abspath $(TOP_PINS_ODB)) RBT_OUT=$(basename $(abspath $(TOP_PINS_ODB)))_tile_clock_pins.txt > /dev/null
+	cat $(basename $(abspath $(TOP_PINS_ODB)))_tile_clock_pins.txt

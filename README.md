@@ -122,6 +122,7 @@ Other targets:
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
+| `make top-tile-clock-pins` | the arrivals and slews of `clk` at the eight tile clock pins of a routed database at SS, from its SPEF, and their spread (`TOP_PINS_ODB`, default the ECO database) |
 | `make top-clock-report` | the register arrivals of the top's built tree at SS, by clock source, region and port stage (`TOP_CLOCK_ODB`, default `4_0_tree.odb`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` whole on each, the own checks, and a summary (outside CI; passes only on SIGNOFF PASS) |
 | `make check-flat-timing`, `make check-clock-tree`, `make check-slvt`, `make check-floorplan-final`, `make check-views-flat` | own checks on the final databases and the top's views (runs/own_checks.rst) |
