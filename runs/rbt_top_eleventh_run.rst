@@ -279,9 +279,17 @@ flow's router settings) with no other job on the machine:
      - 76
      - 14.9
    * - 3
-     - 1,535 at 60% of the iteration, still running when this was written
-     - running
-     - running
+     - 87 (ninth run 62)
+     - 40
+     - 6.9
+   * - 4 and 5 (guides tiles)
+     - 6 and 6 (ninth run 14)
+     - about 8 together
+     - not read
+   * - 6 (stubborn tiles)
+     - running when this was written, 6 at 10%
+     - not read
+     - not read
 
 Its memory peaked at 47.8 GB, as in the ninth run, and the machine's swap
 held up to 24 GB. In iteration 1 the router's threads stood idle for
@@ -292,8 +300,10 @@ rest of that iteration ran about twice as fast. The first route's counts
 (31,845 and 4,081) differ from this route's although its input and thread
 count were the same; the cause was not read.
 
-This record was written while iteration 3 ran; no routed database of the
-mended top is on record yet.
+This record was written while iteration 6 ran, about 7 h into the
+route, with 2,331,632 um of wire and 1,641,543 vias after iteration 5
+(the ECO's route of the ninth run: 2,383,716 um and 1,640,752 vias); no
+routed database of the mended top is on record yet.
 
 Not run
 -------
