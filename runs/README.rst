@@ -539,12 +539,12 @@ against the second layout's pins.
      - rbt_tile_second_layout.rst
    * - eleventh run
      - rbt_top
-     - global route, committed flow, mended RTL, the second tile layout's views of its global route
-     - +1.49 (-6.25 after the tree's repair)
+     - global route and detailed route, committed flow, mended RTL, the second tile layout's views of its global route
+     - +1.49 at global route (-6.25 after the tree's repair)
      - 0.00
-     - 0 hold violations (+4.35 after the tree's repair)
+     - 0 hold violations at global route (+4.35 after the tree's repair)
      - 0 after 4 extra iterations
-     - not run
+     - 0 routing violations after seven iterations (the second detailed route); no final report yet
      - 127,534 synthesized
      - not recorded
      - rbt_top_eleventh_run.rst

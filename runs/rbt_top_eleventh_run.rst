@@ -284,12 +284,12 @@ flow's router settings) with no other job on the machine:
      - 6.9
    * - 4 and 5 (guides tiles)
      - 6 and 6 (ninth run 14)
-     - about 8 together
-     - not read
+     - 10 and 0.5
+     - 0.3 and 0.0
    * - 6 (stubborn tiles)
-     - running when this was written, 6 at 10%
-     - not read
-     - not read
+     - 0
+     - 22
+     - 4.8
 
 Its memory peaked at 47.8 GB, as in the ninth run, and the machine's swap
 held up to 24 GB. In iteration 1 the router's threads stood idle for
@@ -300,13 +300,15 @@ rest of that iteration ran about twice as fast. The first route's counts
 (31,845 and 4,081) differ from this route's although its input and thread
 count were the same; the cause was not read.
 
-This record was written while iteration 6 ran, about 7 h into the
-route, with 2,331,632 um of wire and 1,641,543 vias after iteration 5
-(the ECO's route of the ninth run: 2,383,716 um and 1,640,752 vias); no
-routed database of the mended top is on record yet.
+The route ended with no violations after seven iterations: 6 h 54 min for
+the router (79.7 h of CPU time), 7 h 05 min for the step, 2,331,629 um of
+wire and 1,641,544 vias (the ECO's route of the ninth run: 2,383,716 um and
+1,640,752 vias). ``5_route.odb`` (filled) is the first routed database of
+the mended top. Its final report, GDS, ECO, views and sign-off run were not
+done when this was written.
 
 Not run
 -------
 
-The database at global route (``5_1_grt.odb``) is the start for the
-detailed route; it is not a hand-off.
+Neither the database at global route (``5_1_grt.odb``) nor the routed one
+(``5_route.odb``) is a hand-off; the ECO stage's database is.
