@@ -73,7 +73,7 @@ proc rbt_clock_pins_over { limit } {
       continue
     }
     set inst [$iterm getInst]
-    if { [[$inst getMaster] getName] eq $::env(RBT_ECO_CLOCK_SKIP_MASTER) } {
+    if { [[$inst getMaster] getName] eq [rbt_env RBT_ECO_CLOCK_SKIP_MASTER ""] } {
       continue
     }
     set net [$iterm getNet]

@@ -107,7 +107,12 @@ TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 # below 5 ps. As on the top, a route of the changed nets alone stopped on
 # pins without access (DRT-1231) three times, so the whole tile is routed
 # again from the guides, on the route's thread count.
-TILE_ECO_REPAIR = RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
+# The tree step leaves some leaf buffers 29 to 112 um from their flops, whose
+# clock pins then read up to 75 ps of slew at SS and 71 ps at TT, against
+# 60 ps at TT; as on the top, clock pins over 50 ps at SS get a buffer of
+# their own at their centre.
+TILE_ECO_REPAIR = RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+	RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
 	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L RBT_ECO_ROUTE=all NUM_CORES=$(TILE_ROUTE_CORES)
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS),$(TILE_ECO_REPAIR))

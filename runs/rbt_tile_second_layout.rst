@@ -289,11 +289,33 @@ entry flops at y = 21.7 to 32.8 um, stands at (52.9, 79.8) um. Each
 buffer has the tree builder's dummy load beside it. This is the same kind
 of distant leaf buffer that ``flow/rbt_top/clock_recentre.tcl`` moves on
 the top; it was not tried on the tile.
-The tile's ECO stage repairs no clock slew (``RBT_ECO_CLOCK_SLEW`` is set only
-for the top), so the tree's buffers are those that the flow built. The
-fix that follows is the ECO's clock pin buffers on the tile too, which needs
-one more ECO run and is not made here. The item stands in
-``signoff/pending``.
+The ECO stage of that sign-off run repaired no clock slew (``RBT_ECO_CLOCK_SLEW``
+was set only for the top), so the tree's buffers are those that the flow
+built. The item stands in ``signoff/pending``.
+
+Clock pin buffers in the tile's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's ECO now gives clock pins over 50 ps of slew at SS a buffer of
+their own (``RBT_ECO_CLOCK_SLEW=50``, ``BUFx12f``, at the pins' centre, fed
+from the leaf where it ends), as the top's does (``mk/flow.mk``). Its
+repair was run on the same routed database in a variant folder of its own,
+and its log reads::
+
+   eco clock: 98 clock pins on 13 nets over 50 ps of slew
+   eco clock: 13 buffers; 0 nets still over 50 ps in this session's estimate
+   worst slack max 5.57, worst slack min 1.42 (before and after the buffers)
+   eco slew: 0 pins over their slew limit after repair
+   worst slack max 5.57, worst slack min 5.00 (after hold repair)
+   eco repair: 832 nets changed, 761 wires removed
+
+One buffer serves the two flops at (18, 149) um, and twelve serve the
+reciprocal entry flops of the context table's twelve gated nets near
+(61, 28) um, 8 pins each. The whole-tile route that follows the repair
+was stopped at its start, for lack of time, so there is no ECO database
+with these buffers, no flow report, views or sign-off run of it; the
+committed views and the sign-off figures above are of the ECO database
+without them.
 
 Stages run twice
 ----------------

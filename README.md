@@ -21,8 +21,8 @@ again (+9.14 ps setup, -0.93 ps hold on one input port path, no slew
 violations in the flow's final report). Its whole sign-off run on the ECO
 database passed every group but one, at +9.14 ps setup and +3.16 ps hold:
 28 register clock pins are over the 60 ps clock slew limit at TT (up to
-71.1 ps), which the tile's ECO does not yet repair
-(runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
+71.1 ps); the tile's ECO now buffers those clock pins, but the ECO run
+with these buffers has not been routed (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
 missed, since the die stays within its locked area. The tile's placement
 moved its pins, so the top's earlier runs do not fit it: the eleventh top run
 is placed against the new pins and globally routed with no overflow, at
@@ -118,7 +118,7 @@ Other targets:
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
-| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; on the top flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); their `eco` results are the hand-off; `make top-eco2` is a second round on the top's, not yet a usable database (runs/rbt_top_eco2_run.rst) |
+| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); their `eco` results are the hand-off; `make top-eco2` is a second round on the top's, not yet a usable database (runs/rbt_top_eco2_run.rst) |
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
