@@ -304,8 +304,43 @@ The route ended with no violations after seven iterations: 6 h 54 min for
 the router (79.7 h of CPU time), 7 h 05 min for the step, 2,331,629 um of
 wire and 1,641,544 vias (the ECO's route of the ninth run: 2,383,716 um and
 1,640,752 vias). ``5_route.odb`` (filled) is the first routed database of
-the mended top. Its final report, GDS, ECO, views and sign-off run were not
-done when this was written.
+the mended top.
+
+The flow's final step (``do-finish``) then extracted 147,134 nets and read
+its own SPEF back with 44 warnings (``STA-1648``, ``STA-1650``): the pins and
+nets of the four clock gates that the tree builder copied
+(``clone_1_u_raystate/_1601_``, ``clone_1_u_tmax_port/_318_``,
+``clone_1_u_sched/_6526_`` and ``_6527_``) are not found under the names
+that the SPEF gives them, so those nets carry no extracted parasitics in
+the flow's report. Its static IR analysis at SS read a worst drop of
+7.70 mV on VDD (1.22%, against 1.5%), with 188 mW of total power in its
+estimate. From its report (``6_finish.rpt``), before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eleventh run, routed
+     - Ninth run, routed (before its ECO)
+   * - worst setup slack at SS / TNS
+     - -56.45 / -478.69 ps
+     - -43.49 ps
+   * - worst setup path
+     - ``u_sched/first_macro`` to ``u_xbar/node_offset[328]``
+     -
+   * - worst hold slack at FF
+     - -26.90 ps, input ``tmax_data[8]`` to ``u_tmax_port/out_data[8]``
+     - -43.62 ps
+   * - slew violations
+     - 254, crossbar drivers (``u_xbar/_10990_/Y`` 492.6 ps against 320)
+     - 219
+   * - capacitance and fanout violations
+     - 0
+     -
+
+The ECO stage (``make top-eco``), its whole-die route, views and the whole
+sign-off run were not started; the GDS step ran after this record was
+written.
 
 Not run
 -------

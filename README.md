@@ -28,8 +28,9 @@ moved its pins, so the top's earlier runs do not fit it: the eleventh top run
 is placed against the new pins and globally routed with no overflow, at
 +1.49 ps setup with no setup or hold violation and 126 slew violations in
 the flow's report; its detailed route, run a second time with the machine to
-itself, ended with no violations after seven iterations (7 h 05 min); its
-final report, ECO and sign-off run are not done (runs/rbt_top_eleventh_run.rst,
+itself, ended with no violations after seven iterations (7 h 05 min); the
+flow's final report on it reads -56.45 ps setup, -26.90 ps hold and 254 slew
+violations before the ECO, which is not run yet, nor is its sign-off run (runs/rbt_top_eleventh_run.rst,
 which also reads the tenth run's worst paths). The top has no whole sign-off
 run of the mended RTL, so neither level is signed off, no release run was made and no v1.0 tag is cut.
 Every open item stands in `signoff/pending`. On the RTL before the mends,
