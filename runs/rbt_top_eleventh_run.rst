@@ -333,7 +333,7 @@ estimate. From its report (``6_finish.rpt``), before any ECO:
      - -43.62 ps
    * - slew violations
      - 254, crossbar drivers (``u_xbar/_10990_/Y`` 492.6 ps against 320)
-     - 219
+     - 219 in its whole sign-off run
    * - capacitance and fanout violations
      - 0
      -
