@@ -338,6 +338,22 @@ estimate. From its report (``6_finish.rpt``), before any ECO:
      - 0
      -
 
+``make top-tile-clock-pins TOP_PINS_ODB=build/rbt_top/results/asap7/rbt_top/base/6_final.odb``
+on this routed database (its SPEF, SS, no derate) read::
+
+   u_tile0/clk       347.5    868.6     67.0     64.6
+   u_tile1/clk       348.4    869.4     69.0     66.6
+   u_tile2/clk       346.3    867.2     68.1     65.2
+   u_tile3/clk       350.9    871.7     78.6     75.9
+   u_tile4/clk       346.6    867.7     63.1     60.0
+   u_tile5/clk       355.6    876.5     84.1     81.5
+   u_tile6/clk       352.0    873.1     74.3     71.4
+   u_tile7/clk       354.5    875.5     80.0     77.2
+   spread 9.3 ps (rise, 346.3 to 355.6)
+
+(rise and fall arrival, rise and fall slew, ps), against 318.4 to 319.0 ps
+in the tree step's placement estimate. This is not the hand-off database.
+
 The ECO stage (``make top-eco``), its whole-die route, views and the whole
 sign-off run were not started; the GDS step ran after this record was
 written.
