@@ -242,12 +242,17 @@ if { $target ne "" } {
   set added 0
   for { set round 0 } { $round < 8 } { incr round } {
     set left 0
+    # The paths are read before the first insertion, which leaves the
+    # timing graph's path ends behind (reading one then stopped OpenROAD).
+    set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
+      lappend ends [get_property $path endpoint] [get_property $path slack]
+    }
+    foreach { pin hold } $ends {
       set setup [get_property $pin slack_max]
       if { $setup < 2 * $target } {
         utl::warn FLW 948 [format "eco hold: %s at %.2f ps of hold, %.2f ps of setup left, no delay added" \
-          [get_full_name $pin] [get_property $path slack] $setup]
+          [get_full_name $pin] $hold $setup]
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
