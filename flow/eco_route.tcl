@@ -10,10 +10,11 @@
 #     On the top and on the tile such routes stopped in the router's third
 #     iteration with DRT-1231 (no access point) on a scan pin of a register
 #     that the repair did not touch;
-#   all: every signal net loses its wires first and the whole die is routed
-#     from the guides. On the top this took from 2 h 21 min to 7 h 05 min
-#     (runs/rbt_top_eco_run.rst, runs/rbt_top_eleventh_run.rst);
-#   held (both levels' ECO stages): the nets that keep their wires are made
+#   all (both levels' ECO stages): every signal net loses its wires first
+#     and the whole die is routed from the guides. On the top this took
+#     from 2 h 21 min to 7 h 05 min (runs/rbt_top_eco_run.rst,
+#     runs/rbt_top_eleventh_run.rst);
+#   held (not used by the flow): the nets that keep their wires are made
 #     special nets for the route, each with a copy of its wire's shapes as
 #     special wiring and its cells' pins disconnected, so that the router
 #     routes the changed nets alone, around wires that it can neither move
@@ -21,7 +22,12 @@
 #     with their wires copied back from the database as it was before the
 #     route, and without their global route guides; the stage stops if any
 #     of those wires then differs from the one it had. The tile's held
-#     route took 25 min on 8 threads (runs/rbt_tile_second_layout.rst).
+#     route took 25 min on 8 threads and ended with no violations in the
+#     router's count, but sign-off's routing check then found 193 spacing
+#     violations (corner spacing on M2 to M5, end-of-line on M3 and M4), 89
+#     of them between a changed net and a held one, which the router, seeing
+#     the held wires as special wiring, had not counted
+#     (runs/rbt_tile_second_layout.rst).
 if { [ord::get_db_block] eq "NULL" } {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design $::env(RBT_ECO_ODB) $::env(RBT_ECO_SDC)

@@ -27,8 +27,6 @@ TILE_NUM_CORES ?= 6
 # Its detailed route, the longest step, runs on 12 threads, with nothing
 # beside it.
 TILE_ROUTE_CORES ?= 12
-# The ECO's repair and its route of the changed nets run on 8.
-TILE_ECO_CORES ?= 8
 # ORFS runs the steps named on one command line in parallel under make -j,
 # so its sub-makes are held to one job.
 TILE_ORFS = $(ORFS) -j1 NUM_CORES=$(TILE_NUM_CORES) DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK)
@@ -107,16 +105,17 @@ TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
 # limit at SS (up to 373 ps) and hold at -1.23 ps at FF in the flow's final
 # report, so the tile's ECO also repairs slew with a 10% margin and hold
 # below 5 ps. A route of the changed nets beside the others' wires stopped
-# on pins without access (DRT-1231) three times, so the nets that keep their
-# wires are held as special wiring while the changed nets are routed
-# (RBT_ECO_ROUTE=held, flow/eco_route.tcl), on a thread count of its own.
+# on pins without access (DRT-1231) three times, and a route of the changed
+# nets alone with the others held (RBT_ECO_ROUTE=held) left spacing
+# violations that the router does not see (flow/eco_route.tcl), so the whole
+# tile is routed again from the guides, on the route's thread count.
 # The tree step leaves some leaf buffers 29 to 112 um from their flops, whose
 # clock pins then read up to 75 ps of slew at SS and 71 ps at TT, against
 # 60 ps at TT; as on the top, clock pins over 50 ps at SS get a buffer of
 # their own at their centre.
 TILE_ECO_REPAIR = RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
 	RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
-	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L RBT_ECO_ROUTE=held NUM_CORES=$(TILE_ECO_CORES)
+	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L RBT_ECO_ROUTE=all NUM_CORES=$(TILE_ROUTE_CORES)
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call ECO_STAGE,$(TILE_RESULTS),$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS),$(TILE_ECO_REPAIR))
 

@@ -124,9 +124,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(TOP_FLO
 # (flow/eco_repair.tcl) clock pins over 50 ps of slew at SS get buffers of
 # their own (TT, the sign-off corner of the 60 ps clock slew limit, reads
 # lower than SS on every pin of the ninth run), slew is repaired with a 10%
-# margin, and hold misses below 5 ps get delay buffers. The changed nets
-# are then routed while the others' wires are held (flow/eco_route.tcl).
-TOP_ECO_REPAIR = RBT_ECO_ROUTE=held RBT_ECO_HOLD_TARGET=5 RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+# margin, and hold misses below 5 ps get delay buffers. The whole die is
+# then routed again from the guides (flow/eco_route.tcl gives the reason).
+TOP_ECO_REPAIR = RBT_ECO_ROUTE=all RBT_ECO_HOLD_TARGET=5 RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
 	RBT_ECO_CLOCK_SKIP_MASTER=rbt_tile RBT_ECO_SLEW_MARGIN=10 RBT_ECO_SETUP_MARGIN=3 RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
 	NUM_CORES=$(TOP_ROUTE_CORES)
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)

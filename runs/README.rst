@@ -537,6 +537,17 @@ against the second layout's pins.
      - 64,245 synthesized
      - 10,058 um2, 79%
      - rbt_tile_second_layout.rst
+   * - second layout, ECO with clock pin buffers, held route (trial)
+     - rbt_tile
+     - ECO stage with 13 clock pin buffers, changed nets routed with the other wires held (``RBT_ECO_ROUTE=held``), flow's final report and a sign-off run
+     - +6.67
+     - 0.00
+     - -1.59 (1 endpoint, an input port path)
+     - 0
+     - 0 in the router's count; 193 spacing violations in sign-off's routing check
+     - 64,245 synthesized
+     - 10,061 um2, 79%
+     - rbt_tile_second_layout.rst
    * - eleventh run
      - rbt_top
      - global route and detailed route, committed flow, mended RTL, the second tile layout's views of its global route

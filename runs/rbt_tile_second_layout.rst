@@ -300,22 +300,118 @@ The tile's ECO now gives clock pins over 50 ps of slew at SS a buffer of
 their own (``RBT_ECO_CLOCK_SLEW=50``, ``BUFx12f``, at the pins' centre, fed
 from the leaf where it ends), as the top's does (``mk/flow.mk``). Its
 repair was run on the same routed database in a variant folder of its own,
-and its log reads::
+on 12 threads, and its log reads::
 
    eco clock: 98 clock pins on 13 nets over 50 ps of slew
    eco clock: 13 buffers; 0 nets still over 50 ps in this session's estimate
    worst slack max 5.57, worst slack min 1.42 (before and after the buffers)
    eco slew: 0 pins over their slew limit after repair
    worst slack max 5.57, worst slack min 5.00 (after hold repair)
+   eco hold: 0 delay cells at endpoints the resizer left
    eco repair: 832 nets changed, 761 wires removed
 
 One buffer serves the two flops at (18, 149) um, and twelve serve the
 reciprocal entry flops of the context table's twelve gated nets near
-(61, 28) um, 8 pins each. The whole-tile route that follows the repair
-was stopped at its start, for lack of time, so there is no ECO database
-with these buffers, no flow report, views or sign-off run of it; the
-committed views and the sign-off figures above are of the ECO database
-without them.
+(61, 28) um, 8 pins each.
+
+Route of the changed nets with the other wires held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A route of the changed nets beside the others' wires
+(``RBT_ECO_ROUTE=changed``, 12 threads) was run again from this repaired
+database. Its first iteration took about 35 min, with the top's repair
+beside it, as long as the first iteration of the whole tile's route (3,998
+violations), so it was stopped in its second. The ECO now routes the
+changed nets alone while every other net is held (``RBT_ECO_ROUTE=held``,
+``flow/eco_route.tcl``): its wire is copied as special wiring, its cells'
+pins are disconnected, and the router can neither rip it up nor needs
+access to its pins. Each run below started from the same repaired
+database on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Held nets
+     - Came out
+   * - 1
+     - special, guides kept
+     - stopped at its start, ``DRT-0218`` (guides of held nets reach pins that it does not route)
+   * - 2
+     - special, guides removed
+     - 0 violations after 22 min; then stopped with ``DRT-0300`` (no preferred access point) while writing pin access points back, before its wires were written
+   * - 3
+     - access points computed with every net a signal net, then read from the database (``-no_pin_access``)
+     - stopped in its third iteration with ``DRT-1231`` on ``u_refs_pipe/stage[237]$_DFFE_PP_/SE``, the pin of the first changed-net route's stop: access points computed before the held wires became special can lie under them
+   * - 4
+     - as 2, with the held nets' cell pins disconnected
+     - 0 violations (3,084, 527, 286, 14 and 0 after iterations 0 to 4); every one of the 65,296 held nets had lost its wire, and the stage stopped (``FLW-0969``, the check's one failure)
+   * - 5
+     - as 4, with each held wire copied back from the database written before the route
+     - 0 violations, the same counts as run 4; every held wire the same after (its signature of shape count and corners)
+
+Run 5 is the held route as ``flow/eco_route.tcl`` now has it. It held
+65,296 nets with 1,203,921 shapes,
+took 9 min of pin access and 15 min of routing, 25 min in all (17.6 GB peak, against
+21.6 GB for the whole-tile route), and placed 51,121 filler cells. The
+stage's final report and GDS followed (``do-6_final.sdc``, ``do-6_report``,
+``do-gds``), and this variant folder became the tile's ``eco`` folder; the
+ECO database without the clock buffers is kept beside it as
+``eco_noclk`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - ECO database without clock buffers
+     - ECO database with clock buffers (``eco``)
+   * - Setup WNS at SS (ps)
+     - +9.14
+     - +6.67
+   * - Hold WNS at FF (ps)
+     - -0.93, 1 endpoint
+     - -1.59, 1 endpoint (``node_data[123]`` to ``input_data[123]``)
+   * - Slew, capacitance, fanout violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Routing violations
+     - 0
+     - 0
+   * - Design area, utilization
+     - 10,058 um2, 79%
+     - 10,061 um2, 79%
+
+The views of the new ECO database (``make tile-views``) read the clock tree
+path at 229.6 to 315.4 ps at SS and 149.5 to 202.9 ps at FF (rising edge),
+against 227.9 to 294.8 and 148.4 to 194.9 ps without the buffers. The
+largest change at a pin is at ``tmax_value[14]``: its hold requirement rose
+by 8.9 ps at SS and 4.2 ps at FF, its setup requirement fell by as much.
+The abstract's pins are the same; it gains the LVT and SLVT implant layers
+as obstructions from 0.463 um, where they started at 0.499.
+
+Sign-off of the held route's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rbt_tile.toml -j 2 --record`` on this database,
+after ``make views-rbt_tile``, ran beside the top's ECO route. Its routing
+group failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 14 items passed, 3160 s
+           fail rules/Corner_Spacing/M2: 47 ... M3: 118, M4: 2, M5: 1
+           fail rules/Lef58EolKeepOut/M3: 9, M4: 9
+           fail rules/Lef58SpacingEndOfLine/M3: 3, M4: 3
+           fail rules/Metal_Spacing/M4: 1
+
+193 violations in all, where the router had counted none. Looked up in the
+repaired database, 89 pair a net that the repair changed (no wire there)
+with a held one (a wire there); 104 name a net that the lookup did not
+find under the check's name. The router judged the held wires as special
+wiring, and these rules were not met against them. So neither level's ECO
+uses the held route (``RBT_ECO_ROUTE=all`` stays), this database is not
+the tile's hand-off, and its views were not committed: ``views/rbt_tile``
+still holds those of the ECO database without the clock buffers.
 
 Stages run twice
 ----------------

@@ -354,9 +354,86 @@ on this routed database (its SPEF, SS, no derate) read::
 (rise and fall arrival, rise and fall slew, ps), against 318.4 to 319.0 ps
 in the tree step's placement estimate. This is not the hand-off database.
 
-The ECO stage (``make top-eco``), its whole-die route, views and the whole
-sign-off run were not started; the GDS step ran after this record was
-written.
+ECO stage
+---------
+
+The ECO stage's steps (``make top-eco``) were run one by one on the routed
+database, in the ``eco`` variant folder, with the tile's views of its ECO
+database without clock buffers: the views written after the tile's clock
+buffers (``runs/rbt_tile_second_layout.rst``) came later, and raise the
+hold requirement at ``tmax_value[14]`` of every tile by up to 4.2 ps at FF.
+
+``flow/eco_final.tcl`` read the routed database at -56.45 ps setup and
+-34.43 ps hold and chose 43 cell swaps, after which (``flow/eco_apply.tcl``)
+setup read -25.80 ps (TNS -25.80). ``flow/eco_repair.tcl`` then read:
+
+.. code-block:: text
+
+   eco clock: 189 clock pins on 26 nets over 50 ps of slew
+   eco slew: 254 pins over their slew limit
+   eco hold: 498 endpoints below 5 ps of hold slack
+   eco clock: 40 buffers; 0 nets still over 50 ps in this session's estimate
+   Found 405 slew violations; resized 246 instances; inserted 57 buffers in 170 nets
+   eco slew: 21 pins over their slew limit after repair
+   setup: 8 endpoints, -25.80 ps to -13.93 ps, 1 endpoint left (u_tmax_port/out_data[33])
+   hold: 334 endpoints, 307 hold buffers, -32.22 ps left (RSZ-0064)
+   eco hold: 129 delay cells at endpoints the resizer left
+   worst slack max -13.93, worst slack min 0.11
+   eco repair: 4374 nets changed, 3839 wires removed (2940 of them neighbours)
+
+Its first run stopped after the resizer's hold repair, in the loop that
+gives the left endpoints delay cells: it read a path end after a netlist
+change (an assertion in OpenSTA's ``Properties::getProperty``). The loop
+now reads every left endpoint before its first insertion.
+
+The setup path left is the input ``tmax_data[33]`` into
+``u_tmax_port/out_data[33]``. On the routed database before the ECO (a
+probe session at SS with its SPEF, -25.8 ps) the port's budget launches it
+at a clock latency of 590.5 ps, and the register's clock arrives at
+506.2 ps: the
+register is clocked 84 ps earlier than the port's budget assumes, and its
+data runs through three buffers after the port stage's gate. The repair
+cannot move the register's clock.
+
+The flow then routes the whole die again (``RBT_ECO_ROUTE=all``), which was
+not run: it took 7 h 05 min as the flow's route of this run. In its place a
+trial routed the changed nets alone with the other wires held
+(``RBT_ECO_ROUTE=held``, ``flow/eco_route.tcl`` run on its own from the
+repaired database, 14 threads). It held 143,278 nets with 2,800,396
+shapes, computed the pins' access in 9 min, and routed in 1 h 31 min at a
+peak of 46.9 GB, beside the tile's sign-off run, with up to 25 GB in swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 6,167
+     - 678
+     - 301
+     - 13
+     - 0
+   * - Minutes
+     - 46
+     - 42
+     - 3
+     - 1
+     - 0
+
+Every held net's wire came back the same, and 375,441 filler cells were
+placed. The stage then stopped before it wrote its database, where it
+marks the dont_touch cells again after ``global_connect``
+(``invalid command name "setDoNotTouch"``, at the line that the tile's
+held route passed); the cause was not read. On the tile, the same kind of
+route left 193 spacing violations that sign-off's routing check found and
+the router had not counted (``runs/rbt_tile_second_layout.rst``), so the
+flow does not use it. There is no ECO database of this run, no final report
+of one, and ``make top-tile-clock-pins`` was not run on one.
 
 Not run
 -------

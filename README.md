@@ -21,8 +21,12 @@ again (+9.14 ps setup, -0.93 ps hold on one input port path, no slew
 violations in the flow's final report). Its whole sign-off run on the ECO
 database passed every group but one, at +9.14 ps setup and +3.16 ps hold:
 28 register clock pins are over the 60 ps clock slew limit at TT (up to
-71.1 ps); the tile's ECO now buffers those clock pins, but the ECO run
-with these buffers has not been routed (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
+71.1 ps). The tile's ECO now buffers those clock pins (13 buffers). That
+repair, routed as its changed nets alone with the other wires held, met
+setup and hold in a sign-off run but failed its routing check with 193
+spacing violations that the router had not counted, so the flow keeps the
+whole-tile route after the repair, which has not been run with the buffers
+(runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
 missed, since the die stays within its locked area. The tile's placement
 moved its pins, so the top's earlier runs do not fit it: the eleventh top run
 is placed against the new pins and globally routed with no overflow, at
@@ -30,8 +34,11 @@ is placed against the new pins and globally routed with no overflow, at
 the flow's report; its detailed route, run a second time with the machine to
 itself, ended with no violations after seven iterations (7 h 05 min); the
 flow's final report on it reads -56.45 ps setup, -26.90 ps hold and 254 slew
-violations before the ECO, which is not run yet, nor is its sign-off run (runs/rbt_top_eleventh_run.rst,
-which also reads the tenth run's worst paths). The top has no whole sign-off
+violations before the ECO. The ECO's repair then read -13.93 ps setup on one
+input port path and +0.11 ps hold in its own estimate; its whole-die route,
+which the flow runs after the repair, has not been run, nor has the top's
+sign-off run (runs/rbt_top_eleventh_run.rst, which also reads the tenth
+run's worst paths). The top has no whole sign-off
 run of the mended RTL, so neither level is signed off, no release run was made and no v1.0 tag is cut.
 Every open item stands in `signoff/pending`. On the RTL before the mends,
 the tile passed its whole sign-off and release runs (runs/rbt_tile_final.rst,
@@ -134,7 +141,9 @@ Verilog, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in
 `make model`. `build/` holds every result and is made from committed files.
 The top's detailed route held up to about 54 GB in the third run, 47.4 GB
 at its peak in the ninth run and 47.8 GB in the ECO's whole-die route, when
-the machine's swap held up to 18.4 GB (14 threads, `TOP_ROUTE_CORES`; its
+the machine's swap held up to 18.4 GB; a trial route of the ECO's changed
+nets alone, with the other wires held, reached 44 GB in its own figures and
+25 GB in swap on the eleventh run (14 threads, `TOP_ROUTE_CORES`; its
 global route runs on 4, `TOP_GRT_CORES`, the thread counts that made the
 recorded figures), so a machine with 48 GB of memory needs 24 GB of swap or
 more for `make top-final`,
