@@ -426,14 +426,13 @@ peak of 46.9 GB, beside the tile's sign-off run, with up to 25 GB in swap:
      - 0
 
 Every held net's wire came back the same, and 375,441 filler cells were
-placed. The stage then stopped before it wrote its database, where it
-marks the dont_touch cells again after ``global_connect``
-(``invalid command name "setDoNotTouch"``, at the line that the tile's
-held route passed); the cause was not read. On the tile, the same kind of
+placed. The stage wrote its database (``6_1_fill.odb``: 147,669 nets, none
+without a wire, the ten dont_touch cells marked again) and 8 s later ended
+with an error, ``invalid command name "setDoNotTouch"``, reported at line
+210 of the script; the cause was not read. On the tile, the same kind of
 route left 193 spacing violations that sign-off's routing check found and
 the router had not counted (``runs/rbt_tile_second_layout.rst``), so the
-flow does not use it. There is no ECO database of this run, no final report
-of one, and ``make top-tile-clock-pins`` was not run on one.
+flow does not use it, and this database is not the top's hand-off.
 
 Not run
 -------
