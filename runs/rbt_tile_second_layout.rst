@@ -393,8 +393,9 @@ Sign-off of the held route's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rbt_tile.toml -j 2 --record`` on this database,
-after ``make views-rbt_tile``, ran beside the top's ECO route. Its routing
-group failed:
+after ``make views-rbt_tile``, ran for 75 min beside the top's ECO route
+and ended ``SIGNOFF FAIL rbt_tile (not signed off): 25 passed; failed:
+routing, drc, clocks``:
 
 .. code-block:: text
 
@@ -403,8 +404,19 @@ group failed:
            fail rules/Lef58EolKeepOut/M3: 9, M4: 9
            fail rules/Lef58SpacingEndOfLine/M3: 3, M4: 3
            fail rules/Metal_Spacing/M4: 1
+   FAIL  clocks       10 of 11 items passed, 3646 s
+           fail pending/slew/*/TT: nothing fails under the pending row rbt_tile:clocks:slew/*/TT: remove the row
+   FAIL  drc          3 of 5 items passed, 4312 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 12 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
 
-193 violations in all, where the router had counted none. Looked up in the
+Setup was +6.67 ps and hold +4.885 ps, and every clock pin was within the
+TT clock slew limit: the 13 buffers clear that item, which fails only
+because its pending row has nothing left under it. The run's figures were
+not kept in ``runs/signoff.csv``, which stays that of the ECO database
+without the buffers. The routing group found 193 violations in all, where
+the router had counted none, and the deck's corner-to-corner rules 16 in
+the 36 windows that it read. Looked up in the
 repaired database, 89 pair a net that the repair changed (no wire there)
 with a held one (a wire there); 104 name a net that the lookup did not
 find under the check's name. The router judged the held wires as special
