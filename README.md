@@ -23,8 +23,9 @@ database passed every group but one, at +9.14 ps setup and +3.16 ps hold:
 28 register clock pins are over the 60 ps clock slew limit at TT (up to
 71.1 ps). The tile's ECO now buffers those clock pins (13 buffers). That
 repair, routed as its changed nets alone with the other wires held, met
-setup and hold in a sign-off run but failed its routing check with 193
-spacing violations that the router had not counted, so the flow keeps the
+setup, hold and the clock slew limit in a sign-off run but failed its
+routing and DRC checks (193 spacing violations that the router had not
+counted), so the flow keeps the
 whole-tile route after the repair, which has not been run with the buffers
 (runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
 missed, since the die stays within its locked area. The tile's placement
