@@ -434,6 +434,28 @@ route left 193 spacing violations that sign-off's routing check found and
 the router had not counted (``runs/rbt_tile_second_layout.rst``), so the
 flow does not use it, and this database is not the top's hand-off.
 
+The flow's final report on it (``do-6_final.sdc do-6_report`` in the
+``eco`` folder, with the tile's committed views, 26 min) read setup
+-35.71 ps at SS (TNS -346.60, 31 endpoints; ``tmax_data[29]`` into
+``u_tmax_port/out_data[29]``), hold -16.25 ps at FF (21 endpoints;
+``u_fill_port/out_data[71]`` to ``u_treelet/fill_data[227]``), 28 slew and
+2 capacitance violations and 7.70 mV of worst IR drop on VDD: worse than
+the repair's estimate (-13.93 and +0.11 ps), as the routed wires of the
+changed nets came out. ``make top-tile-clock-pins`` on it read::
+
+   u_tile0/clk       347.6    868.7     66.8     64.3
+   u_tile1/clk       348.7    869.7     69.3     66.8
+   u_tile2/clk       346.3    867.2     68.1     65.2
+   u_tile3/clk       350.9    871.7     78.6     75.9
+   u_tile4/clk       347.3    868.3     65.2     62.1
+   u_tile5/clk       355.5    876.4     84.2     81.5
+   u_tile6/clk       351.8    872.9     73.6     70.7
+   u_tile7/clk       354.3    875.3     79.4     76.6
+   spread 9.2 ps (rise, 346.3 to 355.5)
+
+within 0.7 ps of the routed database before the ECO, whose clock pin
+buffers leave the tiles' pins alone (``RBT_ECO_CLOCK_SKIP_MASTER``).
+
 Not run
 -------
 

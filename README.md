@@ -80,7 +80,7 @@ says otherwise.
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
 | Tile insertion delay | <= 350 ps | 227.9 to 294.8 ps at SS (views of the mended tile's ECO database) | runs/rbt_tile_second_layout.rst |
-| Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | routed: `u_tile4/clk` at 340.9 ps at SS (views session of the routed ninth run), with 69 to 145 ps of clock slew at the eight pins on the ECO database; the eight arrivals on that database were not read. Mended RTL, eleventh run's routed database before its ECO (not the hand-off): 346.3 to 355.6 ps at SS, spread 9.3 ps, 63 to 84 ps of slew (`make top-tile-clock-pins`) | runs/rbt_top_eco_run.rst, runs/rbt_top_eleventh_run.rst, doc/integration.rst |
+| Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | routed: `u_tile4/clk` at 340.9 ps at SS (views session of the routed ninth run), with 69 to 145 ps of clock slew at the eight pins on the ECO database; the eight arrivals on that database were not read. Mended RTL, eleventh run's routed database before its ECO (not the hand-off): 346.3 to 355.6 ps at SS, spread 9.3 ps, 63 to 84 ps of slew (`make top-tile-clock-pins`); its ECO trial with the other wires held (not the hand-off either): 346.3 to 355.5 ps, spread 9.2 ps | runs/rbt_top_eco_run.rst, runs/rbt_top_eleventh_run.rst, doc/integration.rst |
 | Insertion delay to any flop, block | <= 595 ps | 471.9 to 683.5 ps at SS, `make check-clock-tree` on the ECO database (427.9 to 637.8 ps without derate in its views session) | runs/rbt_top_eco_run.rst |
 | Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 211.6 ps at SS, `make check-clock-tree` on the ECO database | runs/rbt_top_eco_run.rst |
 | SLVT share, each level | <= 35% | 13.0% tile, 13.6% top (`make check-slvt` on the ECO databases) | runs/rbt_top_eco_run.rst |
