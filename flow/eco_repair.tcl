@@ -61,35 +61,13 @@ if { $block_hold ne "" || $block_setup ne "" } {
 
 # Register and SRAM clock pins over the slew limit, grouped by their net.
 # Hardened blocks' clock pins hang on the trunk and are left to it.
-proc rbt_clock_pins_over { limit } {
-  set over [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if { $slew <= $limit } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] getName] eq [rbt_env RBT_ECO_CLOCK_SKIP_MASTER ""] } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isDoNotTouch] } {
-      utl::warn FLW 942 "eco clock: [get_full_name $pin] ($slew ps) is on a net held as it is"
-      continue
-    }
-    dict lappend over [$net getName] [list $pin $slew [[$inst getMaster] isBlock]]
-  }
-  return $over
-}
+source $::env(RBT_ROOT)/flow/clock_pins.tcl
+set skip_master [rbt_env RBT_ECO_CLOCK_SKIP_MASTER ""]
 
 set misses 0
 set clock_over [dict create]
 if { $clock_slew ne "" } {
-  set clock_over [rbt_clock_pins_over $clock_slew]
+  set clock_over [rbt_clock_pins_over $clock_slew $skip_master]
   set count 0
   dict for { name pins } $clock_over {
     incr count [llength $pins]
@@ -137,53 +115,11 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK PINS
-# An SRAM's clock pin (25 fF) at the end of a leaf wire, and registers far
-# out on a long leaf, see the slew of the whole wire. Each SRAM pin gets a
-# buffer at the pin, and each leaf's other pins over the limit one buffer at
-# their centre, fed from the leaf where it ends, so that nothing above the
-# leaf changes.
-set index 0
-dict for { name pins } $clock_over {
-  set groups {}
-  set registers {}
-  foreach entry $pins {
-    lassign $entry pin slew macro
-    if { $macro } {
-      lappend groups [list $pin]
-    } else {
-      lappend registers $pin
-    }
-  }
-  if { [llength $registers] > 0 } {
-    lappend groups $registers
-  }
-  set net [get_nets -of_objects [lindex $pins 0 0]]
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    set x [expr { $sum_x / double([llength $group]) / $dbu }]
-    set y [expr { $sum_y / double([llength $group]) / $dbu }]
-    # insert_buffer appends a number to both names and returns the buffer.
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(RBT_ECO_CLOCK_BUFFER) -net $net \
-      -load_pins $group -location [list $x $y] -buffer_name eco_clock_buffer_$index \
-      -net_name eco_clock_net_$index]]
-    if { $buffer eq "NULL" } {
-      utl::error FLW 950 "eco clock: no buffer for [llength $group] pins of $name"
-    }
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    utl::info FLW 945 [format "eco clock: %s at (%.1f, %.1f) um for %d pins of %s" \
-      [$buffer getName] $x $y [llength $group] $name]
-    incr index
-  }
-}
+# flow/clock_pins.tcl gives the reason and the placement.
+set index [rbt_buffer_clock_pins $clock_over $::env(RBT_ECO_CLOCK_BUFFER) eco_clock]
 if { $index > 0 } {
   set_propagated_clock [all_clocks]
-  set over [rbt_clock_pins_over $clock_slew]
+  set over [rbt_clock_pins_over $clock_slew $skip_master]
   utl::info FLW 946 "eco clock: $index buffers; [dict size $over] nets still over $clock_slew ps in this\
     session's estimate"
   report_worst_slack -max

@@ -69,8 +69,17 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/cts.tcl $(TI
 	$(TILE_ORFS) do-cts
 
 # Timing is judged at global route, before the long detailed route starts.
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
-	$(TILE_ORFS) do-5_1_grt
+# The stage first buffers far clock pins (flow/rbt_tile/global_route.tcl).
+# The routed second layout then still missed the limits that its ECO had to
+# mend with a second whole-tile route: 45 scan enable pins over the slew
+# limit at SS, by up to 17%, and hold by 1.23 ps at FF in the flow's final
+# report, 5.34 ps at global route. So the stage's repairs keep a 20% slew
+# margin and a hold margin of 12 ps (6 ps in the tree step), so that the ECO
+# after the route finds nothing to repair and the tile is routed once.
+TILE_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL=$(TILE_FLOW)/global_route.tcl RBT_GRT_CLOCK_SLEW=40 \
+	RBT_GRT_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L SLEW_MARGIN=20 HOLD_SLACK_MARGIN=12
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/global_route.tcl $(RBT_ROOT)/flow/clock_pins.tcl
+	$(TILE_ORFS) $(TILE_GRT_SETTINGS) do-5_1_grt
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -84,7 +93,7 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 # again. Its 6_final files are the level's hand-off. ECO_STAGE takes the
 # routed results folder, the ECO's folder and the ORFS command of its variant;
 # a fourth argument, the repair ECO's settings, adds flow/eco_repair.tcl.
-ECO_SCRIPTS = $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RBT_ROOT)/flow/eco_load.tcl \
+ECO_SCRIPTS = $(RBT_ROOT)/flow/clock_pins.tcl $(RBT_ROOT)/flow/eco_final.tcl $(RBT_ROOT)/flow/eco_apply.tcl $(RBT_ROOT)/flow/eco_load.tcl \
 	$(RBT_ROOT)/flow/eco_repair.tcl $(RBT_ROOT)/flow/eco_route.tcl
 define ECO_STAGE
 	rm -rf $(2) && mkdir -p $(2)
