@@ -110,18 +110,17 @@ define ECO_STAGE
 endef
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/rbt_tile/eco
 TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco
-# The second layout's route left 45 scan enable pins over the 320 ps slew
-# limit at SS (up to 373 ps) and hold at -1.23 ps at FF in the flow's final
-# report, so the tile's ECO also repairs slew with a 10% margin and hold
-# below 5 ps. A route of the changed nets beside the others' wires stopped
-# on pins without access (DRT-1231) three times, and a route of the changed
-# nets alone with the others held (RBT_ECO_ROUTE=held) left spacing
-# violations that the router does not see (flow/eco_route.tcl), so the whole
-# tile is routed again from the guides, on the route's thread count.
-# The tree step leaves some leaf buffers 29 to 112 um from their flops, whose
-# clock pins then read up to 75 ps of slew at SS and 71 ps at TT, against
-# 60 ps at TT; as on the top, clock pins over 50 ps at SS get a buffer of
-# their own at their centre.
+# The tile's ECO checks the routed database, with its SPEF, against the
+# limits that the global route stage repairs to: clock pins over 50 ps of
+# slew at SS, any slew violation and hold below 5 ps. It mends what it
+# finds with the same kinds of buffers (slew with a 10% margin) and then
+# routes the whole tile again from the guides, on the route's thread count:
+# a route of the changed nets beside the others' wires stopped on pins
+# without access (DRT-1231) three times, and a route of the changed nets
+# alone with the others held (RBT_ECO_ROUTE=held) left spacing violations
+# that the router does not see (flow/eco_route.tcl). On the third layout it
+# found nothing to mend (runs/rbt_tile_third_layout.rst), and only its cell
+# swaps for setup changed the database.
 TILE_ECO_REPAIR = RBT_ECO_CLOCK_SLEW=50 RBT_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
 	RBT_ECO_SLEW_MARGIN=10 RBT_ECO_HOLD_TARGET=5 RBT_ECO_SETUP_MARGIN=3 \
 	RBT_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L RBT_ECO_ROUTE=all NUM_CORES=$(TILE_ROUTE_CORES)

@@ -36,7 +36,7 @@ failed before it:
 The routed top of the third run was built from commit 4e6d2f5, whose RTL is
 that of 339921d. The tenth top run and the tile's second layout are the
 first built from the mended RTL; the eleventh top run is the first placed
-against the second layout's pins.
+against the second layout's pins. The tile's third layout is its hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +559,25 @@ against the second layout's pins.
      - 127,534 synthesized
      - not recorded
      - rbt_top_eleventh_run.rst
+   * - third layout, clock pin buffers and margins before global route
+     - rbt_tile
+     - global route (17 clock pin buffers, 20% slew margin, 12 ps hold margin, 1,958 hold buffers)
+     - 0.00
+     - 0.00
+     - no hold violations
+     - 0 after 9 extra iterations
+     - not run
+     - 64,245 synthesized
+     - 10,232, 81% of the core
+     - rbt_tile_third_layout.rst
+   * - third layout, routed, ECO and sign-off
+     - rbt_tile
+     - detailed route (52 min), ECO stage (3 swaps, nothing to repair, no second route), whole sign-off run: SIGNOFF PASS
+     - +9.135 (sign-off)
+     - 0.00
+     - +6.234 (sign-off)
+     - 0
+     - 0 routing violations after eight iterations
+     - 64,245 synthesized
+     - 10,175 (sign-off)
+     - rbt_tile_third_layout.rst

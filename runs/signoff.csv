@@ -1,17 +1,17 @@
 name,figure,value
 rbt_tile,bench_node_tests_per_kcycle,500
-rbt_tile,cell_area_um2,10000.5
+rbt_tile,cell_area_um2,10175
 rbt_tile,core_area_um2,12688.1
 rbt_tile,die_area_um2,13035
 rbt_tile,excepted_endpoints,0
 rbt_tile,exceptions,2
-rbt_tile,hold_slack_ns,0.003156
+rbt_tile,hold_slack_ns,0.006234
 rbt_tile,period_ns,1
-rbt_tile,power_mw,30.4226
-rbt_tile,setup_slack_ns,0.00914
+rbt_tile,power_mw,30.5963
+rbt_tile,setup_slack_ns,0.009135
 rbt_tile,synth_cells,64245
 rbt_tile,timed_endpoints,41668
-rbt_tile,wire_length_um,323309
+rbt_tile,wire_length_um,330525
 rbt_top,bench_node_tests_per_kcycle,4000
 rbt_top,bench_random_node_tests_per_kcycle,2642
 rbt_top,bench_workload_window_end_ns,9586

@@ -9,44 +9,32 @@ feeder, four traversal lanes with their stacks, the treelet manager and the
 eight-bank node buffer with its crossbar, in 18 SRAMs. The target is 1.0 GHz
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
 
-![rbt_top after the ECO's whole-die route, 309.3 x 746.3 um, with the eight tiles as abstracts](runs/rbt_top_eco_route.png)
+![rbt_top after the ECO's whole-die route, RTL before the mends (commit c7ff027), 309.3 x 746.3 um, with the eight tiles as abstracts](runs/rbt_top_eco_route.png)
 
 **Status: not signed off.** Four mends from a fault report changed the RTL
-of both levels (see the RTL freeze paragraph), so the earlier layouts and
-their sign-off runs no longer describe the design. The tile's second layout,
-of the mended RTL, needed a lower placement density in its east strip to
-route globally without overflow, and is detail-routed with no violations.
-Its ECO stage repairs setup, slew and hold and then routes the whole tile
-again (+9.14 ps setup, -0.93 ps hold on one input port path, no slew
-violations in the flow's final report). Its whole sign-off run on the ECO
-database passed every group but one, at +9.14 ps setup and +3.16 ps hold:
-28 register clock pins are over the 60 ps clock slew limit at TT (up to
-71.1 ps). The tile's ECO now buffers those clock pins (13 buffers). That
-repair, routed as its changed nets alone with the other wires held, met
-setup, hold and the clock slew limit in a sign-off run but failed its
-routing and DRC checks (193 spacing violations that the router had not
-counted), so the flow keeps the
-whole-tile route after the repair, which has not been run with the buffers
-(runs/rbt_tile_second_layout.rst). Its utilization target of 60% is
-missed, since the die stays within its locked area. The tile's placement
-moved its pins, so the top's earlier runs do not fit it: the eleventh top run
-is placed against the new pins and globally routed with no overflow, at
-+1.49 ps setup with no setup or hold violation and 126 slew violations in
-the flow's report; its detailed route, run a second time with the machine to
-itself, ended with no violations after seven iterations (7 h 05 min); the
-flow's final report on it reads -56.45 ps setup, -26.90 ps hold and 254 slew
-violations before the ECO. The ECO's repair then read -13.93 ps setup on one
-input port path and +0.11 ps hold in its own estimate; its whole-die route,
-which the flow runs after the repair, has not been run, nor has the top's
-sign-off run (runs/rbt_top_eleventh_run.rst, which also reads the tenth
-run's worst paths). The top has no whole sign-off
-run of the mended RTL, so neither level is signed off, no release run was made and no v1.0 tag is cut.
-Every open item stands in `signoff/pending`. On the RTL before the mends,
-the tile passed its whole sign-off and release runs (runs/rbt_tile_final.rst,
-runs/release.rst), and the top's ECO database left setup (-10.4 ps), hold
-(-8.0 ps) and signal slew (39 pins) open with every other check passing
-(runs/rbt_top_eco_run.rst).
-`make signoff` has not yet been run end to end from a clean checkout.
+of both levels (see the RTL freeze paragraph). The tile's third layout, of
+the mended RTL, takes its clock pin buffers and its slew and hold margins
+before global route, is routed once with no violations, and its ECO stage
+found nothing to repair after three cell swaps; its whole sign-off run
+ends SIGNOFF PASS, at +9.135 ps setup and +6.234 ps hold
+(runs/rbt_tile_third_layout.rst). The committed tile views
+(`views/rbt_tile`) are of that ECO database. The tile misses its
+utilization target of 60%, since the die stays within its locked area
+(`signoff/pending`). The top has no finished layout of the mended RTL: the
+eleventh run was routed and its ECO repair ran, against the tile's earlier
+views, but the whole-die route after the repair, the final report, the
+views and the sign-off run were not run (runs/rbt_top_eleventh_run.rst).
+The last finished top layout is the ECO database of the RTL before the
+mends, at commit c7ff027, whose whole sign-off run left setup (-10.4 ps),
+hold (-8.0 ps) and signal slew (39 pins) open with every other check
+passing (runs/rbt_top_eco_run.rst); the committed top views
+(`views/rbt_top`) are of that database. Each top row of the table below
+names the run that its figure comes from. On the RTL before the mends, the tile's last finished
+layout passed its whole sign-off and release runs at commit 2841474
+(runs/rbt_tile_final.rst, runs/release.rst). So the design is not signed
+off: no release run was made of the mended RTL and no v1.0 tag is cut.
+Every open item stands in `signoff/pending`. `make signoff` has not been
+run end to end from a clean checkout.
 
 **RTL freeze: commit 339921d.** The RTL of both levels is frozen at that
 commit. A later RTL change needs a reason from a report, a review finding or
@@ -63,8 +51,8 @@ rounding and the rebase error handed down from every ancestor (cf3089b,
 c83f60f), a deferred pop resolves on the slot its ray already holds, so no
 treelet reference leaks (f5bebe7), and a ray's next node starts 6 cycles
 after its result at every stack depth, 8 at one box a cycle (505b71c,
-fee320c). The layouts and figures below predate these mends unless a row
-says otherwise.
+fee320c). The tile's rows below are of its third layout, of the mended RTL;
+the top's rows predate these mends unless a row says otherwise.
 
 ## Targets and measured results
 
@@ -73,22 +61,22 @@ says otherwise.
 | Node tests per 1000 cycles, workload scene | >= 4000 | 4000 | top bench `workload` (runs/rbt_top_loop6.rst) |
 | Node tests per 1000 cycles, random scene | recorded | 2607 | top bench `random`, mended RTL (`signoff run --only lock,design,bench`) |
 | Node visit, one ray alone, every path and stack depth | <= 22 cycles | 22 (24 at one box a cycle, `make top-bench-one-box`) | top bench `overflow`, last phase |
-| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run on the mended tile's ECO database (runs/rbt_tile_second_layout.rst) |
-| Tile setup / hold slack, 1.0 GHz | >= 0 | +9.14 ps at SS / +3.16 ps at FF, whole sign-off run on the mended tile's ECO database | runs/rbt_tile_second_layout.rst |
+| Tile node tests per 1000 cycles | >= 500 | 500 | tile bench `stream`, whole sign-off run on the third layout's ECO database (runs/rbt_tile_third_layout.rst) |
+| Tile setup / hold slack, 1.0 GHz | >= 0 | +9.135 ps at SS / +6.234 ps at FF, whole sign-off run on the third layout's ECO database | runs/rbt_tile_third_layout.rst |
 | Top setup / hold slack, 1.0 GHz | >= 0 | -10.4 ps at SS (4 endpoints) / -8.0 ps at FF (8 endpoints), whole sign-off run on the ECO database (the ninth run before its ECO: -43.5 / -42.7) | runs/rbt_top_eco_run.rst |
 | Top placed slack, flow timing before the tree | about -50 ps or better | -9.7 ps, 41 endpoints below zero (`s5`, sixth run) | runs/rbt_top_sixth_run.rst |
 | Top slack after the tree and its repair, flow timing | >= 0 | -10.41 ps setup, -4.53 ps hold, 2 and 1 endpoints below zero (c7, the committed flow's register clock spine) | runs/rbt_top_eighth_run.rst |
 | Top global-route overflow | 0 before detailed routing | 0 at 27.90% (`c10`, ninth run; 236 in the fifth run) | runs/rbt_top_ninth_run.rst |
-| Tile insertion delay | <= 350 ps | 227.9 to 294.8 ps at SS (views of the mended tile's ECO database) | runs/rbt_tile_second_layout.rst |
+| Tile insertion delay | <= 350 ps | 227.7 to 322.5 ps at SS (views of the third layout's ECO database); mean register arrival 287.5 ps in its sign-off run | runs/rbt_tile_third_layout.rst |
 | Tile clock pins from `clk`, top | about 280 ps, equal within about 15 ps | routed: `u_tile4/clk` at 340.9 ps at SS (views session of the routed ninth run), with 69 to 145 ps of clock slew at the eight pins on the ECO database; the eight arrivals on that database were not read. Mended RTL, eleventh run's routed database before its ECO (not the hand-off): 346.3 to 355.6 ps at SS, spread 9.3 ps, 63 to 84 ps of slew (`make top-tile-clock-pins`); its ECO trial with the other wires held (not the hand-off either): 346.3 to 355.5 ps, spread 9.2 ps | runs/rbt_top_eco_run.rst, runs/rbt_top_eleventh_run.rst, doc/integration.rst |
 | Insertion delay to any flop, block | <= 595 ps | 471.9 to 683.5 ps at SS, `make check-clock-tree` on the ECO database (427.9 to 637.8 ps without derate in its views session) | runs/rbt_top_eco_run.rst |
-| Skew, tile / block | 80 / 100 ps | 44 ps at SS in the routed tile (runs/own_checks.rst) / 211.6 ps at SS, `make check-clock-tree` on the ECO database | runs/rbt_top_eco_run.rst |
-| SLVT share, each level | <= 35% | 13.0% tile, 13.6% top (`make check-slvt` on the ECO databases) | runs/rbt_top_eco_run.rst |
-| Synthesized cells, tile | <= 78,000 | 64,245 with the mended slab test (57,568 before) | runs/rbt_tile_second_layout.rst |
+| Skew, tile / block | 80 / 100 ps | 76.9 ps, whole sign-off run on the tile's third layout (runs/rbt_tile_third_layout.rst) / 211.6 ps at SS, `make check-clock-tree` on the top's ECO database of the RTL before the mends | runs/rbt_top_eco_run.rst |
+| SLVT share, each level | <= 35% | 11.0% tile (7,459 of 68,065 logic cells, the share function of `scripts/check_slvt.py` on the third layout's ECO database), 13.6% top (`make check-slvt` on the ECO databases of the RTL before the mends) | runs/rbt_tile_third_layout.rst, runs/rbt_top_eco_run.rst |
+| Synthesized cells, tile | <= 78,000 | 64,245 with the mended slab test (57,568 before) | runs/rbt_tile_second_layout.rst, runs/rbt_tile_third_layout.rst |
 | Synthesized cells, top | <= 240,000 | 125,280 (`s3`) | runs/rbt_top_sixth_run.rst |
 | Die area, tile / top | <= 13,100 / 233,000 um2 | 13,035 / 230,793 um2 (85.0 x 153.4 um; 309.3 x 746.3 um, `s3`) | runs/rbt_top_sixth_run.rst |
-| Static IR drop, tile / top | 0.5% / 1.5% | passes in the tile's sign-off run / 0.91% on VDD, 0.87% on VSS, whole sign-off run on the ECO database | runs/rbt_top_eco_run.rst |
-| Tile power, workload | recorded | 30.4 mW, whole sign-off run on the mended tile's ECO database | runs/rbt_tile_second_layout.rst |
+| Static IR drop, tile / top | 0.5% / 1.5% | 0.43% on VSS, 0.41% on VDD, whole sign-off run on the tile's third layout / 0.91% on VDD, 0.87% on VSS, whole sign-off run on the top's ECO database of the RTL before the mends | runs/rbt_tile_third_layout.rst, runs/rbt_top_eco_run.rst |
+| Tile power, workload | recorded | 30.6 mW, whole sign-off run on the third layout's ECO database | runs/rbt_tile_third_layout.rst |
 | Top power, workload | recorded | 411.3 mW with the eight tiles' own runs, whole sign-off run on the ECO database; SRAMs at 4 mW each (an estimate) | runs/rbt_top_eco_run.rst |
 | Routing violations, top | 0 | 0 after five iterations of the ECO's whole-die route (0 after seven in the ninth run; 383 in the third run) | runs/rbt_top_eco_run.rst |
 | Top slack, flow's final report on the routed top | >= 0 | -10.40 ps setup at SS, -8.42 ps hold at FF after the ECO and its whole-die route (+3.28 and +5.04 ps in the stage's estimate before the route; -43.49 and -43.62 ps before the ECO) | runs/rbt_top_eco_run.rst |
