@@ -111,9 +111,10 @@ Tile power
 
 The tile's grid has rails on M1 and M2 and straps on M5 and M6, and it ends
 in the M6 straps, which are its supply pins. Its static IR drop is
-0.47% (3.30 mV) against its share of 0.5%, in its whole sign-off run, fed
-over those pins at TT with the activity of the tile's stream workload. The
-tile draws 28.3 mW on that workload in the same run.
+0.43% (3.02 mV, VSS) against its share of 0.5%, in the whole sign-off run
+of its third layout, fed over those pins at TT with the activity of the
+tile's stream workload. The tile draws 30.6 mW on that workload in the same
+run.
 
 Top
 ---
@@ -202,7 +203,7 @@ Clock
 ``max_clock_tree_path`` arcs, the earliest and the latest arrival at the
 level's registers, for the rising and the falling edge apart. Every register
 is clocked on the rising edge, so the table gives the rising figures. The
-falling ones reach 312.6 ps in the tile at SS.
+falling ones reach 345.8 ps in the tile at SS.
 
 At the top the latest sinks are the tiles' registers. ``write_timing_model``
 chooses such a sink by its latency through the tile's own tree, but writes
@@ -224,10 +225,10 @@ figure is above the specification's 595 ps, and the spread above its
      - SS (ps)
      - FF (ps)
      - TT (ps)
-   * - tile, ECO database of its whole sign-off run
-     - 228.7 to 291.1
-     - 144.8 to 200.8
-     - 176.5 to 233.1
+   * - tile, third layout's ECO database (whole sign-off run passed)
+     - 227.7 to 322.5
+     - 148.5 to 219.8
+     - 177.2 to 257.0
    * - top, ECO database (routed, not signed off)
      - 427.9 to 637.8
      - 301.8 to 465.3
@@ -237,7 +238,7 @@ figure is above the specification's 595 ps, and the spread above its
      - 436.1 to 656.2
      - 503.0 to 724.9
 
-The tile's clock pin loads 9.8 fF at SS. The specification allows 595 ps from
+The tile's clock pin loads 11.6 fF at SS. The specification allows 595 ps from
 the top's clock pin to any flop and 350 ps inside a tile. The flow's own
 reading of ``run7`` after its tree, with the tile's views as given, put the
 top's registers at 606.1 ps (*rbt_top: fifth run, placement within the
@@ -248,8 +249,9 @@ Port timing
 
 Port budgets count from the clock arrival at one register of the level, the
 one nearest the mean arrival of all its registers, which each mode's SDC
-names as the reference pin. In the tile that mean is 279.8 ps at SS and
-166.8 ps at FF in ``func`` (``make views`` on the tile's ECO database). The
+names as the reference pin. In the tile that mean is 287.5 ps at SS and
+172.5 ps at FF in ``func`` (``make views`` on the third layout's ECO
+database). The
 trial gives 715.0 ps at SS and 513.7 ps at FF for the top, against the
 606.1 ps that the flow read for the top's registers on the same tree. The
 difference has not been traced. The external delay of every port is 0 ps
