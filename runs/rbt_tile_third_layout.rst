@@ -219,3 +219,18 @@ Its figures (``runs/signoff.csv``, ``build/signoff/rbt_tile/report.json``):
 The tile is signed off at this database. Its utilization target (60 +/-
 2.5% of the core) stays open as the project's own check
 (``tile_utilization`` in ``signoff/pending``).
+
+Router memory with another allocator
+------------------------------------
+
+The top's detailed route fills this machine's 47 GB and its swap. A trial
+ran the tile's detailed route again from this layout's global route, on 12
+threads, with jemalloc 5.3.0 (Debian's ``libjemalloc2``, already on the
+machine) preloaded in place of the C library's allocator, beside the top's
+tree step and a CI run, and was stopped 7 min into its first iteration. The
+router's own samples in that iteration read 7.6, 11.7, 5.9, 10.7, 12.7,
+10.2, 15.5 and 7.6 GB, against 7.8, 12.2, 14.2, 14.2, 13.6, 15.9, 16.7 and
+18.6 GB at about the same times in the committed route above: less memory
+on average, but peaks of about the same size: in those minutes the
+allocator did not account for most of the router's memory. The flow does
+not use it.
