@@ -581,3 +581,14 @@ against the second layout's pins. The tile's third layout is its hand-off.
      - 64,245 synthesized
      - 10,175 (sign-off)
      - rbt_tile_third_layout.rst
+   * - twelfth run
+     - rbt_top
+     - tree and its repair, committed flow, the third tile layout's views
+     - -122.13 after the tree's repair (-465.45 before)
+     - -7,717
+     - -51.94 after the tree's repair (12 endpoints)
+     - global route not recorded
+     - not run
+     - 127,534 synthesized
+     - 147,596 placed, 65% of the free core
+     - rbt_top_twelfth_run.rst

@@ -1,0 +1,66 @@
+rbt_top: twelfth run, against the tile's third layout
+=====================================================
+
+The top's flow from its synthesized netlist, with the views of the tile's
+third layout (``rbt_tile_third_layout.rst``), on a clean build folder of
+this machine. The tile's pins are those of its second layout, which the
+eleventh run read; the abstract's obstructions reach 0.65 um higher, and the
+tile's clock tree path is now 227.7 to 322.5 ps at SS (the eleventh run
+read the second layout's views of its global route).
+
+Placement
+---------
+
+``make top-place`` (8 threads), beside the tile's synthesis and placement:
+147,596 um2 of cells, 65% of the free core, and a timing-driven placement
+that ended at +18.7 ps (the eleventh run's: +15.9 ps). Global placement
+took 18 min.
+
+Tree
+----
+
+``make top-cts`` (8 threads, 21 min):
+
+.. code-block:: text
+
+   cts: 8 tile and 18 SRAM clock pins taken off the tree, 12418 ungated registers to hang them on
+   gate split: 61 gates spread over more than 40 um, 65 copies added
+   clock spine: clock_spine_gates7    1568 registers at  634.1 ps, 0 buffers
+   clock spine: taps balanced to 634.1 ps with 101 buffers
+   clock: ungated registers at 635.8 ps, 95 buffers added
+   clock trunk: 7 delay buffers; tile pins 390.2 to 390.8 ps, registers 610.3 to 721.4 ps (mean 645.3), every flop 610.3 to 721.4 ps at SS
+   before repair   setup -465.45 ps (23 register-to-clock-gate endpoints), hold -131.62 ps (3,924 endpoints below 0)
+   after repair    setup -122.13 ps (TNS -7.72 ns, 270 endpoints), hold -51.94 ps (12 endpoints)
+
+Every other tap's registers arrived at 469.5 to 571.5 ps; band 7's gate
+tap, at 634.1 ps, set the balance of the whole tree, 56.6 ps later than the
+eleventh run's latest tap (band 4's gates, 577.5 ps). The registers came
+60 ps later than in the eleventh run (550.3 to 671.0 ps), and the trunk
+took 7 delay buffers where that run took 3. After the repair, setup misses
+lie on register-to-SRAM paths (21 endpoints, -122.1 ps), input ports (235
+endpoints, -82.7 ps), registers (10, -76.7 ps) and clock gates (2,
+-100.6 ps); hold on register-to-SRAM paths (4, -51.9 ps). The eleventh
+run's tree read -6.25 ps and +4.35 ps after the same repair.
+
+The tile's views are not the cause: the same step on the same placement
+with the tile's previous views (those of the second layout's ECO database,
+in a variant folder of its own) built the same register tree, tap for tap,
+put the tile pins 17.9 ps later (8 delay buffers, 408.1 to 408.7 ps) and
+ended at the same -122.13 ps setup and -51.94 ps hold. So the register
+tree follows the placement, whose inputs differ from the eleventh run's
+only in the tile's views (the abstract's obstructions, and the timing views
+that the timing-driven placement reads): the tree step's result follows
+small changes of placement.
+
+A probe session on the tree's database (``4_cts.odb``, placement
+parasitics with the tree's wires on M5, SS, after the balance buffers)
+listed the clock gates below each band's gate tap by the arrival at their
+clock pin. The latest gate of band 7 is ``clone_1_u_tmax_port/_318_``, a
+copy of the tmax port's gate, at (91.8, 408.2) um with its clock pin at
+603.0 ps, while band 7's other gates stand at y = 686 to 733 um with their
+clock pins at 555.7 ps or earlier: the copy hangs on band 7's tap about
+300 um south of it. Band 5 has one too: ``clone_1_u_raystate/_1601_`` at
+(163.6, 296.7) um, about 200 um south of the band, at 648.5 ps. Band 4's
+latest gate, ``u_sched/_6527_`` at (94.6, 421.5) um, reads 660.4 ps. Each
+other band's latest gate pin reads 589.6 to 612.0 ps. Where the copies
+come from (the tree builder or the repair) was not read.

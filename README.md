@@ -24,6 +24,11 @@ utilization target of 60%, since the die stays within its locked area
 eleventh run was routed and its ECO repair ran, against the tile's earlier
 views, but the whole-die route after the repair, the final report, the
 views and the sign-off run were not run (runs/rbt_top_eleventh_run.rst).
+The twelfth run, placed against the third tile layout, reads -122.13 ps
+setup and -51.94 ps hold after its tree's repair, where the eleventh read
+-6.25 and +4.35 ps: copies of clock gates hang on their band's tap up to
+300 um away, and the tree follows small changes of placement
+(runs/rbt_top_twelfth_run.rst). It is not routed.
 The last finished top layout is the ECO database of the RTL before the
 mends, at commit c7ff027, whose whole sign-off run left setup (-10.4 ps),
 hold (-8.0 ps) and signal slew (39 pins) open with every other check
