@@ -62,5 +62,9 @@ clock pins at 555.7 ps or earlier: the copy hangs on band 7's tap about
 300 um south of it. Band 5 has one too: ``clone_1_u_raystate/_1601_`` at
 (163.6, 296.7) um, about 200 um south of the band, at 648.5 ps. Band 4's
 latest gate, ``u_sched/_6527_`` at (94.6, 421.5) um, reads 660.4 ps. Each
-other band's latest gate pin reads 589.6 to 612.0 ps. Where the copies
-come from (the tree builder or the repair) was not read.
+other band's latest gate pin reads 589.6 to 612.0 ps. The copies
+(``clonenet_1_*`` nets) first appear in the tree builder's own log, so the
+tree builder makes them. A trial of the same step without
+``-repair_clock_nets`` in ``CTS_ARGS`` still made them, balanced the taps to
+670.0 ps with 125 buffers, put the registers at 649.2 to 781.5 ps and read
+-575.06 ps setup and -183.01 ps hold before repair; it was stopped there.
