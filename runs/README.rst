@@ -583,11 +583,11 @@ against the second layout's pins. The tile's third layout is its hand-off.
      - rbt_tile_third_layout.rst
    * - twelfth run
      - rbt_top
-     - tree and its repair, committed flow, the third tile layout's views
-     - -122.13 after the tree's repair (-465.45 before)
-     - -7,717
-     - -51.94 after the tree's repair (12 endpoints)
-     - global route not recorded
+     - tree and global route, committed flow, the third tile layout's views
+     - -9.88 at global route (-122.13 after the tree's repair)
+     - -43.37
+     - -32.40 at global route, 37 endpoints (-51.94 after the tree's repair)
+     - 0 after 4 extra iterations
      - not run
      - 127,534 synthesized
      - 147,596 placed, 65% of the free core

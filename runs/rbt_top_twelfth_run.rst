@@ -68,3 +68,45 @@ tree builder makes them. A trial of the same step without
 ``-repair_clock_nets`` in ``CTS_ARGS`` still made them, balanced the taps to
 670.0 ps with 125 buffers, put the registers at 649.2 to 781.5 ps and read
 -575.06 ps setup and -183.01 ps hold before repair; it was stopped there.
+
+Global route
+------------
+
+``make top-grt`` (4 threads, 41 min) on that tree, the committed flow.
+It routed with no overflow after 4 extra iterations:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1351474        375084           27.75%             0 /  0 /  0
+    M3             2459045        985971           40.10%             0 /  0 /  0
+    M4             3072152        647115           21.06%             0 /  0 /  0
+    M5             3256693       1236746           37.98%             0 /  0 /  0
+    M6             2357934        407264           17.27%             0 /  0 /  0
+    M7             2349752        448951           19.11%             0 /  0 /  0
+
+Its repair on the global route's parasitics (211 slew violations found, 2
+buffers in 118 nets; hold left outside its margin, ``RSZ-0064``) ended, in
+``5_global_route.rpt``, at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twelfth run
+     - Eleventh run
+   * - worst setup slack / TNS
+     - -9.88 / -43.37 ps (input ``ray_data[176]`` to ``u_ray_port/out_data[176]``)
+     - +1.49 / 0 ps
+   * - worst hold slack
+     - -32.40 ps (``u_trav/lane[1].u_lane/consumed[39]`` into the lane's stack SRAM ``u_high``)
+     - no hold violations
+   * - setup / hold / slew violations
+     - 12 / 37 / 116
+     - 0 / 0 / 126
+   * - cells
+     - 149,781 um2, 66%
+     - not recorded
+
+The run was not detail-routed: with hold 32 ps short on an SRAM's inputs
+and the tree as above, its route would not give a hand-off.

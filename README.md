@@ -28,7 +28,8 @@ The twelfth run, placed against the third tile layout, reads -122.13 ps
 setup and -51.94 ps hold after its tree's repair, where the eleventh read
 -6.25 and +4.35 ps: copies of clock gates hang on their band's tap up to
 300 um away, and the tree follows small changes of placement
-(runs/rbt_top_twelfth_run.rst). It is not routed.
+(runs/rbt_top_twelfth_run.rst); its global route reads -9.88 ps setup,
+-32.40 ps hold and 116 slew violations, and it is not detail-routed.
 The last finished top layout is the ECO database of the RTL before the
 mends, at commit c7ff027, whose whole sign-off run left setup (-10.4 ps),
 hold (-8.0 ps) and signal slew (39 pins) open with every other check
@@ -37,7 +38,8 @@ passing (runs/rbt_top_eco_run.rst); the committed top views
 names the run that its figure comes from. On the RTL before the mends, the tile's last finished
 layout passed its whole sign-off and release runs at commit 2841474
 (runs/rbt_tile_final.rst, runs/release.rst). So the design is not signed
-off: no release run was made of the mended RTL and no v1.0 tag is cut.
+off. The tile's release run on its third layout passes (runs/release.rst);
+the top has none, and no v1.0 tag is cut.
 Every open item stands in `signoff/pending`. `make signoff` has not been
 run end to end from a clean checkout.
 
