@@ -69,6 +69,35 @@ tree builder makes them. A trial of the same step without
 670.0 ps with 125 buffers, put the registers at 649.2 to 781.5 ps and read
 -575.06 ps setup and -183.01 ps hold before repair; it was stopped there.
 
+Trial: small strips get gate copies of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's gate split (``flow/rbt_top/gate_split.tcl``) copies a clock gate
+for each 40 um strip of its registers that holds at least
+``RBT_GATE_SPLIT_MIN`` (8) of them; smaller groups stay on the gate,
+however far, and those are the gates that the tree builder copied. The
+same tree step with ``RBT_GATE_SPLIT_MIN = 2``, in a variant folder of its
+own (15 min):
+
+.. code-block:: text
+
+   gate split: 95 gates spread over more than 40 um, 106 copies added
+   clock spine: clock_spine_gates7    1570 registers at  493.4 ps, 4 buffers
+   clock spine: taps balanced to 569.6 ps with 54 buffers
+   clock: ungated registers at 576.2 ps, 204 buffers added
+   clock trunk: 2 delay buffers; tile pins 300.5 to 301.0 ps, registers 536.5 to 617.3 ps (mean 584.2), every flop 528.2 to 623.5 ps at SS
+   before repair   setup -507.82 ps (22 register-to-clock-gate endpoints), hold -94.33 ps (3,344 endpoints below 0)
+   after repair    setup -133.67 ps (26 endpoints), hold -42.81 ps (1 endpoint)
+
+The tree builder then copied one gate (``u_sched/_3389_``, 34 sinks), and
+the registers came back to the eleventh run's window. The worst setup path
+after repair runs from ``u_tmax_port/out_data[37]`` through the scheduler
+to the enable of ``u_tmax_port/_318__strip0``, the split's copy of the tmax
+port's gate, over buffered wires that reach its enable with 207 ps of slew,
+against a gate clock of 420.8 ps; next come 14 register-to-SRAM endpoints
+(-81.5 ps, ``result_refs[14]`` of lane 0 into its stack SRAM). Not adopted:
+the enable path of the tmax port's gate copies needs its own mend first.
+
 Global route
 ------------
 
