@@ -122,7 +122,7 @@ Other targets:
 | `make formal-tile` | the split multipliers against the plain product, for every operand pair |
 | `make check-xprop`, `make check-scan-tile`, `make check-scan-top` | the four-state reset check and the scan shift simulations |
 | `make tile-place`, `make tile-route`, `make tile-final` | the tile's flow to GDS |
-| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); their `eco` results are the hand-off; `make top-eco2` is a second round on the top's, not yet a usable database (runs/rbt_top_eco2_run.rst) |
+| `make tile-eco`, `make top-eco`, `make top-eco2` | the scripted ECO on each level's routed database (flow/eco_final.tcl and flow/eco_apply.tcl swap cells for setup; flow/eco_repair.tcl repairs clock slew, slew, setup and hold and flow/eco_route.tcl routes the whole die again); their `eco` results are the hand-off; on the tile's third layout the repair found nothing to do, so only the swaps changed it; `make top-eco2` is a second round on the top's, not yet a usable database (runs/rbt_top_eco2_run.rst); the route mode `RBT_ECO_ROUTE=held` of flow/eco_route.tcl is used by neither level, and its trials ran at commit f5f9ded (runs/rbt_tile_second_layout.rst, runs/rbt_top_eleventh_run.rst) |
 | `make tile-views` | the tile's LEF and Liberty (SS, FF, TT), one corner a session, for the top's flow |
 | `make views`, `make views-check`, `make views-update` | each level's hand-off views into `build/views/` (doc/integration.rst), the LEF read back against the interface's pin edges, and the committed LEF and Liberty in `views/` refreshed |
 | `make top-place`, `make top-grt`, `make top-route`, `make top-final` | the top's flow |
